@@ -1,0 +1,179 @@
+=========================
+Parisol-CMP unit design
+=========================
+
+.. sectnum::
+
+This document gives the modules of the RTL and the signals between them. The
+arithmetic and the behaviour at the ports are in the specification and the
+interface document.
+
+Module tree
+===========
+
+Each module is in ``rtl/`` in a file of its own name. The following table
+gives the tree.
+
+=========================  =========  ==================================================
+Module                     Instances  Job
+=========================  =========  ==================================================
+``parisol_cmp``            1          top, reset synchronisers and bridges, wiring
+``reset_sync``             4          reset synchroniser with test bypass
+``sync_2ff``               many       two-stage bit synchroniser
+``clock_gate``             many       ``sky130_fd_sc_hd__sdlclkp`` wrapper
+``sram_bank``              8          ``sky130_sram_2kbyte_1rw1r_32x512_8`` wrapper
+``stream_front_end``       2          pixel side, FIFO, averager, thumbnail writer
+``async_fifo``             2          8 x 82 bits, Gray pointers
+``box_averager``           2          beat and segment sums, column accumulators
+``thumbnail_writer``       2          band normalisation and the write bus
+``bank_port``              8          write counter, read counter, read register
+``search_lane``            5          SAD over ``P`` offsets per pass, lane best
+``offset_selector``        1          end of the selection chain
+``pair_aligner``           1          aligned pair stream for the statistics pass
+``pyramid_statistics``     1          levels, windows, holding buffer, evaluator, score
+``message_unit``           1          link, configuration, result buffer, counters
+``analysis_sequencer``     1          frame events, ring, tags, wait, passes
+=========================  =========  ==================================================
+
+Submodules of ``pyramid_statistics`` and ``message_unit`` are named with the
+unit's prefix (``pyramid_``, ``message_``).
+
+Resets
+======
+
+The top module builds four resets. Every one is asserted asynchronously and
+released by a ``reset_sync`` in the named domain. With ``test_mode`` high each
+follows its input directly.
+
+=====================  =========  ======================================
+Reset                  Domain     Asserted by
+=====================  =========  ======================================
+``core_rst_n``         ``clk``    ``rst_n``
+``pixel_rst_n``        pixel      ``pix_rst_n``
+``bridge_core_rst_n``  ``clk``    ``rst_n`` or ``pix_rst_n``
+``bridge_pixel_rst_n`` pixel      ``rst_n`` or ``pix_rst_n``
+=====================  =========  ======================================
+
+The front ends use ``bridge_pixel_rst_n`` on their pixel side and
+``bridge_core_rst_n`` on their core side. Everything else in the core domain
+uses ``core_rst_n``. Datapath registers have no reset.
+
+Wrappers
+========
+
+.. code-block:: systemverilog
+
+   reset_sync  (input clk, input arst_n, input test_mode, output rst_n)
+   sync_2ff    #(WIDTH) (input clk, input rst_n, input [WIDTH-1:0] d, output [WIDTH-1:0] q)
+   clock_gate  (input clk, input enable, input scan_en, output gclk)
+   sram_bank   (input clk, input test_mode, input select, input write,
+                input [3:0] byte_mask, input [8:0] address, input [31:0] write_data,
+                output [31:0] read_data)
+
+``sram_bank`` drives port 0 of the macro and deselects port 1. Its
+``read_data`` is the macro's ``dout0``, valid after the falling edge of the
+cycle after ``select``. It must be captured by a register at the next rising
+edge, within the bank port beside the macro.
+
+Front end to banks and sequencer
+================================
+
+Each ``stream_front_end`` drives a write bus, one thumbnail pixel per cycle at
+most, and three frame events, all in the core domain and registered.
+
+======================  =====  =======================================================
+Signal                  Width  Meaning
+======================  =====  =======================================================
+``write_valid``         1      a pixel is on the bus
+``write_frame_first``   1      first pixel of the frame (row 0, column 0)
+``write_row_first``     1      first pixel of a thumbnail row
+``write_row_last``      1      last pixel of a thumbnail row (column ``TW - 1``)
+``write_pixel``         8      the pixel
+``frame_start``         1      a ``sof`` beat was read from the FIFO
+``frame_done``          1      the frame was complete and its last pixel written
+``frame_bad``           1      the frame was found bad (counted once)
+======================  =====  =======================================================
+
+Pixels go out in raster order. The front end compares against the active
+raster (``config_line_pixels``, ``config_frame_lines``), which it reads
+without a latch. ``abort`` (a one-cycle pulse) drops the frame in progress
+without an event.
+
+A bank port keeps its own write address: ``write_frame_first`` clears it, and
+it advances after byte 3 and after ``write_row_last``. It writes one byte with
+``byte_mask = 1 << byte`` and the pixel in all four bytes. The sequencer gives
+each bank port ``write_enable``. A pixel on the bus while the target bank is
+held is not written, and the sequencer counts the band as refused.
+
+Statistics unit
+===============
+
+``pyramid_statistics`` takes the aligned pair as a stream of words in raster
+order, ``WPR`` words a row and ``TH`` rows. Bytes of the last word of a row
+beyond ``TW`` are ignored.
+
+======================  =====  ===  =================================================
+Signal                  Width  Dir  Meaning
+======================  =====  ===  =================================================
+``start``               1      in   pulse, a pass begins; configuration below is
+                                    stable from here to ``done``
+``thumb_width``         6      in   ``TW``
+``thumb_height``        6      in   ``TH``
+``ssim_c1``             16     in   ``c1``
+``ssim_c2``             16     in   ``c2``
+``weight0..2``          8      in   ``w0``, ``w1``, ``w2``
+``pair_valid``          1      in   a word pair is offered
+``pair_ready``          1      out  the unit takes it
+``pair_program``        32     in   four program pixels, pixel ``j`` in ``[8j+7:8j]``
+``pair_backup``         32     in   the four aligned backup pixels
+``map_valid``           1      out  a level-0 value is ready
+``map_index``           7      out  its entry number ``k``
+``map_value``           8      out  ``q``
+``done``                1      out  pulse, the score and means are ready
+``score``               8      out  held from ``done`` to the next ``start``
+``mean0..2``            8      out  ``m0``, ``m1``, ``m2``, held likewise
+======================  =====  ===  =================================================
+
+Map entries may come out of order. ``done`` comes after the last map entry.
+
+Message unit
+============
+
+``message_unit`` holds the configuration and the result buffer.
+
+==========================  =====  ===  ============================================
+Signal                      Width  Dir  Meaning
+==========================  =====  ===  ============================================
+``config_apply``            1      in   pulse at a program frame start
+``config_line_pixels``      16     out  active ``L``
+``config_frame_lines``      16     out  active ``H``
+``config_dy_max``           2      out  ``DYMAX``
+``config_dx_max``           2      out  ``DXMAX``
+``config_offset_mask``      5      out  ``TMASK``
+``config_c1``, ``_c2``      16     out
+``config_weight0..2``       8      out
+``config_threshold``        8      out
+``config_raster_changed``   1      out  pulse, the cycle after an apply that changed
+                                        the raster
+``count_skipped``           1      in   pulse per skipped program frame
+``count_refused``           1      in   pulse per refused band
+``count_bad``               2      in   bad frames found in this cycle (0 to 2)
+``result_offer``            1      in   pulse, a result asks for the buffer
+``result_taken``            1      out  same cycle, the buffer was free and is now
+                                        held; counters are copied and cleared
+``result_frame``            16     in   with the offer
+``result_found``            1      in   with the offer
+``result_late``             1      in   with the offer
+``result_offset``           12     in   with the offer: bits [11:0] of word 3
+``result_sad``              19     in   with the offer
+``result_map_count``        7      in   with the offer: ``NW0``
+``map_valid``               1      in   a map entry to store (taken results only)
+``map_index``, ``map_value``       in
+``result_complete``         1      in   pulse, the score is ready; sending starts
+``result_score``            8      in   with complete
+``result_means``            24     in   with complete, ``{m2, m1, m0}``
+``result_alarm``            1      in   with complete
+==========================  =====  ===  ============================================
+
+With no valid candidate the sequencer offers and completes in consecutive
+cycles, with zero score, means and map.

@@ -1,0 +1,20 @@
+// ============================================================================
+// clock_gate.sv
+// Integrated clock gate with scan enable
+// ============================================================================
+
+module clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic scan_en,
+    output logic gclk
+);
+
+    sky130_fd_sc_hd__sdlclkp_4 u_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (scan_en),
+        .GCLK (gclk)
+    );
+
+endmodule

@@ -1,0 +1,29 @@
+// ============================================================================
+// reset_sync.sv
+// Reset synchroniser with test-mode bypass
+// ============================================================================
+
+module reset_sync (
+    input  logic clk,
+    input  logic arst_n,
+    input  logic test_mode,
+    output logic rst_n
+);
+
+    logic stage1;
+    logic stage2;
+
+    always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= 1'b1;
+            stage2 <= stage1;
+        end
+    end
+
+    // Test mode hands reset control to the pin, so scan capture sees a plain reset
+    assign rst_n = test_mode ? arst_n : stage2;
+
+endmodule

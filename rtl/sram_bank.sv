@@ -1,0 +1,34 @@
+// ============================================================================
+// sram_bank.sv
+// Thumbnail bank around one 512x32 SRAM macro
+// ============================================================================
+
+module sram_bank (
+    input  logic        clk,
+    input  logic        test_mode,
+    input  logic        select,
+    input  logic        write,
+    input  logic [3:0]  byte_mask,
+    input  logic [8:0]  address,
+    input  logic [31:0] write_data,
+    output logic [31:0] read_data
+);
+
+    logic [31:0] unused_port1;
+
+    // Test mode keeps the macro deselected, so scan capture never writes it
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+        .clk0   (clk),
+        .csb0   (~select | test_mode),
+        .web0   (~write),
+        .wmask0 (byte_mask),
+        .addr0  (address),
+        .din0   (write_data),
+        .dout0  (read_data),
+        .clk1   (1'b0),
+        .csb1   (1'b1),
+        .addr1  (9'd0),
+        .dout1  (unused_port1)
+    );
+
+endmodule
