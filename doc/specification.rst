@@ -383,7 +383,17 @@ left for the backup wait                           3,990     1,440     983      
 =================================================  ========  ========  ========  ========
 
 The deadline ``D`` lies below the last row by the 5% margin, so the bound
-holds with any backup timing.
+holds with any backup timing. For small rasters ``A`` exceeds ``B`` less the
+margin, ``D`` is 0 and the analysis starts without waiting for the backup
+(below about 1280x720 at ``P = 5`` and about 1600x900 at ``P < 5``). The
+latency is then the analysis alone, far within 8,000 cycles, but it can exceed
+the scaled bound ``B``.
+
+A held bank can be written, and a program frame can complete during an
+analysis, only if an analysis outlasts a frame. The shortest frame in the
+supported range lasts about 11,400 core cycles and an analysis ends within
+8,000, so neither happens with supported rasters. The refusal and the skip
+remain as guards.
 
 Clocks, resets and crossings
 ============================
@@ -427,9 +437,10 @@ received is dropped, and the next word after reset is taken as a header.
 Each reset must be held low for at least 16 cycles of ``pix_clk`` (216 ns).
 That covers both synchronisers, the bridges and the FIFO pointers. The first
 access after a reset may come in the first cycle after the synchroniser
-releases it. The video ports accept a beat from the first ``pix_clk`` edge
-after ``pix_rst_n`` is released, and ``msg_in_ready`` rises within three
-``clk`` cycles of the release of ``rst_n``.
+releases it. The video ports accept a beat from the third ``pix_clk`` rising
+edge after both resets are high, because the pixel side leaves reset through
+its two-stage synchroniser. ``msg_in_ready`` rises within three ``clk`` cycles
+of the release of ``rst_n``.
 
 Crossings
 ---------

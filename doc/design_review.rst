@@ -1,0 +1,117 @@
+==========================
+Parisol-CMP design review
+==========================
+
+.. sectnum::
+
+Findings on the plan
+====================
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, for ordinary operation, limits and mode changes, and the budgets. The
+following table keeps each finding with its fix and the test or run that
+covers it. Bench runs are named by their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With "lane k reads B(k+1) when B(k) is filling", filling index 0 gives
+       lanes B1, B1, B2, B3, B4, so the newest frame in B5 is never searched.
+     - high
+     - Lane k reads B(k) when k < f and B(k+1) when k >= f, with f latched.
+     - RUN_R1; assertion that no two lanes read one bank
+   * - R2
+     - A backup 3 lines behind the program completes a frame during the
+       search, the live filling index moves, and offset, SAD, score and map
+       come from different frames.
+     - high
+     - Ring state, lane selects and each lane's t are latched at the analysis
+       start; the statistics bank comes from the latched copy.
+     - RUN_R2; assertion that the statistics bank is the winning lane's bank
+   * - R3
+     - A backup wait counted in lines breaks the scaled bound (1080p, P = 3,
+       2 lines late), and a backup that stops inside its last lines stalls
+       the results for ever.
+     - high
+     - The wait is a core-cycle deadline ``D``; on expiry the newest complete
+       frame is taken as t = 0 and the message is flagged late.
+     - RUN_R3; ``result_latency_scaled_cycles`` and
+       ``result_latency_2160p_cycles`` goals
+   * - R4
+     - One window every 8 cycles after the pass misses the budget, and
+       overlapping it with a pass that never stalls needs about 8,600 more
+       flip-flops.
+     - medium
+     - Holding buffer for one band of windows per level; the pass stalls
+       while it is full.
+     - RUN_R4
+   * - R5
+     - A long link stall kept banks held, so later frames were partly refused
+       and still made valid, and a new map overwrote the waiting message.
+     - medium
+     - Banks are released at the end of the statistics pass; whether a result
+       is taken is decided at its start; a frame with a refused write is bad.
+     - RUN_R5
+   * - R6
+     - A stopped backup with a still program keeps matching at t = 0 for ever.
+     - medium
+     - Each backup bank carries an age; banks older than four program frames
+       are not searchable.
+     - RUN_R6
+   * - R7
+     - 4096x2160 wraps the thumbnail past 512 words, and rasters under 320
+       pixels leave the SAD interior empty.
+     - low
+     - Raster packets outside the supported range are dropped and counted.
+     - RUN_R7
+   * - R8
+     - Turned by 90 degrees, the SRAM supply stripes run parallel to met5 and
+       no position on a regular met5 pitch joins both nets.
+     - high
+     - Each macro row is placed so its stripes lie under a dedicated met5
+       VSS and VDD pair, joined by a macro grid.
+     - power-grid stage (``check_power_grid``, via4 count per SRAM); static
+       IR drop at sign-off
+   * - R9
+     - Every east-west net between the lane channels crosses the central
+       channel, with at least 179 nets against about 114 met3 tracks.
+     - medium
+     - Program banks beside the front ends, narrow write buses, bank-local
+       address counters, chained lane results.
+     - global route of the first placed netlist; channel height in the
+       floorplan check
+   * - R10
+     - The east strip was packed to 70% while G3 sat at 20%.
+     - low
+     - Each region is sized from its own units' synthesized area.
+     - per-region utilization in the floorplan check; placement density map
+
+Findings of the second review
+=============================
+
+The following table keeps the cases of a second reading of the plan that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With ages counted in elapsed time, a backup that leads the program by
+       one line makes the four-frame-old bank "more than four frame periods
+       old", so a program delayed by four frames is never matched.
+     - high
+     - Each backup frame is tagged with the number of its co-timed program
+       frame, and the age is the analysed frame's number minus the tag.
+     - RUN_S1

@@ -1,0 +1,35 @@
+# =============================================================================
+# parisol_cmp.toml
+# Sign-off configuration of the compare engine
+# =============================================================================
+
+include = "signoff/parisol_cmp.limits.toml"
+design  = "design.json"
+
+# -----------------------------------------------------------------------------
+# Built files
+# -----------------------------------------------------------------------------
+
+[files]
+synth = "build/parisol_cmp/1_synth.v"
+odb   = "build/parisol_cmp/6_final.odb"
+gds   = "build/parisol_cmp/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Memories
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
