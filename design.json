@@ -21,6 +21,7 @@
     "rtl/pyramid_pixel_split.sv",
     "rtl/pyramid_scan.sv",
     "rtl/pyramid_score.sv",
+    "rtl/pyramid_select_four.sv",
     "rtl/pyramid_select.sv",
     "rtl/pyramid_square_rows.sv",
     "rtl/pyramid_window_bank.sv",

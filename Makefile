@@ -1,0 +1,162 @@
+# ============================================================================
+# Makefile
+# Implementation flow of parisol_cmp
+# ============================================================================
+
+DESIGN       := parisol_cmp
+THREADS      ?= 8
+
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+BUILD_DIR    := $(CURDIR)/build
+PLATFORM_DIR := $(BUILD_DIR)/platform
+RESULTS_DIR  := $(BUILD_DIR)/$(DESIGN)
+REPORTS_DIR  := $(RESULTS_DIR)/reports
+LOG_DIR      := $(RESULTS_DIR)/logs
+
+RTL_FILES    := $(shell jq -r '.files[]' design.json)
+SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
+
+OPENROAD     := openroad -no_init -no_splash -exit -threads $(THREADS)
+STA          := sta -no_init -exit
+
+.PHONY: all platform synth cells synth-timing floorplan pdn global-place place check-floorplan \
+        check-floorplan-bad ci-flow clean
+
+all: cells synth-timing
+
+# ============================================================================
+# Platform copy
+# ============================================================================
+
+platform: $(PLATFORM_DIR)/config.mk
+
+$(PLATFORM_DIR)/config.mk: scripts/make_platform.tcl
+	mkdir -p $(BUILD_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) scripts/make_platform.tcl
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(RESULTS_DIR)/1_synth.v
+
+# ORFS keeps its own work files under orfs/ and writes the netlist, database
+# and SDC beside the later stages
+$(RESULTS_DIR)/1_synth.v: $(PLATFORM_DIR)/config.mk $(RTL_FILES) design.json flow/config.mk constraints/func.sdc
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    PLATFORM_DIR=$(PLATFORM_DIR) \
+	    WORK_HOME=$(RESULTS_DIR)/orfs \
+	    RESULTS_DIR=$(RESULTS_DIR) \
+	    REPORTS_DIR=$(REPORTS_DIR) \
+	    LOG_DIR=$(LOG_DIR) \
+	    OBJECTS_DIR=$(RESULTS_DIR)/orfs/objects \
+	    NUM_CORES=$(THREADS) \
+	    synth > $(LOG_DIR)/synth.log 2>&1 || (tail -20 $(LOG_DIR)/synth.log; exit 1)
+	cp $(RESULTS_DIR)/1_2_yosys.v $@
+
+# ----------------------------------------------------------------------------
+# Cell count and unit areas
+# ----------------------------------------------------------------------------
+
+cells: $(REPORTS_DIR)/cells.txt
+	cat $<
+
+$(REPORTS_DIR)/cells.txt: $(RESULTS_DIR)/1_synth.v scripts/report_cells.tcl
+	DESIGN_NAME=$(DESIGN) NETLIST=$< REPORT=$@ \
+	LIBS="$(PLATFORM_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(PLATFORM_DIR)/sram/$(SRAM)_TT_1p8V_25C.lib" \
+	$(STA) scripts/report_cells.tcl > $(LOG_DIR)/cells.log 2>&1 || (tail $(LOG_DIR)/cells.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Ideal-clock timing in both modes
+# ----------------------------------------------------------------------------
+
+synth-timing: $(REPORTS_DIR)/synth_timing_func.txt $(REPORTS_DIR)/synth_timing_shift.txt
+
+$(REPORTS_DIR)/synth_timing_%.txt: $(RESULTS_DIR)/1_synth.v constraints/%.sdc scripts/report_synth_timing.tcl
+	DESIGN_NAME=$(DESIGN) NETLIST=$< SDC=constraints/$*.sdc REPORT=$@ \
+	LIBS="$(PLATFORM_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(PLATFORM_DIR)/sram/$(SRAM)_TT_1p8V_25C.lib" \
+	$(STA) scripts/report_synth_timing.tcl > $(LOG_DIR)/synth_timing_$*.log 2>&1 || (tail $(LOG_DIR)/synth_timing_$*.log; exit 1)
+	awk '/^max_delay\/setup group/ {group = $$0; sub(/.*group /, "", group); shown = 0} /\((MET|VIOLATED)\)$$/ && group != "" && !shown {print "$*", group, $$(NF-1), $$NF; shown = 1}' $@
+
+# ============================================================================
+# Physical stages
+# ============================================================================
+
+# The stages take the platform copy's views and rules, the netlist and the
+# SDC through flow/settings.tcl, which reads these directories
+STAGE_ENV = \
+    PLATFORM_DIR=$(PLATFORM_DIR) \
+    RESULTS_DIR=$(RESULTS_DIR) \
+    REPORTS_DIR=$(REPORTS_DIR)
+
+# stage SCRIPT LOG: one OpenROAD run, its log kept
+define stage
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(STAGE_ENV) $(OPENROAD) $(1) > $(LOG_DIR)/$(2).log 2>&1 || (tail -20 $(LOG_DIR)/$(2).log; exit 1)
+endef
+
+STAGE_INPUTS = $(PLATFORM_DIR)/config.mk flow/settings.tcl flow/corners.tcl constraints/func.sdc
+
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/1_synth.v flow/floorplan.tcl $(STAGE_INPUTS)
+	$(call stage,flow/floorplan.tcl,2_floorplan)
+	cat $(REPORTS_DIR)/floorplan.rpt
+
+pdn: $(RESULTS_DIR)/3_pdn.odb
+
+$(RESULTS_DIR)/3_pdn.odb: $(RESULTS_DIR)/2_floorplan.odb flow/pdn.tcl $(STAGE_INPUTS)
+	$(call stage,flow/pdn.tcl,3_pdn)
+	grep "^via4" $(LOG_DIR)/3_pdn.log
+
+# Global placement also fails on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal SRAM or an unconnected supply
+global-place: $(RESULTS_DIR)/4_1_global_place.odb
+
+$(RESULTS_DIR)/4_1_global_place.odb: $(RESULTS_DIR)/3_pdn.odb flow/global_place.tcl flow/scan.tcl $(STAGE_INPUTS)
+	$(call stage,flow/global_place.tcl,4_1_global_place)
+
+place: $(RESULTS_DIR)/4_place.odb
+
+$(RESULTS_DIR)/4_place.odb: $(RESULTS_DIR)/4_1_global_place.odb flow/place.tcl $(STAGE_INPUTS)
+	$(call stage,flow/place.tcl,4_place)
+	head -8 $(REPORTS_DIR)/place.rpt
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+CHECK_DB ?= $(RESULTS_DIR)/4_1_global_place.odb
+
+check-floorplan: $(CHECK_DB) scripts/check_floorplan.tcl flow/scan.tcl
+	$(STAGE_ENV) CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)|^floorplan check|rror" $(LOG_DIR)/check_floorplan.log; exit $$status
+
+# The check must fail on a copy with P0 moved by 5 um, and on one with P0
+# turned so that its controls face the core edge
+check-floorplan-bad: $(RESULTS_DIR)/4_1_global_place.odb scripts/check_floorplan.tcl scripts/spoil_floorplan.tcl
+	mkdir -p $(RESULTS_DIR)/spoiled
+	for spoil in moved turned; do \
+	    $(STAGE_ENV) SPOIL=$$spoil SPOILED_DB=$(RESULTS_DIR)/spoiled/$$spoil.odb \
+	        $(OPENROAD) scripts/spoil_floorplan.tcl > $(LOG_DIR)/spoil_$$spoil.log 2>&1 || exit 1; \
+	    if $(STAGE_ENV) CHECK_DB=$(RESULTS_DIR)/spoiled/$$spoil.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	            > $(LOG_DIR)/check_floorplan_$$spoil.log 2>&1; then \
+	        echo "check-floorplan passed the $$spoil copy"; exit 1; \
+	    fi; \
+	    echo "$$spoil copy:"; grep "^FAIL" $(LOG_DIR)/check_floorplan_$$spoil.log; \
+	done
+
+# CI: the flow through global placement, its checks and the floorplan check
+ci-flow: global-place check-floorplan check-floorplan-bad
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+
+clean:
+	rm -rf $(PLATFORM_DIR) $(RESULTS_DIR)
