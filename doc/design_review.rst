@@ -26,7 +26,7 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
        lanes B1, B1, B2, B3, B4, so the newest frame in B5 is never searched.
      - high
      - Lane k reads B(k) when k < f and B(k+1) when k >= f, with f latched.
-     - RUN_R1; assertion that no two lanes read one bank
+     - ``test=ring`` (24 frames, every ring position with five valid banks); assertion that no two lanes read one bank
    * - R2
      - A backup 3 lines behind the program completes a frame during the
        search, the live filling index moves, and offset, SAD, score and map
@@ -34,7 +34,7 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - high
      - Ring state, lane selects and each lane's t are latched at the analysis
        start; the statistics bank comes from the latched copy.
-     - RUN_R2; assertion that the statistics bank is the winning lane's bank
+     - ``test=trailing`` (3 lines behind at six ring positions), ``test=ring``; assertion that the statistics bank is the winning lane's bank
    * - R3
      - A backup wait counted in lines breaks the scaled bound (1080p, P = 3,
        2 lines late), and a backup that stops inside its last lines stalls
@@ -42,7 +42,7 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - high
      - The wait is a core-cycle deadline ``D``; on expiry the newest complete
        frame is taken as t = 0 and the message is flagged late.
-     - RUN_R3; ``result_latency_scaled_cycles`` and
+     - ``test=uhd`` (3 and 8 lines late), ``test=workload`` (0, 1 and 2 lines late, one cycle before, with and after, a backup stopping in its last lines); ``result_latency_scaled_cycles`` and
        ``result_latency_2160p_cycles`` goals
    * - R4
      - One window every 8 cycles after the pass misses the budget, and
@@ -51,26 +51,26 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - medium
      - Holding buffer for one band of windows per level; the pass stalls
        while it is full.
-     - RUN_R4
+     - ``test=uhd`` (statistics span from the ports, against 1,320 cycles plus the steps around it)
    * - R5
      - A long link stall kept banks held, so later frames were partly refused
        and still made valid, and a new map overwrote the waiting message.
      - medium
      - Banks are released at the end of the statistics pass; whether a result
        is taken is decided at its start; a frame with a refused write is bad.
-     - RUN_R5
+     - ``test=stall`` (``msg_out_ready`` low for 1.5 frames, drop count checked)
    * - R6
      - A stopped backup with a still program keeps matching at t = 0 for ever.
      - medium
      - Each backup bank carries an age; banks older than four program frames
        are not searchable.
-     - RUN_R6
+     - ``test=ring`` (backup stopped after a frame with a still program, restart)
    * - R7
      - 4096x2160 wraps the thumbnail past 512 words, and rasters under 320
        pixels leave the SAD interior empty.
      - low
      - Raster packets outside the supported range are dropped and counted.
-     - RUN_R7
+     - ``test=config`` (each raster limit and one step past, wrong counts, unknown types, early and missing last)
    * - R8
      - Turned by 90 degrees, the SRAM supply stripes run parallel to met5 and
        no position on a regular met5 pitch joins both nets.
@@ -114,4 +114,4 @@ The following table keeps the cases of a second reading of the plan that held.
      - high
      - Each backup frame is tagged with the number of its co-timed program
        frame, and the age is the analysed frame's number minus the tag.
-     - RUN_S1
+     - ``test=ring`` (backup one line ahead, program delayed by 0 to 4 frames)

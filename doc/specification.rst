@@ -342,9 +342,9 @@ Field               Bits    Default
 ``threshold``       8       179
 ==================  ======  =======================================
 
-A change of raster at activation invalidates every backup bank and both
-program banks, and the backup frame in progress is dropped without being
-counted. An analysis that is armed or running keeps its own latched copy.
+A change of raster at activation invalidates every backup bank, and the
+backup frame in progress is dropped without being counted. The program frame
+that starts there is written under the new raster. An analysis that is armed or running keeps its own latched copy.
 
 Result message
 ==============

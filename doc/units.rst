@@ -18,7 +18,7 @@ gives the tree.
 Module                     Instances  Job
 =========================  =========  ==================================================
 ``parisol_cmp``            1          top, reset synchronisers and bridges, wiring
-``reset_sync``             4          reset synchroniser with test bypass
+``reset_sync``             3          reset synchroniser with test bypass
 ``sync_2ff``               many       two-stage bit synchroniser
 ``clock_gate``             many       ``sky130_fd_sc_hd__sdlclkp`` wrapper
 ``sram_bank``              8          ``sky130_sram_2kbyte_1rw1r_32x512_8`` wrapper
@@ -41,7 +41,7 @@ unit's prefix (``pyramid_``, ``message_``).
 Resets
 ======
 
-The top module builds four resets. Every one is asserted asynchronously and
+The top module builds three resets. Every one is asserted asynchronously and
 released by a ``reset_sync`` in the named domain. With ``test_mode`` high each
 follows its input directly.
 
@@ -49,7 +49,6 @@ follows its input directly.
 Reset                  Domain     Asserted by
 =====================  =========  ======================================
 ``core_rst_n``         ``clk``    ``rst_n``
-``pixel_rst_n``        pixel      ``pix_rst_n``
 ``bridge_core_rst_n``  ``clk``    ``rst_n`` or ``pix_rst_n``
 ``bridge_pixel_rst_n`` pixel      ``rst_n`` or ``pix_rst_n``
 =====================  =========  ======================================

@@ -1,0 +1,282 @@
+// ============================================================================
+// stream_front_end.sv
+// Video input, frame checks and thumbnail reduction
+// ============================================================================
+
+module stream_front_end (
+    input  logic        pix_clk,
+    input  logic        bridge_pixel_rst_n,
+    input  logic        clk,
+    input  logic        bridge_core_rst_n,
+    input  logic        scan_en,
+    input  logic [79:0] video_data,
+    input  logic        video_valid,
+    input  logic        video_sof,
+    input  logic        video_sol,
+    // Supported rasters leave the upper bits of both fields at zero
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [15:0] config_line_pixels,
+    input  logic [15:0] config_frame_lines,
+    /* verilator lint_on UNUSEDSIGNAL */
+    /* verilator lint_off SYMRSVDWORD */
+    input  logic        abort,
+    /* verilator lint_on SYMRSVDWORD */
+    output logic        write_valid,
+    output logic        write_frame_first,
+    output logic        write_row_first,
+    output logic        write_row_last,
+    output logic [7:0]  write_pixel,
+    output logic        frame_start,
+    output logic        frame_done,
+    output logic        frame_bad
+);
+
+    // ------------------------------------------------------------------------
+    // Pixel side
+    // ------------------------------------------------------------------------
+
+    logic [79:0] input_data;
+    logic        input_sof;
+    logic        input_sol;
+    logic        input_valid;
+
+    always_ff @(posedge pix_clk) begin
+        input_data <= video_data;
+        input_sof  <= video_sof;
+        input_sol  <= video_sol;
+    end
+
+    always_ff @(posedge pix_clk or negedge bridge_pixel_rst_n) begin
+        if (!bridge_pixel_rst_n) begin
+            input_valid <= 1'b0;
+        end else begin
+            input_valid <= video_valid;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Crossing
+    // ------------------------------------------------------------------------
+
+    logic        read_valid;
+    logic [81:0] read_data;
+
+    async_fifo #(
+        .WIDTH (82)
+    ) u_fifo (
+        .write_clk    (pix_clk),
+        .write_rst_n  (bridge_pixel_rst_n),
+        .write_enable (input_valid),
+        .write_data   ({input_sof, input_sol, input_data}),
+        .read_clk     (clk),
+        .read_rst_n   (bridge_core_rst_n),
+        .scan_en      (scan_en),
+        .read_valid   (read_valid),
+        .read_data    (read_data)
+    );
+
+    // ------------------------------------------------------------------------
+    // Beat flags
+    // ------------------------------------------------------------------------
+
+    logic beat_valid;
+    logic beat_sof;
+    logic beat_sol;
+
+    always_ff @(posedge clk or negedge bridge_core_rst_n) begin
+        if (!bridge_core_rst_n) begin
+            beat_valid <= 1'b0;
+            beat_sof   <= 1'b0;
+            beat_sol   <= 1'b0;
+        end else begin
+            beat_valid <= read_valid;
+            if (read_valid) begin
+                beat_sof <= read_data[81];
+                beat_sol <= read_data[80];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame checks
+    // ------------------------------------------------------------------------
+
+    logic        in_frame;
+    logic [11:0] line;
+    logic [5:0]  segment;
+    logic [2:0]  beat;
+    logic        last_column;
+    logic        last_line;
+    logic        last_band;
+    logic        line_end;
+    logic        frame_close;
+    logic        bad;
+    logic        accept;
+    logic        accepted;
+    logic [5:0]  next_segment;
+    logic [5:0]  read_column;
+    logic [11:0] frame_lines_minus_one;
+
+    assign frame_lines_minus_one = config_frame_lines[11:0] - 12'd1;
+
+    // The position registers hold the last accepted beat, so a line has
+    // ended when they point at its last beat. The frame closes as the last
+    // beat of its last line is accepted.
+    assign line_end     = last_column & (beat == 3'd7);
+    assign bad          = beat_valid & in_frame & (beat_sof | (beat_sol ^ line_end));
+    assign accept       = beat_valid & (beat_sof | (in_frame & ~(beat_sol ^ line_end)));
+    assign frame_close  = accept & ~beat_sol & last_line & last_column & (beat == 3'd6);
+    assign next_segment = last_column ? 6'd0 : segment + 6'd1;
+
+    always_ff @(posedge clk or negedge bridge_core_rst_n) begin
+        if (!bridge_core_rst_n) begin
+            in_frame <= 1'b0;
+            line     <= '0;
+            segment  <= '0;
+            beat     <= '0;
+        end else begin
+            if (accept & beat_sof) begin
+                in_frame <= 1'b1;
+            end else if (abort | bad | frame_close) begin
+                in_frame <= 1'b0;
+            end
+
+            if (accept) begin
+                if (beat_sof) begin
+                    line <= '0;
+                end else if (beat_sol) begin
+                    line <= line + 12'd1;
+                end
+
+                if (beat_sof | beat_sol) begin
+                    segment <= '0;
+                end else if (beat == 3'd7) begin
+                    segment <= segment + 6'd1;
+                end
+
+                if (beat_sof | beat_sol) begin
+                    beat <= '0;
+                end else begin
+                    beat <= beat + 3'd1;
+                end
+            end
+        end
+    end
+
+    // Decodes against the live raster, registered off the beat path. Each
+    // is read at least seven beats after its inputs last changed, and so is
+    // the read column, which runs one segment ahead.
+    always_ff @(posedge clk or negedge bridge_core_rst_n) begin
+        if (!bridge_core_rst_n) begin
+            last_column <= 1'b0;
+            last_line   <= 1'b0;
+            last_band   <= 1'b0;
+            read_column <= '0;
+        end else begin
+            last_column <= segment == config_line_pixels[11:6] - 6'd1;
+            last_line   <= line == frame_lines_minus_one;
+            last_band   <= line[11:6] == frame_lines_minus_one[11:6];
+            read_column <= next_segment;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame events
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge bridge_core_rst_n) begin
+        if (!bridge_core_rst_n) begin
+            accepted    <= 1'b0;
+            frame_start <= 1'b0;
+            frame_bad   <= 1'b0;
+        end else begin
+            accepted    <= accept;
+            frame_start <= beat_valid & beat_sof;
+            frame_bad   <= bad & ~abort;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Averager
+    // ------------------------------------------------------------------------
+
+    logic        segment_last;
+    logic        segment_close;
+    logic [21:0] column_sum;
+    logic        column_valid;
+
+    assign segment_last  = beat == 3'd7;
+    assign segment_close = accepted & segment_last;
+
+    box_averager #(
+        .COLUMNS (60)
+    ) u_averager (
+        .clk             (clk),
+        .rst_n           (bridge_core_rst_n),
+        .scan_en         (scan_en),
+        .capture         (read_valid),
+        .pixels          (read_data[79:0]),
+        .advance         (beat_valid),
+        .beat_valid      (accepted),
+        .segment_first   (beat == 3'd0),
+        .segment_last    (segment_last),
+        .band_first_line (line[5:0] == 6'd0),
+        .column          (segment),
+        .read_column     (read_column),
+        .column_valid    (column_valid),
+        .column_sum      (column_sum)
+    );
+
+    // ------------------------------------------------------------------------
+    // Pixel position, held until the column sum is resolved
+    // ------------------------------------------------------------------------
+
+    logic emit;
+    logic pixel_last_band;
+    logic pixel_frame_first;
+    logic pixel_frame_last;
+    logic pixel_row_first;
+    logic pixel_row_last;
+
+    always_ff @(posedge clk or negedge bridge_core_rst_n) begin
+        if (!bridge_core_rst_n) begin
+            emit <= 1'b0;
+        end else if (abort) begin
+            emit <= 1'b0;
+        end else if (segment_close) begin
+            emit <= (line[5:0] == 6'd63) | last_line;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (segment_close) begin
+            pixel_last_band   <= last_band;
+            pixel_frame_first <= (line[11:6] == 6'd0) & (segment == 6'd0);
+            pixel_frame_last  <= last_line & last_column;
+            pixel_row_first   <= segment == 6'd0;
+            pixel_row_last    <= last_column;
+        end
+    end
+
+    thumbnail_writer u_writer (
+        .clk               (clk),
+        .rst_n             (bridge_core_rst_n),
+        .scan_en           (scan_en),
+        .last_lines_index  (frame_lines_minus_one[5:0]),
+        .start             (column_valid & emit),
+        .cancel            (abort),
+        .column_sum        (column_sum),
+        .last_band         (pixel_last_band),
+        .frame_first       (pixel_frame_first),
+        .frame_last        (pixel_frame_last),
+        .row_first         (pixel_row_first),
+        .row_last          (pixel_row_last),
+        .write_valid       (write_valid),
+        .write_frame_first (write_frame_first),
+        .write_row_first   (write_row_first),
+        .write_row_last    (write_row_last),
+        .write_pixel       (write_pixel),
+        .frame_done        (frame_done)
+    );
+
+endmodule
