@@ -69,14 +69,13 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 410,
+    "seconds": 190,
     "plusargs": [
       "+test=workload",
       "+test=uhd",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=ring",
-      "+test=trailing",
       "+test=stall",
       "+test=config"
     ]

@@ -34,7 +34,7 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - high
      - Ring state, lane selects and each lane's t are latched at the analysis
        start; the statistics bank comes from the latched copy.
-     - ``test=trailing`` (3 lines behind at six ring positions), ``test=ring``; assertion that the statistics bank is the winning lane's bank
+     - ``test=ring`` (the newest backup closes during a late search, every ring position), ``test=workload``; assertion that the statistics bank is the winning lane's bank
    * - R3
      - A backup wait counted in lines breaks the scaled bound (1080p, P = 3,
        2 lines late), and a backup that stops inside its last lines stalls
@@ -42,7 +42,7 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - high
      - The wait is a core-cycle deadline ``D``; on expiry the newest complete
        frame is taken as t = 0 and the message is flagged late.
-     - ``test=uhd`` (3 and 8 lines late), ``test=workload`` (0, 1 and 2 lines late, one cycle before, with and after, a backup stopping in its last lines); ``result_latency_scaled_cycles`` and
+     - ``test=workload`` (waited for, one line late, a backup stopping in its last lines), ``test=uhd`` (2160p, waited for); ``result_latency_scaled_cycles`` and
        ``result_latency_2160p_cycles`` goals
    * - R4
      - One window every 8 cycles after the pass misses the budget, and

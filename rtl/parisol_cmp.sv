@@ -4,7 +4,7 @@
 // ============================================================================
 
 module parisol_cmp #(
-    parameter int P = 5
+    parameter int P = 3
 ) (
     input  logic        pix_clk,
     input  logic        pix_rst_n,

@@ -1,0 +1,275 @@
+==============================
+Parisol-CMP floorplan datasheet
+==============================
+
+.. sectnum::
+
+The block is a single flat level with eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros in two rows of four, flush with the north and south core edges. The
+macros are turned by 90 degrees so that each one presents a single data-pin
+edge to a vertical data channel. The standard cells sit in a west strip (the
+front ends), two data channels G1 and G3 (bank ports and lanes), a central
+channel between the rows (lane 1 and the east-west traffic) and an east strip
+(selector, aligner, statistics, message unit, sequencer). Video pins are on the
+west edge and the message link on the east edge.
+
+The floorplan is built by ``flow/floorplan.tcl`` from the synthesized netlist.
+Every size below is computed by that script from the measured cell area and
+from the kit views, so the figures follow the netlist. The figures quoted are
+those of the present netlist (58,032 cells, 15,811 registers).
+
+Outline
+=======
+
+The starting utilization is the synthesized standard-cell area divided by the
+core area less the macros with their 10 um keep-out rings. A macro flush with a
+core edge loses the outer side of its ring, so each turned macro (416.54 um wide
+and 683.1 um tall) takes 436.54 x 693.1 um of the core.
+
+.. code-block:: text
+
+   A_core = A_cells / 0.48 + 8 x 436.54 x 693.1
+   H      = sqrt(A_core / 1.6), in whole rows of 2.72 um
+   W      = A_core / H, in whole sites of 0.46 um
+
+H is then moved by whole rows, nearest first, until the met5 straps of
+section 5 fit around the SRAM supply pairs. A core-to-die margin of four rows
+(10.88 um) at the north and south edges gives the router access to the port-1
+tie pins, which lie on the macros' outer short edges. The east and west margins
+are 22 sites (10.12 um).
+
+The following table gives the outline of the present netlist.
+
+==============================  ====================
+Quantity                        Value
+==============================  ====================
+Synthesized cell area           742,198 um2
+Core area                       3,966,654 um2
+SRAMs with keep-out rings       2,420,527 um2
+Starting utilization            0.480
+Core                            2,514.36 x 1,577.60 um
+Die                             2,534.60 x 1,599.36 um
+Aspect ratio                    1.594
+Central channel height          211.40 um
+==============================  ====================
+
+The cell area is 69% above the 0.44 mm2 of the plan, so the core is 1.2 times
+the planned 3.35 mm2 and the central channel is 211 um high instead of 80 um.
+
+SRAM placement
+==============
+
+Each macro is turned so that its port-0 data pins (``din0``, ``dout0``,
+``wmask0``, met4) face its data channel and its port-0 control pins (``csb0``,
+``web0``, ``clk0``, ``addr0[8:2]``, met3) sit on the short edge next to the
+central channel. The top row uses R90 and MXR90, the bottom row MYR90 and
+R270. The port-1 tie pins are then on the outer short edge and on the back
+edge.
+
+Every fourth met4 track is reserved for the chip (offset 0.46 um, pitch
+3.68 um). A reserved track outside the macro closer than 2 um to a data-pin
+edge would block the met4 access to those pins, so each column is stepped one
+site at a time away from its data channel until the nearest reserved track
+outside the macro is at least 2 um from the edge. The column positions before
+the step follow from the region widths of section 3.
+
+The following table gives the macro placement of the present netlist.
+
+=====  ======  ===  =======  =========  =========  =========  ==========
+Bank   Column  Row  Orient   Data side  x (um)     y (um)     Clearance
+=====  ======  ===  =======  =========  =========  =========  ==========
+P0     0       top  R90      east       152.140    905.380    2.18 um
+B1     1       top  MXR90    west       639.740    905.380    2.64 um
+B2     2       top  R90      east       1,075.820  905.380    2.18 um
+B3     3       top  MXR90    west       1,637.020  905.380    2.64 um
+P1     0       bot  MYR90    east       152.140    10.880     2.18 um
+B0     1       bot  R270     west       639.740    10.880     2.64 um
+B5     2       bot  MYR90    east       1,075.820  10.880     2.18 um
+B4     3       bot  R270     west       1,637.020  10.880     2.64 um
+=====  ======  ===  =======  =========  =========  =========  ==========
+
+Columns 1 and 2 are one keep-out ring apart, so the rings of B1 and B2 meet
+and no row is left between them. Rows are cut 10 um around every macro, row
+segments under 14 um are removed so that no cell lands beyond a tap's reach,
+and each ring carries a hard placement blockage for global placement.
+
+Regions
+=======
+
+The central channel's height is fixed by the outline. Its ends, over the outer
+columns, open onto the west and east strips and are counted with them. Its
+middle, over B1 and B2, is the lane 1 region. The four side strips share the
+width that the columns leave, in proportion to the synthesized area of their
+units, so that all four reach one utilization. The per-unit areas are summed
+from the netlist by instance name.
+
+The following table gives the regions of the present netlist.
+
+=======  ==============================================  ========  =========  ===========
+Region   Units                                           Width     Cells      Utilization
+=======  ==============================================  ========  =========  ===========
+West     both front ends                                 132.02    150,866    0.517
+G1       lane 0, bank ports P0, P1, B0, B1               51.06     41,455     0.515
+Channel  lane 1                                          873.08    30,063     0.180
+G3       lanes 2 to 4, bank ports B2 to B5               124.66    101,178    0.514
+East     selector, aligner, statistics, message unit,    460.92    418,637    0.516
+         sequencer, reset synchronisers
+=======  ==============================================  ========  =========  ===========
+
+Widths are in um and cell areas in um2. The channel width is its length over
+B1 and B2. The side regions run above the 0.48 target because the channel,
+211 um high, holds only lane 1 in its middle.
+
+Central channel
+===============
+
+The macro columns run from core edge to core edge, so every net that spans a
+column's centre line crosses the central channel. Half of the channel's
+horizontal met1 and met3 tracks (pitch 0.34 and 0.68 um) are given to these
+nets and the rest is left to the cells placed in the channel.
+
+.. code-block:: text
+
+   capacity = 0.5 x h x (1 / 0.34 + 1 / 0.68) = 2.206 nets per um of height
+
+The planned 120 nets need 54.4 um. The present channel of 211.4 um holds 466.
+After global placement the nets crossing the four column centre lines were
+counted as 344, 384, 336 and 699, so the channel at column 3 (B3 and B4)
+carries 1.5 times its share. Section 8 gives the placed figures.
+
+Power grid
+==========
+
+The grid is built by ``flow/pdn.tcl``. Block supply pins are the met5 straps.
+
+The following table gives the grid.
+
+========  ======  =======  ========  ==============================================
+Layer     Width   Pitch    Nets      Placement
+========  ======  =======  ========  ==============================================
+met1      0.48    2.72     VDD, VSS  rails on every row
+met4      1.60    29.44    VDD, VSS  VDD and VSS 14.72 apart, each midway between
+                                     two reserved tracks
+met5      1.60    40.80    VDD, VSS  VDD and VSS 20.40 apart, phase set by the
+                                     floorplan
+met5      1.74    pair     VSS, VDD  one pair over each end of each macro row
+========  ======  =======  ========  ==============================================
+
+Widths and pitches are in um. After the turn, each SRAM's met4 supply stripes
+(1.74 um wide, VSS 1.36 um and VDD 4.76 um from each short end) run east-west
+at the same offsets from either short end. Both macro rows are flush with the
+core, so the eight macros share four stripe pairs, at 3.93 um from each short
+end of each row. A dedicated met5 pair of the stripes' own width lies exactly
+over each stripe pair (3.4 um between centres, 1.66 um apart), and the macro
+grid places via4 along the full overlap.
+
+pdngen drops a strap that comes within one met5 track pitch (3.4 um) of another
+strap group, so a regular strap centre must stay 6.77 um clear of a pair's
+centre. The two pairs of one row are 675.24 um apart. With a regular pitch p
+the pair centres have p/2 - 13.54 um of play between straps, and the two ends
+of a row fall 2.04 um apart in phase at 40.8 um. The stock 27.2 um pitch
+leaves none, and 30.6 um leaves 1.76 um, less than 2.04 um. At 40.8 um the
+floorplan chooses the core height and the strap phase so that all four pairs
+fit.
+
+Every SRAM gets 254 via4 cuts on each VDD stripe and 258 on each VSS stripe.
+``check_power_grid`` passes on VDD and VSS after the grid, and again after the
+taps are placed.
+
+Pins
+====
+
+Pins are on met3 at the die edge, spread evenly over the core height with a
+gap of eight pin pitches between groups. The west edge carries 170 pins at a
+pitch of 8.16 um and the east edge 88 pins at 14.96 um. No pin is on met4, so
+none lies on a reserved track.
+
+The following table gives the pin order, north to south.
+
+=====  =======================================================================
+Edge   Order
+=====  =======================================================================
+West   ``pgm_data[79:0]``, ``pgm_valid``, ``pgm_sof``, ``pgm_sol``, then
+       ``pix_clk``, ``pix_rst_n``, ``scan_in[7]``, ``scan_out[7]``, then
+       ``bkp_sol``, ``bkp_sof``, ``bkp_valid``, ``bkp_data[0:79]``
+East   ``msg_in_data[31:0]``, ``msg_in_valid``, ``msg_in_last``,
+       ``msg_in_ready``, then ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in[0:6]``, ``scan_out[0:6]``, then ``msg_out_ready``,
+       ``msg_out_valid``, ``msg_out_last``, ``msg_out_data[0:31]``
+=====  =======================================================================
+
+The program stream is on the north half, beside P0, and the backup stream on
+the south half. The two halves mirror each other about the clock and test pins.
+
+Scan
+====
+
+``flow/scan.tcl`` swaps every flip-flop for the scan flip-flop of the same
+drive (``dfxtp`` to ``sdfxtp``, ``dfrtp`` to ``sdfrtp``, ``dfstp`` to
+``sdfstp``) before global placement and keeps its name. SCE and SCD stay open
+during global placement, because timing-driven placement rebuilds the
+Steiner tree of the 15,800-pin ``scan_en`` net at every repair step and stalls.
+After global placement every flop's clock is traced back through clock gates
+and buffers to its port, and each domain's flops are ordered along a Hilbert
+curve over the die. The core flops are cut into seven equal runs of the curve.
+Each chain starts at the end nearer its ``scan_in`` pin, and a synchroniser's
+first stage is moved off the end of a chain. ``scan_out`` is taken from its tie
+cell, which is removed when nothing else uses it.
+
+The following table gives the chains of the present netlist.
+
+=======  ========  ======  ======
+Chain    Clock     Flops   Pins
+=======  ========  ======  ======
+0 to 6   clk       2,042   east
+         or 2,043
+7        pix_clk   1,510   west
+=======  ========  ======  ======
+
+The seven core chains differ by one flop. OpenROAD's own ``scan_replace`` is
+not used, because it turns ``dfrtp`` into ``sdfrbp``.
+
+Placement
+=========
+
+``flow/global_place.tcl`` places the taps (14 um apart), applies
+one site of padding to each master in the kit rules' list and to the tie cell,
+and runs timing-driven global placement at a target density of 0.60 with both
+corners loaded. It then stitches the chains, connects the supplies of the new
+buffers and fails on an unconstrained endpoint, a constraint that matches
+nothing, an SRAM outside the core, off the grid, not turned, not fixed or
+overlapping another, or a supply pin without its net. ``flow/place.tcl``
+repeats the padding, runs ``repair_design``, legalises, runs setup and hold
+repair at both corners (hold margin 0.05 ns) and legalises again.
+
+Floorplan check
+===============
+
+``scripts/check_floorplan.tcl`` reads a placed database and holds it to the
+rules of this document. It fails on any of the following:
+
+* starting utilization outside 0.48 +- 0.005, or aspect ratio outside
+  1.6 +- 0.05,
+* a bank in the wrong orientation, its data pins off the data-channel side, its
+  controls on the core edge, a row not flush, a column not aligned, or a
+  reserved track closer than 2 um to a data-pin edge,
+* an SRAM supply stripe without a met5 strap of its net over it and via4 on it,
+* a row or, once legalised, a cell inside a keep-out ring, or a ring without a
+  hard blockage,
+* a side region planned more than 15% away from 0.48, the lane 1 region planned
+  above 0.48, or any region placed above 1.25 times the block's placed
+  utilization,
+* a central channel whose capacity is below the planned 120 nets or below the
+  nets that cross it,
+* a pin off its edge, out of order, on another layer than met2 or met3, on a
+  reserved track, or a port that no edge lists,
+* a reserved track without its obstruction, a supply shape on a reserved track,
+  a maximum routing layer other than met4, or a signal wire above it,
+* a flip-flop without scan, a scan flop off ``scan_en``, a chain that misses its
+  ``scan_out``, mixes clocks or ends on a synchroniser's first stage, a flop on
+  no chain, or core chains more than 10% apart.
+
+``make check-floorplan`` runs it on the global placement and
+``make check-floorplan-bad`` runs it on two spoiled copies, one with P0 moved
+5 um east and one with P0 mirrored so that its controls face the core edge, and
+fails unless the check fails on both.
