@@ -10,9 +10,13 @@ FLOW_HOME    ?= /opt/orfs/flow
 PDK_ROOT     ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
+# Top-level parameters for synthesis, as ORFS reads them ("P 3")
+VERILOG_TOP_PARAMS ?=
+export VERILOG_TOP_PARAMS
+
 BUILD_DIR    := $(CURDIR)/build
 PLATFORM_DIR := $(BUILD_DIR)/platform
-RESULTS_DIR  := $(BUILD_DIR)/$(DESIGN)
+RESULTS_DIR  ?= $(BUILD_DIR)/$(DESIGN)
 REPORTS_DIR  := $(RESULTS_DIR)/reports
 LOG_DIR      := $(RESULTS_DIR)/logs
 
@@ -23,7 +27,8 @@ OPENROAD     := openroad -no_init -no_splash -exit -threads $(THREADS)
 STA          := sta -no_init -exit
 
 .PHONY: all platform synth cells synth-timing floorplan pdn global-place place check-floorplan \
-        check-floorplan-bad ci-flow clean
+        check-floorplan-bad ci-flow clean \
+        sizing signoff-function signoff-early ci
 
 all: cells synth-timing
 
@@ -58,6 +63,21 @@ $(RESULTS_DIR)/1_synth.v: $(PLATFORM_DIR)/config.mk $(RTL_FILES) design.json flo
 	    NUM_CORES=$(THREADS) \
 	    synth > $(LOG_DIR)/synth.log 2>&1 || (tail -20 $(LOG_DIR)/synth.log; exit 1)
 	cp $(RESULTS_DIR)/1_2_yosys.v $@
+
+# ----------------------------------------------------------------------------
+# Sizing: synthesis at each horizontal search width of the allowed range
+# ----------------------------------------------------------------------------
+
+SIZING_P ?= 3 4 5
+
+sizing: $(foreach p,$(SIZING_P),sizing-$(p))
+	for p in $(SIZING_P); do \
+	    printf "P = %s  " $$p; grep "^Logic cells" $(BUILD_DIR)/sizing/P$$p/reports/cells.txt; \
+	done
+
+sizing-%: $(PLATFORM_DIR)/config.mk
+	$(MAKE) --no-print-directory cells RESULTS_DIR=$(BUILD_DIR)/sizing/P$* VERILOG_TOP_PARAMS="P $*" \
+	    > $(BUILD_DIR)/sizing/P$*.log 2>&1 || (tail -20 $(BUILD_DIR)/sizing/P$*.log; exit 1)
 
 # ----------------------------------------------------------------------------
 # Cell count and unit areas
@@ -153,6 +173,28 @@ check-floorplan-bad: $(RESULTS_DIR)/4_1_global_place.odb scripts/check_floorplan
 
 # CI: the flow through global placement, its checks and the floorplan check
 ci-flow: global-place check-floorplan check-floorplan-bad
+
+# ============================================================================
+# Sign-off runs
+# ============================================================================
+
+SIGNOFF      := signoff run signoff/$(DESIGN).toml
+SIGNOFF_LOGS := $(BUILD_DIR)/signoff_logs
+
+# Function checks on the sources: lock, design, bench and mutants
+signoff-function:
+	mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) --only lock,design,bench,mutants > $(SIGNOFF_LOGS)/function.log 2>&1; \
+	    status=$$?; tail -40 $(SIGNOFF_LOGS)/function.log; exit $$status
+
+# Constraints and taps on the globally placed database, every mode and corner
+signoff-early: $(RESULTS_DIR)/4_1_global_place.odb
+	mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) --early $(RESULTS_DIR)/4_1_global_place.odb > $(SIGNOFF_LOGS)/early.log 2>&1; \
+	    status=$$?; tail -40 $(SIGNOFF_LOGS)/early.log; exit $$status
+
+# The test command: every check that CI runs
+ci: signoff-function ci-flow signoff-early
 
 # ============================================================================
 # Housekeeping

@@ -69,7 +69,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 190,
+    "seconds": 210,
     "plusargs": [
       "+test=workload",
       "+test=uhd",

@@ -691,7 +691,7 @@ module parisol_cmp_tb;
         localparam int FRAMES = 8;
         localparam int LINE   = 244;
         int        pdelay [FRAMES]  = '{0, 1, 0, 2, 1, 0, 1, 2};
-        int        offset [FRAMES]  = '{0, 0, 100, LINE, -1, 1, 0, 0};
+        int        offset [FRAMES]  = '{0, 0, 100, LINE, -1, 1, 0, 100};
         int        shift_y [FRAMES];
         int        shift_x [FRAMES];
         longint    period;
@@ -711,6 +711,9 @@ module parisol_cmp_tb;
         for (int k = 0; k < FRAMES; k++) begin
             shift_y[k] = random_range(-2, 2);
             shift_x[k] = random_range(-2, 2);
+            if (k == 5) begin
+                shift_x[k] = 2;
+            end
             frame = new_frame(first + k * period, 1920, 1080, LINE - 240, k - pdelay[k]);
             program_stream.push(frame);
             program_frames[k] = frame;
@@ -751,6 +754,15 @@ module parisol_cmp_tb;
         wait_edge(program_frames[5].line_start(500));
         send_constants(6000, 30000);
 
+        // Frame 7 waits for its backup with dx 2 while a short program frame
+        // starts and applies a dx limit of 0. The waiting analysis must keep 2.
+        wait_edge(program_frames[7].line_start(500));
+        send_search(2, 0, 'b11111);
+        frame = new_frame(program_frames[7].line_start(1080) + 40, 1920, 1080, LINE - 240, 8);
+        frame.stop_line = 0;
+        frame.stop_beat = 20;
+        program_stream.push(frame);
+
         drain(20000);
         $display("FIGURE result_latency_scaled_cycles %0d", worst_scaled_latency);
     endtask
@@ -761,6 +773,7 @@ module parisol_cmp_tb;
 
     // One frame on the defaults after reset. The backup trails by one line
     // (538 cycles against a deadline of 1,068), so the analysis waits for it.
+    // The backup is degraded so that the map values spread well below 255.
     task automatic test_uhd();
         localparam int LINE = 484;
         longint    period;
@@ -781,6 +794,7 @@ module parisol_cmp_tb;
         backup_frame = new_frame(first + LINE, 3840, 2160, LINE - 480, 0);
         backup_frame.shift_y = 1;
         backup_frame.shift_x = -2;
+        backup_frame.degrade = 64;
         backup_stream.push(backup_frame);
         intent[0] = match_intent(0, 0, 1, -2);
 
@@ -1050,6 +1064,16 @@ module parisol_cmp_tb;
         send_packet('h05, 32'h0000_0001);
         send_packet('h81, 32'h0000_0001);
         send_packet('hFF, 32'h0000_0001);
+
+        // Unknown types whose payload would pass for the type in [25:24]
+        send_packet('h05, {16'd2160, 16'd3840});
+        send_packet('h06, 32'h0000_0000);
+        send_packet('h07, {16'd1, 16'd1});
+        send_packet('h0C, {8'd1, 8'd2, 8'd3, 8'd4});
+        send_packet('h14, {8'd1, 8'd2, 8'd3, 8'd4});
+        send_packet('h24, {8'd1, 8'd2, 8'd3, 8'd4});
+        send_packet('h44, {8'd1, 8'd2, 8'd3, 8'd4});
+        send_packet('h84, {8'd1, 8'd2, 8'd3, 8'd4});
         push_word({8'd4, 8'd0, 16'd0}, 1'b0, 0);
         push_word(32'h1234_5678, 1'b1, 0);
         push_word({8'd4, 8'd0, 16'd2}, 1'b0, 0);
@@ -1108,6 +1132,14 @@ module parisol_cmp_tb;
                     frame.style         = STYLE_FLAT;
                     program_frame.style = STYLE_FLAT;
                 end
+                8: begin
+                    frame.style         = STYLE_FLAT;
+                    frame.noise         = 0;
+                    frame.shift_y       = 0;
+                    frame.shift_x       = 0;
+                    program_frame.style = STYLE_FLAT;
+                    program_frame.noise = 0;
+                end
                 default: ;
             endcase
             program_stream.push(program_frame);
@@ -1131,6 +1163,25 @@ module parisol_cmp_tb;
             start += (k == 4) ? longint'(200 + 8) * LINE : period;
         end
 
+        // Flat frame 8 ties every candidate of t = 0 on SAD
+        intent[8] = match_intent(0, 0, 0, 0);
+
+        // Two backup frames co-timed with one slow program frame share its
+        // tag, so both banks reach the selector with t = 0 and an SAD of 0.
+        // The offset (0, 1) must win on distance over (-1, -1).
+        program_frame = new_frame(start, 320, 257, 60, 420);
+        program_frame.noise = 0;
+        program_stream.push(program_frame);
+        for (int copy = 0; copy < 2; copy++) begin
+            frame = new_frame(start - LINE - 4 + copy * 258 * LINE, 320, 257, 4, 420);
+            frame.noise   = 0;
+            frame.shift_y = (copy == 0) ? -1 : 0;
+            frame.shift_x = (copy == 0) ? -1 : 1;
+            backup_stream.push(frame);
+        end
+        intent[9] = match_intent(0, 0, 0, 1);
+        start += longint'(257 + 8) * 100;
+
         // Widest raster with the fewest lines, backup just behind
         wait_edge(start - 100 * LINE);
         send_raster(3840, 257);
@@ -1139,7 +1190,7 @@ module parisol_cmp_tb;
         frame = new_frame(start + 2, 3840, 257, 8, 400);
         frame.shift_x = 2;
         backup_stream.push(frame);
-        intent[9] = match_intent(0, 0, 0, 2);
+        intent[10] = match_intent(0, 0, 0, 2);
         start += longint'(257 + 8) * 488;
 
         // Narrowest raster with the most lines
@@ -1150,7 +1201,7 @@ module parisol_cmp_tb;
         frame = new_frame(start + 3, 320, 2160, 2, 410);
         frame.shift_y = -2;
         backup_stream.push(frame);
-        intent[10] = match_intent(0, 0, -2, 0);
+        intent[11] = match_intent(0, 0, -2, 0);
         drain(20000);
     endtask
 
