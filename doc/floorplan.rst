@@ -16,7 +16,7 @@ west edge and the message link on the east edge.
 The floorplan is built by ``flow/floorplan.tcl`` from the synthesized netlist.
 Every size below is computed by that script from the measured cell area and
 from the kit views, so the figures follow the netlist. The figures quoted are
-those of the present netlist (58,032 cells, 15,811 registers).
+those of the present netlist at P = 3 (49,451 logic cells and 3,696 buffers).
 
 Outline
 =======
@@ -43,18 +43,18 @@ The following table gives the outline of the present netlist.
 ==============================  ====================
 Quantity                        Value
 ==============================  ====================
-Synthesized cell area           742,198 um2
-Core area                       3,966,654 um2
+Synthesized cell area           696,289 um2
+Core area                       3,871,148 um2
 SRAMs with keep-out rings       2,420,527 um2
 Starting utilization            0.480
-Core                            2,514.36 x 1,577.60 um
-Die                             2,534.60 x 1,599.36 um
-Aspect ratio                    1.594
-Central channel height          211.40 um
+Core                            2,488.14 x 1,555.84 um
+Die                             2,508.38 x 1,577.60 um
+Aspect ratio                    1.599
+Central channel height          189.64 um
 ==============================  ====================
 
-The cell area is 69% above the 0.44 mm2 of the plan, so the core is 1.2 times
-the planned 3.35 mm2 and the central channel is 211 um high instead of 80 um.
+The cell area is 58% above the 0.44 mm2 of the plan, so the core is 1.16 times
+the planned 3.35 mm2 and the central channel is 190 um high instead of 80 um.
 
 SRAM placement
 ==============
@@ -78,14 +78,14 @@ The following table gives the macro placement of the present netlist.
 =====  ======  ===  =======  =========  =========  =========  ==========
 Bank   Column  Row  Orient   Data side  x (um)     y (um)     Clearance
 =====  ======  ===  =======  =========  =========  =========  ==========
-P0     0       top  R90      east       152.140    905.380    2.18 um
-B1     1       top  MXR90    west       639.740    905.380    2.64 um
-B2     2       top  R90      east       1,075.820  905.380    2.18 um
-B3     3       top  MXR90    west       1,637.020  905.380    2.64 um
-P1     0       bot  MYR90    east       152.140    10.880     2.18 um
-B0     1       bot  R270     west       639.740    10.880     2.64 um
+P0     0       top  R90      east       163.180    883.620    2.18 um
+B1     1       top  MXR90    west       640.660    883.620    3.56 um
+B2     2       top  R90      east       1,075.820  883.620    2.18 um
+B3     3       top  MXR90    west       1,603.440  883.620    2.18 um
+P1     0       bot  MYR90    east       163.180    10.880     2.18 um
+B0     1       bot  R270     west       640.660    10.880     3.56 um
 B5     2       bot  MYR90    east       1,075.820  10.880     2.18 um
-B4     3       bot  R270     west       1,637.020  10.880     2.64 um
+B4     3       bot  R270     west       1,603.440  10.880     2.18 um
 =====  ======  ===  =======  =========  =========  =========  ==========
 
 Columns 1 and 2 are one keep-out ring apart, so the rings of B1 and B2 meet
@@ -108,17 +108,17 @@ The following table gives the regions of the present netlist.
 =======  ==============================================  ========  =========  ===========
 Region   Units                                           Width     Cells      Utilization
 =======  ==============================================  ========  =========  ===========
-West     both front ends                                 132.02    150,866    0.517
-G1       lane 0, bank ports P0, P1, B0, B1               51.06     41,455     0.515
-Channel  lane 1                                          873.08    30,063     0.180
-G3       lanes 2 to 4, bank ports B2 to B5               124.66    101,178    0.514
-East     selector, aligner, statistics, message unit,    460.92    418,637    0.516
+West     both front ends                                 143.06    155,419    0.524
+G1       lane 0, bank ports P0, P1, B0, B1               40.94     31,464     0.494
+Channel  lane 1                                          873.08    20,285     0.137
+G3       lanes 2 to 4, bank ports B2 to B5               91.08     71,840     0.507
+East     selector, aligner, statistics, message unit,    468.28    417,282    0.520
          sequencer, reset synchronisers
 =======  ==============================================  ========  =========  ===========
 
 Widths are in um and cell areas in um2. The channel width is its length over
 B1 and B2. The side regions run above the 0.48 target because the channel,
-211 um high, holds only lane 1 in its middle.
+190 um high, holds only lane 1 in its middle.
 
 Central channel
 ===============
@@ -216,6 +216,15 @@ Each chain starts at the end nearer its ``scan_in`` pin, and a synchroniser's
 first stage is moved off the end of a chain. ``scan_out`` is taken from its tie
 cell, which is removed when nothing else uses it.
 
+``scan_en`` then drives every scan flop and clock gate, about 15,800 pins.
+The resizer buffers a net this wide as one chain along its Steiner tree
+(70 stages, 33 ns at the slow corner against the 12.12 ns bound), so the
+script builds the tree itself. The loads in Hilbert order are cut into groups
+of 20, each group gets a ``buf_8`` at its centre, and the buffers are grouped
+again until the port drives one group. The present netlist gets three levels
+and a port load of two buffers, and after ``repair_design`` the worst
+``scan_en`` path has 1.11 ns of slack.
+
 The following table gives the chains of the present netlist.
 
 =======  ========  ======  ======
@@ -235,7 +244,9 @@ Placement
 ``flow/global_place.tcl`` places the taps (14 um apart), applies
 one site of padding to each master in the kit rules' list and to the tie cell,
 and runs timing-driven global placement at a target density of 0.60 with both
-corners loaded. It then stitches the chains, connects the supplies of the new
+corners loaded. Routability mode is not used: on the present netlist it ran
+eleven inflation rounds at a weighted congestion of 1.21 to 1.26 without
+converging, so congestion is left to the global route. It then stitches the chains, connects the supplies of the new
 buffers and fails on an unconstrained endpoint, a constraint that matches
 nothing, an SRAM outside the core, off the grid, not turned, not fixed or
 overlapping another, or a supply pin without its net. ``flow/place.tcl``

@@ -1,0 +1,15 @@
+# ============================================================================
+# corners.tcl
+# Slow and fast Liberty views and wire parasitics
+# ============================================================================
+
+set_thread_count 8
+
+define_corners $slow_corner $fast_corner
+foreach lib [list $platform_dir/lib/sky130_fd_sc_hd__$slow_corner.lib {*}$sram_libs] {
+    read_liberty -corner $slow_corner $lib
+}
+foreach lib [list $platform_dir/lib/sky130_fd_sc_hd__$fast_corner.lib {*}$sram_libs] {
+    read_liberty -corner $fast_corner $lib
+}
+

@@ -1,0 +1,258 @@
+# ============================================================================
+# scan.tcl
+# Scan flop swap and chain stitching by location
+# ============================================================================
+
+# OpenROAD's scan_replace turns dfrtp into sdfrbp and its chain builder
+# mixes clocks, so flops are swapped and chains stitched here in odb.
+
+# ----------------------------------------------------------------------------
+# Flop swap
+# ----------------------------------------------------------------------------
+
+# Every flop takes the scan twin of its own drive strength and keeps its name
+# and connections. SCD and SCE stay open until stitching, because timing-driven
+# placement rebuilds the Steiner tree of a 15,000-pin scan_en net at every
+# repair step and stalls.
+proc scan_replace_flops {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set count 0
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![regexp {^(.*__)(e?df\w+)$} $master_name -> prefix flop]} {
+            continue
+        }
+        set scan_master [$db findMaster ${prefix}s$flop]
+        if {$scan_master eq "NULL"} {
+            error "$master_name on [$inst getName] has no scan twin"
+        }
+        set name [$inst getName]
+        set scan [odb::dbInst_create $block $scan_master ${name}_scan]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                [$scan findITerm [[$iterm getMTerm] getName]] connect $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        $scan rename $name
+        incr count
+    }
+    puts "scan: $count flops swapped"
+}
+
+# ----------------------------------------------------------------------------
+# Clock of each scan flop
+# ----------------------------------------------------------------------------
+
+# Follows CLK back through clock gates and buffers to a clock port
+proc scan_clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set next [$cell findITerm CLK]
+        if {$next eq "NULL"} {
+            set next [$cell findITerm A]
+        }
+        if {$next eq "NULL"} {
+            return ""
+        }
+        set net [$next getNet]
+    }
+    return ""
+}
+
+# Centre of an odb box or rectangle, in database units
+proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ----------------------------------------------------------------------------
+# Hilbert order
+# ----------------------------------------------------------------------------
+
+# Index of cell (x, y) on a Hilbert curve over a 2^order grid, so that flops
+# close on the curve are close on the die
+proc hilbert_index {x y order} {
+    set size [expr {1 << $order}]
+    set index 0
+    for {set side [expr {1 << ($order - 1)}]} {$side > 0} {set side [expr {$side >> 1}]} {
+        set rx [expr {($x & $side) > 0}]
+        set ry [expr {($y & $side) > 0}]
+        set index [expr {$index + $side * $side * ((3 * $rx) ^ $ry)}]
+        if {!$ry} {
+            if {$rx} {
+                set x [expr {$size - 1 - $x}]
+                set y [expr {$size - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# Resizer buffers a net this wide as one long chain along its Steiner tree
+# (about 70 stages, 33 ns at the slow corner), so scan_en gets a tree here.
+# Loads in Hilbert order are cut into groups of the set fanout, each group
+# gets a buffer at its centre, and the buffers are grouped again until the
+# port drives no more than one group.
+proc scan_enable_tree {} {
+    global scan_enable_fanout scan_enable_buffer
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set span [expr {max([$die dx], [$die dy])}]
+    set master [[ord::get_db] findMaster $scan_enable_buffer]
+    set root [[$block findBTerm scan_en] getNet]
+    set loads [$root getITerms]
+    set level 0
+    while {[llength $loads] > $scan_enable_fanout} {
+        set ordered {}
+        foreach iterm $loads {
+            lassign [box_centre [[$iterm getInst] getBBox]] x y
+            set curve_x [expr {int(1023.0 * ($x - [$die xMin]) / $span)}]
+            set curve_y [expr {int(1023.0 * ($y - [$die yMin]) / $span)}]
+            lappend ordered [list [hilbert_index $curve_x $curve_y 10] $iterm $x $y]
+        }
+        set ordered [lsort -integer -index 0 $ordered]
+        set groups [expr {([llength $ordered] + $scan_enable_fanout - 1) / $scan_enable_fanout}]
+        set drivers {}
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $ordered [expr {$group * [llength $ordered] / $groups}] \
+                [expr {($group + 1) * [llength $ordered] / $groups - 1}]]
+            set name "scan_enable_${level}_$group"
+            set buffer [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block $name]
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                set iterm [lindex $member 1]
+                $iterm disconnect
+                $iterm connect $net
+                incr sum_x [lindex $member 2]
+                incr sum_y [lindex $member 3]
+            }
+            [$buffer findITerm X] connect $net
+            [$buffer findITerm A] connect $root
+            $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $buffer setPlacementStatus PLACED
+            lappend drivers [$buffer findITerm A]
+        }
+        set loads $drivers
+        incr level
+    }
+    puts "scan: scan_en tree of $level levels, [llength $loads] loads on the port"
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+proc scan_stitch_chains {} {
+    global scan_chains scan_pixel_chain sync_first_stage
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set span [expr {max([$die dx], [$die dy])}]
+    set enable [[$block findBTerm scan_en] getNet]
+
+    # Flops by clock, in Hilbert order of their placed centres
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] eq "NULL"} {
+            continue
+        }
+        [$inst findITerm SCE] connect $enable
+        set port [scan_clock_port $inst]
+        if {$port ni {clk pix_clk}} {
+            error "scan flop [$inst getName] is clocked from '$port'"
+        }
+        lassign [box_centre [$inst getBBox]] x y
+        set x [expr {int(1023.0 * ($x - [$die xMin]) / $span)}]
+        set y [expr {int(1023.0 * ($y - [$die yMin]) / $span)}]
+        lappend flops($port) [list [hilbert_index $x $y 10] $inst]
+    }
+    set pixel [lmap entry [lsort -integer -index 0 $flops(pix_clk)] {lindex $entry 1}]
+    set core  [lmap entry [lsort -integer -index 0 $flops(clk)] {lindex $entry 1}]
+
+    # Core flops cut into equal runs of the curve, one per chain
+    set core_chains [expr {$scan_chains - 1}]
+    set total [llength $core]
+    set start 0
+    for {set chain 0} {$chain < $core_chains} {incr chain} {
+        set end [expr {($chain + 1) * $total / $core_chains}]
+        set members($chain) [lrange $core $start [expr {$end - 1}]]
+        set start $end
+    }
+    set members($scan_pixel_chain) $pixel
+
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set scan_in  [$block findBTerm "scan_in\[$chain\]"]
+        set scan_out [$block findBTerm "scan_out\[$chain\]"]
+        set chain_flops $members($chain)
+
+        # Run the chain from the end nearer its scan_in pin
+        lassign [box_centre [$scan_in getBBox]] pin_x pin_y
+        lassign [box_centre [[lindex $chain_flops 0] getBBox]] first_x first_y
+        lassign [box_centre [[lindex $chain_flops end] getBBox]] last_x last_y
+        if {abs($last_x - $pin_x) + abs($last_y - $pin_y) < abs($first_x - $pin_x) + abs($first_y - $pin_y)} {
+            set chain_flops [lreverse $chain_flops]
+        }
+
+        # A synchroniser's first stage never drives scan_out
+        set index [expr {[llength $chain_flops] - 1}]
+        while {[string match $sync_first_stage [[lindex $chain_flops $index] getName]]} {
+            incr index -1
+        }
+        set tail [lindex $chain_flops $index]
+        set chain_flops [lreplace $chain_flops $index $index]
+        lappend chain_flops $tail
+
+        # scan_in to the first SCD, each Q to the next SCD
+        set net [$scan_in getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_in_$chain"]
+            $scan_in connect $net
+        }
+        foreach inst $chain_flops {
+            [$inst findITerm SCD] connect $net
+            set q [$inst findITerm Q]
+            set net [$q getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+                $q connect $net
+            }
+        }
+
+        # scan_out leaves its tie cell for the last Q
+        set tied [$scan_out getNet]
+        $scan_out disconnect
+        $scan_out connect $net
+        if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+            set tie [[lindex [$tied getITerms] 0] getInst]
+            odb::dbNet_destroy $tied
+            set used 0
+            foreach iterm [$tie getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    set used 1
+                }
+            }
+            if {!$used} {
+                odb::dbInst_destroy $tie
+            }
+        }
+        puts [format "scan: chain %d %-8s %6d flops" $chain \
+            [expr {$chain == $scan_pixel_chain ? "pix_clk" : "clk"}] [llength $chain_flops]]
+    }
+
+    scan_enable_tree
+}

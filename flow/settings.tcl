@@ -1,0 +1,190 @@
+# ============================================================================
+# settings.tcl
+# Floorplan, power grid, scan and placement settings
+# ============================================================================
+
+set project_dir [file dirname $flow_dir]
+set design_name parisol_cmp
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set build_dir    $project_dir/build
+set platform_dir [setting_from_env PLATFORM_DIR $build_dir/platform]
+set results_dir  [setting_from_env RESULTS_DIR $build_dir/$design_name]
+set reports_dir  [setting_from_env REPORTS_DIR $results_dir/reports]
+set netlist      [setting_from_env NETLIST $results_dir/1_synth.v]
+set sdc_files    [setting_from_env SDC_FILES $project_dir/constraints/func.sdc]
+file mkdir $results_dir $reports_dir
+
+# Kit rules of the platform copy, one NAME=value a line, kept as lower-case
+# variables: max_routing_layer, grid_layer, reserved_met4_offset,
+# reserved_met4_pitch, padding_cells and the rest
+set rules_file [open $platform_dir/rules/rules.env]
+foreach line [split [read $rules_file] "\n"] {
+    if {[regexp {^(\w+)=(.*)$} $line -> key value]} {
+        set [string tolower $key] [string trim $value {"}]
+    }
+}
+close $rules_file
+
+set tech_lef  $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef  $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_lefs [glob $platform_dir/sram/*.lef]
+set sram_libs [glob $platform_dir/sram/*.lib]
+set rc_file   $platform_dir/setRC.tcl
+
+# The flow leaves scan_en and test_mode free so shift paths get hold repair
+set ::env(SDC_TEST_PINS_FREE) 1
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+set slow_corner        ss_100C_1v60
+set fast_corner        ff_n40C_1v95
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set start_utilization  0.48
+set aspect_ratio       1.6
+set aspect_tolerance   0.05
+set macro_halo         10.0
+set die_margin_rows    4
+set die_margin_sites   22
+set row_min_width      14.0
+set sram_master        sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Nets planned across the central channel, and the share of the channel's
+# horizontal met1 and met3 tracks they may take
+set channel_nets       120
+set channel_track_share 0.5
+
+# Clearance kept from every SRAM data-pin edge to a reserved met4 track
+set reserved_layer     met4
+set reserved_clearance 2.0
+
+# Bank placement: column, row, and the side that faces the data channel.
+# Columns run west to east, row 0 is the south row.
+set bank_slots {
+    P0 0 1 east
+    B1 1 1 west
+    B2 2 1 east
+    B3 3 1 west
+    P1 0 0 east
+    B0 1 0 west
+    B5 2 0 east
+    B4 3 0 west
+}
+
+# Orientation by row and data side, so port 0's control pins sit on the
+# corner beside the central channel
+set bank_orient {
+    1,east R90
+    1,west MXR90
+    0,east MYR90
+    0,west R270
+}
+
+# Instance patterns of each bank's SRAM
+set bank_patterns {
+    P0 g_program_bank?0?*
+    P1 g_program_bank?1?*
+    B0 g_backup_bank?0?*
+    B1 g_backup_bank?1?*
+    B2 g_backup_bank?2?*
+    B3 g_backup_bank?3?*
+    B4 g_backup_bank?4?*
+    B5 g_backup_bank?5?*
+}
+
+# Units of each region, as instance patterns with escapes removed. The east
+# strip takes the rest: selector, aligner, statistics, message unit,
+# sequencer and the reset synchronisers.
+set region_units {
+    west    {u_program_front_end* u_backup_front_end*}
+    g1      {g_lane?0?* g_program_bank?0?* g_program_bank?1?* g_backup_bank?0?* g_backup_bank?1?*}
+    channel {g_lane?1?*}
+    g3      {g_lane?2?* g_lane?3?* g_lane?4?* g_backup_bank?2?* g_backup_bank?3?* g_backup_bank?4?* g_backup_bank?5?*}
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer          met3
+set pin_group_gap      8
+
+# West edge, north to south, then east edge, north to south
+set west_pins {
+    {pgm_data[79:0] pgm_valid pgm_sof pgm_sol}
+    {pix_clk pix_rst_n scan_in[7] scan_out[7]}
+    {bkp_sol bkp_sof bkp_valid bkp_data[0:79]}
+}
+set east_pins {
+    {msg_in_data[31:0] msg_in_valid msg_in_last msg_in_ready}
+    {clk rst_n scan_en test_mode scan_in[0:6] scan_out[0:6]}
+    {msg_out_ready msg_out_valid msg_out_last msg_out_data[0:31]}
+}
+
+# Expands name[a:b] into its bits, in the order written
+proc expand_pins {groups} {
+    set result {}
+    foreach group $groups {
+        set names {}
+        foreach item $group {
+            if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $item -> base first last]} {
+                set step [expr {$last >= $first ? 1 : -1}]
+                for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+                    lappend names "$base\[$bit\]"
+                }
+            } else {
+                lappend names $item
+            }
+        }
+        lappend result $names
+    }
+    return $result
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width         0.48
+set met4_strap_width   1.6
+set met4_strap_period  8
+set met5_strap_width   1.6
+set met5_strap_pitch   40.8
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains        8
+set scan_pixel_chain   7
+set scan_balance       0.10
+set sync_first_stage   *stage1*
+set scan_enable_fanout 20
+set scan_enable_buffer sky130_fd_sc_hd__buf_8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set tap_master         sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master         sky130_fd_sc_hd__conb_1
+set tap_distance       14
+set place_density      0.60
+set hold_margin        0.05
+set setup_margin       0.0

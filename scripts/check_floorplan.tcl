@@ -1,0 +1,605 @@
+# ============================================================================
+# check_floorplan.tcl
+# Placed design against the floorplan and scan targets
+# ============================================================================
+
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/settings.tcl
+source $flow_dir/scan.tcl
+
+set check_db [setting_from_env CHECK_DB $results_dir/4_1_global_place.odb]
+read_db $check_db
+
+set db    [ord::get_db]
+set tech  [$db getTech]
+set reserved_met4_width [expr {[[$tech findLayer $reserved_layer] getWidth] / double([$tech getDbUnitsPerMicron])}]
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+
+proc microns {value} {
+    return [expr {$value / $::dbu}]
+}
+
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+
+set failures 0
+
+proc result {ok item detail} {
+    global failures
+    puts [format "%-5s %-36s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+    if {!$ok} {
+        incr failures
+    }
+}
+
+proc property {name} {
+    set found [odb::dbDoubleProperty_find [ord::get_db_block] $name]
+    if {$found eq "NULL"} {
+        error "$name is not in the database; it was not made by flow/floorplan.tcl"
+    }
+    return [$found getValue]
+}
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+set core    [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set core_w  [expr {$core_x1 - $core_x0}]
+set core_h  [expr {$core_y1 - $core_y0}]
+
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams $inst
+    }
+}
+
+# Keep-out rings clipped to the core
+set keepout 0.0
+foreach sram $srams {
+    set box [$sram getBBox]
+    set x0 [expr {max($core_x0, [microns [$box xMin]] - $macro_halo)}]
+    set y0 [expr {max($core_y0, [microns [$box yMin]] - $macro_halo)}]
+    set x1 [expr {min($core_x1, [microns [$box xMax]] + $macro_halo)}]
+    set y1 [expr {min($core_y1, [microns [$box yMax]] + $macro_halo)}]
+    set keepout [expr {$keepout + ($x1 - $x0) * ($y1 - $y0)}]
+}
+
+set aspect [expr {$core_w / $core_h}]
+result [expr {abs($aspect - $aspect_ratio) <= $aspect_tolerance}] "core aspect ratio" \
+    [format "%.3f (target %.2f +- %.2f)" $aspect $aspect_ratio $aspect_tolerance]
+
+set utilization [expr {[property synthesized_area] / ($core_w * $core_h - $keepout)}]
+result [expr {abs($utilization - $start_utilization) <= 0.005}] "starting utilization" \
+    [format "%.4f (target %.2f +- 0.005)" $utilization $start_utilization]
+
+# ============================================================================
+# SRAM rows and orientation
+# ============================================================================
+
+result [expr {[llength $srams] == [dict size $bank_patterns]}] "SRAM count" \
+    "[llength $srams] (expected [dict size $bank_patterns])"
+
+foreach {bank column row side} $bank_slots {
+    set matches {}
+    foreach sram $srams {
+        if {[string match [dict get $bank_patterns $bank] [plain [$sram getName]]]} {
+            lappend matches $sram
+        }
+    }
+    if {[llength $matches] != 1} {
+        result 0 "bank $bank" "matches [llength $matches] SRAMs"
+        continue
+    }
+    set sram [lindex $matches 0]
+    set sram_of($bank) $sram
+    set box [$sram getBBox]
+    lappend column_boxes($column) $box
+    lappend row_boxes($row) $box
+
+    set expected [dict get $bank_orient $row,$side]
+    result [expr {[$sram getOrient] eq $expected}] "bank $bank orientation" \
+        "[$sram getOrient] (expected $expected)"
+
+    # Data pins face the data channel, port 0 controls the central channel
+    set data [[$sram findITerm {dout0[0]}] getBBox]
+    set control [[$sram findITerm csb0] getBBox]
+    set data_side [expr {[$data xMax] == [$box xMax] ? "east" : ([$data xMin] == [$box xMin] ? "west" : "none")}]
+    set control_end [expr {[$control yMin] == [$box yMin] ? 0 : ([$control yMax] == [$box yMax] ? 1 : -1)}]
+    result [expr {$data_side eq $side && $control_end == 1 - $row}] "bank $bank pin sides" \
+        "data $data_side, controls toward the [expr {$control_end == 1 - $row ? "central channel" : "core edge"}]"
+
+    set flush [expr {$row == 0 ? [$box yMin] == [$core yMin] : [$box yMax] == [$core yMax]}]
+    result $flush "bank $bank flush with core edge" \
+        [format "y %.3f to %.3f um" [microns [$box yMin]] [microns [$box yMax]]]
+
+    set status [$sram getPlacementStatus]
+    result [expr {$status in {FIRM LOCKED}}] "bank $bank fixed" $status
+}
+
+# Columns and rows line up, so the regions below are rectangles
+foreach column {0 1 2 3} {
+    set xs [lsort -unique [lmap box $column_boxes($column) {$box xMin}]]
+    result [expr {[llength $xs] == 1}] "column $column aligned" "x [lmap x $xs {microns $x}]"
+    set column_x0($column) [microns [lindex $xs 0]]
+    set column_x1($column) [microns [[lindex $column_boxes($column) 0] xMax]]
+}
+set channel_y0 [microns [[lindex $row_boxes(0) 0] yMax]]
+set channel_y1 [microns [[lindex $row_boxes(1) 0] yMin]]
+
+# Reserved tracks stay clear of every data-pin edge
+foreach {bank column row side} $bank_slots {
+    set box [$sram_of($bank) getBBox]
+    if {$side eq "east"} {
+        set edge [microns [$box xMax]]
+        set track [expr {$reserved_met4_offset + ceil(($edge - $reserved_met4_offset) / $reserved_met4_pitch) * $reserved_met4_pitch}]
+        set clearance [expr {$track - $edge}]
+    } else {
+        set edge [microns [$box xMin]]
+        set track [expr {$reserved_met4_offset + floor(($edge - $reserved_met4_offset) / $reserved_met4_pitch) * $reserved_met4_pitch}]
+        set clearance [expr {$edge - $track}]
+    }
+    result [expr {$clearance >= $reserved_clearance - 1e-6}] "bank $bank reserved-track clearance" \
+        [format "%.2f um (at least %.1f)" $clearance $reserved_clearance]
+}
+
+# ============================================================================
+# SRAM stripes under the dedicated met5 pairs
+# ============================================================================
+
+# met5 wires and via4 cuts of each supply net
+foreach net_name {VDD VSS} {
+    set met5($net_name) {}
+    set vias($net_name) {}
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                if {[[$via getTopLayer] getName] eq $grid_layer} {
+                    lappend vias($net_name) [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                }
+            } elseif {[[$sbox getTechLayer] getName] eq $grid_layer} {
+                lappend met5($net_name) [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+}
+
+foreach sram $srams {
+    set box [$sram getBBox]
+    set master [$sram getMaster]
+    set covered 0
+    set stripes 0
+    foreach mterm [$master getMTerms] {
+        set type [$mterm getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set net_name [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[[$shape getTechLayer] getName] ne $reserved_layer || [$shape getDX] > [$shape getDY]} {
+                    continue
+                }
+                # Stripes sit at the same offset from either short end
+                set from_end [$shape xMin]
+                if {$from_end > [$master getWidth] / 2} {
+                    continue
+                }
+                foreach low [list [expr {[$box yMin] + $from_end}] [expr {[$box yMax] - $from_end - [$shape getDX]}]] {
+                    set high [expr {$low + [$shape getDX]}]
+                    incr stripes
+                    set strap_ok 0
+                    foreach wire $met5($net_name) {
+                        lassign $wire x0 y0 x1 y1
+                        if {$y0 <= $low && $y1 >= $high && $x0 <= [$box xMin] && $x1 >= [$box xMax]} {
+                            set strap_ok 1
+                        }
+                    }
+                    set via_ok 0
+                    foreach via $vias($net_name) {
+                        lassign $via x0 y0 x1 y1
+                        if {$y0 >= $low && $y1 <= $high && $x0 >= [$box xMin] && $x1 <= [$box xMax]} {
+                            set via_ok 1
+                        }
+                    }
+                    incr covered [expr {$strap_ok && $via_ok}]
+                }
+            }
+        }
+    }
+    result [expr {$stripes == 4 && $covered == $stripes}] "[plain [$sram getName]] stripes" \
+        "$covered of $stripes under a $grid_layer strap of their net with via4"
+}
+
+# ============================================================================
+# Regions
+# ============================================================================
+
+# Side strips run the full core height. The channel's ends, over the outer
+# SRAM columns, count with the west and east strips, and its middle, over B1
+# and B2, is the lane 1 region.
+set strip(west) [list $core_x0 [expr {$column_x0(0) - $macro_halo}]]
+set strip(g1)   [list [expr {$column_x1(0) + $macro_halo}] [expr {$column_x0(1) - $macro_halo}]]
+set strip(g3)   [list [expr {$column_x1(2) + $macro_halo}] [expr {$column_x0(3) - $macro_halo}]]
+set strip(east) [list [expr {$column_x1(3) + $macro_halo}] $core_x1]
+set segment_owner {0 west 1 channel 2 channel 3 east}
+set segment_h [expr {$channel_y1 - $channel_y0 - 2 * $macro_halo}]
+
+foreach region {west g1 channel g3 east} {
+    set free($region) 0.0
+}
+foreach region {west g1 g3 east} {
+    lassign $strip($region) x0 x1
+    set free($region) [expr {($x1 - $x0) * $core_h}]
+}
+dict for {column owner} $segment_owner {
+    set free($owner) [expr {$free($owner) + ($column_x1($column) - $column_x0($column) + 2 * $macro_halo) * $segment_h}]
+}
+
+proc region_of {x y} {
+    global strip segment_owner column_x0 column_x1 channel_y0 channel_y1 macro_halo
+    foreach region {west g1 g3 east} {
+        lassign $strip($region) x0 x1
+        if {$x >= $x0 && $x < $x1} {
+            return $region
+        }
+    }
+    if {$y > $channel_y0 + $macro_halo && $y < $channel_y1 - $macro_halo} {
+        dict for {column owner} $segment_owner {
+            if {$x >= $column_x0($column) - $macro_halo && $x < $column_x1($column) + $macro_halo} {
+                return $owner
+            }
+        }
+    }
+    return ""
+}
+
+# Placed standard-cell area by region
+foreach region {west g1 channel g3 east} {
+    set placed($region) 0.0
+}
+set placed_total 0.0
+set keepout_hits 0
+set off_rows 0
+set row_origins {}
+foreach row [$block getRows] {
+    dict set row_origins [[$row getBBox] yMin] 1
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lassign [box_centre $box] x y
+    set x [microns $x]
+    set y [microns $y]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set placed_total [expr {$placed_total + $area}]
+    if {![dict exists $row_origins [$box yMin]]} {
+        incr off_rows
+    }
+    set region [region_of $x $y]
+    if {$region ne ""} {
+        set placed($region) [expr {$placed($region) + $area}]
+    }
+    foreach sram $srams {
+        set ring [$sram getBBox]
+        set halo [expr {round($macro_halo * $dbu)}]
+        if {[$box xMax] > [$ring xMin] - $halo && [$box xMin] < [$ring xMax] + $halo &&
+            [$box yMax] > [$ring yMin] - $halo && [$box yMin] < [$ring yMax] + $halo} {
+            incr keepout_hits
+        }
+    }
+}
+# Rings hold no row and carry a placement blockage; placed cells are judged
+# once they sit on rows, since global placement alone is not legal
+set row_hits 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach sram $srams {
+        set ring [$sram getBBox]
+        set halo [expr {round($macro_halo * $dbu)}]
+        if {[$box xMax] > [$ring xMin] - $halo && [$box xMin] < [$ring xMax] + $halo &&
+            [$box yMax] > [$ring yMin] - $halo && [$box yMin] < [$ring yMax] + $halo} {
+            incr row_hits
+        }
+    }
+}
+result [expr {$row_hits == 0}] "keep-out rings free of rows" "$row_hits row segments inside a ring"
+
+set blocked 0
+foreach sram $srams {
+    set ring [$sram getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box xMin] <= max([$core xMin], [$ring xMin] - $halo) && [$box xMax] >= min([$core xMax], [$ring xMax] + $halo) &&
+            [$box yMin] <= max([$core yMin], [$ring yMin] - $halo) && [$box yMax] >= min([$core yMax], [$ring yMax] + $halo) &&
+            ![$blockage isSoft]} {
+            incr blocked
+            break
+        }
+    }
+}
+result [expr {$blocked == [llength $srams]}] "keep-out rings blocked" "$blocked of [llength $srams] SRAMs"
+
+if {$off_rows == 0} {
+    result [expr {$keepout_hits == 0}] "keep-out rings free of cells" "$keepout_hits cells inside a ${macro_halo} um ring"
+} else {
+    puts [format "%-5s %-36s %s" "NOTE" "keep-out rings free of cells" "$off_rows cells off the rows, judged after legalisation"]
+}
+
+set placed_average [expr {$placed_total / ($core_w * $core_h - $keepout)}]
+foreach region {west g1 g3 east} {
+    set planned [expr {[property synthesized_area_$region] / $free($region)}]
+    result [expr {abs($planned / $start_utilization - 1.0) <= 0.15}] "region $region planned" \
+        [format "%.3f (within 15%% of %.2f)" $planned $start_utilization]
+}
+set planned [expr {[property synthesized_area_channel] / $free(channel)}]
+result [expr {$planned <= $start_utilization}] "region channel planned" \
+    [format "%.3f (at most %.2f)" $planned $start_utilization]
+foreach region {west g1 channel g3 east} {
+    set measured [expr {$placed($region) / $free($region)}]
+    result [expr {$measured <= 1.25 * $placed_average}] "region $region placed" \
+        [format "%.3f (block %.3f, at most 1.25 times)" $measured $placed_average]
+}
+
+# ============================================================================
+# Central channel
+# ============================================================================
+
+# Every net spanning an SRAM column's centre line has to cross the central
+# channel, since the columns run from core edge to core edge
+set tracks_per_um 0.0
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [[$tech findLayer $max_routing_layer] getRoutingLevel] &&
+        [$layer getDirection] eq "HORIZONTAL" && [$layer getName] ne "li1"} {
+        set tracks_per_um [expr {$tracks_per_um + 1.0 / [microns [$layer getPitch]]}]
+    }
+}
+set channel_h [expr {$channel_y1 - $channel_y0}]
+set capacity [expr {$channel_track_share * $channel_h * $tracks_per_um}]
+
+foreach column {0 1 2 3} {
+    set cut($column) [expr {round(($column_x0($column) + $column_x1($column)) / 2.0 * $dbu)}]
+    set crossing($column) 0
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set xs {}
+    foreach iterm [$net getITerms] {
+        lappend xs [lindex [box_centre [[$iterm getInst] getBBox]] 0]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend xs [lindex [box_centre [$bterm getBBox]] 0]
+    }
+    if {[llength $xs] < 2} {
+        continue
+    }
+    set low [tcl::mathfunc::min {*}$xs]
+    set high [tcl::mathfunc::max {*}$xs]
+    foreach column {0 1 2 3} {
+        if {$low < $cut($column) && $high > $cut($column)} {
+            incr crossing($column)
+        }
+    }
+}
+set worst 0
+foreach column {0 1 2 3} {
+    set worst [expr {max($worst, $crossing($column))}]
+}
+result [expr {$capacity >= $channel_nets}] "central channel planned" \
+    [format "%.1f um holds %.0f nets (%d planned)" $channel_h $capacity $channel_nets]
+result [expr {$capacity >= $worst}] "central channel nets" \
+    [format "%d nets cross (columns %d %d %d %d), %.0f fit" $worst \
+        $crossing(0) $crossing(1) $crossing(2) $crossing(3) $capacity]
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set listed {}
+foreach {edge groups} [list west $west_pins east $east_pins] {
+    set previous {}
+    set order_ok 1
+    set side_ok 1
+    set layer_ok 1
+    set count 0
+    foreach name [concat {*}[expand_pins $groups]] {
+        lappend listed $name
+        incr count
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+            set side_ok 0
+            continue
+        }
+        set bpin [lindex [$bterm getBPins] 0]
+        set box [lindex [$bpin getBoxes] 0]
+        set die [$block getDieArea]
+        if {($edge eq "west" && [$box xMin] != [$die xMin]) || ($edge eq "east" && [$box xMax] != [$die xMax])} {
+            set side_ok 0
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni {met2 met3}} {
+            set layer_ok 0
+        }
+        if {$layer eq $reserved_layer} {
+            set centre [microns [lindex [box_centre $box] 0]]
+            set phase [expr {fmod($centre - $reserved_met4_offset + 1000 * $reserved_met4_pitch, $reserved_met4_pitch)}]
+            if {min($phase, $reserved_met4_pitch - $phase) < $reserved_met4_width} {
+                set layer_ok 0
+            }
+        }
+        set y [lindex [box_centre $box] 1]
+        if {$previous ne "" && $y >= $previous} {
+            set order_ok 0
+        }
+        set previous $y
+    }
+    result $side_ok "pins on the $edge edge" "$count pins"
+    result $layer_ok "pins on $edge layers" "met2 or met3, off reserved tracks"
+    result $order_ok "pins in $edge order" "north to south as listed"
+}
+set unlisted {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} {
+        lappend unlisted [$bterm getName]
+    }
+}
+result [expr {[llength $unlisted] == 0}] "every port has an edge" "[llength $unlisted] unlisted [lrange $unlisted 0 4]"
+
+# ============================================================================
+# Reserved tracks and routing layers
+# ============================================================================
+
+set obstructions 0
+set reserved_layer_db [$tech findLayer $reserved_layer]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $reserved_layer_db} {
+        incr obstructions
+    }
+}
+set die_w [microns [[$block getDieArea] dx]]
+set track_count [expr {int(floor(($die_w - $reserved_met4_offset) / $reserved_met4_pitch)) + 1}]
+result [expr {$obstructions >= $track_count}] "reserved track obstructions" \
+    "$obstructions on $reserved_layer for $track_count tracks"
+
+set strap_hits 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $reserved_layer} {
+                continue
+            }
+            set x0 [microns [$sbox xMin]]
+            set x1 [microns [$sbox xMax]]
+            set first [expr {ceil(($x0 - $reserved_met4_width / 2.0 - $reserved_met4_offset) / $reserved_met4_pitch)}]
+            if {$reserved_met4_offset + $first * $reserved_met4_pitch < $x1 + $reserved_met4_width / 2.0} {
+                incr strap_hits
+            }
+        }
+    }
+}
+result [expr {$strap_hits == 0}] "grid off reserved tracks" "$strap_hits $reserved_layer supply shapes on a reserved track"
+
+set top_level [$block getMaxRoutingLayer]
+set top_layer [$tech findRoutingLayer $top_level]
+set top_name [expr {$top_layer eq "NULL" ? "unset" : [$top_layer getName]}]
+result [expr {$max_routing_layer eq "met4" && $top_name eq $max_routing_layer}] "maximum routing layer" \
+    "$top_name (rules $max_routing_layer)"
+
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    foreach shape [[$net getWire] getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [[$tech findLayer $max_routing_layer] getRoutingLevel]} {
+            incr high_wires
+        }
+    }
+}
+result [expr {$high_wires == 0}] "signal wires above $max_routing_layer" $high_wires
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+set enable_net [[$block findBTerm scan_en] getNet]
+set scan_flops 0
+set plain_flops 0
+set enable_open 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {__e?df} $master_name]} {
+        incr plain_flops
+    }
+    if {[$inst findITerm SCD] ne "NULL"} {
+        incr scan_flops
+        if {[[$inst findITerm SCE] getNet] ne $enable_net} {
+            incr enable_open
+        }
+    }
+}
+result [expr {$plain_flops == 0}] "flops without scan" $plain_flops
+result [expr {$enable_open == 0}] "scan enable" "$enable_open scan flops off scan_en"
+
+set chained 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set clocks {}
+    set last ""
+    set ends 0
+    while {$net ne "NULL" && $length <= $scan_flops} {
+        if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+            set ends 1
+            break
+        }
+        set next {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend next [$iterm getInst]
+            }
+        }
+        if {[llength $next] != 1} {
+            break
+        }
+        set last [lindex $next 0]
+        incr length
+        set clock [scan_clock_port $last]
+        if {$clock ni $clocks} {
+            lappend clocks $clock
+        }
+        set net [[$last findITerm Q] getNet]
+    }
+    incr chained $length
+    set chain_length($chain) $length
+    set expected [expr {$chain == $scan_pixel_chain ? "pix_clk" : "clk"}]
+    set sync_end [expr {$last ne "" && [string match $sync_first_stage [plain [$last getName]]]}]
+    result [expr {$ends && $clocks eq $expected && !$sync_end}] "scan chain $chain" \
+        "$length flops on {$clocks}, [expr {$ends ? "reaches" : "misses"}] scan_out, [expr {$sync_end ? "ends on a first stage" : "clean end"}]"
+}
+result [expr {$chained == $scan_flops}] "every scan flop chained" "$chained of $scan_flops"
+
+set core_lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain != $scan_pixel_chain} {
+        lappend core_lengths $chain_length($chain)
+    }
+}
+set longest [tcl::mathfunc::max {*}$core_lengths]
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+set spread [expr {$longest > 0 ? double($longest - $shortest) / $longest : 1.0}]
+result [expr {$spread <= $scan_balance}] "core chain balance" \
+    [format "%d to %d flops, spread %.1f%% (at most %.0f%%)" $shortest $longest [expr {100 * $spread}] [expr {100 * $scan_balance}]]
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+if {$failures > 0} {
+    puts "floorplan check: $failures failures in [file tail $check_db]"
+    exit 1
+}
+puts "floorplan check: all passed in [file tail $check_db]"
+exit 0
