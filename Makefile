@@ -202,3 +202,18 @@ ci: signoff-function ci-flow signoff-early
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(RESULTS_DIR)
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+              $(PLATFORM_DIR)/sram/$(SRAM).lef
+
+# doc/images/placed.png is this target's output, committed for the README
+placed-image: $(RESULTS_DIR)/4_place.odb scripts/layout_image.py
+	echo "read_db $<; write_def $(RESULTS_DIR)/4_place.def" > $(RESULTS_DIR)/write_def.tcl
+	$(OPENROAD) $(RESULTS_DIR)/write_def.tcl > $(LOG_DIR)/write_def.log 2>&1
+	klayout -zz -r scripts/layout_image.py -rd layout_file=$(RESULTS_DIR)/4_place.def \
+	    -rd lefs="$(LAYOUT_LEFS)" -rd out=$(REPORTS_DIR)/placed.png
+	cp $(REPORTS_DIR)/placed.png doc/images/placed.png

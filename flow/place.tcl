@@ -86,17 +86,9 @@ close $report
 utl::teeFileAppendBegin $reports_dir/place.rpt
 report_checks -path_delay max -corner $slow_corner -group_path_count 1 -format full_clock_expanded
 report_checks -path_delay min -corner $fast_corner -group_path_count 1
-report_worst_slack -max -corner $slow_corner
-report_worst_slack -min -corner $fast_corner
+report_worst_slack -max
+report_worst_slack -min
 report_tns
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd
-
-# ----------------------------------------------------------------------------
-# Layout image
-# ----------------------------------------------------------------------------
-
-# Without a display, Qt renders off screen only when told so before its start
-set ::env(QT_QPA_PLATFORM) offscreen
-save_image -resolution 1.0 $reports_dir/4_place.png

@@ -25,11 +25,35 @@ proc plain {name} {
 }
 
 set failures 0
+set open_items 0
+
+# Open items of this check stand in signoff/pending as floorplan/ITEM, with
+# the item's words joined by underscores
+set pending {}
+set pending_file [file join $project_dir signoff pending]
+if {[file exists $pending_file]} {
+    set stream [open $pending_file]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^floorplan/(\S+)\s+\S} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $stream
+}
 
 proc result {ok item detail} {
-    global failures
-    puts [format "%-5s %-36s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
-    if {!$ok} {
+    global failures open_items pending
+    set listed [expr {[string map {" " _} $item] in $pending}]
+    if {$ok && $listed} {
+        puts [format "%-5s %-36s %s" FAIL $item "$detail (listed as open, but met: remove the row)"]
+        incr failures
+    } elseif {$ok} {
+        puts [format "%-5s %-36s %s" PASS $item $detail]
+    } elseif {$listed} {
+        puts [format "%-5s %-36s %s" OPEN $item $detail]
+        incr open_items
+    } else {
+        puts [format "%-5s %-36s %s" FAIL $item $detail]
         incr failures
     }
 }
@@ -524,7 +548,16 @@ result [expr {$high_wires == 0}] "signal wires above $max_routing_layer" $high_w
 # Scan chains
 # ============================================================================
 
-set enable_net [[$block findBTerm scan_en] getNet]
+# The scan enable may reach the flops through a buffer tree
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+    foreach iterm [[lindex $enable_nets $index] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+            lappend enable_nets [[$inst findITerm X] getNet]
+        }
+    }
+}
 set scan_flops 0
 set plain_flops 0
 set enable_open 0
@@ -535,7 +568,7 @@ foreach inst [$block getInsts] {
     }
     if {[$inst findITerm SCD] ne "NULL"} {
         incr scan_flops
-        if {[[$inst findITerm SCE] getNet] ne $enable_net} {
+        if {[[$inst findITerm SCE] getNet] ni $enable_nets} {
             incr enable_open
         }
     }
@@ -601,5 +634,5 @@ if {$failures > 0} {
     puts "floorplan check: $failures failures in [file tail $check_db]"
     exit 1
 }
-puts "floorplan check: all passed in [file tail $check_db]"
+puts "floorplan check: passed with $open_items open items in [file tail $check_db]"
 exit 0

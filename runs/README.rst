@@ -1,0 +1,32 @@
+==================
+Parisol-CMP runs
+==================
+
+.. sectnum::
+
+Table of runs
+=============
+
+Each row is one run of the flow or of the sign-off command. Slack is the worst
+at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold), with ideal clocks before the
+tree, in ns. Area is the standard-cell area in um2. A dash means that the run
+did not reach the stage that gives the figure.
+
+The following table lists the runs that decided something.
+
+====  ===============================  =======  ============  ======  ======  ========  ===  =========  ===========================
+No.   Run                              Commit   Stage         WNS     TNS     Hold      OF   DRC        Area
+====  ===============================  =======  ============  ======  ======  ========  ===  =========  ===========================
+1     stock ORFS synthesis             (work)   synthesis     -5.65   -       -         -    -          687,566
+2     no adder map, ``-noabc``         (work)   synthesis     +0.84   0.00    +0.05     -    -          742,198
+3     sizing, P = 3                    4169f8d  synthesis     -       -       -         -    -          695,955
+4     sizing, P = 4                    4169f8d  synthesis     -       -       -         -    -          721,756
+5     sizing, P = 5                    4169f8d  synthesis     -       -       -         -    -          744,797
+6     trial placement, P = 3           4d152d8  placement     +0.115  0.000   +0.051    -    -          859,726 (58.9%)
+====  ===============================  =======  ============  ======  ======  ========  ===  =========  ===========================
+
+Runs 1 and 2 are recorded in "Synthesis settings for the slow corner", runs 3
+to 5 in "Choice of the horizontal search width" and run 6 in "Trial
+placement". Run 2's slack is after ``repair_design`` without placement. OF is
+global-route overflow, and no global route has been run yet. "(work)" marks a
+netlist from a working copy of the RTL between commits.

@@ -16,7 +16,48 @@ of 74.25 MHz.
 The design is **not signed off**. This is the trial netlist taken through
 placement. Routing, GDS and the full sign-off run are open.
 
-FIGURES_TABLE
+The following table gives the targets against the measured figures. The
+placement figures come from run 6 of [runs/](runs/README.rst) (RTL of commit
+4d152d8 with the flow scripts of commit f691b7b), the latency figures from the
+testbench on the RTL of commit 717f223.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock, setup at ss_100C_1v60 | 12.12 ns | +0.115 ns slack, ideal clocks | trial placement |
+| pixel clock, setup at ss_100C_1v60 | 13.47 ns | +0.192 ns slack, ideal clocks | trial placement |
+| hold at ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.135 ns (clk), +0.051 ns (pix_clk) | trial placement |
+| core clock skew | 0.7 ns | not measured, no tree yet | |
+| insertion delay | 3.5 ns | not measured, no tree yet | |
+| static IR drop per rail | 3% | not measured | |
+| result latency at 3840x2160 | 8,000 cycles | 7,026 cycles | bench `test=uhd` |
+| result latency scaled, 1920x1080 | 8,000 cycles | 7,256 cycles | bench `test=workload` |
+| planned cells | 37,000 | 49,451 at P = 3 | `make sizing` |
+| starting utilization | 48% | 48.0% | floorplan |
+| outline | 1.6:1 | core 2,488.14 x 1,555.84 um, die 2,508.38 x 1,577.60 um | floorplan |
+| placed utilization by the plan's rule | | 58.9% | trial placement |
+| rule check on the routed design | zero misses | not run, no routing yet | |
+
+### Closed
+
+- Specification, interface, unit design, floorplan and review documents.
+- Reference model and the self-checking testbench: seven runs, all passing.
+- Full RTL at P = 3, chosen by synthesis at P = 3, 4 and 5.
+- SDC for modes `func` and `shift`, the run-time kit rules, ORFS synthesis.
+- Floorplan, power grid, scan chains and placement, with the floorplan check.
+
+### Open
+
+- The cell count is 34% over the plan. The statistics unit holds 21,200
+  cells against an estimate of 13,100.
+- The central channel is crossed by 611 nets against 418 tracks by the
+  floorplan check's count (review case R9). It stands in `signoff/pending`.
+- The bench runs take about 200 s of CPU against a target of 40 s, because
+  the design simulates at about 35,000 core cycles a second with about 300
+  gated clocks.
+- Clock tree, routing, GDS, the rule check, coverage, four-state simulation,
+  IR drop and the full sign-off run.
+- The locked `cells` limit is twice the plan, and sign-off reads it as the
+  plan itself. It is listed in `signoff/pending`.
 
 ## Documents
 
