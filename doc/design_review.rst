@@ -115,3 +115,53 @@ The following table keeps the cases of a second reading of the plan that held.
      - Each backup frame is tagged with the number of its co-timed program
        frame, and the age is the analysed frame's number minus the tag.
      - ``test=ring`` (backup one line ahead, program delayed by 0 to 4 frames)
+
+Findings of the project's own work
+==================================
+
+The following table keeps the faults that the project's runs found in the
+plan and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - W1
+     - Below about 1600x900 at P = 3 the planned analysis exceeds the scaled
+       bound less its margin, so the deadline is 0 and the scaled bound cannot
+       hold there.
+     - low
+     - None in the design. The specification states the range, and the
+       absolute bound of 8,000 cycles still holds.
+     - bench checks the scaled bound only where the deadline is above 0
+   * - W2
+     - A write into a held bank and a skipped program frame need an analysis
+       longer than a frame, which no supported raster gives.
+     - low
+     - None. Both stay as guards, and the specification says they cannot
+       occur.
+     - not testable from the ports
+   * - W3
+     - Synthesis gives 49,451 cells at P = 3 against the planned 37,000,
+       because the statistics unit holds 21,200 against 13,100.
+     - medium
+     - Open. The outline follows the measured area, so the core is 1.16
+       times the planned one.
+     - ``make sizing``
+   * - W4
+     - Counted by the floorplan check, 611 nets cross the central channel at
+       its busiest cut against 418 tracks.
+     - medium
+     - Open until the first global route.
+     - floorplan check, pending list
+   * - W5
+     - With about 300 gated clocks the design simulates at about 35,000 core
+       cycles a second, so the mandated runs take about 200 s against 40 s.
+     - low
+     - Open. Fewer, coarser clock gates are the planned fix.
+     - sign-off bench time
