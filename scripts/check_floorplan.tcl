@@ -548,16 +548,26 @@ result [expr {$high_wires == 0}] "signal wires above $max_routing_layer" $high_w
 # Scan chains
 # ============================================================================
 
-# The scan enable may reach the flops through a buffer tree
-set enable_nets [list [[$block findBTerm scan_en] getNet]]
-for {set index 0} {$index < [llength $enable_nets]} {incr index} {
-    foreach iterm [[lindex $enable_nets $index] getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
-            lappend enable_nets [[$inst findITerm X] getNet]
+# Repair puts buffers and delay cells on scan paths, so each link of a chain
+# is followed through them
+proc through_buffers {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {__(clk)?(buf|dly)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            }
         }
     }
+    return $nets
 }
+
+# The scan enable reaches the flops through a buffer tree
+set enable_nets [through_buffers [[$block findBTerm scan_en] getNet]]
 set scan_flops 0
 set plain_flops 0
 set enable_open 0
@@ -584,17 +594,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set last ""
     set ends 0
     while {$net ne "NULL" && $length <= $scan_flops} {
-        if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
-            set ends 1
-            break
-        }
         set next {}
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                lappend next [$iterm getInst]
+        foreach reached [through_buffers $net] {
+            if {"scan_out\[$chain\]" in [lmap bterm [$reached getBTerms] {$bterm getName}]} {
+                set ends 1
+            }
+            foreach iterm [$reached getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    lappend next [$iterm getInst]
+                }
             }
         }
-        if {[llength $next] != 1} {
+        if {$ends || [llength $next] != 1} {
             break
         }
         set last [lindex $next 0]

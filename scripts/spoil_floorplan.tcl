@@ -10,7 +10,8 @@ read_db [setting_from_env CHECK_DB $results_dir/4_1_global_place.odb]
 set block [ord::get_db_block]
 
 foreach inst [$block getInsts] {
-    if {[string match [dict get $bank_patterns P0] [string map {\\ {}} [$inst getName]]]} {
+    if {[[$inst getMaster] isBlock] &&
+        [string match [dict get $bank_patterns P0] [string map {\\ {}} [$inst getName]]]} {
         set sram $inst
     }
 }
@@ -24,8 +25,12 @@ switch $::env(SPOIL) {
     }
     turned {
         set box [$sram getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
         $sram setOrient MYR90
-        $sram setLocation [$box xMin] [$box yMin]
+        set turned [$sram getBBox]
+        lassign [$sram getLocation] origin_x origin_y
+        $sram setLocation [expr {$origin_x + $x - [$turned xMin]}] [expr {$origin_y + $y - [$turned yMin]}]
     }
 }
 $sram setPlacementStatus FIRM
