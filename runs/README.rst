@@ -23,6 +23,8 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
 4     sizing, P = 4                    4169f8d  synthesis     -       -       -         -    -          721,756
 5     sizing, P = 5                    4169f8d  synthesis     -       -       -         -    -          744,797
 6     trial placement, P = 3           4d152d8  placement     +0.115  0.000   +0.051    -    -          859,726 (58.9%)
+7     CI, clean checkout               a14f6a1  global place  -       -       -         -    -          695,955
+8     CI remainder, clean checkout     d643c94  early run     -       -       -         -    -          -
 ====  ===============================  =======  ============  ======  ======  ========  ===  =========  ===========================
 
 Runs 1 and 2 are recorded in "Synthesis settings for the slow corner", runs 3
@@ -30,3 +32,12 @@ to 5 in "Choice of the horizontal search width" and run 6 in "Trial
 placement". Run 2's slack is after ``repair_design`` without placement. OF is
 global-route overflow, and no global route has been run yet. "(work)" marks a
 netlist from a working copy of the RTL between commits.
+
+Run 7 ran ``.ci/run`` on a clean clone with an empty HOME. Lock was N/A (no
+lock folder beside the clone), design, bench (11 of 11) and mutants (both
+draws) passed, and the flow reached global placement. The check that must
+fail on a spoiled database then passed the moved copy, because the copy had
+moved a bank-port cell instead of the macro. Run 8 repeated the floorplan
+check, the spoiled copies (both now fail, on clearance, alignment, stripes,
+keep-outs and orientation) and ``signoff --early`` (sdc, constrained,
+exceptions and taps passed) on run 7's database with the fixed scripts.

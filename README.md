@@ -36,6 +36,8 @@ testbench on the RTL of commit 717f223.
 | outline | 1.6:1 | core 2,488.14 x 1,555.84 um, die 2,508.38 x 1,577.60 um | floorplan |
 | placed utilization by the plan's rule | | 58.9% | trial placement |
 | rule check on the routed design | zero misses | not run, no routing yet | |
+| mutants | 85% of 30, 70% of 20 in control | passed, survivors 2, 6, 11, 17 and 95 | `signoff --only mutants`, commit a14f6a1 |
+| constraints and taps, early run | pass | sdc, constrained, exceptions and taps passed | `signoff --early`, commit d643c94 |
 
 ### Closed
 
@@ -54,6 +56,11 @@ testbench on the RTL of commit 717f223.
 - The bench runs take about 200 s of CPU against a target of 40 s, because
   the design simulates at about 35,000 core cycles a second with about 300
   gated clocks.
+- Five mutants survive the bench and still need better tests: two in the
+  statistics window banks and the evaluator, the level-2 stall, one in the
+  averager's beat sum and one in the pair aligner's issue enable.
+- CI takes about 60 minutes against an aim of 20: the mutant check alone
+  takes about 17 minutes and global placement about 19.
 - Clock tree, routing, GDS, the rule check, coverage, four-state simulation,
   IR drop and the full sign-off run.
 - The locked `cells` limit is twice the plan, and sign-off reads it as the
