@@ -25,11 +25,12 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
 6     trial placement, P = 3           4d152d8  placement     +0.115  0.000   +0.051    -    -          859,726 (58.9%)
 7     CI, clean checkout               a14f6a1  global place  -       -       -         -    -          695,955
 8     CI remainder, clean checkout     d643c94  early run     -       -       -         -    -          -
+9     first global route               4d152d8  global route  -       -       -         33632  -      -
 ====  ===============================  =======  ============  ======  ======  ========  ===  =========  ===========================
 
 Runs 1 and 2 are recorded in "Synthesis settings for the slow corner", runs 3
 to 5 in "Choice of the horizontal search width" and run 6 in "Trial
-placement". Run 2's slack is after ``repair_design`` without placement. OF is
+placement", and run 9 in "First global route". Run 2's slack is after ``repair_design`` without placement. OF is
 global-route overflow, and no global route has been run yet. "(work)" marks a
 netlist from a working copy of the RTL between commits.
 

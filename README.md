@@ -51,8 +51,12 @@ testbench on the RTL of commit 717f223.
 
 - The cell count is 34% over the plan. The statistics unit holds 21,200
   cells against an estimate of 13,100.
-- The central channel is crossed by 611 nets against 418 tracks by the
-  floorplan check's count (review case R9). It stands in `signoff/pending`.
+- The first global route of the trial placement ended with an overflow of
+  33,632, two thirds of it over the SRAMs, because the units are spread across
+  the macro columns ([runs/first_global_route.rst](runs/first_global_route.rst)).
+  The layout is not routable as placed: each unit must be held in its region.
+  The central channel is crossed by up to 695 nets against 418 tracks by the
+  floorplan check's count (review case R9), which stands in `signoff/pending`.
 - The bench runs take about 200 s of CPU against a target of 40 s, because
   the design simulates at about 35,000 core cycles a second with about 300
   gated clocks.
