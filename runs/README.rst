@@ -14,19 +14,19 @@ did not reach the stage that gives the figure.
 
 The following table lists the runs that decided something.
 
-====  ===============================  =======  ============  ======  ======  ========  ===  =========  ===========================
-No.   Run                              Commit   Stage         WNS     TNS     Hold      OF   DRC        Area
-====  ===============================  =======  ============  ======  ======  ========  ===  =========  ===========================
-1     stock ORFS synthesis             (work)   synthesis     -5.65   -       -         -    -          687,566
-2     no adder map, ``-noabc``         (work)   synthesis     +0.84   0.00    +0.05     -    -          742,198
-3     sizing, P = 3                    4169f8d  synthesis     -       -       -         -    -          695,955
-4     sizing, P = 4                    4169f8d  synthesis     -       -       -         -    -          721,756
-5     sizing, P = 5                    4169f8d  synthesis     -       -       -         -    -          744,797
-6     trial placement, P = 3           4d152d8  placement     +0.115  0.000   +0.051    -    -          859,726 (58.9%)
-7     CI, clean checkout               a14f6a1  global place  -       -       -         -    -          695,955
-8     CI remainder, clean checkout     d643c94  early run     -       -       -         -    -          -
-9     first global route               4d152d8  global route  -       -       -         33632  -      -
-====  ===============================  =======  ============  ======  ======  ========  ===  =========  ===========================
+====  ===============================  =======  ============  ======  ======  ========  ======  =========  ===========================
+No.   Run                              Commit   Stage         WNS     TNS     Hold      OF      DRC        Area
+====  ===============================  =======  ============  ======  ======  ========  ======  =========  ===========================
+1     stock ORFS synthesis             (work)   synthesis     -5.65   -       -         -       -          687,566
+2     no adder map, ``-noabc``         (work)   synthesis     +0.84   0.00    +0.05     -       -          742,198
+3     sizing, P = 3                    4169f8d  synthesis     -       -       -         -       -          695,955
+4     sizing, P = 4                    4169f8d  synthesis     -       -       -         -       -          721,756
+5     sizing, P = 5                    4169f8d  synthesis     -       -       -         -       -          744,797
+6     trial placement, P = 3           4d152d8  placement     +0.115  0.000   +0.051    -       -          859,726 (58.9%)
+7     CI, clean checkout               a14f6a1  global place  -       -       -         -       -          695,955
+8     CI remainder, clean checkout     d643c94  early run     -       -       -         -       -          -
+9     first global route               4d152d8  global route  -       -       -         33,632  -          -
+====  ===============================  =======  ============  ======  ======  ========  ======  =========  ===========================
 
 Runs 1 and 2 are recorded in "Synthesis settings for the slow corner", runs 3
 to 5 in "Choice of the horizontal search width" and run 6 in "Trial
