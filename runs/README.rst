@@ -31,7 +31,7 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
 Runs 1 and 2 are recorded in "Synthesis settings for the slow corner", runs 3
 to 5 in "Choice of the horizontal search width" and run 6 in "Trial
 placement", and run 9 in "First global route". Run 2's slack is after ``repair_design`` without placement. OF is
-global-route overflow, and no global route has been run yet. "(work)" marks a
+global-route overflow. "(work)" marks a
 netlist from a working copy of the RTL between commits.
 
 Run 7 ran ``.ci/run`` on a clean clone with an empty HOME. Lock was N/A (no
