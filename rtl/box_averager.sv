@@ -25,20 +25,26 @@ module box_averager #(
     // Carry-save adder, carry already shifted to its weight
     function automatic logic [43:0] compress(input logic [21:0] first, input logic [21:0] second,
                                              input logic [21:0] third);
-        logic [21:0] majority;
-        majority = (first & second) | (first & third) | (second & third);
-        return {majority[20:0], 1'b0, first ^ second ^ third};
+        logic [20:0] majority;
+        majority = (first[20:0] & second[20:0]) | (first[20:0] & third[20:0])
+                 | (second[20:0] & third[20:0]);
+        return {majority, 1'b0, first ^ second ^ third};
     endfunction
 
     // ------------------------------------------------------------------------
     // Eight pixels to four vectors, taken with the FIFO word
     // ------------------------------------------------------------------------
 
+    // The carry-save vectors are wider than the values they carry
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [21:0] pixel [8];
     logic [43:0] group_a;
     logic [43:0] group_b;
     logic [43:0] group_c;
     logic [43:0] group_d;
+    logic [43:0] beat_a;
+    logic [43:0] beat_b;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        capture_clk;
     logic [10:0] vector [4];
 
@@ -71,8 +77,6 @@ module box_averager #(
     // ------------------------------------------------------------------------
 
     logic        advance_clk;
-    logic [43:0] beat_a;
-    logic [43:0] beat_b;
     logic [12:0] beat_sum;
     logic [12:0] beat_carry;
     logic [21:0] accumulator_read;

@@ -241,10 +241,8 @@ module stream_front_end (
     always_ff @(posedge clk or negedge bridge_core_rst_n) begin
         if (!bridge_core_rst_n) begin
             emit <= 1'b0;
-        end else if (abort) begin
-            emit <= 1'b0;
-        end else if (segment_close) begin
-            emit <= (line[5:0] == 6'd63) | last_line;
+        end else if (segment_close | abort) begin
+            emit <= ~abort & ((line[5:0] == 6'd63) | last_line);
         end
     end
 

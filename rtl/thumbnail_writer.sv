@@ -25,11 +25,10 @@ module thumbnail_writer (
 );
 
     // ------------------------------------------------------------------------
-    // Gain tables, Q(n) and 3 Q(n) for n = 1 to 64 lines
+    // Gain table, Q(n) for n = 1 to 64 lines
     // ------------------------------------------------------------------------
 
     typedef logic [18:0] gain_table_t [64];
-    typedef logic [19:0] triple_table_t [64];
 
     function automatic gain_table_t make_gain_table();
         gain_table_t gains;
@@ -39,22 +38,14 @@ module thumbnail_writer (
         return gains;
     endfunction
 
-    function automatic triple_table_t make_triple_table();
-        triple_table_t triples;
-        for (int lines = 1; lines <= 64; lines++) begin
-            triples[lines - 1] = 20'(3 * (((1 << 19) + lines) / (2 * lines)));
-        end
-        return triples;
-    endfunction
-
-    localparam gain_table_t   GAIN   = make_gain_table();
-    localparam triple_table_t TRIPLE = make_triple_table();
+    localparam gain_table_t GAIN = make_gain_table();
 
     function automatic logic [45:0] compress(input logic [22:0] first, input logic [22:0] second,
                                              input logic [22:0] third);
-        logic [22:0] majority;
-        majority = (first & second) | (first & third) | (second & third);
-        return {majority[21:0], 1'b0, first ^ second ^ third};
+        logic [21:0] majority;
+        majority = (first[21:0] & second[21:0]) | (first[21:0] & third[21:0])
+                 | (second[21:0] & third[21:0]);
+        return {majority, 1'b0, first ^ second ^ third};
     endfunction
 
     // ------------------------------------------------------------------------
@@ -111,7 +102,8 @@ module thumbnail_writer (
     // ------------------------------------------------------------------------
 
     logic [18:0] table_gain;
-    logic [19:0] table_triple;
+    logic [10:0] triple_low;
+    logic [9:0]  triple_high;
     logic [21:0] multiplier;
     logic [18:0] partial_sum;
     logic [18:0] partial_carry;
@@ -122,12 +114,13 @@ module thumbnail_writer (
     logic        pixel_row_first;
     logic        pixel_row_last;
 
-    // The table registers follow the configuration while the unit runs. The
-    // last band is never the first band after a raster change, so they are
-    // settled before they are used.
+    // The gain and its triple follow the configuration while the unit runs,
+    // the triple in two halves over two cycles. The last band is never the
+    // first band after a raster change, so all are settled before use.
     always_ff @(posedge multiply_clk) begin
-        table_gain   <= GAIN[last_lines_index];
-        table_triple <= TRIPLE[last_lines_index];
+        table_gain  <= GAIN[last_lines_index];
+        triple_low  <= {1'b0, table_gain[9:0]} + {1'b0, table_gain[8:0], 1'b0};
+        triple_high <= {1'b0, table_gain[18:10]} + table_gain[18:9] + {9'd0, triple_low[10]};
     end
 
     logic [18:0] gain;
@@ -136,11 +129,13 @@ module thumbnail_writer (
     logic [19:0] multiple_high;
     logic [45:0] stage_a;
     logic [45:0] stage_b;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [4:0]  slice;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Full bands use Q(64) = 4096
     assign gain        = band_is_last ? table_gain : 19'd4096;
-    assign gain_triple = band_is_last ? table_triple : 20'd12288;
+    assign gain_triple = band_is_last ? {triple_high, triple_low[9:0]} : 20'd12288;
 
     assign multiple_low  = ({20{multiplier[1:0] == 2'd1}} & {1'b0, gain})
                          | ({20{multiplier[1:0] == 2'd2}} & {gain, 1'b0})
@@ -179,9 +174,16 @@ module thumbnail_writer (
     // Final sum over two cycles, then the write bus
     // ------------------------------------------------------------------------
 
-    logic [5:0] final_low;
+    logic [3:0] final_low;
     logic [4:0] final_sum;
     logic [4:0] final_carry;
+
+    // Only the carry and bits 4 to 2 of the low half reach the pixel
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [5:0] low_total;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign low_total = {1'b0, partial_sum[4:0]} + {1'b0, partial_carry[4:0]} + {5'd0, pending};
 
     clock_gate u_finish_gate (
         .clk     (clk),
@@ -191,7 +193,7 @@ module thumbnail_writer (
     );
 
     always_ff @(posedge finish_clk) begin
-        final_low   <= {1'b0, partial_sum[4:0]} + {1'b0, partial_carry[4:0]} + {5'd0, pending};
+        final_low   <= low_total[5:2];
         final_sum   <= partial_sum[9:5];
         final_carry <= partial_carry[9:5];
     end
@@ -204,7 +206,7 @@ module thumbnail_writer (
     );
 
     always_ff @(posedge round_clk) begin
-        write_pixel       <= {final_sum + final_carry + {4'd0, final_low[5]}, final_low[4:2]};
+        write_pixel       <= {final_sum + final_carry + {4'd0, final_low[3]}, final_low[2:0]};
         write_frame_first <= pixel_frame_first;
         write_row_first   <= pixel_row_first;
         write_row_last    <= pixel_row_last;
