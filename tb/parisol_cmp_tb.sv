@@ -429,8 +429,11 @@ module parisol_cmp_tb;
             end
         end else begin
             release_edges++;
-            if (release_edges <= 2 && (msg_in_ready || msg_out_valid)) begin
+            if (release_edges <= 2 && !test_mode && (msg_in_ready || msg_out_valid)) begin
                 error($sformatf("link active %0d cycles after rst_n release, inside the synchroniser", release_edges - 1));
+            end
+            if (release_edges == 2 && test_mode && !msg_in_ready) begin
+                error("msg_in_ready low one cycle after rst_n release in test mode, which bypasses the synchroniser");
             end
             if (release_edges >= 4 && !msg_in_ready) begin
                 error($sformatf("msg_in_ready low %0d cycles after rst_n release", release_edges - 1));
@@ -625,15 +628,21 @@ module parisol_cmp_tb;
 
     // Both resets start high, so the design holds a random state until the
     // falling edge. Registers behind gated clocks take their reset values only
-    // on that edge.
+    // on that edge. The stall run releases both resets in test mode, where
+    // each follows its pin, and leaves test mode once the synchronisers are
+    // high as well.
     task automatic power_on_reset();
         #(5.0 * pix_period);
         assert_core();
         assert_pixel();
-        #(reset_hold + 3.0 * pix_period);
+        #(reset_hold + 2.0 * pix_period);
+        test_mode = (test_name == "stall");
+        #(pix_period);
         rst_n     = 1'b1;
         pix_rst_n = 1'b1;
-        wait_cycles(8);
+        wait_cycles(4);
+        test_mode = 1'b0;
+        wait_cycles(4);
     endtask
 
     function automatic bit model_quiet();
@@ -686,7 +695,10 @@ module parisol_cmp_tb;
     // Backup start offsets cover on time, 100 beats behind (a wait of 111
     // cycles against a deadline of 187), one line behind (271 cycles, late),
     // and closing one pix_clk cycle before, with, and after the program. The
-    // backup of frame 6 stops inside its last two lines.
+    // backup of frame 6 stops inside its last two lines. Content 3 is dark
+    // (thumbnail values 0 and 1, some 4x4 blocks all 0) and frame 4 runs with
+    // c1 = c2 = 0. DEN is then small enough that every step of the SSIM
+    // division shows, and it is 0 in the blank windows.
     task automatic test_workload();
         localparam int FRAMES = 8;
         localparam int LINE   = 244;
@@ -715,12 +727,18 @@ module parisol_cmp_tb;
                 shift_x[k] = 2;
             end
             frame = new_frame(first + k * period, 1920, 1080, LINE - 240, k - pdelay[k]);
+            if (k - pdelay[k] == 3) begin
+                frame.style = STYLE_DARK;
+            end
             program_stream.push(frame);
             program_frames[k] = frame;
             frame = new_frame(first + k * period + offset[k], 1920, 1080, LINE - 240, k);
             frame.shift_y = shift_y[k];
             frame.shift_x = shift_x[k];
             frame.degrade = (k % 3 == 2) ? 24 : 0;
+            if (k == 3) begin
+                frame.style = STYLE_DARK;
+            end
             if (k == 6) begin
                 frame.stop_line = 1078;
                 frame.stop_beat = 100;
@@ -744,11 +762,14 @@ module parisol_cmp_tb;
         intent[6].bad = 1;
         intent[7].bad = 0;
 
-        // Offset 0 masked for frame 2, score packet while frame 3 is analysed
+        // Offset 0 masked for frame 2, zero constants for frame 4, score
+        // packet while frame 3 is analysed
         wait_edge(program_frames[1].line_start(500));
         send_search(1, 2, 'b11110);
         wait_edge(program_frames[2].line_start(500));
         send_search(2, 2, 'b11111);
+        wait_edge(program_frames[3].line_start(500));
+        send_constants(0, 0);
         wait_edge(program_frames[3].last_beat() + 300);
         send_score(128, 64, 64, 200);
         wait_edge(program_frames[5].line_start(500));
@@ -936,15 +957,14 @@ module parisol_cmp_tb;
     // Test: backup ring on a small raster
     // ========================================================================
 
-    // The deadline is 0 at 512x448, so an on-time backup must lead. Part A
+    // The deadline is 0 at 448x448, so an on-time backup must lead. Part A
     // leads by one line and four beats with the program delayed by 0 to 4
-    // frames, part B
-    // trails by half a line so that the newest frame closes during the
-    // search, part C stops the backup over a still picture. The raster packet
-    // drops the backup frame that is open at frame 0, so frame 0 has no
-    // candidate.
+    // frames, part B trails by half a line so that the newest frame closes
+    // during the search, part C stops the backup over a still picture. The
+    // raster packet drops the backup frame that is open at frame 0, so frame 0
+    // has no candidate.
     task automatic test_ring();
-        localparam int LINE   = 66;
+        localparam int LINE   = 58;
         localparam int FRAMES = 24;
         int        pdelay_a [11] = '{0, 0, 1, 2, 3, 4, 2, 0, 4, 4, 1};
         int        pdelay_b [4]  = '{1, 2, 3, 4};
@@ -957,7 +977,7 @@ module parisol_cmp_tb;
 
         period = longint'(448 + 8) * LINE;
         arm_watchdog((FRAMES + 3) * period * pix_period);
-        send_raster(512, 448);
+        send_raster(448, 448);
         first = pix_edge + 300;
 
         for (int k = 0; k < FRAMES; k++) begin
@@ -965,19 +985,19 @@ module parisol_cmp_tb;
             shift_y[k] = random_range(-2, 2);
             shift_x[k] = random_range(-2, 2);
             if (k < 11) begin
-                frame = new_frame(start, 512, 448, 2, k - pdelay_a[k]);
+                frame = new_frame(start, 448, 448, 2, k - pdelay_a[k]);
                 program_stream.push(frame);
-                frame = new_frame(start - LINE - 4, 512, 448, 2, k);
+                frame = new_frame(start - LINE - 4, 448, 448, 2, k);
                 intent[k] = match_intent(0, pdelay_a[k], shift_y[k - pdelay_a[k]], shift_x[k - pdelay_a[k]]);
             end else if (k < 15) begin
-                frame = new_frame(start, 512, 448, 2, k - pdelay_b[k - 11]);
+                frame = new_frame(start, 448, 448, 2, k - pdelay_b[k - 11]);
                 program_stream.push(frame);
-                frame = new_frame(start + LINE / 2, 512, 448, 2, k);
+                frame = new_frame(start + LINE / 2, 448, 448, 2, k);
                 intent[k] = match_intent(1, pdelay_b[k - 11] - 1, shift_y[k - pdelay_b[k - 11]], shift_x[k - pdelay_b[k - 11]]);
             end else begin
-                frame = new_frame(start, 512, 448, 2, 9000);
+                frame = new_frame(start, 448, 448, 2, 9000);
                 program_stream.push(frame);
-                frame = new_frame(start - LINE - 4, 512, 448, 2, 9000);
+                frame = new_frame(start - LINE - 4, 448, 448, 2, 9000);
                 shift_y[k] = 0;
                 shift_x[k] = 0;
                 intent[k] = open_intent();
@@ -1003,32 +1023,33 @@ module parisol_cmp_tb;
     // Test: message link stalled for 1.5 frames
     // ========================================================================
 
-    // The deadline is 0 at 320x257, so the backup leads by a line.
+    // The deadline is 0 at 512x449, so the backup leads by a line. Level 1
+    // has one window there and level 2 none.
     task automatic test_stall();
         localparam int FRAMES = 3;
-        localparam int LINE   = 44;
+        localparam int LINE   = 68;
         longint    period;
         longint    first;
         frame_desc frame;
         frame_desc program_frames [FRAMES];
 
-        period = longint'(257 + 8) * LINE;
+        period = longint'(449 + 8) * LINE;
         arm_watchdog((FRAMES + 2) * period * pix_period);
-        send_raster(320, 257);
+        send_raster(512, 449);
         first = pix_edge + 300;
         for (int k = 0; k < FRAMES; k++) begin
-            frame = new_frame(first + k * period, 320, 257, 4, 200 + k);
+            frame = new_frame(first + k * period, 512, 449, 4, 200 + k);
             program_stream.push(frame);
             program_frames[k] = frame;
-            frame = new_frame(first + k * period - LINE - 4, 320, 257, 4, 200 + k);
+            frame = new_frame(first + k * period - LINE - 4, 512, 449, 4, 200 + k);
             frame.shift_y = k - 1;
             frame.shift_x = 1 - k;
             frame.degrade = 10 * k;
             backup_stream.push(frame);
         end
         // Frame 0 has no candidate because its backup starts under the
-        // default raster and is counted bad. A one-pixel SAD interior leaves
-        // the offsets of frame 2 to the model.
+        // default raster and is counted bad. The offsets of the degraded frame
+        // 2 are left to the model.
         intent[0]         = open_intent();
         intent[0].found   = 0;
         intent[0].bad     = 1;
@@ -1103,6 +1124,8 @@ module parisol_cmp_tb;
         frame_desc frame;
         frame_desc program_frame;
         int        content;
+        int        tie_shift_y [3][2] = '{'{-1, 0}, '{1, -1}, '{0, 0}};
+        int        tie_shift_x [3][2] = '{'{-1, 1}, '{0, 0}, '{1, -1}};
 
         period = longint'(257 + 8) * LINE;
         arm_watchdog(40 * period * pix_period + 8 * 480 * 265 * pix_period);
@@ -1168,19 +1191,22 @@ module parisol_cmp_tb;
 
         // Two backup frames co-timed with one slow program frame share its
         // tag, so both banks reach the selector with t = 0 and an SAD of 0.
-        // The offset (0, 1) must win on distance over (-1, -1).
-        program_frame = new_frame(start, 320, 257, 60, 420);
-        program_frame.noise = 0;
-        program_stream.push(program_frame);
-        for (int copy = 0; copy < 2; copy++) begin
-            frame = new_frame(start - LINE - 4 + copy * 258 * LINE, 320, 257, 4, 420);
-            frame.noise   = 0;
-            frame.shift_y = (copy == 0) ? -1 : 0;
-            frame.shift_x = (copy == 0) ? -1 : 1;
-            backup_stream.push(frame);
+        // Frame 9 must pick (0, 1) over (-1, -1) on distance, frame 10 the
+        // smaller dy and frame 11 the smaller dx.
+        for (int tie = 0; tie < 3; tie++) begin
+            program_frame = new_frame(start, 320, 257, 60, 420 + 4 * tie);
+            program_frame.noise = 0;
+            program_stream.push(program_frame);
+            for (int copy = 0; copy < 2; copy++) begin
+                frame = new_frame(start - LINE - 4 + copy * 258 * LINE, 320, 257, 4, 420 + 4 * tie);
+                frame.noise   = 0;
+                frame.shift_y = tie_shift_y[tie][copy];
+                frame.shift_x = tie_shift_x[tie][copy];
+                backup_stream.push(frame);
+            end
+            intent[9 + tie] = match_intent(0, 0, tie_shift_y[tie][1], tie_shift_x[tie][1]);
+            start += longint'(257 + 8) * 100;
         end
-        intent[9] = match_intent(0, 0, 0, 1);
-        start += longint'(257 + 8) * 100;
 
         // Widest raster with the fewest lines, backup just behind
         wait_edge(start - 100 * LINE);
@@ -1190,7 +1216,7 @@ module parisol_cmp_tb;
         frame = new_frame(start + 2, 3840, 257, 8, 400);
         frame.shift_x = 2;
         backup_stream.push(frame);
-        intent[10] = match_intent(0, 0, 0, 2);
+        intent[12] = match_intent(0, 0, 0, 2);
         start += longint'(257 + 8) * 488;
 
         // Narrowest raster with the most lines
@@ -1201,7 +1227,7 @@ module parisol_cmp_tb;
         frame = new_frame(start + 3, 320, 2160, 2, 410);
         frame.shift_y = -2;
         backup_stream.push(frame);
-        intent[11] = match_intent(0, 0, -2, 0);
+        intent[13] = match_intent(0, 0, -2, 0);
         drain(20000);
     endtask
 

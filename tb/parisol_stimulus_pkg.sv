@@ -14,6 +14,7 @@ package parisol_stimulus_pkg;
     localparam int STYLE_PATCHES  = 2;
     localparam int STYLE_EXTREMES = 3;
     localparam int STYLE_FLAT     = 4;
+    localparam int STYLE_DARK     = 5;
 
     function automatic int unsigned mix(int unsigned a, int unsigned b, int unsigned c);
         int unsigned h;
@@ -34,6 +35,7 @@ package parisol_stimulus_pkg;
             STYLE_PATCHES:  return int'(mix(content, row >>> 1, column >>> 1) & 248) | int'(h & 7);
             STYLE_FLAT:     return ((mix(content, row >>> 3, column >>> 3) & 1) != 0) ? 255 : 0;
             STYLE_EXTREMES: return (h[0] ? 255 : 0) ^ (h[8] ? 0 : int'(h[7:4]));
+            STYLE_DARK:     return ((mix(content, row >>> 2, column >>> 2) & 3) == 0) ? 0 : int'(h & 1);
             default:        return int'(h & 255);
         endcase
     endfunction
