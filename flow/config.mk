@@ -33,8 +33,40 @@ export CORNERS          = slow fast
 # ----------------------------------------------------------------------------
 
 export SYNTH_HDL_FRONTEND      = slang
+# Only the units keep their own level, so that the floorplan can find them
+# by name. Everything inside a unit is flattened into it, because constants
+# that a parent ties onto a kept child's inputs are not propagated into the
+# child: with every module kept, about 1,900 inputs of the statistics unit's
+# trees stayed tied, and their dead gates were placed as if they were logic.
+# The "/" separator keeps the flattened names equal to the hierarchical ones.
 export SYNTH_HIERARCHICAL      = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Slang names each module after its instance. Make needs $$ for $.
+export SYNTH_KEEP_MODULES      = \
+    reset_sync$$parisol_cmp.u_core_reset \
+    reset_sync$$parisol_cmp.u_bridge_core_reset \
+    reset_sync$$parisol_cmp.u_bridge_pixel_reset \
+    stream_front_end$$parisol_cmp.u_program_front_end \
+    stream_front_end$$parisol_cmp.u_backup_front_end \
+    bank_port$$parisol_cmp.g_program_bank[0].u_bank \
+    bank_port$$parisol_cmp.g_program_bank[1].u_bank \
+    bank_port$$parisol_cmp.g_backup_bank[0].u_bank \
+    bank_port$$parisol_cmp.g_backup_bank[1].u_bank \
+    bank_port$$parisol_cmp.g_backup_bank[2].u_bank \
+    bank_port$$parisol_cmp.g_backup_bank[3].u_bank \
+    bank_port$$parisol_cmp.g_backup_bank[4].u_bank \
+    bank_port$$parisol_cmp.g_backup_bank[5].u_bank \
+    search_lane$$parisol_cmp.g_lane[0].u_lane \
+    search_lane$$parisol_cmp.g_lane[1].u_lane \
+    search_lane$$parisol_cmp.g_lane[2].u_lane \
+    search_lane$$parisol_cmp.g_lane[3].u_lane \
+    search_lane$$parisol_cmp.g_lane[4].u_lane \
+    offset_selector$$parisol_cmp.u_selector \
+    pair_aligner$$parisol_cmp.u_aligner \
+    pyramid_statistics$$parisol_cmp.u_statistics \
+    message_unit$$parisol_cmp.u_message \
+    analysis_sequencer$$parisol_cmp.u_sequencer
+export SYNTH_MINIMUM_KEEP_SIZE = 100000000
+export SYNTH_HIER_SEPARATOR    = /
 
 # Unpacked arrays become registers. The FIFO entries and the column
 # accumulators are written under several gated clocks, which Yosys can

@@ -13,3 +13,7 @@ foreach lib [list $platform_dir/lib/sky130_fd_sc_hd__$fast_corner.lib {*}$sram_l
     read_liberty -corner $fast_corner $lib
 }
 
+# The floorplan stage links the netlist after this and sets them itself
+if {[ord::get_db_block] ne "NULL"} {
+    set_dont_use $dont_use_cells
+}

@@ -18,6 +18,7 @@ foreach lef $sram_lefs {
 source $flow_dir/corners.tcl
 read_verilog $netlist
 link_design $design_name
+set_dont_use $dont_use_cells
 source $rc_file
 
 set db    [ord::get_db]
@@ -39,6 +40,7 @@ proc snap {value step} {
 
 set cell_area 0.0
 set region_area [dict create west 0.0 g1 0.0 channel 0.0 g3 0.0 east 0.0]
+set region_scan_area $region_area
 set srams {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -48,6 +50,16 @@ foreach inst [$block getInsts] {
     }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
+
+    # Region widths are shared with every flop at its scan twin's area,
+    # because the flop-heavy front ends grow more than the rest at the swap
+    set scan_area $area
+    if {[regexp {^(.*__)(e?df\w+)$} [$master getName] -> prefix flop]} {
+        set scan_master [$db findMaster ${prefix}s$flop]
+        if {$scan_master ne "NULL"} {
+            set scan_area [expr {[microns [$scan_master getWidth]] * [microns [$scan_master getHeight]]}]
+        }
+    }
     set owner east
     set name [string map {\\ {}} [$inst getName]]
     dict for {region patterns} $region_units {
@@ -58,6 +70,7 @@ foreach inst [$block getInsts] {
         }
     }
     dict set region_area $owner [expr {[dict get $region_area $owner] + $area}]
+    dict set region_scan_area $owner [expr {[dict get $region_scan_area $owner] + $scan_area}]
 }
 if {[llength $srams] != [dict size $bank_patterns]} {
     error "found [llength $srams] SRAMs, expected [dict size $bank_patterns]"
@@ -211,24 +224,55 @@ if {$channel_capacity < $channel_nets} {
 # ----------------------------------------------------------------------------
 
 # The channel's height is fixed by the outline. Its ends, over the outer
-# SRAM columns, open onto the west and east strips and count with them; its
-# middle, over B1 and B2, holds lane 1. The four side regions then share the
-# width left by the columns so that all four reach one utilization.
+# SRAM columns, go to the regions named in the settings; its middle, over B1
+# and B2, holds lane 1 and the sequencer. G1 and G3 must carry the data pins
+# of the two macros on each side of the channel past their own cells, so
+# they are at least as wide as those nets need at the given track share. The
+# side regions then share the width left by the columns so that all of them
+# reach one utilization, G1 and G3 only where their area asks for more.
 set segment_area [expr {$keepout_w * ($channel_h - 2 * $macro_halo)}]
-set share(west) $segment_area
-set share(g1)   0.0
-set share(g3)   0.0
-set share(east) $segment_area
+foreach region {west g1 g3 east} {
+    set share($region) 0.0
+}
+foreach owner $channel_end_regions {
+    set share($owner) [expr {$share($owner) + $segment_area}]
+}
+
+set data_pins 0
+foreach mterm [$sram getMTerms] {
+    foreach pattern $data_pin_patterns {
+        if {[string match $pattern [$mterm getName]]} {
+            incr data_pins
+        }
+    }
+}
+set vertical_tracks_per_um 0.0
+foreach name {met1 met2 met3 met4} {
+    set layer [$tech findLayer $name]
+    if {[$layer getDirection] eq "VERTICAL"} {
+        set usable [expr {$name eq $reserved_layer ? 1.0 - [microns [$layer getPitch]] / $reserved_pitch : 1.0}]
+        set vertical_tracks_per_um [expr {$vertical_tracks_per_um + $usable / [microns [$layer getPitch]]}]
+    }
+}
+set data_channel_w [snap [expr {2 * $data_pins / ($data_channel_share * $vertical_tracks_per_um)}] $site_w]
+
 set side_w    [expr {$core_w - 4 * $keepout_w}]
 set side_area 0.0
+set side_free [expr {$side_w * $core_h}]
 foreach region {west g1 g3 east} {
-    set side_area [expr {$side_area + [dict get $region_area $region]}]
+    set side_area [expr {$side_area + [dict get $region_scan_area $region]}]
+    set side_free [expr {$side_free + $share($region)}]
 }
-set side_utilization [expr {$side_area / ($side_w * $core_h + 2 * $segment_area)}]
-foreach region {west g1 g3} {
-    set region_w($region) [snap [expr {([dict get $region_area $region] / $side_utilization - $share($region)) / $core_h}] $site_w]
+set side_utilization [expr {$side_area / $side_free}]
+foreach region {g1 g3} {
+    set region_w($region) [snap [expr {([dict get $region_scan_area $region] / $side_utilization - $share($region)) / $core_h}] $site_w]
+    set region_w($region) [expr {max($region_w($region), $data_channel_w)}]
 }
-set region_w(east) [expr {$side_w - $region_w(west) - $region_w(g1) - $region_w(g3)}]
+set strip_w    [expr {$side_w - $region_w(g1) - $region_w(g3)}]
+set strip_area [expr {[dict get $region_scan_area west] + [dict get $region_scan_area east]}]
+set strip_utilization [expr {$strip_area / ($strip_w * $core_h + $share(west) + $share(east))}]
+set region_w(west) [snap [expr {([dict get $region_scan_area west] / $strip_utilization - $share(west)) / $core_h}] $site_w]
+set region_w(east) [expr {$strip_w - $region_w(west)}]
 
 set column_x(0) [expr {$core_x0 + $region_w(west) + $macro_halo}]
 set column_x(1) [expr {$column_x(0) + $keepout_w + $region_w(g1)}]
@@ -312,6 +356,7 @@ foreach sram $srams {
 # Kept in the database for the power grid and the floorplan check
 odb::dbDoubleProperty_create $block met5_offset $met5_offset
 odb::dbDoubleProperty_create $block synthesized_area $cell_area
+odb::dbDoubleProperty_create $block data_channel_width $data_channel_w
 dict for {region area} $region_area {
     odb::dbDoubleProperty_create $block synthesized_area_$region $area
 }
@@ -389,6 +434,7 @@ puts $report [format "%-28s %12.3f" "aspect ratio" [expr {$core_w / $core_h}]]
 puts $report [format "%-28s %12.2f um" "central channel height" $channel_h]
 puts $report [format "%-28s %12.0f nets" "central channel capacity" $channel_capacity]
 puts $report [format "%-28s %12.2f um" "met5 strap offset" $met5_offset]
+puts $report [format "%-28s %12.2f um" "data channel minimum width" $data_channel_w]
 puts $report ""
 puts $report [format "%-10s %10s %12s %12s %12s" region width_um free_um2 cells_um2 utilization]
 foreach region {west g1 g3 east} {
@@ -396,7 +442,7 @@ foreach region {west g1 g3 east} {
     puts $report [format "%-10s %10.2f %12.1f %12.1f %12.3f" $region $region_w($region) $free \
         [dict get $region_area $region] [expr {[dict get $region_area $region] / $free}]]
 }
-set free [expr {2 * $segment_area}]
+set free [expr {(2 + [llength [lsearch -all $channel_end_regions channel]]) * $segment_area}]
 puts $report [format "%-10s %10.2f %12.1f %12.1f %12.3f" channel [expr {2 * $keepout_w}] $free \
     [dict get $region_area channel] [expr {[dict get $region_area channel] / $free}]]
 puts $report ""

@@ -6,13 +6,13 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/regions.tcl
 
 read_db $results_dir/3_pdn.odb
 source $flow_dir/corners.tcl
 source $rc_file
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 # A constraint that matches nothing is an error here, not a warning
 utl::teeStringBegin
@@ -35,6 +35,14 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# One tie cell for each load, placed beside it, because constants left at
+# module boundaries reach up to 660 inputs from one tie and no repair buffers
+# a tie. This comes after the grid check, which counts new cells off the rows.
+foreach port {LO HI} {
+    set library [get_name [get_property [lindex [get_lib_cells $tie_master] 0] library]]
+    repair_tie_fanout $library/$tie_master/$port
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
@@ -43,10 +51,18 @@ set padded [split [string trim [read [open $padding_cells]]] "\n"]
 set_placement_padding -masters $padded -left 1 -right 1
 set_placement_padding -masters $tie_master -left 1 -right 1
 
-# Routability mode stays off. On the present netlist it ran eleven inflation
-# rounds at a weighted congestion of 1.21 to 1.26 without converging and about
-# doubled the run time, so congestion is judged at global routing instead.
-global_placement -timing_driven -density $place_density
+# Routability mode stays off. It ran eleven inflation rounds at a weighted
+# congestion of 1.21 to 1.26 without converging, in a 27-minute stage, so
+# congestion is judged at global routing instead. Timing-driven mode is left
+# to the repair stage, because the region spreading below moves every cell.
+# The SRAM pins pull each bank port and lane to its macros here, which gives
+# the cells their order inside the narrow regions.
+global_placement -density $place_density
+set boxes [region_boxes $block $macro_halo $channel_end_regions]
+
+# Each unit into its own region
+set assigned [region_assign $block $region_units $region_default]
+region_place $block $boxes $assigned $region_leaf_cells
 
 scan_stitch_chains
 

@@ -46,10 +46,9 @@ proc scan_replace_flops {} {
 # Clock of each scan flop
 # ----------------------------------------------------------------------------
 
-# Follows CLK back through clock gates and buffers to a clock port
-proc scan_clock_port {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 32} {incr depth} {
+# Follows a net back through clock gates and buffers to a port
+proc scan_net_port {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
         }
@@ -68,6 +67,10 @@ proc scan_clock_port {inst} {
         set net [$next getNet]
     }
     return ""
+}
+
+proc scan_clock_port {inst} {
+    return [scan_net_port [[$inst findITerm CLK] getNet]]
 }
 
 # Centre of an odb box or rectangle, in database units
@@ -132,7 +135,7 @@ proc scan_enable_tree {} {
             set members [lrange $ordered [expr {$group * [llength $ordered] / $groups}] \
                 [expr {($group + 1) * [llength $ordered] / $groups - 1}]]
             set name "scan_enable_${level}_$group"
-            set buffer [odb::dbInst_create $block $master $name]
+            set buffer [odb::dbInst_create $block $master ${name}_buffer]
             set net [odb::dbNet_create $block $name]
             set sum_x 0
             set sum_y 0

@@ -36,6 +36,17 @@ foreach line [split [read $rules_file] "\n"] {
 }
 close $rules_file
 
+# Masters the platform bars from synthesis and repair (probe cells, which
+# carry metal on every layer, and the low-power cells)
+set config_file [open $platform_dir/config.mk]
+set dont_use_cells {}
+foreach line [split [string map {"\\\n" " "} [read $config_file]] "\n"] {
+    if {[regexp {^\s*export\s+DONT_USE_CELLS\s*\+?=(.*)$} $line -> names]} {
+        lappend dont_use_cells {*}$names
+    }
+}
+close $config_file
+
 set tech_lef  $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef  $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set sram_lefs [glob $platform_dir/sram/*.lef]
@@ -69,6 +80,14 @@ set sram_master        sky130_sram_2kbyte_1rw1r_32x512_8
 # horizontal met1 and met3 tracks they may take
 set channel_nets       120
 set channel_track_share 0.5
+
+# Owners of the central channel's ends, over column 0 and over column 3
+set channel_end_regions {west east}
+
+# Data pins on an SRAM's channel side, and the share of the vertical tracks
+# of G1 and G3 that their nets may take where they leave for the channel
+set data_pin_patterns  {din0* dout0* wmask0*}
+set data_channel_share 0.6
 
 # Clearance kept from every SRAM data-pin edge to a reserved met4 track
 set reserved_layer     met4
@@ -108,15 +127,19 @@ set bank_patterns {
     B5 g_backup_bank?5?*
 }
 
-# Units of each region, as instance patterns with escapes removed. The east
-# strip takes the rest: selector, aligner, statistics, message unit,
-# sequencer and the reset synchronisers.
+# Units of each region, as instance patterns with escapes removed. Lanes 0
+# and 1 take the middle of the central channel, because G1 must carry the
+# data nets of four SRAMs past its bank ports. The east strip takes the
+# rest: selector, aligner, statistics, message unit, sequencer and the core
+# reset synchroniser. Cells outside every unit go with most of their
+# neighbours.
 set region_units {
-    west    {u_program_front_end* u_backup_front_end*}
-    g1      {g_lane?0?* g_program_bank?0?* g_program_bank?1?* g_backup_bank?0?* g_backup_bank?1?*}
-    channel {g_lane?1?*}
+    west    {u_program_front_end* u_backup_front_end* u_bridge_core_reset* u_bridge_pixel_reset*}
+    g1      {g_program_bank?0?* g_program_bank?1?* g_backup_bank?0?* g_backup_bank?1?*}
+    channel {g_lane?0?* g_lane?1?*}
     g3      {g_lane?2?* g_lane?3?* g_lane?4?* g_backup_bank?2?* g_backup_bank?3?* g_backup_bank?4?* g_backup_bank?5?*}
 }
+set region_default east
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -186,5 +209,7 @@ set tap_master         sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master         sky130_fd_sc_hd__conb_1
 set tap_distance       14
 set place_density      0.60
+set region_leaf_cells  16
+set region_max_utilization 0.75
 set hold_margin        0.05
 set setup_margin       0.0

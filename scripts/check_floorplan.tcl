@@ -255,13 +255,13 @@ foreach sram $srams {
 # ============================================================================
 
 # Side strips run the full core height. The channel's ends, over the outer
-# SRAM columns, count with the west and east strips, and its middle, over B1
-# and B2, is the lane 1 region.
+# SRAM columns, count with the regions that the settings name, and its
+# middle, over B1 and B2, is the lane region.
 set strip(west) [list $core_x0 [expr {$column_x0(0) - $macro_halo}]]
 set strip(g1)   [list [expr {$column_x1(0) + $macro_halo}] [expr {$column_x0(1) - $macro_halo}]]
 set strip(g3)   [list [expr {$column_x1(2) + $macro_halo}] [expr {$column_x0(3) - $macro_halo}]]
 set strip(east) [list [expr {$column_x1(3) + $macro_halo}] $core_x1]
-set segment_owner {0 west 1 channel 2 channel 3 east}
+set segment_owner [list 0 [lindex $channel_end_regions 0] 1 channel 2 channel 3 [lindex $channel_end_regions 1]]
 set segment_h [expr {$channel_y1 - $channel_y0 - 2 * $macro_halo}]
 
 foreach region {west g1 channel g3 east} {
@@ -370,10 +370,28 @@ if {$off_rows == 0} {
 }
 
 set placed_average [expr {$placed_total / ($core_w * $core_h - $keepout)}]
-foreach region {west g1 g3 east} {
+# The strips share what G1 and G3 leave at one utilization, which the wider
+# data channels raise above the starting utilization
+foreach region {west east} {
+    set strip_planned($region) [expr {[property synthesized_area_$region] / $free($region)}]
+}
+foreach region {west east} {
+    set other [expr {$region eq "west" ? "east" : "west"}]
+    set planned $strip_planned($region)
+    result [expr {$planned <= 1.2 * $start_utilization && abs($planned / $strip_planned($other) - 1.0) <= 0.1}] \
+        "region $region planned" \
+        [format "%.3f (at most 1.2 times %.2f, within 10%% of the other strip)" $planned $start_utilization]
+}
+
+# G1 and G3 are sized by their area or by the data nets, whichever is wider
+set data_width [property data_channel_width]
+foreach region {g1 g3} {
+    lassign $strip($region) x0 x1
     set planned [expr {[property synthesized_area_$region] / $free($region)}]
-    result [expr {abs($planned / $start_utilization - 1.0) <= 0.15}] "region $region planned" \
-        [format "%.3f (within 15%% of %.2f)" $planned $start_utilization]
+    result [expr {$planned <= 1.15 * $start_utilization}] "region $region planned" \
+        [format "%.3f (at most 1.15 times %.2f)" $planned $start_utilization]
+    result [expr {$x1 - $x0 >= $data_width - 0.005}] "region $region width" \
+        [format "%.2f um (data nets need %.2f)" [expr {$x1 - $x0}] $data_width]
 }
 set planned [expr {[property synthesized_area_channel] / $free(channel)}]
 result [expr {$planned <= $start_utilization}] "region channel planned" \
