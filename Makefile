@@ -28,7 +28,8 @@ STA          := sta -no_init -exit
 
 .PHONY: all platform synth cells synth-timing floorplan pdn global-place place check-floorplan \
         check-floorplan-bad ci-flow clean \
-        sizing signoff-function signoff-early ci
+        sizing signoff-function signoff-early ci \
+        cts grt route final gds views signoff
 
 all: cells synth-timing
 
@@ -52,6 +53,7 @@ synth: $(RESULTS_DIR)/1_synth.v
 # and SDC beside the later stages
 $(RESULTS_DIR)/1_synth.v: $(PLATFORM_DIR)/config.mk $(RTL_FILES) design.json flow/config.mk constraints/func.sdc
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	rm -f $(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.sdc
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	    PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -138,7 +140,7 @@ $(RESULTS_DIR)/3_pdn.odb: $(RESULTS_DIR)/2_floorplan.odb flow/pdn.tcl $(STAGE_IN
 # matches nothing, an illegal SRAM or an unconnected supply
 global-place: $(RESULTS_DIR)/4_1_global_place.odb
 
-$(RESULTS_DIR)/4_1_global_place.odb: $(RESULTS_DIR)/3_pdn.odb flow/global_place.tcl flow/scan.tcl $(STAGE_INPUTS)
+$(RESULTS_DIR)/4_1_global_place.odb: $(RESULTS_DIR)/3_pdn.odb flow/global_place.tcl flow/scan.tcl flow/regions.tcl $(STAGE_INPUTS)
 	$(call stage,flow/global_place.tcl,4_1_global_place)
 
 place: $(RESULTS_DIR)/4_place.odb
@@ -146,6 +148,112 @@ place: $(RESULTS_DIR)/4_place.odb
 $(RESULTS_DIR)/4_place.odb: $(RESULTS_DIR)/4_1_global_place.odb flow/place.tcl $(STAGE_INPUTS)
 	$(call stage,flow/place.tcl,4_place)
 	head -8 $(REPORTS_DIR)/place.rpt
+
+cts: $(RESULTS_DIR)/4_cts.odb
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_place.odb flow/cts.tcl flow/reports.tcl $(STAGE_INPUTS)
+	$(call stage,flow/cts.tcl,4_cts)
+	sed -n '/^After repair/,/^SRAM  /p' $(REPORTS_DIR)/cts.rpt
+
+# Overflow stops this stage with an error
+grt: $(RESULTS_DIR)/5_1_grt.odb
+
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb flow/global_route.tcl flow/reports.tcl $(STAGE_INPUTS)
+	$(call stage,flow/global_route.tcl,5_1_grt)
+	head -12 $(REPORTS_DIR)/global_route.rpt
+
+route: $(RESULTS_DIR)/5_route.odb
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/route.tcl $(STAGE_INPUTS)
+	$(call stage,flow/route.tcl,5_route)
+	head -1 $(REPORTS_DIR)/route.rpt
+
+final: $(RESULTS_DIR)/6_final.odb
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/finish.tcl flow/reports.tcl $(STAGE_INPUTS)
+	$(call stage,flow/finish.tcl,6_final)
+	head -12 $(REPORTS_DIR)/6_final.rpt
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+GDS_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+           $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+gds: $(RESULTS_DIR)/6_final.gds
+
+# KLayout reads the LEF paths of a .lyt from the DEF's own folder, and a via
+# whose LEF it misses is dropped with a warning only. The run-time .lyt is
+# therefore written for the DEF's folder, and the via check follows when the
+# second argument is set.
+define stream_gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/sky130hd.lyt \
+	    --output $(RESULTS_DIR)/klayout.lyt \
+	    --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	        $(PLATFORM_DIR)/sram/$(SRAM).lef \
+	    --reference-dir $(RESULTS_DIR)
+	klayout -zz -rd design_name=$(DESIGN) \
+	    -rd in_def=$(RESULTS_DIR)/$(1).def \
+	    -rd in_files="$(GDS_LIBS)" \
+	    -rd seal_file="" \
+	    -rd out_file=$(RESULTS_DIR)/$(1)_unchecked.gds \
+	    -rd tech_file=$(RESULTS_DIR)/klayout.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/$(1)_gds.log 2>&1 || (tail -20 $(LOG_DIR)/$(1)_gds.log; exit 1)
+	$(if $(2),klayout -zz -r scripts/check_gds_vias.py -rd def_file=$(RESULTS_DIR)/$(1).def \
+	    -rd gds_file=$(RESULTS_DIR)/$(1)_unchecked.gds > $(REPORTS_DIR)/$(1)_gds_vias.rpt 2>&1 \
+	    || (tail -20 $(REPORTS_DIR)/$(1)_gds_vias.rpt; exit 1))
+	$(if $(2),tail -1 $(REPORTS_DIR)/$(1)_gds_vias.rpt)
+	mv $(RESULTS_DIR)/$(1)_unchecked.gds $(RESULTS_DIR)/$(1).gds
+endef
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb scripts/check_gds_vias.py
+	$(call stream_gds,6_final,vias)
+
+# The clock-tree database finished without signal wires, for a sign-off run
+# while global routing still overflows
+unrouted: $(RESULTS_DIR)/6_unrouted.gds
+
+$(RESULTS_DIR)/6_unrouted.odb: $(RESULTS_DIR)/4_cts.odb flow/finish.tcl flow/reports.tcl $(STAGE_INPUTS)
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(STAGE_ENV) FINISH_INPUT=4_cts FINAL_NAME=6_unrouted $(OPENROAD) flow/finish.tcl > $(LOG_DIR)/6_unrouted.log 2>&1 \
+	    || (tail -20 $(LOG_DIR)/6_unrouted.log; exit 1)
+
+# Without signal wires there are no vias to check
+$(RESULTS_DIR)/6_unrouted.gds: $(RESULTS_DIR)/6_unrouted.odb
+	$(call stream_gds,6_unrouted,)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# One OpenROAD session for each corner and mode. The functional sessions
+# extract their corner's SPEF, which the shift session reads.
+VIEWS_DIR    := $(RESULTS_DIR)/views
+SLOW_CORNER  := ss_100C_1v60
+FAST_CORNER  := ff_n40C_1v95
+VIEW_STAMPS  := $(VIEWS_DIR)/func_$(SLOW_CORNER).done $(VIEWS_DIR)/func_$(FAST_CORNER).done \
+                $(VIEWS_DIR)/shift_$(SLOW_CORNER).done $(VIEWS_DIR)/shift_$(FAST_CORNER).done
+
+views: $(VIEW_STAMPS) $(VIEWS_DIR)/$(DESIGN).v
+
+$(VIEWS_DIR)/func_%.done: $(RESULTS_DIR)/6_final.odb flow/views.tcl constraints/func.sdc $(STAGE_INPUTS)
+	mkdir -p $(VIEWS_DIR)
+	$(STAGE_ENV) VIEW_CORNER=$* VIEW_MODE=func $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_func_$*.log 2>&1 \
+	    || (tail -20 $(LOG_DIR)/views_func_$*.log; exit 1)
+	touch $@
+
+$(VIEWS_DIR)/shift_%.done: $(VIEWS_DIR)/func_%.done constraints/shift.sdc
+	$(STAGE_ENV) VIEW_CORNER=$* VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_shift_$*.log 2>&1 \
+	    || (tail -20 $(LOG_DIR)/views_shift_$*.log; exit 1)
+	touch $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(RESULTS_DIR)/6_final.odb
+	mkdir -p $(VIEWS_DIR)
+	cp $(RESULTS_DIR)/6_final.v $@
+	cp $(RESULTS_DIR)/6_final_pg.v $(VIEWS_DIR)/$(DESIGN)_pg.v
 
 # ----------------------------------------------------------------------------
 # Floorplan check
@@ -181,10 +289,11 @@ ci-flow: global-place check-floorplan check-floorplan-bad
 SIGNOFF      := signoff run signoff/$(DESIGN).toml
 SIGNOFF_LOGS := $(BUILD_DIR)/signoff_logs
 
-# Function checks on the sources: lock, design, bench and mutants
+# Function checks on the sources: lock, design, bench, coverage (from the
+# RTL freeze on) and mutants
 signoff-function:
 	mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF) --only lock,design,bench,mutants > $(SIGNOFF_LOGS)/function.log 2>&1; \
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants > $(SIGNOFF_LOGS)/function.log 2>&1; \
 	    status=$$?; tail -40 $(SIGNOFF_LOGS)/function.log; exit $$status
 
 # Constraints and taps on the globally placed database, every mode and corner
@@ -194,7 +303,27 @@ signoff-early: $(RESULTS_DIR)/4_1_global_place.odb
 	    status=$$?; tail -40 $(SIGNOFF_LOGS)/early.log; exit $$status
 
 # The test command: every check that CI runs
-ci: signoff-function ci-flow signoff-early
+ci: signoff-function ci-flow signoff-early xsim xsim-bad
+
+# Every check on a build from the netlist to GDS and views, recorded in the
+# runs table. The synthesized netlist, database and GDS are the ones named
+# under [files].
+signoff: gds views
+	mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) --out $(BUILD_DIR)/signoff_full --record > $(SIGNOFF_LOGS)/full.log 2>&1; \
+	    status=$$?; tail -40 $(SIGNOFF_LOGS)/full.log; exit $$status
+
+# Every check on the unrouted database, with the same configuration
+signoff-unrouted: unrouted
+	mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) -D final=6_unrouted --out $(BUILD_DIR)/signoff_unrouted > $(SIGNOFF_LOGS)/unrouted.log 2>&1; \
+	    status=$$?; tail -60 $(SIGNOFF_LOGS)/unrouted.log; exit $$status
+
+# ============================================================================
+# Project checks: scan shift, four-state simulation, clock tree, layout rules
+# ============================================================================
+
+include flow/checks.mk
 
 # ============================================================================
 # Housekeeping
@@ -207,13 +336,9 @@ clean:
 # Layout picture
 # ============================================================================
 
-LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-              $(PLATFORM_DIR)/sram/$(SRAM).lef
-
-# doc/images/placed.png is this target's output, committed for the README
-placed-image: $(RESULTS_DIR)/4_place.odb scripts/layout_image.py
-	echo "read_db $<; write_def $(RESULTS_DIR)/4_place.def" > $(RESULTS_DIR)/write_def.tcl
-	$(OPENROAD) $(RESULTS_DIR)/write_def.tcl > $(LOG_DIR)/write_def.log 2>&1
-	klayout -zz -r scripts/layout_image.py -rd layout_file=$(RESULTS_DIR)/4_place.def \
-	    -rd lefs="$(LAYOUT_LEFS)" -rd out=$(REPORTS_DIR)/placed.png
+# doc/images/placed.png is this target's output, committed for the README:
+# the placed cells coloured by unit, with the SRAMs in grey
+placed-image: $(RESULTS_DIR)/4_place.odb scripts/dump_units.tcl scripts/unit_image.py
+	UNITS_DB=$< UNITS_CSV=$(REPORTS_DIR)/units.csv $(OPENROAD) scripts/dump_units.tcl > $(LOG_DIR)/dump_units.log 2>&1
+	klayout -zz -r scripts/unit_image.py -rd units_csv=$(REPORTS_DIR)/units.csv -rd out=$(REPORTS_DIR)/placed.png
 	cp $(REPORTS_DIR)/placed.png doc/images/placed.png

@@ -10,10 +10,13 @@ design  = "design.json"
 # Built files
 # -----------------------------------------------------------------------------
 
+[vars]
+final = "6_final"
+
 [files]
 synth = "build/parisol_cmp/1_synth.v"
-odb   = "build/parisol_cmp/6_final.odb"
-gds   = "build/parisol_cmp/6_final.gds"
+odb   = "build/parisol_cmp/$final.odb"
+gds   = "build/parisol_cmp/$final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,143 @@
+# ============================================================================
+# checks.mk
+# Scan, four-state, clock-tree and layout-rule checks
+# ============================================================================
+
+.PHONY: scan-sim scan-sim-bad xsim xsim-bad clock-report check-rules check-rules-bad
+
+CHECKS_DIR   := $(RESULTS_DIR)/checks
+CELL_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SLOW_LIB     := $(PLATFORM_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# The newest database of each kind, the final one once it exists
+SCAN_DB      ?= $(firstword $(wildcard $(RESULTS_DIR)/6_final.odb) $(RESULTS_DIR)/4_place.odb)
+CLOCK_DB     ?= $(firstword $(wildcard $(RESULTS_DIR)/6_final.odb) $(RESULTS_DIR)/4_cts.odb)
+RULES_DB     ?= $(RESULTS_DIR)/6_final.odb
+XSIM_NETLIST ?= $(RESULTS_DIR)/1_synth.v
+
+# ============================================================================
+# Simulation models
+# ============================================================================
+
+# Cell functions from the slow Liberty, without delays. The clock gates are
+# not in it and come from tb/clock_gate_cells.v.
+$(CHECKS_DIR)/cells.v: $(SLOW_LIB)
+	mkdir -p $(CHECKS_DIR) $(LOG_DIR)
+	yosys -q -l $(LOG_DIR)/cell_models.log \
+	    -p "read_liberty -ignore_miss_func $(SLOW_LIB); write_verilog -noattr $@" > /dev/null
+
+# Run-time copy of the kit's SRAM model. Icarus needs the memory declared
+# before its first use, and the per-access messages are turned off.
+$(CHECKS_DIR)/sram.v: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
+	mkdir -p $(CHECKS_DIR)
+	awk '/^reg \[DATA_WIDTH-1:0\] +mem/ {next} {print} \
+	     /parameter T_HOLD/ {print "  reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];"}' $< \
+	    | sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' > $@
+	grep -q "VERBOSE = 0" $@
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+
+SCAN_MODELS = $(CHECKS_DIR)/cells.v tb/clock_gate_cells.v $(CHECKS_DIR)/sram.v
+
+# C++ at -O0 builds in half the time, and the run takes seconds either way
+define scan_build
+	verilator --binary --timing -j 2 --build-jobs 2 --timescale 1ns/1ps \
+	    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	    --top-module parisol_cmp_scan_tb -Mdir $(1)/obj -o scan_sim \
+	    tb/parisol_cmp_scan_tb.sv $(1)/netlist.v $(SCAN_MODELS) \
+	    > $(LOG_DIR)/$(2).log 2>&1 || (tail -20 $(LOG_DIR)/$(2).log; exit 1)
+endef
+
+$(CHECKS_DIR)/scan/netlist.v $(CHECKS_DIR)/scan/lengths.args &: $(SCAN_DB) scripts/write_scan_netlist.tcl
+	mkdir -p $(CHECKS_DIR)/scan $(LOG_DIR)
+	$(STAGE_ENV) CHECK_DB=$(SCAN_DB) SCAN_NETLIST=$(CHECKS_DIR)/scan/netlist.v \
+	    SCAN_LENGTHS=$(CHECKS_DIR)/scan/lengths.args \
+	    $(OPENROAD) scripts/write_scan_netlist.tcl > $(LOG_DIR)/scan_netlist.log 2>&1 \
+	    || (tail -20 $(LOG_DIR)/scan_netlist.log; exit 1)
+
+$(CHECKS_DIR)/scan/obj/scan_sim: $(CHECKS_DIR)/scan/netlist.v tb/parisol_cmp_scan_tb.sv $(SCAN_MODELS)
+	$(call scan_build,$(CHECKS_DIR)/scan,scan_build)
+
+scan-sim: $(CHECKS_DIR)/scan/obj/scan_sim $(CHECKS_DIR)/scan/lengths.args
+	$< $$(cat $(CHECKS_DIR)/scan/lengths.args) > $(LOG_DIR)/scan_sim.log 2>&1; \
+	    grep -E "^(chain|SCAN)" $(LOG_DIR)/scan_sim.log; grep -q "^SCAN PASS" $(LOG_DIR)/scan_sim.log
+
+# Chain 3 loses its middle flop in the netlist, while the lengths stay those
+# traced in the intact database
+scan-sim-bad: $(CHECKS_DIR)/scan/lengths.args $(SCAN_DB) tb/parisol_cmp_scan_tb.sv $(SCAN_MODELS)
+	mkdir -p $(CHECKS_DIR)/scan_bad
+	$(STAGE_ENV) CHECK_DB=$(SCAN_DB) SCAN_NETLIST=$(CHECKS_DIR)/scan_bad/netlist.v SCAN_SPOIL_CHAIN=3 \
+	    $(OPENROAD) scripts/write_scan_netlist.tcl > $(LOG_DIR)/scan_netlist_bad.log 2>&1 \
+	    || (tail -20 $(LOG_DIR)/scan_netlist_bad.log; exit 1)
+	$(call scan_build,$(CHECKS_DIR)/scan_bad,scan_build_bad)
+	$(CHECKS_DIR)/scan_bad/obj/scan_sim $$(cat $(CHECKS_DIR)/scan/lengths.args) > $(LOG_DIR)/scan_sim_bad.log 2>&1; \
+	    grep -E "^(chain|SCAN)" $(LOG_DIR)/scan_sim_bad.log
+	@if grep -q "^SCAN PASS" $(LOG_DIR)/scan_sim_bad.log || ! grep -q "^SCAN FAIL" $(LOG_DIR)/scan_sim_bad.log; then \
+	    echo "scan-sim passed a netlist with a broken chain"; exit 1; fi
+
+# ============================================================================
+# Four-state simulation after reset
+# ============================================================================
+
+# Icarus does not take the RTL's constant functions that return arrays, so
+# the synthesized netlist runs on the kit's four-state cell models
+$(CHECKS_DIR)/xsim/xsim.vvp: $(XSIM_NETLIST) tb/parisol_cmp_xsim_tb.sv $(CHECKS_DIR)/sram.v
+	mkdir -p $(CHECKS_DIR)/xsim $(LOG_DIR)
+	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s parisol_cmp_xsim_tb -o $@ \
+	    tb/parisol_cmp_xsim_tb.sv $(XSIM_NETLIST) $(CHECKS_DIR)/sram.v \
+	    $(CELL_VERILOG)/primitives.v $(CELL_VERILOG)/sky130_fd_sc_hd.v \
+	    > $(LOG_DIR)/xsim_build.log 2>&1 || (grep -i error $(LOG_DIR)/xsim_build.log | head; exit 1)
+
+xsim: $(CHECKS_DIR)/xsim/xsim.vvp
+	vvp -n $< > $(LOG_DIR)/xsim.log 2>&1; \
+	    grep -E "cycles|^XSIM" $(LOG_DIR)/xsim.log; grep -q "^XSIM PASS" $(LOG_DIR)/xsim.log
+
+# rst_n is left floating, so the core domain never leaves X
+xsim-bad: $(CHECKS_DIR)/xsim/xsim.vvp
+	vvp -n $< +undriven=rst_n > $(LOG_DIR)/xsim_bad.log 2>&1; \
+	    grep -E "cycles|^XSIM" $(LOG_DIR)/xsim_bad.log
+	@if ! grep -q "^XSIM FAIL" $(LOG_DIR)/xsim_bad.log; then \
+	    echo "xsim passed with rst_n undriven"; exit 1; fi
+
+# ============================================================================
+# Clock tree figures
+# ============================================================================
+
+# One corner a session. SPEF_SLOW and SPEF_FAST, when set, give the
+# extracted parasitics of a routed database.
+clock-report: $(CLOCK_DB) scripts/report_clock_tree.tcl
+	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	status=0; \
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    $(STAGE_ENV) CHECK_DB=$(CLOCK_DB) CORNER=$$corner REPORT=$(REPORTS_DIR)/clock_tree_$$corner.txt \
+	        $(OPENROAD) scripts/report_clock_tree.tcl > $(LOG_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
+	    grep -q "^clock tree:" $(LOG_DIR)/clock_tree_$$corner.log || tail -5 $(LOG_DIR)/clock_tree_$$corner.log; \
+	    cat $(REPORTS_DIR)/clock_tree_$$corner.txt 2>/dev/null; echo; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# Layout rules
+# ============================================================================
+
+check-rules: $(RULES_DB) scripts/check_rules.tcl
+	mkdir -p $(LOG_DIR)
+	$(STAGE_ENV) CHECK_DB=$(RULES_DB) $(OPENROAD) scripts/check_rules.tcl > $(LOG_DIR)/check_rules.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|NOTE)|^rule check|rror" $(LOG_DIR)/check_rules.log; exit $$status
+
+# Each spoiled copy breaks one rule, and the check must fail on every one
+check-rules-bad: $(RULES_DB) scripts/check_rules.tcl scripts/spoil_rules.tcl
+	mkdir -p $(CHECKS_DIR)/spoiled $(LOG_DIR)
+	for spoil in track trunk padding; do \
+	    $(STAGE_ENV) CHECK_DB=$(RULES_DB) SPOIL=$$spoil SPOILED_DB=$(CHECKS_DIR)/spoiled/$$spoil.odb \
+	        $(OPENROAD) scripts/spoil_rules.tcl > $(LOG_DIR)/spoil_rules_$$spoil.log 2>&1 \
+	        || (tail -5 $(LOG_DIR)/spoil_rules_$$spoil.log; exit 1) || exit 1; \
+	    if $(STAGE_ENV) CHECK_DB=$(CHECKS_DIR)/spoiled/$$spoil.odb $(OPENROAD) scripts/check_rules.tcl \
+	            > $(LOG_DIR)/check_rules_$$spoil.log 2>&1; then \
+	        echo "check-rules passed the $$spoil copy"; exit 1; \
+	    fi; \
+	    echo "$$spoil copy:"; grep "^FAIL" $(LOG_DIR)/check_rules_$$spoil.log; \
+	done

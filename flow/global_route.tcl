@@ -1,0 +1,100 @@
+# ============================================================================
+# global_route.tcl
+# Global route, antenna repair and routed-estimate timing
+# ============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/reports.tcl
+
+read_db $results_dir/4_cts.odb
+source $flow_dir/corners.tcl
+source $rc_file
+set ::clock_tree_built 1
+foreach sdc $sdc_files {
+    read_sdc $sdc
+}
+
+set padded [split [string trim [read [open $padding_cells]]] "\n"]
+set_placement_padding -masters $padded -left 1 -right 1
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+# OpenROAD has no routing layer range on a single net. The router gives the
+# -clock range to every clock net that drives no register clock pin, which
+# are exactly the trunk nets above the leaf buffers, and keeps leaf nets on
+# the signal range. Pins below the range are reached by via stacks.
+set_routing_layers -signal met1-$max_routing_layer -clock [join $clock_trunk_layers -]
+
+# Lower layers lose more capacity to pin access and the SRAM edges
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Overflow stops the stage here (GRT-0116), and congestion.rpt shows where
+global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Diodes are legalised by the repair itself
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+check_antennas -report_file $reports_dir/grt_antennas.rpt
+
+write_db $results_dir/5_1_grt.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set report [open $reports_dir/global_route.rpt w]
+write_slack_table $report
+write_clock_table $report
+
+# Trunk nets by layer, from their guides
+set block [ord::get_db_block]
+set trunk_nets 0
+set guide_length {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm Q] ne "NULL"} {
+            set leaf 1
+            break
+        }
+    }
+    if {$leaf} {
+        continue
+    }
+    incr trunk_nets
+    foreach guide [$net getGuides] {
+        set layer [[$guide getLayer] getName]
+        set box [$guide getBox]
+        dict incr guide_length $layer [expr {max([$box dx], [$box dy])}]
+    }
+}
+puts $report [format "%-24s %8d" "clock trunk nets" $trunk_nets]
+dict for {layer length} $guide_length {
+    puts $report [format "%-24s %8s %12.1f um of guide" "" $layer [expr {$length / double([$block getDbUnitsPerMicron])}]]
+}
+close $report
+
+utl::teeFileAppendBegin $reports_dir/global_route.rpt
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd
