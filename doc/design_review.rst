@@ -150,14 +150,16 @@ plan and the specification.
      - Synthesis gives 49,451 cells at P = 3 against the planned 37,000,
        because the statistics unit holds 21,200 against 13,100.
      - medium
-     - Open. The outline follows the measured area, so the core is 1.16
-       times the planned one.
-     - ``make sizing``
+     - Partly. Only the units keep their level in synthesis, so constants
+       reach the gates inside them (47,840 cells, 23 tie cells instead of
+       about 1,900 constant inputs). Still 29% over the plan.
+     - ``make sizing``, ``make cells``
    * - W4
      - Counted by the floorplan check, 611 nets cross the central channel at
        its busiest cut against 418 tracks.
      - medium
-     - Open until the first global route.
+     - Partly. With the sequencer in the east strip the netlist itself has
+       333 nets across the busiest region boundary.
      - floorplan check, pending list
    * - W5
      - With about 300 gated clocks the design simulates at about 35,000 core
@@ -165,3 +167,44 @@ plan and the specification.
      - low
      - Open. Fewer, coarser clock gates are the planned fix.
      - sign-off bench time
+   * - W6
+     - G1, sized by its units' area alone, is 43.7 um wide, but the data pins
+       of the two SRAMs on each side of the channel (136 nets) must pass
+       through it, and a lane laid along it as a 44 um strip cannot route
+       its own nets. Global routing overflowed over the SRAMs.
+     - high
+     - G1 and G3 are at least as wide as their data nets need at 60% of the
+       vertical tracks, lanes 0 and 1 sit in the central channel, and the
+       sequencer stays in the east strip. Overflow is still above zero.
+     - region trials in the runs (quick global route), floorplan check
+   * - W7
+     - Mutants 2, 11 and 95 survive every run.
+     - low
+     - None, because no legal input shows them at the ports. Mutant 95
+       loads the aligner's program address on every gated cycle, but the
+       address is used only with ``program_load``, registered at the same
+       edge. Mutant 11 removes the level-2 term of ``blocked``, which can
+       never be set when the next completion arrives, because the evaluator
+       takes a ready level-2 window within 12 cycles and a level-2 slot
+       refills at least 64 words later. Mutant 2 writes slot 1's
+       ``held_high`` once more while the stage holds that same word, so it
+       stores the correct sum, and the next wrong write comes more than 24
+       cycles later, after the slot has been taken.
+     - ``signoff run --only mutants``
+   * - W8
+     - The clock tree of ``clk`` reaches 5.3 to 7.2 ns of insertion delay and
+       1.9 ns of skew at ss_100C_1v60 against 3.5 ns and 0.7 ns, because the
+       statistics unit's one clock gate drives about 5,550 registers and the
+       builder pads every branch to that depth.
+     - high
+     - Open. Splitting large gates by location is the fix in work.
+     - clock-tree report
+   * - W9
+     - After stitching, ``scan_out`` shows the last flop of each chain, which
+       has no reset, so it is unknown after reset in mode func.
+     - low
+     - None. ``scan_out`` is a test output and carries no control
+       meaning outside mode shift. The four-state simulation checks the
+       message-link outputs.
+     - ``make xsim``
+

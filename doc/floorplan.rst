@@ -1,6 +1,6 @@
-==============================
+================================
 Parisol-CMP floorplan datasheet
-==============================
+================================
 
 .. sectnum::
 
@@ -16,7 +16,7 @@ west edge and the message link on the east edge.
 The floorplan is built by ``flow/floorplan.tcl`` from the synthesized netlist.
 Every size below is computed by that script from the measured cell area and
 from the kit views, so the figures follow the netlist. The figures quoted are
-those of the present netlist at P = 3 (49,451 logic cells and 3,696 buffers).
+those of the present netlist at P = 3 (47,840 logic cells and 2,666 buffers).
 
 Outline
 =======
@@ -43,18 +43,18 @@ The following table gives the outline of the present netlist.
 ==============================  ====================
 Quantity                        Value
 ==============================  ====================
-Synthesized cell area           696,289 um2
-Core area                       3,871,148 um2
+Synthesized cell area           630,751 um2
+Core area                       3,734,582 um2
 SRAMs with keep-out rings       2,420,527 um2
 Starting utilization            0.480
-Core                            2,488.14 x 1,555.84 um
-Die                             2,508.38 x 1,577.60 um
-Aspect ratio                    1.599
-Central channel height          189.64 um
+Core                            2,451.80 x 1,523.20 um
+Die                             2,472.04 x 1,544.96 um
+Aspect ratio                    1.610
+Central channel height          157.00 um
 ==============================  ====================
 
-The cell area is 58% above the 0.44 mm2 of the plan, so the core is 1.16 times
-the planned 3.35 mm2 and the central channel is 190 um high instead of 80 um.
+The cell area is 43% above the 0.44 mm2 of the plan, so the core is 1.11 times
+the planned 3.35 mm2 and the central channel is 157 um high instead of 80 um.
 
 SRAM placement
 ==============
@@ -78,14 +78,14 @@ The following table gives the macro placement of the present netlist.
 =====  ======  ===  =======  =========  =========  =========  ==========
 Bank   Column  Row  Orient   Data side  x (um)     y (um)     Clearance
 =====  ======  ===  =======  =========  =========  =========  ==========
-P0     0       top  R90      east       163.180    883.620    2.18 um
-B1     1       top  MXR90    west       640.660    883.620    3.56 um
-B2     2       top  R90      east       1,075.820  883.620    2.18 um
-B3     3       top  MXR90    west       1,603.440  883.620    2.18 um
-P1     0       bot  MYR90    east       163.180    10.880     2.18 um
-B0     1       bot  R270     west       640.660    10.880     3.56 um
-B5     2       bot  MYR90    east       1,075.820  10.880     2.18 um
-B4     3       bot  R270     west       1,603.440  10.880     2.18 um
+P0     0       top  R90      east       173.760    850.980    2.64 um
+B1     1       top  MXR90    west       687.120    850.980    2.18 um
+B2     2       top  R90      east       1,122.740  850.980    3.10 um
+B3     3       top  MXR90    west       1,654.960  850.980    2.18 um
+P1     0       bot  MYR90    east       173.760    10.880     2.64 um
+B0     1       bot  R270     west       687.120    10.880     2.18 um
+B5     2       bot  MYR90    east       1,122.740  10.880     3.10 um
+B4     3       bot  R270     west       1,654.960  10.880     2.18 um
 =====  ======  ===  =======  =========  =========  =========  ==========
 
 Columns 1 and 2 are one keep-out ring apart, so the rings of B1 and B2 meet
@@ -96,46 +96,63 @@ and each ring carries a hard placement blockage for global placement.
 Regions
 =======
 
-The central channel's height is fixed by the outline. Its ends, over the outer
-columns, open onto the west and east strips and are counted with them. Its
-middle, over B1 and B2, is the lane 1 region. The four side strips share the
-width that the columns leave, in proportion to the synthesized area of their
-units, so that all four reach one utilization. The per-unit areas are summed
-from the netlist by instance name.
+The central channel's height is fixed by the outline. Its ends, over the
+outer columns, open onto the west and east strips and belong to them. Its
+middle, over B1 and B2, holds lanes 0 and 1. G1 and G3 hold the bank ports
+and lanes 2 to 4, and each must also carry the data pins of the two SRAMs on
+either side of the channel (``din0``, ``dout0`` and ``wmask0``, 68 pins each)
+to the channel. A data channel is therefore at least as wide as those 136
+nets need at 60% of its vertical tracks (met2 at 0.46 um and met4 at 0.92 um
+less every fourth track):
+
+.. code-block:: text
+
+   W_data = 136 / (0.6 x (1 / 0.46 + 0.75 / 0.92)) = 75.9 um
+
+G1 and G3 take the wider of W_data and the width that their own cells need
+at the strips' utilization. The west and east strips share the rest so that
+both reach one utilization. Every flop is counted at its scan twin's area
+when the widths are shared, because the flop-heavy front ends grow most at the
+scan swap. The utilizations below are by the synthesized area, as the rule of
+section 1 counts.
 
 The following table gives the regions of the present netlist.
 
-=======  ==============================================  ========  =========  ===========
-Region   Units                                           Width     Cells      Utilization
-=======  ==============================================  ========  =========  ===========
-West     both front ends                                 143.06    155,419    0.524
-G1       lane 0, bank ports P0, P1, B0, B1               40.94     31,464     0.494
-Channel  lane 1                                          873.08    20,285     0.137
-G3       lanes 2 to 4, bank ports B2 to B5               91.08     71,840     0.507
-East     selector, aligner, statistics, message unit,    468.28    417,282    0.520
-         sequencer, reset synchronisers
-=======  ==============================================  ========  =========  ===========
+=======  ==============================================  ======  =========  ===========
+Region   Units                                           Width   Cells      Utilization
+=======  ==============================================  ======  =========  ===========
+West     both front ends, bridge reset synchronisers     153.64  153,099    0.521
+G1       bank ports P0, P1, B0, B1                       76.82   11,336     0.097
+Channel  lanes 0 and 1                                   873.08  40,655     0.340
+G3       lanes 2 to 4, bank ports B2 to B5               95.68   72,158     0.495
+East     selector, aligner, statistics, message unit,    380.42  353,503    0.553
+         sequencer, core reset synchroniser
+=======  ==============================================  ======  =========  ===========
 
 Widths are in um and cell areas in um2. The channel width is its length over
-B1 and B2. The side regions run above the 0.48 target because the channel,
-190 um high, holds only lane 1 in its middle.
+B1 and B2. Lane 0 sits in the channel rather than in G1, and the sequencer
+in the east strip rather than the channel, because global routing showed
+both to be better (section 8).
 
 Central channel
 ===============
 
-The macro columns run from core edge to core edge, so every net that spans a
-column's centre line crosses the central channel. Half of the channel's
-horizontal met1 and met3 tracks (pitch 0.34 and 0.68 um) are given to these
-nets and the rest is left to the cells placed in the channel.
+The macro columns run from core edge to core edge, so every net between
+regions on either side of a column crosses the central channel. Half of the
+channel's horizontal met1 and met3 tracks (pitch 0.34 and 0.68 um) are given
+to these nets and the rest is left to the cells placed in the channel.
 
 .. code-block:: text
 
    capacity = 0.5 x h x (1 / 0.34 + 1 / 0.68) = 2.206 nets per um of height
 
-The planned 120 nets need 54.4 um. The present channel of 211.4 um holds 466.
-After global placement the nets crossing the four column centre lines were
-counted as 344, 384, 336 and 699, so the channel at column 3 (B3 and B4)
-carries 1.5 times its share. Section 8 gives the placed figures.
+The planned 120 nets need 54.4 um. The present channel of 157.0 um holds 346.
+Counted on the netlist by region, 333 nets cross the busiest boundary, between
+G1 and the channel. These are the program word, the bank words of B0 and B1,
+the bank controls, the configuration of the front ends and the front ends'
+write buses. The floorplan check counts the nets that cross each column's
+centre line in the placed design, and the item stands open in the pending
+list while that count is above the capacity.
 
 Power grid
 ==========
@@ -208,7 +225,7 @@ Scan
 drive (``dfxtp`` to ``sdfxtp``, ``dfrtp`` to ``sdfrtp``, ``dfstp`` to
 ``sdfstp``) before global placement and keeps its name. SCE and SCD stay open
 during global placement, because timing-driven placement rebuilds the
-Steiner tree of the 15,800-pin ``scan_en`` net at every repair step and stalls.
+Steiner tree of the 15,200-pin ``scan_en`` net at every repair step and stalls.
 After global placement every flop's clock is traced back through clock gates
 and buffers to its port, and each domain's flops are ordered along a Hilbert
 curve over the die. The core flops are cut into seven equal runs of the curve.
@@ -216,22 +233,22 @@ Each chain starts at the end nearer its ``scan_in`` pin, and a synchroniser's
 first stage is moved off the end of a chain. ``scan_out`` is taken from its tie
 cell, which is removed when nothing else uses it.
 
-``scan_en`` then drives every scan flop and clock gate, about 15,800 pins.
+``scan_en`` then drives every scan flop and clock gate, about 15,200 pins.
 The resizer buffers a net this wide as one chain along its Steiner tree
-(70 stages, 33 ns at the slow corner against the 12.12 ns bound), so the
+(70 stages, 33 ns at the slow corner against its 12.12 ns bound), so the
 script builds the tree itself. The loads in Hilbert order are cut into groups
 of 20, each group gets a ``buf_8`` at its centre, and the buffers are grouped
 again until the port drives one group. The present netlist gets three levels
-and a port load of two buffers, and after ``repair_design`` the worst
-``scan_en`` path has 1.11 ns of slack.
+and a port load of two buffers, and after placement the worst ``scan_en``
+path has 0.74 ns of slack.
 
 The following table gives the chains of the present netlist.
 
 =======  ========  ======  ======
 Chain    Clock     Flops   Pins
 =======  ========  ======  ======
-0 to 6   clk       2,042   east
-         or 2,043
+0 to 6   clk       1,955   east
+         or 1,956
 7        pix_clk   1,510   west
 =======  ========  ======  ======
 
@@ -241,17 +258,65 @@ not used, because it turns ``dfrtp`` into ``sdfrbp``.
 Placement
 =========
 
-``flow/global_place.tcl`` places the taps (14 um apart), applies
-one site of padding to each master in the kit rules' list and to the tie cell,
-and runs timing-driven global placement at a target density of 0.60 with both
-corners loaded. Routability mode is not used: on the present netlist it ran
-eleven inflation rounds at a weighted congestion of 1.21 to 1.26 without
-converging, so congestion is left to the global route. It then stitches the chains, connects the supplies of the new
+``flow/global_place.tcl`` places the taps (14 um apart), checks both supply
+nets, gives every tie-cell load its own tie and applies one site of padding
+to each master in the kit rules' list and to the tie cell. The masters that
+the platform bars (probe and low-power cells) are set dont-use in every stage.
+
+Global placement in this OpenROAD cannot hold a unit in a fence, because it
+counts the fixed area of the whole die, the SRAMs among it, against each
+fence and then diverges. The units are therefore held by
+``flow/regions.tcl``. A plain global placement at a target density of 0.60
+gives every cell its place relative to its neighbours and pulls the bank
+ports and lanes towards their SRAM pins. Each cell is then assigned to the
+region of its unit (section 3), or, outside every unit, to the region of most
+of the cells it connects to. Each region's cells are spread over the region
+by recursive bisection: the region is cut at the middle of its longer side,
+and its cells, in order along that side, are shared between the halves in
+proportion to their free area, down to leaves of 16 cells. A region of two
+boxes first gives the box at the channel's end the cells nearest to it, in
+proportion to its free area. Routability mode is not used, and timing is
+left to the repair stage, since the spreading moves every cell.
+
+The script then stitches the chains, connects the supplies of the new
 buffers and fails on an unconstrained endpoint, a constraint that matches
 nothing, an SRAM outside the core, off the grid, not turned, not fixed or
 overlapping another, or a supply pin without its net. ``flow/place.tcl``
 repeats the padding, runs ``repair_design``, legalises, runs setup and hold
 repair at both corners (hold margin 0.05 ns) and legalises again.
+
+The tie repair added 170 ties. The remaining constant inputs lie in the
+statistics unit's multiplier trees, whose dead gates the placer spreads
+freely and the resizer does not repair, so about 100 slew violations up to
+3.1 ns remain there.
+
+The following table gives the placed results of the present netlist, with
+ideal clocks, the 5% derates and the 3% setup uncertainty.
+
+=====================================  ================  ================
+Figure                                 ``clk``           ``pix_clk``
+=====================================  ================  ================
+Setup WNS at ss_100C_1v60              -0.434 ns         +2.439 ns
+Setup TNS at ss_100C_1v60              -30.6 ns          0
+Failing setup endpoints                185               0
+Hold WNS at ff_n40C_1v95               +0.109 ns         +0.050 ns
+=====================================  ================  ================
+
+Global placement and spreading took about 90 s on 8 threads and the repair
+stage about 7 minutes. The utilization by the plan's rule rises from 0.48
+to 0.630 with scan flops, taps, ties, padding and repair buffers, by region
+0.684 (west), 0.204 (G1), 0.479 (channel), 0.676 (G3) and 0.699 (east).
+
+Global routing
+==============
+
+Global routing with five congestion iterations, layer adjustments of 0.2,
+0.2, 0.1 and 0.1 on met1 to met4 and no clock tree still overflows. The
+region trials of the runs record show that most of the overflow lies over
+the SRAMs, on nets of lanes 3 and 4 and of the bank ports in G3, where the
+data pins of four SRAMs and lane 3's bank words from both ends of G3 meet the
+lanes' own nets. Thirty congestion iterations did not reduce it. The layout
+is not routable as placed, and detailed routing has not been started.
 
 Floorplan check
 ===============
@@ -267,9 +332,10 @@ rules of this document. It fails on any of the following:
 * an SRAM supply stripe without a met5 strap of its net over it and via4 on it,
 * a row or, once legalised, a cell inside a keep-out ring, or a ring without a
   hard blockage,
-* a side region planned more than 15% away from 0.48, the lane 1 region planned
-  above 0.48, or any region placed above 1.25 times the block's placed
-  utilization,
+* a strip planned above 1.2 times 0.48 or more than 10% away from the other
+  strip, G1 or G3 planned above 1.15 times 0.48 or narrower than its data
+  nets need, the channel planned above 0.48, or any region placed above 1.25
+  times the block's placed utilization,
 * a central channel whose capacity is below the planned 120 nets or below the
   nets that cross it,
 * a pin off its edge, out of order, on another layer than met2 or met3, on a
@@ -280,7 +346,23 @@ rules of this document. It fails on any of the following:
   ``scan_out``, mixes clocks or ends on a synchroniser's first stage, a flop on
   no chain, or core chains more than 10% apart.
 
-``make check-floorplan`` runs it on the global placement and
+A chain is followed through the buffers and delay cells that repair puts on
+scan paths, and ``scan_en`` through its buffer tree. An item listed in the
+pending list as ``floorplan/ITEM`` is printed as open and does not fail the
+check. ``make check-floorplan`` runs it on the global placement and
 ``make check-floorplan-bad`` runs it on two spoiled copies, one with P0 moved
-5 um east and one with P0 mirrored so that its controls face the core edge, and
-fails unless the check fails on both.
+5 um east and one with P0 mirrored in place so that its controls face the core
+edge, and fails unless the check fails on both.
+
+The following table gives the check's results on the present netlist.
+
+==============================  ========  =============================================
+Database                        Verdict   Failing items
+==============================  ========  =============================================
+Global placement                pass      none (central channel nets open)
+Placement after repair          pass      none (central channel nets open)
+P0 moved 5 um east              fail      column alignment, reserved-track clearance
+                                          (0.86 um), stripes under met5, rows and
+                                          blockage in the ring, G1 planned at 0.563
+P0 mirrored in place            fail      orientation, controls on the core edge
+==============================  ========  =============================================

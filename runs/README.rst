@@ -26,11 +26,20 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
 7     CI, clean checkout               a14f6a1  global place  -       -       -         -       -          695,955
 8     CI remainder, clean checkout     d643c94  early run     -       -       -         -       -          -
 9     first global route               4d152d8  global route  -       -       -         33,632  -          -
+10    region trials, 11 variants       78073f7  global route  -       -       -         32,924  -          -
+                                                                                        to
+                                                                                        87,438
+11    placement held in regions        78073f7  placement     -0.434  -30.6   +0.050    42,905  -          827,855 (63.0%)
+12    clock tree, gates split          (work)   clock tree    -5.062  -20298  -0.225    -       -          -
+13    sign-off, unrouted database      (work)   sign-off      -       -       -         -       -          -
 ====  ===============================  =======  ============  ======  ======  ========  ======  =========  ===========================
 
 Runs 1 and 2 are recorded in "Synthesis settings for the slow corner", runs 3
 to 5 in "Choice of the horizontal search width" and run 6 in "Trial
-placement", and run 9 in "First global route". Run 2's slack is after ``repair_design`` without placement. OF is
+placement", run 9 in "First global route", and runs 10 to 13 in "Placement
+held in regions". The overflow of runs 10 and 11 is after five congestion
+iterations. Run 12's slack is with the built tree and no repair, and its
+hold column gives the worst at either corner. Run 2's slack is after ``repair_design`` without placement. OF is
 global-route overflow. "(work)" marks a
 netlist from a working copy of the RTL between commits.
 
