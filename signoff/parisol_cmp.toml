@@ -46,3 +46,26 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement, and the RTL ties scan_out low"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_program_front_end.u_fifo.write_gray", "u_program_front_end.u_fifo.read_gray",
+          "u_program_front_end.u_fifo.write_pointer[3]",
+          "u_backup_front_end.u_fifo.write_gray", "u_backup_front_end.u_fifo.read_gray",
+          "u_backup_front_end.u_fifo.write_pointer[3]"]
+reason = "Gray-coded FIFO pointers, one bit changing at a time; synthesis merges the Gray MSB with the binary pointer's MSB"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_program_front_end.u_fifo.g_entry[*].stored", "u_backup_front_end.u_fifo.g_entry[*].stored"]
+reason = "a FIFO word is read only after the synchronised write pointer has passed it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "pix_rst_n"]
+modes  = ["func"]
+reason = "both resets are asserted asynchronously and released through two-stage synchronisers"

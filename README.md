@@ -9,66 +9,76 @@ monitoring processor on a 32-bit message link. It is one flat block in
 sky130hd with eight 512x32 SRAMs, a core clock of 82.5 MHz and a pixel clock
 of 74.25 MHz.
 
-![Placed layout](doc/images/placed.png)
+![Placed layout, cells coloured by unit](doc/images/placed.png)
 
 ## Status
 
-The design is **not signed off**. This is the trial netlist taken through
-placement. Routing, GDS and the full sign-off run are open.
+The design is **not signed off**. It is built at full size and taken through
+placement and the clock tree, but global routing still overflows, so
+detailed routing, the routed GDS and the full sign-off run are open.
 
-The following table gives the targets against the measured figures. The
-placement figures come from run 6 of [runs/](runs/README.rst) (RTL of commit
-4d152d8 with the flow scripts of commit f691b7b), the latency figures from the
-testbench on the RTL of commit 717f223.
+The following table gives the targets against the measured figures. Placement
+figures come from run 11 of [runs/](runs/README.rst) (flow of commit 78073f7,
+RTL of commit 5393c1d), clock-tree figures from run 12 (the same placement
+with the clock stage of the working copy after commit 7e01c8d), and the
+latency and function figures from the testbench on the RTL of commit 5393c1d.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 12.12 ns | +0.115 ns slack, ideal clocks | trial placement |
-| pixel clock, setup at ss_100C_1v60 | 13.47 ns | +0.192 ns slack, ideal clocks | trial placement |
-| hold at ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.135 ns (clk), +0.051 ns (pix_clk) | trial placement |
-| core clock skew | 0.7 ns | not measured, no tree yet | |
-| insertion delay | 3.5 ns | not measured, no tree yet | |
-| static IR drop per rail | 3% | not measured | |
+| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.434 ns placed (185 endpoints), -1.149 ns after the tree | runs 11, 12 |
+| pixel clock, setup at ss_100C_1v60 | 13.47 ns | +2.439 ns placed, -1.122 ns after the tree | runs 11, 12 |
+| hold at ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.049 ns (clk), +0.044 ns (pix_clk) after the tree | run 12 |
+| core clock skew | 0.7 ns | 0.522 ns (ss), 0.203 ns (ff), estimated parasitics | run 12 |
+| core clock insertion delay | 3.5 ns | 3.39 to 3.91 ns (ss), 1.33 to 1.53 ns (ff) | run 12 |
+| global-route overflow | 0 | 42,905 after five congestion iterations | run 11 |
+| static IR drop per rail | 3% | not measured on a routed layout | |
 | result latency at 3840x2160 | 8,000 cycles | 7,026 cycles | bench `test=uhd` |
 | result latency scaled, 1920x1080 | 8,000 cycles | 7,256 cycles | bench `test=workload` |
-| planned cells | 37,000 | 49,451 at P = 3 | `make sizing` |
+| planned cells | 37,000 | 47,840 at P = 3 | `make cells` |
 | starting utilization | 48% | 48.0% | floorplan |
-| outline | 1.6:1 | core 2,488.14 x 1,555.84 um, die 2,508.38 x 1,577.60 um | floorplan |
-| placed utilization by the plan's rule | | 58.9% | trial placement |
-| rule check on the routed design | zero misses | not run, no routing yet | |
-| mutants | 85% of 30, 70% of 20 in control | passed, survivors 2, 6, 11, 17 and 95 | `signoff --only mutants`, commit a14f6a1 |
-| constraints and taps, early run | pass | sdc, constrained, exceptions and taps passed | `signoff --early`, commit d643c94 |
+| outline | 1.6:1 | core 2,451.80 x 1,523.20 um, die 2,472.04 x 1,544.96 um | floorplan |
+| placed utilization by the plan's rule | | 63.0% | run 11 |
+| line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` |
+| bench time | 40 s | 175 s | `signoff --only bench` |
+| constraints and taps, early run | pass | sdc, constrained, exceptions and taps passed | `make signoff-early`, run 11 |
 
 ### Closed
 
 - Specification, interface, unit design, floorplan and review documents.
-- Reference model and the self-checking testbench: seven runs, all passing.
+- Reference model and the self-checking testbench: seven runs, all passing,
+  with 100% line and branch coverage. Mutants pass; the three survivors are
+  argued equivalent in the review (W7).
 - Full RTL at P = 3, chosen by synthesis at P = 3, 4 and 5.
-- SDC for modes `func` and `shift`, the run-time kit rules, ORFS synthesis.
-- Floorplan, power grid, scan chains and placement, with the floorplan check.
+- SDC for modes `func` and `shift`, the run-time kit rules, ORFS synthesis
+  with only the units kept, so constants reach the gates inside them.
+- Floorplan, power grid, scan chains, and placement with each unit held in
+  its region by script, with the floorplan check.
+- Scripts for the clock tree, global and detailed routing, fill, GDS and
+  hand-off views; the scan shift simulation, the four-state simulation, the
+  clock-tree report and the routed-layout rule check, each seen to fail on a
+  spoiled input.
 
 ### Open
 
-- The cell count is 34% over the plan. The statistics unit holds 21,200
-  cells against an estimate of 13,100.
-- The first global route of the trial placement ended with an overflow of
-  33,632, two thirds of it over the SRAMs, because the units are spread across
-  the macro columns ([runs/first_global_route.rst](runs/first_global_route.rst)).
-  The layout is not routable as placed: each unit must be held in its region.
-  The central channel is crossed by up to 695 nets against 418 tracks by the
-  floorplan check's count (review case R9), which stands in `signoff/pending`.
-- The bench runs take about 200 s of CPU against a target of 40 s, because
-  the design simulates at about 35,000 core cycles a second with about 300
-  gated clocks.
-- Five mutants survive the bench and still need better tests: two in the
-  statistics window banks and the evaluator, the level-2 stall, one in the
-  averager's beat sum and one in the pair aligner's issue enable.
-- CI takes about 60 minutes against an aim of 20: the mutant check alone
-  takes about 17 minutes and global placement about 19.
-- Clock tree, routing, GDS, the rule check, coverage, four-state simulation,
-  IR drop and the full sign-off run.
-- The locked `cells` limit is twice the plan, and sign-off reads it as the
-  plan itself. It is listed in `signoff/pending`.
+- Global routing overflows (run 11: 42,905 after five iterations, no better
+  after thirty). Most of it lies over the SRAMs, on nets of lanes 3 and 4 and
+  of the bank ports in G3, which carries the data pins of four SRAMs and lane
+  3's bank words from both of its ends. G3 must be wider than its data nets
+  alone need, and the statistics unit, 42% of the cell area, sets the strips'
+  density ([runs/region_placement.rst](runs/region_placement.rst)).
+- Detailed routing, antenna repair, the routed GDS, the full sign-off run in
+  both modes with `--record`, static IR drop and power have not run.
+- The clock tree misses the 3.5 ns insertion target at ss_100C_1v60 (3.91 ns),
+  and timing after the tree misses setup by 1.15 ns on both clocks.
+- About 100 slew violations up to 3.1 ns remain on dead gates of the
+  statistics unit's multiplier trees, whose inputs are tied.
+- The bench takes 175 s against 40 s, because the design simulates at about
+  30,000 core cycles a second with about 300 gated clocks.
+- The cell count is 29% over the plan. The locked `cells` limit is twice the
+  plan, and sign-off reads it as the plan itself; it is listed in
+  `signoff/pending`.
+- CI takes about 45 minutes against an aim of 20.
 
 ## Documents
 
@@ -83,20 +93,25 @@ testbench on the RTL of commit 717f223.
 
 ## Tools
 
-The project needs the tools of the machine's EDA set: Verilator 5, Yosys
-with read_slang, OpenROAD and OpenROAD-flow-scripts, OpenSTA, KLayout, the
-sky130A PDK with sky130_fd_sc_hd and the sky130 SRAM macros, and the
-machine's sign-off command `signoff`, which is the project's sign-off and is
-not part of this repository. `make` and `jq` come from Debian.
+The project needs the tools of the machine's EDA set: Verilator 5, Icarus
+Verilog, Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts, OpenSTA,
+KLayout, the sky130A PDK with sky130_fd_sc_hd and the sky130 SRAM macros, and
+the machine's sign-off command `signoff`, which is the project's sign-off and
+is not part of this repository. `make` and `jq` come from Debian.
 
 ## Use
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, the flow through global placement, the early sign-off run and the floorplan check |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, the floorplan check and the four-state simulation |
 | `make synth cells` | ORFS synthesis and the cell count per unit |
 | `make sizing` | synthesis at P = 3, 4 and 5 |
 | `make place` | floorplan, power grid, scan, placement |
+| `make cts grt route final gds views` | clock tree, global and detailed routing, fill, GDS and hand-off views |
+| `make signoff` | every stage and the full sign-off run |
+| `make signoff-unrouted` | the sign-off run on the clock-tree database without signal wires |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
+| `make scan-sim xsim clock-report check-rules` | the project's own checks, each with a `-bad` twin that must fail |
+| `make placed-image` | the picture above |
 
 All outputs go to `build/`.
