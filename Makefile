@@ -151,7 +151,7 @@ $(RESULTS_DIR)/4_place.odb: $(RESULTS_DIR)/4_1_global_place.odb flow/place.tcl $
 
 cts: $(RESULTS_DIR)/4_cts.odb
 
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_place.odb flow/cts.tcl flow/reports.tcl $(STAGE_INPUTS)
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_place.odb flow/cts.tcl flow/clock_gates.tcl flow/reports.tcl $(STAGE_INPUTS)
 	$(call stage,flow/cts.tcl,4_cts)
 	sed -n '/^After repair/,/^SRAM  /p' $(REPORTS_DIR)/cts.rpt
 

@@ -113,9 +113,11 @@ set_output_delay {*}$pixel_edge -min 0.0   [get_ports {scan_out[7]}]
 
 if {[info exists ::env(SDC_TEST_PINS_FREE)]} {
     # Left free, scan_en and test_mode reach gates, scan muxes and reset
-    # bypasses in both domains. They are static, so they get the crossing
-    # bound everywhere and no hold check.
-    set_max_delay 12.12 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+    # bypasses in both domains. Both modes hold them static, and they change
+    # only between shift and capture, where the tester leaves whole 50 ns
+    # shift cycles, so the flow bounds them by the 30 ns that the shift
+    # period leaves after its 40% port budget, and checks no hold.
+    set_max_delay 30.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
     set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
@@ -128,11 +130,17 @@ set_input_delay {*}$core_edge  -min 0.0   [get_ports rst_n]
 set_input_delay {*}$pixel_edge -max 5.388 [get_ports pix_rst_n]
 set_input_delay {*}$pixel_edge -min 0.0   [get_ports pix_rst_n]
 
-# Both resets are asynchronous. Their paths into the reset synchronisers, the
-# bridges and the test bypass are bounded to one core period, and removal is
-# not timed.
+# Both resets are asynchronous. Their paths into the reset synchronisers and
+# the bridges are bounded to one core period, and removal is not timed. With
+# test_mode left free in the flow, they also reach every register through
+# the test bypass, which only mode shift uses, with the resets held, so the
+# flow bounds them like the test pins.
 set reset_inputs [get_ports {rst_n pix_rst_n}]
-set_max_delay 12.12 -ignore_clock_latency -from $reset_inputs
+if {[info exists ::env(SDC_TEST_PINS_FREE)]} {
+    set_max_delay 30.0 -ignore_clock_latency -from $reset_inputs
+} else {
+    set_max_delay 12.12 -ignore_clock_latency -from $reset_inputs
+}
 set_false_path -hold -from $reset_inputs
 
 # ============================================================================

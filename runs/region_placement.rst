@@ -100,10 +100,28 @@ is routable. The next steps are a wider G3, sized for its lanes' bank words as
 well as the data pins, and a smaller statistics unit, which holds 42% of the
 cell area and sets the strips' density.
 
+Placed design
+=============
+
+The flow's placement of variant Dn (run 11, commit 78073f7, 8 threads) gives
+the following figures with ideal clocks, the 5% derates and the 3% setup
+uncertainty.
+
+=================================  ==============  ==============
+Figure                             ``clk``         ``pix_clk``
+=================================  ==============  ==============
+Setup WNS at ss_100C_1v60          -0.434 ns       +2.439 ns
+Setup TNS at ss_100C_1v60          -30.6 ns        0
+Hold WNS at ff_n40C_1v95           +0.109 ns       +0.050 ns
+=================================  ==============  ==============
+
+The utilization by the plan's rule is 0.630 (west 0.684, G1 0.204, channel
+0.479, G3 0.676, east 0.699), and a global route with five congestion
+iterations overflows by 42,905 (met1 24,451, met2 14,166, met3 3,121, met4
+1,167).
+
 Not run
 =======
 
-No variant has had a full global route with its default 50 congestion
-iterations, and none has been detailed-routed. Timing after placement was
-measured on variant R only (ss_100C_1v60 setup WNS -0.654 ns, 874 failing
-endpoints on ``clk``).
+Only variant D had a global route with more than five congestion iterations
+(30), and none has been detailed-routed.
