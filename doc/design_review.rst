@@ -192,13 +192,16 @@ plan and the specification.
        cycles later, after the slot has been taken.
      - ``signoff run --only mutants``
    * - W8
-     - The clock tree of ``clk`` reaches 5.3 to 7.2 ns of insertion delay and
+     - The clock tree of ``clk`` reached 5.3 to 7.2 ns of insertion delay and
        1.9 ns of skew at ss_100C_1v60 against 3.5 ns and 0.7 ns, because the
        statistics unit's one clock gate drives about 5,550 registers and the
-       builder pads every branch to that depth.
+       builder padded every branch to that depth.
      - high
-     - Open. Splitting large gates by location is the fix in work.
-     - clock-tree report
+     - Partly. Clock gates are copied per cluster of at most 16 registers,
+       and each clock gets one tree with padded early branches. Skew is met
+       at both corners, and insertion at ss_100C_1v60 still reaches about
+       4.0 ns, about eight stages of at least 0.35 ns.
+     - clock-tree report, ``make clock-report``
    * - W9
      - After stitching, ``scan_out`` shows the last flop of each chain, which
        has no reset, so it is unknown after reset in mode func.

@@ -307,6 +307,40 @@ stage about 7 minutes. The utilization by the plan's rule rises from 0.48
 to 0.630 with scan flops, taps, ties, padding and repair buffers, by region
 0.684 (west), 0.204 (G1), 0.479 (channel), 0.676 (G3) and 0.699 (east).
 
+Clock trees
+===========
+
+``flow/cts.tcl`` builds one tree for each clock. Each clock pin drives a
+``clkbuf_16`` fixed at the core edge beside it, because the port's own driver
+took 1.1 ns over the millimetre to the tree's root at the slow corner. Every
+clock gate whose output reaches more than 16 registers or spreads over more
+than 120 um is copied once for each further cluster of its registers, and
+each copy is placed at its cluster's centre, so that a gate drives its
+registers as a leaf buffer would. Ungated registers pass one ``clkbuf_4``
+each, as gated registers pass their gate. The tree is then built over gates
+and registers alike from ``buf_8`` and ``buf_16`` cells, which are faster than
+the clock buffers at the slow corner, and branches that arrive 0.3 ns or more
+before the latest are padded. Each SRAM's ``clk0`` is taken off the clock
+before the tree and joined to the leaf net of its own bank port's nearest
+ungated register after it.
+
+The following table gives the tree of the present netlist, with propagated
+clocks and placement estimates.
+
+=========  ==============  ======  ==================  ======
+Clock      Corner          Sinks   Insertion (ns)      Skew
+=========  ==============  ======  ==================  ======
+clk        ss_100C_1v60    13,672  3.573 to 4.027      0.454
+clk        ff_n40C_1v95    13,672  1.396 to 1.597      0.201
+pix_clk    ss_100C_1v60    1,510   2.258 to 2.729      0.470
+pix_clk    ff_n40C_1v95    1,510   0.874 to 1.063      0.189
+=========  ==============  ======  ==================  ======
+
+The core clock's skew is within 0.7 ns, and its insertion delay misses 3.5 ns
+at the slow corner, where about eight stages of at least 0.35 ns lie between
+the pin and a register. The tree adds 1,450 gate copies, 222 buffers ahead
+of ungated registers and 1,827 padding buffers.
+
 Global routing
 ==============
 

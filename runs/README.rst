@@ -30,16 +30,17 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
                                                                                         to
                                                                                         87,438
 11    placement held in regions        78073f7  placement     -0.434  -30.6   +0.050    42,905  -          827,855 (63.0%)
-12    clock tree, gates split          (work)   clock tree    -5.062  -20298  -0.225    -       -          -
-13    sign-off, unrouted database      (work)   sign-off      -       -       -         -       -          -
+12    clock tree and repair            4b71d2b  clock tree    -0.373  -16.9   +0.048    -       -          -
+13    sign-off, unrouted database      (work)   sign-off      -       -       -         -       4 (DRC)    -
 ====  ===============================  =======  ============  ======  ======  ========  ======  =========  ===========================
 
 Runs 1 and 2 are recorded in "Synthesis settings for the slow corner", runs 3
 to 5 in "Choice of the horizontal search width" and run 6 in "Trial
-placement", run 9 in "First global route", and runs 10 to 13 in "Placement
-held in regions". The overflow of runs 10 and 11 is after five congestion
-iterations. Run 12's slack is with the built tree and no repair, and its
-hold column gives the worst at either corner. Run 2's slack is after ``repair_design`` without placement. OF is
+placement", run 9 in "First global route", runs 10 to 12 in "Placement
+held in regions" and run 13 in "Sign-off on the unrouted block". The
+overflow of runs 10 and 11 is after five congestion iterations. Run 12's
+slack is with the propagated tree after repair, with placement estimates,
+and its clock-tree figures are in the floorplan document. Run 2's slack is after ``repair_design`` without placement. OF is
 global-route overflow. "(work)" marks a
 netlist from a working copy of the RTL between commits.
 

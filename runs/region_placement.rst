@@ -65,10 +65,13 @@ G        0 to 2 channel   east       76.4   west, G3    25,406  7,051   3,409  6
 H        0 to 2 channel   east       76.8   west, east  22,330  11,912  3,762  1,560  39,564
 Dn       channel          east       76.8   west, east  16,840  13,254  3,005  1,684  34,783
 Gn       0 to 2 channel   east       76.4   west, G3    15,711  13,653  2,198  1,362  32,924
+I        channel          east       77.3   west, east  11,693  3,665   1,512  439    17,309
 =======  ===============  =========  =====  ==========  ======  ======  =====  =====  ======
 
 Variants R to H were spread from a first placement with the narrow regions
-blocked, Dn and Gn from one without blockages. Variant R was measured after
+blocked, Dn, Gn and I from one without blockages. Variant I is Dn with G3
+widened by 60 um to 155.0 um, taken from the strips, which then reach 0.693
+(west) and 0.695 (east) before repair. Variant R was measured after
 repair. G1 is 43.7 um wide by area alone and
 about 76 um by the data-net rule of the floorplan document. In every variant
 most of the overflow lies over the SRAMs (22,100 in F, 26,939 in D), on about
@@ -96,9 +99,11 @@ The flow keeps variant Dn: lanes 0 and 1 in the middle of the central channel,
 the sequencer in the east strip, G1 and G3 at least as wide as their data
 nets, and a first placement without blockages. Variant Gn routed about 5%
 better but fills the strips to 0.649 before repair against 0.626. No variant
-is routable. The next steps are a wider G3, sized for its lanes' bank words as
-well as the data pins, and a smaller statistics unit, which holds 42% of the
-cell area and sets the strips' density.
+is routable. Widening G3 by 60 um (variant I) halved the overflow, to
+17,309, but fills the strips to 0.69 before repair, so G3's width must be
+sized for its lanes' bank words as well as the data pins, and the statistics
+unit, which holds 42% of the cell area and sets the strips' density, must
+shrink.
 
 Placed design
 =============
@@ -119,6 +124,27 @@ The utilization by the plan's rule is 0.630 (west 0.684, G1 0.204, channel
 0.479, G3 0.676, east 0.699), and a global route with five congestion
 iterations overflows by 42,905 (met1 24,451, met2 14,166, met3 3,121, met4
 1,167).
+
+Clock tree
+==========
+
+Run 12 built the clock tree on the same placement (commit 4b71d2b, 8
+threads, about 6 minutes). The clock-tree report (``make clock-report``)
+gives the following figures with propagated clocks and placement estimates.
+
+=========  ==============  ======  =========  =========  ======  ==========
+Clock      Corner          Sinks   Min (ns)   Max (ns)   Skew    Result
+=========  ==============  ======  =========  =========  ======  ==========
+clk        ss_100C_1v60    13,672  3.573      4.027      0.454   fail
+clk        ff_n40C_1v95    13,672  1.396      1.597      0.201   pass
+pix_clk    ss_100C_1v60    1,510   2.258      2.729      0.470   no limit
+pix_clk    ff_n40C_1v95    1,510   0.874      1.063      0.189   no limit
+=========  ==============  ======  =========  =========  ======  ==========
+
+Skew is within 0.7 ns at both corners, and insertion misses 3.5 ns at the
+slow corner by 0.53 ns. After repair, setup at ss_100C_1v60 is -0.373 ns on
+``clk`` (72 endpoints, TNS -16.9 ns) and +4.569 ns on ``pix_clk``, and hold
+at ff_n40C_1v95 is +0.052 ns and +0.048 ns.
 
 Not run
 =======

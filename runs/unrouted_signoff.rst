@@ -1,0 +1,75 @@
+================================
+Sign-off on the unrouted block
+================================
+
+.. sectnum::
+
+Run
+===
+
+Global routing still overflows, so no routed database exists. To judge
+everything else, ``make signoff-unrouted`` finishes the clock-tree database
+with fill and no signal wires (``6_unrouted.odb`` and its GDS) and runs the
+full sign-off configuration on it with ``-D final=6_unrouted``. The run used
+the placement of run 11 (commit 78073f7) and the clock stage of the working
+copy before commit 4b71d2b, on 6 jobs, and took about 75 minutes. The
+crossing entries were added afterwards and ``--only crossings`` was run again
+on the same database.
+
+Results
+=======
+
+The following table gives the verdict of each check.
+
+===========  =======  =========================================================
+Check        Verdict  Detail
+===========  =======  =========================================================
+lock         pass     2 of 2
+design       pass     14 of 14
+bench        pass     11 of 11, 203 s of runs against the 40 s aim
+coverage     pass     3 of 3
+mutants      pass     in the CI run of commit 7e01c8d, 28 of 30 and 19 of 20
+size         pass     2 of 2
+structure    pass     6 of 6
+equiv        pass     6 of 6, final netlist against the synthesized one
+crossings    pass     5 of 5 after the entries were added (rerun alone)
+placement    pass     4 of 4
+macros       pass     7 of 7
+grid         pass     7 of 7
+rtl          fail     27 of 15,265 registers differ, all in the statistics
+                      unit's score stage (``applied_digit``, ``score``)
+gatesim      fail     7 of 14, the final netlist's workload run found no
+                      verdict in 20 minutes and the rest were not run
+routing      fail     60,203 of 60,459 signal nets open, no wires
+lvs          fail     the same opens
+drc          fail     4 npc.2 spacings beside tie cells
+antenna      error    no routed net
+parasitics   error    extraction found no routed net, and with it slack,
+                      clocks, electrical, sdc, constrained, corners,
+                      exceptions, power and ir
+===========  =======  =========================================================
+
+Diagnosis
+=========
+
+The layout checks fail because there are no wires, as intended. Three
+failures are not of that kind:
+
+* ``rtl``: equivalence between the final and the synthesized netlist holds,
+  and the bench passes on the synthesized netlist, but 27 registers of the
+  score stage have no matching next state against the RTL, and one RTL
+  register and two netlist registers have no partner. The RTL's two-bit
+  ``applied_digit`` appears in the netlist as bits 0, 2 and 3, which looks
+  like Yosys's FSM pass recoding it one-hot. Synthesis without FSM recoding
+  (``-nofsm``) is the next trial and has not been run.
+* ``gatesim``: the bench's workload run (eight 1080p frames) does not end in
+  20 minutes on the gate-level netlist. The bench's length is the cause
+  (review case W5).
+* ``drc``: four npc.2 spacings, the kit's known fault of a tie cell beside
+  certain cells, although the tie cell is padded before every legalisation.
+
+Not run
+=======
+
+No routed database, so no extracted timing, antenna, IR drop, power or
+clean DRC and LVS. The run was not recorded with ``--record``.

@@ -19,19 +19,20 @@ detailed routing, the routed GDS and the full sign-off run are open.
 
 The following table gives the targets against the measured figures. Placement
 figures come from run 11 of [runs/](runs/README.rst) (flow of commit 78073f7,
-RTL of commit 5393c1d), clock-tree figures from run 12 (the same placement
-with the clock stage of the working copy after commit 7e01c8d), and the
-latency and function figures from the testbench on the RTL of commit 5393c1d.
+RTL of commit 5393c1d), clock-tree figures from run 12 (commit 4b71d2b, the
+same placement rebuilt), the sign-off verdicts from run 13 on the unrouted
+block, and the latency and function figures from the testbench on the RTL of
+commit 5393c1d.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.434 ns placed (185 endpoints), -1.149 ns after the tree | runs 11, 12 |
-| pixel clock, setup at ss_100C_1v60 | 13.47 ns | +2.439 ns placed, -1.122 ns after the tree | runs 11, 12 |
-| hold at ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.049 ns (clk), +0.044 ns (pix_clk) after the tree | run 12 |
-| core clock skew | 0.7 ns | 0.522 ns (ss), 0.203 ns (ff), estimated parasitics | run 12 |
-| core clock insertion delay | 3.5 ns | 3.39 to 3.91 ns (ss), 1.33 to 1.53 ns (ff) | run 12 |
+| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.434 ns placed (185 endpoints), -0.373 ns after the tree (72) | runs 11, 12 |
+| pixel clock, setup at ss_100C_1v60 | 13.47 ns | +2.439 ns placed, +4.569 ns after the tree | runs 11, 12 |
+| hold at ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.052 ns (clk), +0.048 ns (pix_clk) after the tree | run 12 |
+| core clock skew | 0.7 ns | 0.454 ns (ss), 0.201 ns (ff), placement estimates | run 12, `make clock-report` |
+| core clock insertion delay | 3.5 ns | 3.573 to 4.027 ns (ss), 1.396 to 1.597 ns (ff) | run 12, `make clock-report` |
 | global-route overflow | 0 | 42,905 after five congestion iterations | run 11 |
-| static IR drop per rail | 3% | not measured on a routed layout | |
+| static IR drop per rail | 3% | not measured, no routed layout | |
 | result latency at 3840x2160 | 8,000 cycles | 7,026 cycles | bench `test=uhd` |
 | result latency scaled, 1920x1080 | 8,000 cycles | 7,256 cycles | bench `test=workload` |
 | planned cells | 37,000 | 47,840 at P = 3 | `make cells` |
@@ -39,9 +40,11 @@ latency and function figures from the testbench on the RTL of commit 5393c1d.
 | outline | 1.6:1 | core 2,451.80 x 1,523.20 um, die 2,472.04 x 1,544.96 um | floorplan |
 | placed utilization by the plan's rule | | 63.0% | run 11 |
 | line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| bench time | 40 s | 175 s | `signoff --only bench` |
-| constraints and taps, early run | pass | sdc, constrained, exceptions and taps passed | `make signoff-early`, run 11 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | CI run of commit 7e01c8d |
+| bench time | 40 s | 175 to 215 s | `signoff --only bench` |
+| equivalence, final to synthesized netlist | pass | pass | run 13 |
+| netlist against the RTL | pass | 27 of 15,265 registers differ | run 13 |
+| constraints and taps, early run | pass | sdc, constrained, exceptions and taps passed | CI run of commit 7e01c8d |
 
 ### Closed
 
@@ -54,7 +57,10 @@ latency and function figures from the testbench on the RTL of commit 5393c1d.
   with only the units kept, so constants reach the gates inside them.
 - Floorplan, power grid, scan chains, and placement with each unit held in
   its region by script, with the floorplan check.
-- Scripts for the clock tree, global and detailed routing, fill, GDS and
+- CI on a clean checkout in about 15 minutes, with the function checks and
+  the flow side by side.
+- The clock-tree stage, with skew met at both corners (insertion is open).
+- Scripts for global and detailed routing, fill, GDS and
   hand-off views; the scan shift simulation, the four-state simulation, the
   clock-tree report and the routed-layout rule check, each seen to fail on a
   spoiled input.
@@ -69,8 +75,13 @@ latency and function figures from the testbench on the RTL of commit 5393c1d.
   density ([runs/region_placement.rst](runs/region_placement.rst)).
 - Detailed routing, antenna repair, the routed GDS, the full sign-off run in
   both modes with `--record`, static IR drop and power have not run.
-- The clock tree misses the 3.5 ns insertion target at ss_100C_1v60 (3.91 ns),
-  and timing after the tree misses setup by 1.15 ns on both clocks.
+- The clock tree misses the 3.5 ns insertion target at ss_100C_1v60 (4.03 ns),
+  and setup after the tree misses by 0.373 ns on 72 endpoints of `clk`.
+- Sign-off on the unrouted block ([runs/unrouted_signoff.rst](runs/unrouted_signoff.rst)):
+  the netlist differs from the RTL in 27 registers of the statistics unit's
+  score stage (likely Yosys's FSM recoding), gate-level simulation of the
+  workload run does not end within its 20 minutes, and four npc.2 spacings
+  stand beside tie cells.
 - About 100 slew violations up to 3.1 ns remain on dead gates of the
   statistics unit's multiplier trees, whose inputs are tied.
 - The bench takes 175 s against 40 s, because the design simulates at about
@@ -78,7 +89,6 @@ latency and function figures from the testbench on the RTL of commit 5393c1d.
 - The cell count is 29% over the plan. The locked `cells` limit is twice the
   plan, and sign-off reads it as the plan itself; it is listed in
   `signoff/pending`.
-- CI takes about 45 minutes against an aim of 20.
 
 ## Documents
 
