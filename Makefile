@@ -289,8 +289,8 @@ ci-flow: global-place check-floorplan check-floorplan-bad
 SIGNOFF      := signoff run signoff/$(DESIGN).toml
 SIGNOFF_LOGS := $(BUILD_DIR)/signoff_logs
 
-# Function checks on the sources: lock, design, bench, coverage (from the
-# RTL freeze on) and mutants
+# Function checks on the sources: lock, design, bench, coverage and
+# mutants
 signoff-function:
 	mkdir -p $(SIGNOFF_LOGS)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants > $(SIGNOFF_LOGS)/function.log 2>&1; \

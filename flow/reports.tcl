@@ -42,7 +42,7 @@ proc write_slack_table {channel} {
 }
 
 # Clock latency at every register and SRAM clock pin, from the arrival
-# helper that the SDC sources. Each figure is midway between the early and
+# procedure that the SDC sources. Each figure is midway between the early and
 # late arrival, as the port budgets count it.
 proc clock_pin_latencies {} {
     set rows {}

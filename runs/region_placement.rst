@@ -146,6 +146,10 @@ slow corner by 0.53 ns. After repair, setup at ss_100C_1v60 is -0.373 ns on
 ``clk`` (72 endpoints, TNS -16.9 ns) and +4.569 ns on ``pix_clk``, and hold
 at ff_n40C_1v95 is +0.052 ns and +0.048 ns.
 
+The scan shift simulation (``make scan-sim``) on the netlist of this
+database passed all eight chains: chains 0 to 6 with 1,952 flops each and
+chain 7 with 1,510.
+
 Not run
 =======
 
