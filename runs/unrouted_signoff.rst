@@ -59,9 +59,9 @@ failures are not of that kind:
   and the bench passes on the synthesized netlist, but 27 registers of the
   score stage have no matching next state against the RTL, and one RTL
   register and two netlist registers have no partner. The RTL's two-bit
-  ``applied_digit`` appears in the netlist as bits 0, 2 and 3, which looks
-  like Yosys's FSM pass recoding it one-hot. Synthesis without FSM recoding
-  (``-nofsm``) is the next trial and has not been run.
+  ``applied_digit`` appears in the netlist as bits 0, 2 and 3, a re-encoding
+  by synthesis. It is not the FSM pass: a synthesis with ``-nofsm`` gave the
+  same three registers. The cause is not yet found.
 * ``gatesim``: the bench's workload run (eight 1080p frames) does not end in
   20 minutes on the gate-level netlist. The bench's length is the cause
   (review case W5).

@@ -79,7 +79,7 @@ commit 5393c1d.
   and setup after the tree misses by 0.373 ns on 72 endpoints of `clk`.
 - Sign-off on the unrouted block ([runs/unrouted_signoff.rst](runs/unrouted_signoff.rst)):
   the netlist differs from the RTL in 27 registers of the statistics unit's
-  score stage (likely Yosys's FSM recoding), gate-level simulation of the
+  score stage (a re-encoding by synthesis, cause not yet found), gate-level simulation of the
   workload run does not end within its 20 minutes, and four npc.2 spacings
   stand beside tie cells.
 - About 100 slew violations up to 3.1 ns remain on dead gates of the
