@@ -349,8 +349,10 @@ Global routing with five congestion iterations, layer adjustments of 0.2,
 region trials of the runs record show that most of the overflow lies over
 the SRAMs, on nets of lanes 3 and 4 and of the bank ports in G3, where the
 data pins of four SRAMs and lane 3's bank words from both ends of G3 meet the
-lanes' own nets. Thirty congestion iterations did not reduce it. The layout
-is not routable as placed, and detailed routing has not been started.
+lanes' own nets. Thirty congestion iterations did not reduce it. G3 widened
+by 60 um halved the overflow, but filled the strips to 0.69 before repair.
+The layout is not routable as placed, and detailed routing has not been
+started.
 
 Floorplan check
 ===============
