@@ -217,7 +217,8 @@ plan and the specification.
        synthesis re-encodes the two-bit ``applied_digit`` as three
        registers.
      - low
-     - Listed as a moved register in the sign-off configuration, so that
-       what it feeds rests on random runs. The equivalence of the final and
-       the synthesized netlist holds, and the bench passes on the latter.
+     - Open. The register is listed as moved in the sign-off configuration,
+       but the check's random runs from the ports never reach the score
+       stage, so what it feeds stays undecided. The equivalence of the final
+       and the synthesized netlist holds, and the bench passes on the latter.
      - sign-off ``rtl`` and ``equiv``

@@ -61,7 +61,10 @@ failures are not of that kind:
   register and two netlist registers have no partner. The RTL's two-bit
   ``applied_digit`` appears in the netlist as bits 0, 2 and 3, a re-encoding
   by synthesis. It is not the FSM pass: a synthesis with ``-nofsm`` gave the
-  same three registers. The cause is not yet found.
+  same three registers. Listed under ``[[retimed]]``, the check then judged
+  what the register feeds by random runs, and reported that none of them
+  moved it (``--only rtl``, 536 s), since random port inputs never start a
+  statistics pass. The check stays open.
 * ``gatesim``: the bench's workload run (eight 1080p frames) does not end in
   20 minutes on the gate-level netlist. The bench's length is the cause
   (review case W5).
