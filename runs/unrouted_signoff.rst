@@ -42,7 +42,7 @@ gatesim      fail     7 of 14, the final netlist's workload run found no
                       verdict in 20 minutes and the rest were not run
 routing      fail     60,203 of 60,459 signal nets open, no wires
 lvs          fail     the same opens
-drc          fail     4 npc.2 spacings beside tie cells
+drc          fail     4 npc.2 spacings beside ``and2_0`` cells
 antenna      error    no routed net
 parasitics   error    extraction found no routed net, and with it slack,
                       clocks, electrical, sdc, constrained, corners,
@@ -68,8 +68,10 @@ failures are not of that kind:
 * ``gatesim``: the bench's workload run (eight 1080p frames) does not end in
   20 minutes on the gate-level netlist. The bench's length is the cause
   (review case W5).
-* ``drc``: four npc.2 spacings, the kit's known fault of a tie cell beside
-  certain cells, although the tie cell is padded before every legalisation.
+* ``drc``: four npc.2 spacings. Each lies where an ``and2_0`` abuts another
+  cell (an ``a21boi_1`` beside it, or an ``o22ai_1`` or ``nand3_1`` in the
+  next row). The padding list, built by pin count, does not hold
+  ``and2_0``; padding it or barring it is the fix, not yet made.
 
 Not run
 =======

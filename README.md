@@ -79,9 +79,10 @@ commit 5393c1d.
   and setup after the tree misses by 0.373 ns on 72 endpoints of `clk`.
 - Sign-off on the unrouted block ([runs/unrouted_signoff.rst](runs/unrouted_signoff.rst)):
   the netlist differs from the RTL in 27 registers of the statistics unit's
-  score stage (a re-encoding by synthesis, cause not yet found), gate-level simulation of the
-  workload run does not end within its 20 minutes, and four npc.2 spacings
-  stand beside tie cells.
+  score stage (a re-encoding by synthesis that the check cannot judge),
+  gate-level simulation of the workload run does not end within its 20
+  minutes, and four npc.2 spacings stand where an ``and2_0`` abuts another
+  cell, which no padding rule covers yet.
 - About 100 slew violations up to 3.1 ns remain on dead gates of the
   statistics unit's multiplier trees, whose inputs are tied.
 - The bench takes 175 s against 40 s, because the design simulates at about
