@@ -40,11 +40,13 @@ commit 5393c1d.
 | outline | 1.6:1 | core 2,451.80 x 1,523.20 um, die 2,472.04 x 1,544.96 um | floorplan |
 | placed utilization by the plan's rule | | 63.0% | run 11 |
 | line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | CI run of commit 7e01c8d |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | CI run of commit df67b5c |
 | bench time | 40 s | 175 to 215 s | `signoff --only bench` |
 | equivalence, final to synthesized netlist | pass | pass | run 13 |
 | netlist against the RTL | pass | 27 of 15,265 registers differ | run 13 |
-| constraints and taps, early run | pass | sdc, constrained, exceptions and taps passed | CI run of commit 7e01c8d |
+| constraints and taps, early run | pass | sdc, constrained, exceptions and taps passed | CI run of commit df67b5c |
+| scan shift through every chain | pass | 8 of 8 chains on the clock-tree netlist | run 12, `make scan-sim` |
+| control outputs known after reset, four-state | pass | no X or Z in 400 cycles on the synthesized netlist | CI, `make xsim` |
 
 ### Closed
 
@@ -81,7 +83,7 @@ commit 5393c1d.
   the netlist differs from the RTL in 27 registers of the statistics unit's
   score stage (a re-encoding by synthesis that the check cannot judge),
   gate-level simulation of the workload run does not end within its 20
-  minutes, and four npc.2 spacings stand where an ``and2_0`` abuts another
+  minutes, and four npc.2 spacings stand where an `and2_0` abuts another
   cell, which no padding rule covers yet.
 - About 100 slew violations up to 3.1 ns remain on dead gates of the
   statistics unit's multiplier trees, whose inputs are tied.
