@@ -156,14 +156,24 @@ plan and the specification.
      - ``make sizing``, ``make cells``
    * - W4
      - Counted by the floorplan check, 611 nets cross the central channel at
-       its busiest cut against 418 tracks.
-     - medium
+       its busiest cut against 418 tracks. The channel's gcells carry 27 or
+       more horizontal guides against about 20 tracks over its whole
+       length, because the lanes and the strips' cells placed in it add
+       their own wiring to about 240 nets of through traffic, twice the
+       plan's 120.
+     - high
      - Partly. With the sequencer in the east strip the netlist itself has
-       333 nets across the busiest region boundary.
-     - floorplan check, pending list
+       333 nets across the busiest region boundary. Lanes in bands, in their
+       netlist's spectral order, cut the overflow by about a third. No
+       variant within the plan's outline and macro rows routes: the channel
+       needs fewer cells of its own or about a third more height, which
+       changes the plan.
+     - floorplan check, pending list, channel trials in the runs
    * - W5
      - With about 300 gated clocks the design simulates at about 35,000 core
-       cycles a second, so the mandated runs take about 200 s against 40 s.
+       cycles a second, so the mandated runs take 175 to 261 s against 40 s,
+       and the gate-level workload run does not end within sign-off's 20
+       minutes.
      - low
      - Open. Fewer, coarser clock gates are the planned fix.
      - sign-off bench time
@@ -217,8 +227,11 @@ plan and the specification.
        synthesis re-encodes the two-bit ``applied_digit`` as three
        registers.
      - low
-     - Open. The register is listed as moved in the sign-off configuration,
-       but the check's random runs from the ports never reach the score
-       stage, so what it feeds stays undecided. The equivalence of the final
-       and the synthesized netlist holds, and the bench passes on the latter.
-     - sign-off ``rtl`` and ``equiv``
+     - The digit was loaded from a priority mux of the constants 0 to 3
+       and only fed a case, so Yosys's FSM pass took it for a state
+       register and made it one-hot. The hierarchical synthesis runs that
+       pass before ``SYNTH_ARGS`` apply, so ``-nofsm`` had no effect. The
+       digit is now written as gates, and the netlist keeps both bits
+       under their own name. Yosys proves the new score stage equal to the
+       old one, and the bench and coverage pass.
+     - sign-off ``rtl``, ``bench``, ``coverage``

@@ -43,13 +43,13 @@ The following table gives the outline of the present netlist.
 ==============================  ====================
 Quantity                        Value
 ==============================  ====================
-Synthesized cell area           630,751 um2
-Core area                       3,734,582 um2
+Synthesized cell area           630,539 um2
+Core area                       3,733,881 um2
 SRAMs with keep-out rings       2,420,527 um2
 Starting utilization            0.480
-Core                            2,451.80 x 1,523.20 um
-Die                             2,472.04 x 1,544.96 um
-Aspect ratio                    1.610
+Core                            2,451.34 x 1,523.20 um
+Die                             2,471.58 x 1,544.96 um
+Aspect ratio                    1.609
 Central channel height          157.00 um
 ==============================  ====================
 
@@ -81,11 +81,11 @@ Bank   Column  Row  Orient   Data side  x (um)     y (um)     Clearance
 P0     0       top  R90      east       173.760    850.980    2.64 um
 B1     1       top  MXR90    west       687.120    850.980    2.18 um
 B2     2       top  R90      east       1,122.740  850.980    3.10 um
-B3     3       top  MXR90    west       1,654.960  850.980    2.18 um
+B3     3       top  MXR90    west       1,652.660  850.980    3.56 um
 P1     0       bot  MYR90    east       173.760    10.880     2.64 um
 B0     1       bot  R270     west       687.120    10.880     2.18 um
 B5     2       bot  MYR90    east       1,122.740  10.880     3.10 um
-B4     3       bot  R270     west       1,654.960  10.880     2.18 um
+B4     3       bot  R270     west       1,652.660  10.880     3.56 um
 =====  ======  ===  =======  =========  =========  =========  ==========
 
 Columns 1 and 2 are one keep-out ring apart, so the rings of B1 and B2 meet
@@ -124,15 +124,15 @@ Region   Units                                           Width   Cells      Util
 West     both front ends, bridge reset synchronisers     153.64  153,099    0.521
 G1       bank ports P0, P1, B0, B1                       76.82   11,336     0.097
 Channel  lanes 0 and 1                                   873.08  40,655     0.340
-G3       lanes 2 to 4, bank ports B2 to B5               95.68   72,158     0.495
-East     selector, aligner, statistics, message unit,    380.42  353,503    0.553
+G3       lanes 2 to 4, bank ports B2 to B5               93.38   72,145     0.507
+East     selector, aligner, statistics, message unit,    382.26  353,303    0.550
          sequencer, core reset synchroniser
 =======  ==============================================  ======  =========  ===========
 
 Widths are in um and cell areas in um2. The channel width is its length over
 B1 and B2. Lane 0 sits in the channel rather than in G1, and the sequencer
 in the east strip rather than the channel, because global routing showed
-both to be better (section 8).
+both to be better (section 10).
 
 Central channel
 ===============
@@ -151,8 +151,13 @@ Counted on the netlist by region, 333 nets cross the busiest boundary, between
 G1 and the channel. These are the program word, the bank words of B0 and B1,
 the bank controls, the configuration of the front ends and the front ends'
 write buses. The floorplan check counts the nets that cross each column's
-centre line in the placed design, and the item stands open in the pending
-list while that count is above the capacity.
+centre line in the placed design. With the lanes in bands (section 8) the
+global placement of run 15 gave 218, 315, 338 and 344 at columns 0 to 3,
+and that of the flow with ``and2_1`` in place of ``and2_0`` gives 269, 317,
+329 and 347, one above the 346, so the item stands open in the pending
+list. Global routing overflows there in either case, because the cells
+placed in the channel need more than the half of its tracks that this rule
+leaves them (section 10).
 
 Power grid
 ==========
@@ -278,6 +283,17 @@ boxes first gives the box at the channel's end the cells nearest to it, in
 proportion to its free area. Routability mode is not used, and timing is
 left to the repair stage, since the spreading moves every cell.
 
+Before the spreading, the lanes of the channel and of G3 are laid out in
+bands along their region, one lane a band and each as long as its share of
+the lanes' area: lane 0 west of lane 1 in the channel, and lanes 4, 3 and 2
+from south to north in G3. Global placement had left lanes 0 and 1
+interleaved over the channel's whole length and lanes 2 and 3 split between
+the ends of G3. Inside its band a channel lane takes the order of the
+Fiedler vector of its own netlist (``flow/spectral_order.py``), which cuts
+106 of lane 0's nets at its middle where the placed order cut 268. The
+lanes of G3 keep their placed order, because the spectral order raised the
+overflow there.
+
 The script then stitches the chains, connects the supplies of the new
 buffers and fails on an unconstrained endpoint, a constraint that matches
 nothing, an SRAM outside the core, off the grid, not turned, not fixed or
@@ -290,22 +306,26 @@ statistics unit's multiplier trees, whose dead gates the placer spreads
 freely and the resizer does not repair, so about 100 slew violations up to
 3.1 ns remain there.
 
-The following table gives the placed results of the present netlist, with
-ideal clocks, the 5% derates and the 3% setup uncertainty.
+The following table gives the placed results of the present netlist (run
+15), with ideal clocks, the 5% derates and the 3% setup uncertainty.
 
 =====================================  ================  ================
 Figure                                 ``clk``           ``pix_clk``
 =====================================  ================  ================
-Setup WNS at ss_100C_1v60              -0.434 ns         +2.439 ns
-Setup TNS at ss_100C_1v60              -30.6 ns          0
-Failing setup endpoints                185               0
-Hold WNS at ff_n40C_1v95               +0.109 ns         +0.050 ns
+Setup WNS at ss_100C_1v60              -0.691 ns         +5.203 ns
+Setup TNS at ss_100C_1v60              -201.3 ns         0
+Failing setup endpoints                658               0
+Hold WNS at ff_n40C_1v95               +0.125 ns         +0.050 ns
 =====================================  ================  ================
 
-Global placement and spreading took about 90 s on 8 threads and the repair
-stage about 7 minutes. The utilization by the plan's rule rises from 0.48
-to 0.630 with scan flops, taps, ties, padding and repair buffers, by region
-0.684 (west), 0.204 (G1), 0.479 (channel), 0.676 (G3) and 0.699 (east).
+Most failing paths of ``clk`` start at a one-hot token register of the
+statistics unit's evaluator and pass a chain of seven synthesis buffers
+(3.6 ns) before the logic. Removing every buffer ahead of ``repair_design``
+was tried and stopped after 35 minutes without finishing the first repair
+pass. Global placement and spreading took about 90 s on 8 threads and the
+repair stage about 4 minutes. The utilization by the plan's rule rises from
+0.48 to 0.623 with scan flops, taps, ties, padding and repair buffers, and
+to 0.667 after the clock tree and its repair.
 
 Clock trees
 ===========
@@ -324,35 +344,44 @@ before the latest are padded. Each SRAM's ``clk0`` is taken off the clock
 before the tree and joined to the leaf net of its own bank port's nearest
 ungated register after it.
 
-The following table gives the tree of the present netlist, with propagated
-clocks and placement estimates.
+The following table gives the tree of the present netlist (run 15), with
+propagated clocks and placement estimates.
 
 =========  ==============  ======  ==================  ======
 Clock      Corner          Sinks   Insertion (ns)      Skew
 =========  ==============  ======  ==================  ======
-clk        ss_100C_1v60    13,672  3.573 to 4.027      0.454
-clk        ff_n40C_1v95    13,672  1.396 to 1.597      0.201
-pix_clk    ss_100C_1v60    1,510   2.258 to 2.729      0.470
-pix_clk    ff_n40C_1v95    1,510   0.874 to 1.063      0.189
+clk        ss_100C_1v60    13,671  3.588 to 4.050      0.462
+clk        ff_n40C_1v95    13,671  1.392 to 1.587      0.195
+pix_clk    ss_100C_1v60    1,510   2.233 to 2.690      0.456
+pix_clk    ff_n40C_1v95    1,510   0.849 to 1.047      0.198
 =========  ==============  ======  ==================  ======
 
 The core clock's skew is within 0.7 ns, and its insertion delay misses 3.5 ns
 at the slow corner, where about eight stages of at least 0.35 ns lie between
-the pin and a register. The tree adds 1,450 gate copies, 222 buffers ahead
-of ungated registers and 1,827 padding buffers.
+the pin and a register. The tree adds 1,453 gate copies, 222 buffers ahead
+of ungated registers and 1,777 padding buffers. Larger sink clusters (30
+sinks within 120 um, 40 within 200 um) and longer buffer distances (400 um)
+gave 4.23, 4.37 and 5.0 ns.
 
 Global routing
 ==============
 
-Global routing with five congestion iterations, layer adjustments of 0.2,
-0.2, 0.1 and 0.1 on met1 to met4 and no clock tree still overflows. The
-region trials of the runs record show that most of the overflow lies over
-the SRAMs, on nets of lanes 3 and 4 and of the bank ports in G3, where the
-data pins of four SRAMs and lane 3's bank words from both ends of G3 meet the
-lanes' own nets. Thirty congestion iterations did not reduce it. G3 widened
-by 60 um halved the overflow, but filled the strips to 0.69 before repair.
-The layout is not routable as placed, and detailed routing has not been
-started.
+Over the SRAMs no routing layer is free: the macros block met1 to met3,
+and after the turn their met4 supply stripes run east-west across every
+vertical track. Every east-west net therefore crosses the columns in the
+central channel. Counted from the guides of a trial, each gcell row of the
+channel carries 27 or more horizontal guides against about 20 tracks over
+its whole length, ends included. About 240 nets of through traffic, twice
+the plan's 120, take half of the tracks, and the wiring of the lanes and of
+the strips' cells placed in the channel fills the rest. The nets that do
+not fit are routed over the macros, where every gcell overflows.
+
+The global-route stage runs up to 50 congestion iterations at layer
+adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4 and stops on
+overflow. Run 15 ended with an overflow of 47,771. The channel trials of the
+runs record (run 14) found no variant within the outline, the macro rows and
+the floorplan check's strip bound that routes. The layout is not routable as
+planned, and detailed routing has not been started.
 
 Floorplan check
 ===============

@@ -28,6 +28,15 @@ set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*not found} $sdc_messages
 
 scan_replace_flops
 
+foreach {barred replacement} $spacing_swaps {
+    set master [[ord::get_db] findMaster $replacement]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $barred} {
+            $inst swapMaster $master
+        }
+    }
+}
+
 tapcell -distance $tap_distance -tapcell_master $tap_master
 global_connect
 
@@ -49,7 +58,7 @@ foreach port {LO HI} {
 
 set padded [split [string trim [read [open $padding_cells]]] "\n"]
 set_placement_padding -masters $padded -left 1 -right 1
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $spacing_masters -left 1 -right 1
 
 # Routability mode stays off. It ran eleven inflation rounds at a weighted
 # congestion of 1.21 to 1.26 without converging, in a 27-minute stage, so

@@ -17,7 +17,7 @@ foreach sdc $sdc_files {
 
 set padded [split [string trim [read [open $padding_cells]]] "\n"]
 set_placement_padding -masters $padded -left 1 -right 1
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $spacing_masters -left 1 -right 1
 
 # ----------------------------------------------------------------------------
 # Layers

@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 # Padding goes back on before every legalisation
 set padded [split [string trim [read [open $padding_cells]]] "\n"]
 set_placement_padding -masters $padded -left 1 -right 1
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $spacing_masters -left 1 -right 1
 
 # ----------------------------------------------------------------------------
 # Electrical repair

@@ -69,8 +69,11 @@ proc region_boxes {block halo_um end_regions} {
 # ----------------------------------------------------------------------------
 
 # Region of every movable standard cell. Cells of a listed unit go by name.
-# Cells outside every unit (top-level gates, tie cells) go where most of the
-# cells they connect to go, and the rest to the default region.
+# Cells outside every unit (top-level gates, tie cells) go where most of
+# their nets lead, each net sharing one vote among the regions of its other
+# cells, and the rest to the default region. Counted by pins, the program
+# word's multiplexer went to the five lanes it feeds rather than the two
+# bank ports it reads, and both bank words then crossed the channel.
 proc region_assign {block region_units default} {
     set assigned [dict create]
     set unassigned {}
@@ -111,11 +114,18 @@ proc region_assign {block region_units default} {
             if {[llength [$net getITerms]] > 64} {
                 continue
             }
+            set regions {}
             foreach other [$net getITerms] {
                 set other_inst [$other getInst]
                 if {[dict exists $assigned $other_inst]} {
-                    dict incr votes [dict get $assigned $other_inst]
+                    lappend regions [dict get $assigned $other_inst]
                 }
+            }
+            foreach region $regions {
+                if {![dict exists $votes $region]} {
+                    dict set votes $region 0.0
+                }
+                dict set votes $region [expr {[dict get $votes $region] + 1.0 / [llength $regions]}]
             }
         }
         set region $default
@@ -243,6 +253,126 @@ proc region_place_leaf {cells box boxes} {
     }
 }
 
+# Global placement can leave two units of one region interleaved in long
+# bands, each stretched over the whole region, and their own nets then fill
+# the channel's tracks. Cells of the units named for a region are given
+# positions along the region's length in consecutive bands, one unit a band
+# in the order given and each as long as its share of their area. Inside a
+# band they keep their placed order, or take their netlist's spectral order.
+# Other cells keep their positions. The spread that follows sorts by these
+# positions.
+proc region_band {cells box bands} {
+    set axis [lindex $bands 0]
+    set order [lindex $bands 1]
+    set bands [lreplace $bands 1 1]
+    set key  [expr {$axis eq "x" ? 1 : 2}]
+    set low  [lindex $box [expr {$key - 1}]]
+    set high [lindex $box [expr {$key + 1}]]
+
+    set group_cells {}
+    set others {}
+    set group_area {}
+    set total 0.0
+    foreach patterns [lrange $bands 1 end] {
+        lappend group_cells {}
+        lappend group_area 0.0
+    }
+    foreach cell $cells {
+        set name [string map {\\ {}} [[lindex $cell 0] getName]]
+        set group -1
+        set index 0
+        foreach patterns [lrange $bands 1 end] {
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    set group $index
+                }
+            }
+            incr index
+        }
+        if {$group < 0} {
+            lappend others $cell
+            continue
+        }
+        lset group_cells $group [concat [lindex $group_cells $group] [list $cell]]
+        lset group_area $group [expr {[lindex $group_area $group] + [lindex $cell 3]}]
+        set total [expr {$total + [lindex $cell 3]}]
+    }
+    if {$total == 0} {
+        return $cells
+    }
+
+    set result $others
+    set start $low
+    foreach members $group_cells area $group_area {
+        set length [expr {($high - $low) * $area / $total}]
+        set sum 0.0
+        if {$order eq "spectral"} {
+            set members [spectral_sort $members $key]
+        } else {
+            set members [lsort -real -index $key $members]
+        }
+        foreach cell $members {
+            set position [expr {$start + $length * ($sum + [lindex $cell 3] / 2.0) / $area}]
+            lappend result [lreplace $cell $key $key $position]
+            set sum [expr {$sum + [lindex $cell 3]}]
+        }
+        set start [expr {$start + $length}]
+    }
+    return $result
+}
+
+# A unit's cells in the order of its own netlist's Fiedler vector, turned to
+# follow their placed coordinate. Global placement had left a lane's cells in
+# an order that cut 268 of its nets at the middle, and this order cuts 106.
+# Nets with more than 40 of the unit's pins are left out.
+proc spectral_sort {cells key} {
+    global flow_dir results_dir
+    set index 0
+    set nets [dict create]
+    foreach cell $cells {
+        set inst [lindex $cell 0]
+        set index_of($inst) $index
+        incr index
+    }
+    foreach cell $cells {
+        set inst [lindex $cell 0]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            dict lappend nets [$net getId] $index_of($inst)
+        }
+    }
+
+    set graph_file $results_dir/spectral_graph.txt
+    set order_file $results_dir/spectral_order.txt
+    set graph [open $graph_file w]
+    puts $graph [llength $cells]
+    foreach cell $cells {
+        puts $graph [lindex $cell $key]
+    }
+    dict for {id members} $nets {
+        if {[llength $members] >= 2 && [llength $members] <= 40} {
+            puts $graph $members
+        }
+    }
+    close $graph
+    exec python3 $flow_dir/spectral_order.py $graph_file $order_file
+
+    set order [open $order_file]
+    set keyed {}
+    foreach cell $cells {
+        lappend keyed [list [gets $order] $cell]
+    }
+    close $order
+    set sorted {}
+    foreach entry [lsort -real -index 0 $keyed] {
+        lappend sorted [lindex $entry 1]
+    }
+    return $sorted
+}
+
 # Distance from a point to a box, zero inside it
 proc box_distance {x y box} {
     lassign $box x1 y1 x2 y2
@@ -257,12 +387,17 @@ proc box_distance {x y box} {
 # a cut across both boxes never carries cells from one end of the strip into
 # the channel.
 proc region_place {block boxes assigned leaf_cells} {
-    global region_max_utilization
+    global region_max_utilization region_bands
     dict for {inst region} $assigned {
         lassign [box_centre [$inst getBBox]] x y
         set master [$inst getMaster]
         set area [expr {double([$master getWidth]) * [$master getHeight]}]
         lappend members($region) [list $inst $x $y $area]
+    }
+    dict for {region bands} $region_bands {
+        if {[info exists members($region)]} {
+            set members($region) [region_band $members($region) [lindex [dict get $boxes $region] 0] $bands]
+        }
     }
     dict for {region region_boxes} $boxes {
         if {![info exists members($region)]} {

@@ -141,6 +141,17 @@ set region_units {
 }
 set region_default east
 
+# Units laid out in consecutive bands along a region, west to east or south
+# to north. Lane 0 reads B0 or B1 and lane 1 reads B1 or B2, so lane 0 takes
+# the channel's west half. In G3, lane 2 reads the north pair, lane 4 the
+# south pair and lane 3 one of each. The lanes in the channel take the
+# spectral order of their own nets, which cut the channel's overflow by a
+# tenth. In G3 the same order made it worse, so G3 keeps the placed order.
+set region_bands {
+    channel {x spectral {g_lane?0?*} {g_lane?1?*}}
+    g3      {y placed {g_lane?4?*} {g_lane?3?*} {g_lane?2?*}}
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -207,6 +218,16 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_8
 
 set tap_master         sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master         sky130_fd_sc_hd__conb_1
+
+# The kit's npc.2 spacing breaks where a tie cell abuts some other cells,
+# so it gets one site each side, like the listed cells. An and2_0 broke it
+# beside cells and, once padded, beside the decap that filled its padding,
+# so every and2_0 becomes an and2_1 of the same size and is barred.
+set spacing_masters    {sky130_fd_sc_hd__conb_1}
+set spacing_swaps      {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
+foreach {barred replacement} $spacing_swaps {
+    lappend dont_use_cells $barred
+}
 set tap_distance       14
 set place_density      0.60
 set region_leaf_cells  16

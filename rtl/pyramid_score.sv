@@ -164,18 +164,19 @@ module pyramid_score (
     assign less_two = {1'b0, partial} - {2'b0, divisor, 1'b0};
     assign less_three = {1'b0, partial} - {1'b0, divisor_triple};
 
+    // The digit is written as gates, not as a mux of constants, because
+    // Yosys otherwise takes applied_digit for a state register and recodes it.
+    assign digit[1] = !less_three[9] || !less_two[9];
+    assign digit[0] = !less_three[9] || (less_two[9] && !less_one[9]);
+
     always_comb begin
         if (!less_three[9]) begin
-            digit = 2'd3;
             partial_next = less_three[6:0];
         end else if (!less_two[9]) begin
-            digit = 2'd2;
             partial_next = less_two[6:0];
         end else if (!less_one[9]) begin
-            digit = 2'd1;
             partial_next = less_one[6:0];
         end else begin
-            digit = 2'd0;
             partial_next = partial[6:0];
         end
     end

@@ -32,9 +32,17 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
 11    placement held in regions        78073f7  placement     -0.434  -30.6   +0.050    42,905  -          827,855 (63.0%)
 12    clock tree and repair            4b71d2b  clock tree    -0.373  -16.9   +0.048    -       -          -
 13    sign-off, unrouted database      (work)   sign-off      -       -       -         -       4 (DRC)    -
+14    channel trials, 16 variants      (work)   global route  -       -       -         25,711  -          -
+                                                                                        to
+                                                                                        69,994
+15    bands, spectral order, digit     (this)   clock tree    -0.726  -82.3   +0.038    47,771  6 (DRC)    875,613 (66.7%)
+      as gates, votes by net
 ====  ===============================  =======  ============  ======  ======  ========  ======  =========  ===========================
 
-Runs 1 and 2 are recorded in "Synthesis settings for the slow corner", runs 3
+Run 14 is recorded in "Central channel capacity" and run 15 in "Flow run on
+the changed RTL", whose sign-off on the unrouted block is in "Sign-off on
+the unrouted block". Run 15's overflow is that of the flow's global-route
+stage after 50 iterations, and its slack is after the tree and repair. Runs 1 and 2 are recorded in "Synthesis settings for the slow corner", runs 3
 to 5 in "Choice of the horizontal search width" and run 6 in "Trial
 placement", run 9 in "First global route", runs 10 to 12 in "Placement
 held in regions" and run 13 in "Sign-off on the unrouted block". The

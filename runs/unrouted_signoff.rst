@@ -59,12 +59,14 @@ failures are not of that kind:
   and the bench passes on the synthesized netlist, but 27 registers of the
   score stage have no matching next state against the RTL, and one RTL
   register and two netlist registers have no partner. The RTL's two-bit
-  ``applied_digit`` appears in the netlist as bits 0, 2 and 3, a re-encoding
-  by synthesis. It is not the FSM pass: a synthesis with ``-nofsm`` gave the
-  same three registers. Listed under ``[[retimed]]``, the check then judged
-  what the register feeds by random runs, and reported that none of them
-  moved it (``--only rtl``, 536 s), since random port inputs never start a
-  statistics pass. The check stays open.
+  ``applied_digit`` appears in the netlist as bits 0, 2 and 3, a one-hot
+  re-encoding by Yosys's FSM pass, which the hierarchical synthesis runs
+  before ``SYNTH_ARGS`` apply (a synthesis with ``-nofsm`` was therefore no
+  test of it). The other 24 are ``score`` and ``total``, whose next state
+  runs through the re-encoded digit. Listed under ``[[retimed]]``, the check
+  judged what the register feeds by random runs, and reported that none of
+  them moved it (``--only rtl``, 536 s), since random port inputs never
+  start a statistics pass. The RTL was changed afterwards (review case W10).
 * ``gatesim``: the bench's workload run (eight 1080p frames) does not end in
   20 minutes on the gate-level netlist. The bench's length is the cause
   (review case W5).
@@ -78,3 +80,42 @@ Not run
 
 No routed database, so no extracted timing, antenna, IR drop, power or
 clean DRC and LVS. The run was not recorded with ``--record``.
+
+Run 15
+======
+
+Run 15 rebuilt the block from the changed RTL (review case W10) with
+``and2_0`` padded like the tie cell, and ``make unrouted`` wrote its
+clock-tree database without signal wires. Four checks were run on it
+(``--only rtl,equiv,drc,crossings``, 2 cores).
+
+The following table gives the verdicts.
+
+===========  =======  =====================================================
+Check        Verdict  Items
+===========  =======  =====================================================
+crossings    pass     5 of 5, 68 s
+equiv        pass     6 of 6, 80 s
+rtl          pass     the only failure was the pending row, now removed,
+                      1,306 s
+drc          open     6 npc.2 spacings, 989 s
+===========  =======  =====================================================
+
+The netlist now matches the RTL register by register. The check notes that
+8 of its 46,141 compare points rest on 20,000 random cycles rather than a
+proof (``u_message.u_sender.offset[3]``, ``u_statistics.stage2_sum_c[3]``
+and ``[4]`` among them).
+
+.. code-block:: text
+
+   fail rule/npc.2: 6 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um'
+        at (2059.80, 705.68) in parisol_cmp, (827.46, 784.88) in parisol_cmp, ...
+
+Each of the six lies at the right edge of an ``and2_0``, where the padding
+was later taken by a decap cell (``decap_3`` to ``decap_12``). Padding moves
+the spacing from the logic to the decap, so the flow now swaps every
+``and2_0`` for an ``and2_1`` of the same size before placement and bars
+``and2_0`` from repair. The same swap made in place on run 15's database
+(18 cells) was checked by ``--only drc``, and no spacing was left (its only
+failure was the pending row). The flow's own swap has not yet run through a
+placement.

@@ -239,7 +239,7 @@ result [expr {$low_segments == 0}] "clock trunks on met3 and met4" \
 # ============================================================================
 
 set padded [split [string trim [read [open $padding_cells]]] "\n"]
-lappend padded $tie_master
+lappend padded {*}$spacing_masters
 
 # Fill and decap go into the gaps after placement and count as empty
 set rows_of {}

@@ -7,7 +7,11 @@ read_db $::env(UNITS_DB)
 set block [ord::get_db_block]
 set units {
     front_end  {u_program_front_end* u_backup_front_end*}
-    lane       {g_lane*}
+    lane0      {g_lane?0?*}
+    lane1      {g_lane?1?*}
+    lane2      {g_lane?2?*}
+    lane3      {g_lane?3?*}
+    lane4      {g_lane?4?*}
     bank_port  {g_program_bank* g_backup_bank*}
     sequencer  {u_sequencer*}
     selector   {u_selector* u_aligner*}

@@ -7,7 +7,11 @@ import pya
 colours = {
     "sram":       "#9e9e9e",
     "front_end":  "#1f77b4",
-    "lane":       "#d62728",
+    "lane0":      "#d62728",
+    "lane1":      "#ffbf00",
+    "lane2":      "#808000",
+    "lane3":      "#1a1aff",
+    "lane4":      "#333333",
     "bank_port":  "#ff7f0e",
     "sequencer":  "#2ca02c",
     "selector":   "#8c564b",

@@ -70,10 +70,3 @@ from   = ["rst_n", "pix_rst_n"]
 modes  = ["func"]
 reason = "both resets are asserted asynchronously and released through two-stage synchronisers"
 
-# -----------------------------------------------------------------------------
-# Registers that synthesis moved
-# -----------------------------------------------------------------------------
-
-[[retimed]]
-registers = ["u_statistics.u_score.applied_digit*"]
-reason    = "synthesis re-encodes the score stage's two-bit digit register as three registers (bits 0, 2 and 3) that hold its decoded selects; Yosys does so without its FSM pass too"

@@ -11,41 +11,47 @@ of 74.25 MHz.
 
 ![Placed layout, cells coloured by unit](doc/images/placed.png)
 
+Placed layout of run 15: front ends dark blue, bank ports orange, lanes 0 to
+4 red, amber, olive, blue and black, statistics purple, selector and aligner
+brown, sequencer green, message unit pink, other cells cyan.
+
 ## Status
 
 The design is **not signed off**. It is built at full size and taken through
-placement and the clock tree, but global routing still overflows, so
-detailed routing, the routed GDS and the full sign-off run are open.
+placement and the clock tree, but global routing overflows, and the channel
+trials show that no placement within the plan's outline and macro rows
+routes this netlist ([runs/channel_capacity.rst](runs/channel_capacity.rst)).
+Detailed routing, the routed GDS and the full sign-off run are open, and the
+RTL is not frozen, because the fix changes the plan.
 
-The following table gives the targets against the measured figures. Placement
-figures come from run 11 of [runs/](runs/README.rst) (flow of commit 78073f7,
-RTL of commit 5393c1d), clock-tree figures from run 12 (commit 4b71d2b, the
-same placement rebuilt), the sign-off verdicts from run 13 on the unrouted
-block, and the latency and function figures from the testbench on the RTL of
-commit 5393c1d.
+The following table gives the targets against the measured figures. Flow
+figures come from run 15 of [runs/](runs/README.rst) (RTL and flow of the
+commit that adds that run's record, 8 threads), the sign-off verdicts from
+run 13 and run 15 on the unrouted block, and the latency and function
+figures from the testbench on that RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.434 ns placed (185 endpoints), -0.373 ns after the tree (72) | runs 11, 12 |
-| pixel clock, setup at ss_100C_1v60 | 13.47 ns | +2.439 ns placed, +4.569 ns after the tree | runs 11, 12 |
-| hold at ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.052 ns (clk), +0.048 ns (pix_clk) after the tree | run 12 |
-| core clock skew | 0.7 ns | 0.454 ns (ss), 0.201 ns (ff), placement estimates | run 12, `make clock-report` |
-| core clock insertion delay | 3.5 ns | 3.573 to 4.027 ns (ss), 1.396 to 1.597 ns (ff) | run 12, `make clock-report` |
-| global-route overflow | 0 | 42,905 after five congestion iterations | run 11 |
+| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.691 ns placed (658 endpoints), -0.726 ns after the tree (280) | run 15 |
+| pixel clock, setup at ss_100C_1v60 | 13.47 ns | +5.203 ns placed, +4.587 ns after the tree | run 15 |
+| hold at ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.051 ns (clk), +0.038 ns (pix_clk) after the tree | run 15 |
+| core clock skew | 0.7 ns | 0.462 ns (ss), 0.195 ns (ff), placement estimates | run 15, `make clock-report` |
+| core clock insertion delay | 3.5 ns | 3.588 to 4.050 ns (ss), 1.392 to 1.587 ns (ff) | run 15, `make clock-report` |
+| global-route overflow | 0 | 47,771 after 50 congestion iterations | run 15 |
 | static IR drop per rail | 3% | not measured, no routed layout | |
 | result latency at 3840x2160 | 8,000 cycles | 7,026 cycles | bench `test=uhd` |
 | result latency scaled, 1920x1080 | 8,000 cycles | 7,256 cycles | bench `test=workload` |
-| planned cells | 37,000 | 47,840 at P = 3 | `make cells` |
-| starting utilization | 48% | 48.0% | floorplan |
-| outline | 1.6:1 | core 2,451.80 x 1,523.20 um, die 2,472.04 x 1,544.96 um | floorplan |
-| placed utilization by the plan's rule | | 63.0% | run 11 |
+| planned cells | 37,000 | 47,873 at P = 3 | `make cells`, run 15 |
+| starting utilization | 48% | 48.0% | floorplan, run 15 |
+| outline | 1.6:1 | core 2,451.34 x 1,523.20 um, die 2,471.58 x 1,544.96 um (1.609) | floorplan, run 15 |
+| placed utilization by the plan's rule | | 62.3% placed, 66.7% after the tree | run 15 |
 | line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | CI run of commit df67b5c |
-| bench time | 40 s | 175 to 215 s | `signoff --only bench` |
-| equivalence, final to synthesized netlist | pass | pass | run 13 |
-| netlist against the RTL | pass | 27 of 15,265 registers differ | run 13 |
-| constraints and taps, early run | pass | sdc, constrained, exceptions and taps passed | CI run of commit df67b5c |
-| scan shift through every chain | pass | 8 of 8 chains on the clock-tree netlist | run 12, `make scan-sim` |
+| bench time | 40 s | 261 s | `signoff --only bench` |
+| equivalence, final to synthesized netlist | pass | pass | run 15, unrouted |
+| netlist against the RTL | pass | pass (8 of 46,141 points by 20,000 random cycles) | run 15, unrouted |
+| constraints and taps, early run | pass | sdc, constrained, exceptions and taps passed | CI |
+| scan shift through every chain | pass | 8 of 8 chains on the clock-tree netlist | run 15, `make scan-sim` |
 | control outputs known after reset, four-state | pass | no X or Z in 400 cycles on the synthesized netlist | CI, `make xsim` |
 
 ### Closed
@@ -62,6 +68,9 @@ commit 5393c1d.
 - CI on a clean checkout in about 15 minutes, with the function checks and
   the flow side by side.
 - The clock-tree stage, with skew met at both corners (insertion is open).
+- The score stage's digit register keeps its RTL name and encoding through
+  synthesis (review case W10), and `and2_0` cells get the tie cell's
+  padding against npc.2.
 - Scripts for global and detailed routing, fill, GDS and
   hand-off views; the scan shift simulation, the four-state simulation, the
   clock-tree report and the routed-layout rule check, each seen to fail on a
@@ -69,26 +78,26 @@ commit 5393c1d.
 
 ### Open
 
-- Global routing overflows (run 11: 42,905 after five iterations, no better
-  after thirty). Most of it lies over the SRAMs, on nets of lanes 3 and 4 and
-  of the bank ports in G3, which carries the data pins of four SRAMs and lane
-  3's bank words from both of its ends. G3 must be wider than its data nets
-  alone need, and the statistics unit, 42% of the cell area, sets the strips'
-  density ([runs/region_placement.rst](runs/region_placement.rst)).
+- Global routing overflows (run 15: 47,771 after 50 iterations). Over the SRAMs no layer
+  is free, so every east-west net crosses the columns in the central
+  channel, and the channel's gcells carry about 27 horizontal guides against
+  about 20 tracks over its whole length: about 240 nets of through traffic,
+  twice the plan's 120, and the wiring of the lanes and strip cells placed
+  there. Lanes in bands and in their netlist's spectral order, and votes by
+  net for top-level cells, took the overflow of a five-iteration trial from
+  69,994 to 39,635. No variant within the outline and the macro rows of the
+  plan routes ([runs/channel_capacity.rst](runs/channel_capacity.rst),
+  review case W4), so the plan's floorplan must change before RTL freeze.
 - Detailed routing, antenna repair, the routed GDS, the full sign-off run in
   both modes with `--record`, static IR drop and power have not run.
-- The clock tree misses the 3.5 ns insertion target at ss_100C_1v60 (4.03 ns),
-  and setup after the tree misses by 0.373 ns on 72 endpoints of `clk`.
-- Sign-off on the unrouted block ([runs/unrouted_signoff.rst](runs/unrouted_signoff.rst)):
-  the netlist differs from the RTL in 27 registers of the statistics unit's
-  score stage (a re-encoding by synthesis that the check cannot judge),
-  gate-level simulation of the workload run does not end within its 20
-  minutes, and four npc.2 spacings stand where an `and2_0` abuts another
-  cell, which no padding rule covers yet.
+- The clock tree misses the 3.5 ns insertion target at ss_100C_1v60 (4.05 ns),
+  and setup after the tree misses by 0.726 ns on 280 endpoints of `clk`,
+  mostly on chains of synthesis buffers in the statistics unit.
+- Gate-level simulation of the workload run does not end within its 20
+  minutes (run 13), because the bench takes 261 s on the RTL against 40 s,
+  with about 300 gated clocks (review case W5).
 - About 100 slew violations up to 3.1 ns remain on dead gates of the
   statistics unit's multiplier trees, whose inputs are tied.
-- The bench takes 175 s against 40 s, because the design simulates at about
-  30,000 core cycles a second with about 300 gated clocks.
 - The cell count is 29% over the plan. The locked `cells` limit is twice the
   plan, and sign-off reads it as the plan itself; it is listed in
   `signoff/pending`.
@@ -110,7 +119,8 @@ The project needs the tools of the machine's EDA set: Verilator 5, Icarus
 Verilog, Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts, OpenSTA,
 KLayout, the sky130A PDK with sky130_fd_sc_hd and the sky130 SRAM macros, and
 the machine's sign-off command `signoff`, which is the project's sign-off and
-is not part of this repository. `make` and `jq` come from Debian.
+is not part of this repository. `make`, `jq` and Python 3 with NumPy (for
+the placement's spectral ordering) come from Debian.
 
 ## Use
 
