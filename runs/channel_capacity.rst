@@ -97,6 +97,9 @@ placement threads and at 1 and 8 routing threads:
    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (95, 87) usage=65535 limit=3000
 
 The gcell lies in G1 beside B0 and holds three ordinary cells and three taps.
+The placement of the committed flow (variant SW below), which differs only
+in ``and2_1`` cells, routed without the error, so the error rests on a
+router fault that any placement may meet.
 
 The following table gives the figures of the new netlist (run 15's
 synthesis), five iterations each.
@@ -106,7 +109,14 @@ Variant     Change                                         Total    Strips
 ==========  =============================================  =======  ======
 S           bands, spectral order in the channel           39,635   0.626
 S157G60     S, aspect 1.57 (176 um channel), G3 60 wider   25,711   0.708
+SW          S, ``and2_1`` for ``and2_0``, votes by net     36,023   0.626
+SWM         SW, 81.6 um die margin north and south          26,742   0.626
 ==========  =============================================  =======  ======
+
+SW is the committed flow. The margin of SWM, outside the core, gave the
+routes a path round the macro rows and took a quarter off the overflow, but
+the die then measures 2,471.58 x 1,686.40 um (1.47:1), so it is not an
+outline of the plan either.
 
 Channel usage
 =============

@@ -25,10 +25,11 @@ Detailed routing, the routed GDS and the full sign-off run are open, and the
 RTL is not frozen, because the fix changes the plan.
 
 The following table gives the targets against the measured figures. Flow
-figures come from run 15 of [runs/](runs/README.rst) (RTL and flow of the
-commit that adds that run's record, 8 threads), the sign-off verdicts from
-run 13 and run 15 on the unrouted block, and the latency and function
-figures from the testbench on that RTL.
+figures come from run 15 of [runs/](runs/README.rst) (RTL and flow of commit
+98df12d, 8 threads, with `and2_0` padded where that commit swaps it), the
+sign-off verdicts from runs 13 and 15 on the unrouted block, and the latency
+and function figures from the testbench on the RTL of commit 98df12d, whose
+CI run on a clean clone passed in 15 minutes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
