@@ -301,10 +301,9 @@ overlapping another, or a supply pin without its net. ``flow/place.tcl``
 repeats the padding, runs ``repair_design``, legalises, runs setup and hold
 repair at both corners (hold margin 0.05 ns) and legalises again.
 
-The tie repair added 170 ties. The remaining constant inputs lie in the
-statistics unit's multiplier trees, whose dead gates the placer spreads
-freely and the resizer does not repair, so about 100 slew violations up to
-3.1 ns remain there.
+The tie repair added 170 ties. After the tree and its repair, 154 pins
+exceed the 1.0 ns slew limit by up to 0.19 ns, in the statistics unit and
+the backup front end.
 
 The following table gives the placed results of the present netlist (run
 15), with ideal clocks, the 5% derates and the 3% setup uncertainty.

@@ -35,7 +35,7 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
 14    channel trials, 16 variants      (work)   global route  -       -       -         25,711  -          -
                                                                                         to
                                                                                         69,994
-15    bands, spectral order, digit     98df12d   clock tree    -0.726  -82.3   +0.038    47,771  6 (DRC)    875,613 (66.7%)
+15    bands, spectral order, digit     98df12d  clock tree    -0.726  -82.3   +0.038    47,771  6 (DRC)    875,613 (66.7%)
       as gates, votes by net
 ====  ===============================  =======  ============  ======  ======  ========  ======  =========  ===========================
 

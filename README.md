@@ -97,8 +97,9 @@ CI run on a clean clone passed in 15 minutes.
 - Gate-level simulation of the workload run does not end within its 20
   minutes (run 13), because the bench takes 261 s on the RTL against 40 s,
   with about 300 gated clocks (review case W5).
-- About 100 slew violations up to 3.1 ns remain on dead gates of the
-  statistics unit's multiplier trees, whose inputs are tied.
+- After the tree, 154 pins exceed the 1.0 ns slew limit by up to 0.19 ns
+  (run 15, placement estimates), in the statistics unit and the backup front
+  end.
 - The cell count is 29% over the plan. The locked `cells` limit is twice the
   plan, and sign-off reads it as the plan itself; it is listed in
   `signoff/pending`.
