@@ -207,10 +207,12 @@ plan and the specification.
        statistics unit's one clock gate drives about 5,550 registers and the
        builder padded every branch to that depth.
      - high
-     - Partly. Clock gates are copied per cluster of at most 16 registers,
-       and each clock gets one tree with padded early branches. Skew is met
-       at both corners, and insertion at ss_100C_1v60 still reaches about
-       4.0 ns, about eight stages of at least 0.35 ns.
+     - Clock gates are copied per cluster of at most 16 registers, and the
+       core clock's tree is built by hand (leaves, taps, ribs and a spine
+       along the central channel), six cells from the pin to the far end.
+       Skew is met at both corners, and insertion at ss_100C_1v60 is 3.68
+       ns on run 16's placement (3.28 ns on run 15's), against 4.05 ns
+       with the H-tree; the routed tree is not yet measured.
      - clock-tree report, ``make clock-report``
    * - W9
      - After stitching, ``scan_out`` shows the last flop of each chain, which

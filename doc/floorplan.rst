@@ -329,38 +329,57 @@ to 0.667 after the clock tree and its repair.
 Clock trees
 ===========
 
-``flow/cts.tcl`` builds one tree for each clock. Each clock pin drives a
-``clkbuf_16`` fixed at the core edge beside it, because the port's own driver
-took 1.1 ns over the millimetre to the tree's root at the slow corner. Every
-clock gate whose output reaches more than 16 registers or spreads over more
-than 120 um is copied once for each further cluster of its registers, and
-each copy is placed at its cluster's centre, so that a gate drives its
-registers as a leaf buffer would. Ungated registers pass one ``clkbuf_4``
-each, as gated registers pass their gate. The tree is then built over gates
-and registers alike from ``buf_8`` and ``buf_16`` cells, which are faster than
-the clock buffers at the slow corner, and branches that arrive 0.3 ns or more
-before the latest are padded. Each SRAM's ``clk0`` is taken off the clock
-before the tree and joined to the leaf net of its own bank port's nearest
-ungated register after it.
+``flow/cts.tcl`` builds the trees. Each clock pin drives a ``buf_16`` fixed
+at the core edge beside it, on a net marked as a clock net, because the
+port's own driver took 1.1 ns over the millimetre to the tree's root at the
+slow corner. Every clock gate whose output reaches more than 16 registers or
+spreads over more than 120 um is copied once for each further cluster of its
+registers, and each copy is placed at its cluster's centre, so that a gate
+drives its registers as a leaf buffer would.
 
-The following table gives the tree of the present netlist (run 15), with
+The core clock's tree is built by hand from the sinks up, so that the far
+end of the die is six cells from the pin. The following table gives its
+levels.
+
+=======  ==========  ==================================================
+Level    Cell        Drives
+=======  ==========  ==================================================
+leaf     ``buf_8``   up to 16 gates or ungated registers within 120 um
+tap      ``buf_16``  up to 8 leaves within 300 um
+rib      ``buf_16``  up to 6 taps within 1,000 um, placed on the central
+                     channel's centre line
+spine    ``buf_16``  the ribs, with a repeater every 1,200 um along the
+                     channel from the buffer beside the pin
+=======  ==========  ==================================================
+
+The tree builder, which gave the core clock an H-tree of eight levels and
+3.6 to 4.05 ns at the slow corner, now builds only the pixel clock's tree.
+Ungated registers pass one ``clkbuf_4`` each, as gated registers pass their
+gate. Whole ribs, and then single gates and ungated buffers whose registers
+all arrive 0.45 ns or more before the latest, are padded with ``clkbuf_2``
+cells by the propagated slow-corner arrivals. Each SRAM's ``clk0`` gets a
+``buf_16`` of its own beside the clock buffer of its bank port's nearest
+ungated register, fed from the same leaf net. Hung on that register's net,
+the wire to the pin had clocked the SRAM 0.25 ns after its registers.
+
+The following table gives the trees of the present netlist (run 16), with
 propagated clocks and placement estimates.
 
 =========  ==============  ======  ==================  ======
 Clock      Corner          Sinks   Insertion (ns)      Skew
 =========  ==============  ======  ==================  ======
-clk        ss_100C_1v60    13,671  3.588 to 4.050      0.462
-clk        ff_n40C_1v95    13,671  1.392 to 1.587      0.195
-pix_clk    ss_100C_1v60    1,510   2.233 to 2.690      0.456
-pix_clk    ff_n40C_1v95    1,510   0.849 to 1.047      0.198
+clk        ss_100C_1v60    13,671  3.234 to 3.678      0.444
+clk        ff_n40C_1v95    13,671  1.244 to 1.421      0.178
+pix_clk    ss_100C_1v60    1,510   2.199 to 2.672      0.473
+pix_clk    ff_n40C_1v95    1,510   0.856 to 1.043      0.187
 =========  ==============  ======  ==================  ======
 
-The core clock's skew is within 0.7 ns, and its insertion delay misses 3.5 ns
-at the slow corner, where about eight stages of at least 0.35 ns lie between
-the pin and a register. The tree adds 1,453 gate copies, 222 buffers ahead
-of ungated registers and 1,777 padding buffers. Larger sink clusters (30
-sinks within 120 um, 40 within 200 um) and longer buffer distances (400 um)
-gave 4.23, 4.37 and 5.0 ns.
+Skew is met at both corners and insertion at the fast one. At the slow
+corner the latest register arrives 0.18 ns after 3.5 ns, where the H-tree
+of run 15 gave 4.05 ns. On run 15's placement the same trunk met both
+limits (2.821 to 3.280 ns), so the padding depends on the placement. The
+tree adds 1,462 gate copies, 549 trunk buffers, 242 buffers ahead of
+ungated registers and 1,753 padding buffers.
 
 Global routing
 ==============

@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_gates.tcl
-# Clock gate copies and clock branch balancing
+# Clock gate copies, core clock trunk and branch padding
 # ============================================================================
 
 # Halves a list of {iterm x y} along the longer side of its bounding box
@@ -170,24 +170,160 @@ proc buffer_ungated_registers {roots master_name} {
     return $added
 }
 
-# Puts one buffer ahead of every gate or leaf buffer whose registers are
-# clocked at least step ns before the latest register of the tree at the
-# slow corner, and repeats while any group is that early
-proc pad_early_branches {root master_name step passes} {
+# Centre of a list of {iterm x y}. A centre on a macro moves to the
+# nearest pin of the list, where a buffer can be legalised.
+proc sink_centre {sinks} {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+            continue
+        }
+        set best {}
+        foreach sink $sinks {
+            lassign $sink iterm sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest [list $sink_x $sink_y]
+            }
+        }
+        return $nearest
+    }
+    return [list $x $y]
+}
+
+proc net_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return $sinks
+}
+
+proc insert_clock_buffer {master name input x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+# Gives every cluster of at most max_sinks sinks of a clock net, within
+# max_span um, a buffer of its own at the cluster's centre, or at the
+# height spine_y if one is given
+proc buffer_clock_level {net_name master_name max_sinks max_span prefix {spine_y {}}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set net [$block findNet $net_name]
+    set index 0
+    foreach cluster [split_sink_cluster [net_sinks $net] $max_sinks $max_span] {
+        lassign [sink_centre $cluster] x y
+        if {$spine_y ne ""} {
+            set y $spine_y
+        }
+        set output [insert_clock_buffer $master ${prefix}_$index $net $x $y]
+        foreach sink $cluster {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $output
+        }
+        incr index
+    }
+    return $index
+}
+
+# Height halfway between the top of the south macro row and the foot of the
+# north one
+proc channel_centre {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set low [$core yMin]
+    set high [$core yMax]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {([$box yMin] + [$box yMax]) / 2 < $middle} {
+            set low [expr {max($low, [$box yMax])}]
+        } else {
+            set high [expr {min($high, [$box yMin])}]
+        }
+    }
+    return [expr {($low + $high) / 2}]
+}
+
+# Sinks of the root net west of the first repeater move to a spine along
+# the channel, with a repeater every spacing um, each driving the sinks up
+# to the next. The spine starts at a buffer of its own beside the root's
+# driver, fed from the same input, because the loads of the sinks near the
+# pin slowed the far end. Returns the number of spine buffers.
+proc build_clock_spine {root master_name spacing spine_y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $master_name]
+    set root_net [$block findNet $root]
+    set driver [[$root_net getFirstOutput] getInst]
+    lassign [$driver getLocation] root_x root_y
+
+    set sinks [net_sinks $root_net]
+    set west [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
+    set count [expr {int(round(double($root_x - $west) / ($spacing * $dbu)))}]
+    if {$count < 2} {
+        return 0
+    }
+    set step [expr {($root_x - $west) / $count}]
+
+    set feed [insert_clock_buffer $master clock_spine_0 [[$driver findITerm A] getNet] $root_x $root_y]
+    set nodes [list $root_net]
+    for {set node 1} {$node < $count} {incr node} {
+        set feed [insert_clock_buffer $master clock_spine_$node $feed [expr {$root_x - $node * $step}] $spine_y]
+        lappend nodes $feed
+    }
+
+    foreach sink $sinks {
+        lassign $sink iterm x y
+        set node [expr {min($count - 1, int(double($root_x - $x) / $step))}]
+        if {$node > 0} {
+            $iterm disconnect
+            $iterm connect [lindex $nodes $node]
+        }
+    }
+    return $count
+}
+
+# Puts one buffer ahead of every group of registers whose latest clock
+# arrival is at least step ns before the latest of the tree and whose
+# earliest is more than window ns before it, and repeats while any such
+# group remains. A group holds the registers below one instance whose name
+# matches pattern, or below one clock driver when the pattern is empty.
+# SRAM clock pins count as registers. The slow corner gives the arrivals,
+# which must be propagated.
+proc pad_early_groups {root pattern master_name step window passes prefix} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set added 0
     for {set pass 0} {$pass < $passes} {incr pass} {
-        sta::network_changed
         estimate_parasitics -placement
 
-        # Registers of the tree, by the names the timer prints, against
-        # their clock driver. The tree is walked in the database, because
-        # the timer loses the clocks by name after network_changed.
-        set drivers {}
-        set queue [list [$block findNet $root]]
+        # Registers by the names the timer prints, against their group
+        set owners {}
+        set queue [list [list [$block findNet $root] {}]]
         while {[llength $queue] > 0} {
-            set net [lindex $queue 0]
+            lassign [lindex $queue 0] net owner
             set queue [lrange $queue 1 end]
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} {
@@ -195,54 +331,55 @@ proc pad_early_branches {root master_name step passes} {
                 }
                 set inst [$iterm getInst]
                 set cell [[$inst getMaster] getName]
+                set below $owner
+                if {$pattern ne "" && [string match $pattern [$inst getName]]} {
+                    set below $inst
+                }
                 if {[regexp {__(clk)?buf_} $cell]} {
-                    lappend queue [[$inst findITerm X] getNet]
+                    lappend queue [list [[$inst findITerm X] getNet] $below]
                 } elseif {[string match *__sdlclkp_* $cell]} {
-                    lappend queue [[$inst findITerm GCLK] getNet]
-                } elseif {[$inst findITerm Q] ne "NULL"} {
-                    dict set drivers [string map {\\ {}} [$inst getName]] [[$net getFirstOutput] getInst]
+                    lappend queue [list [[$inst findITerm GCLK] getNet] $below]
+                } elseif {[$inst findITerm Q] ne "NULL" || [[$inst getMaster] isBlock]} {
+                    if {$pattern eq ""} {
+                        set below [[$net getFirstOutput] getInst]
+                    }
+                    if {$below ne ""} {
+                        dict set owners [string map {\\ {}} [$inst getName]] $below
+                    }
                 }
             }
         }
         set groups {}
         foreach pin [all_registers -edge_triggered -clock_pins] {
             set name [string map {\\ {}} [get_full_name [$pin instance]]]
-            if {[dict exists $drivers $name]} {
-                dict lappend groups [dict get $drivers $name] [get_property $pin arrival_max_rise]
+            if {[dict exists $owners $name]} {
+                dict lappend groups [dict get $owners $name] [get_property $pin arrival_max_rise]
             }
         }
         set latest 0.0
-        dict for {driver arrivals} $groups {
+        dict for {owner arrivals} $groups {
             set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
         }
 
         set count 0
-        dict for {driver arrivals} $groups {
-            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-            if {$latest - $mean < $step} {
+        dict for {owner arrivals} $groups {
+            if {$latest - [tcl::mathfunc::max {*}$arrivals] < $step ||
+                $latest - [tcl::mathfunc::min {*}$arrivals] <= $window} {
                 continue
             }
-            set input [expr {[string match *__sdlclkp_* [[$driver getMaster] getName]] ?
-                             [$driver findITerm CLK] : [$driver findITerm A]}]
+            set input [expr {[string match *__sdlclkp_* [[$owner getMaster] getName]] ?
+                             [$owner findITerm CLK] : [$owner findITerm A]}]
             set net [$input getNet]
-            set buffer [odb::dbInst_create $block $master "clock_pad_$added"]
-            set padded [odb::dbNet_create $block "clock_pad_$added"]
-            $padded setSigType CLOCK
+            lassign [$owner getLocation] x y
             $input disconnect
-            $input connect $padded
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $padded
-            lassign [$driver getLocation] x y
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
+            $input connect [insert_clock_buffer $master ${prefix}_$added $net $x $y]
             incr added
             incr count
         }
-        puts [format "cts: %s latest %.3f ns, %d branches padded" $root $latest $count]
+        puts [format "cts: %s latest %.3f ns, %d groups padded" $root $latest $count]
         if {$count == 0} {
             break
         }
     }
     return $added
 }
-

@@ -43,15 +43,18 @@ foreach inst [$block getInsts] {
 # The tree's root sits at the centre of its sinks, about a millimetre from
 # the pin, and the port's own driver took 1.1 ns over that wire at the slow
 # corner. A strong buffer at the core edge beside each clock pin drives it
-# instead, and the tree is built from that buffer's output.
+# instead, and the tree is built from that buffer's output. Its net must be
+# marked as a clock net, or global routing leaves it on the signal layers
+# and the placement estimate gives it met1's resistance, six times met3's.
 set core [$block getCoreArea]
-set input_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set input_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 foreach port {clk pix_clk} {
     set bterm [$block findBTerm $port]
     set outer [$bterm getNet]
     set box [$bterm getBBox]
     set buffer [odb::dbInst_create $block $input_master ${port}_input]
     set inner [odb::dbNet_create $block ${port}_input]
+    $inner setSigType CLOCK
     foreach iterm [$outer getITerms] {
         $iterm disconnect
         $iterm connect $inner
@@ -92,22 +95,44 @@ foreach port {clk pix_clk} {
 }
 
 # ----------------------------------------------------------------------------
-# Clock trees
+# Core clock trunk
+# ----------------------------------------------------------------------------
+
+# The core clock's tree is built by hand from the gates and ungated
+# registers up, so that the far end of the die is six cells from the pin.
+# The tree builder's H-tree put eight there and missed 3.5 ns at the slow
+# corner.
+set spine_y [channel_centre]
+
+# Leaf buffers and taps
+set leaves [buffer_clock_level clk_input sky130_fd_sc_hd__buf_8 16 120 clock_leaf]
+set taps [buffer_clock_level clk_input sky130_fd_sc_hd__buf_16 8 300 clock_tap]
+
+# Ribs stand on the channel's centre line, so that the spine's nets stay
+# short and each rib's net carries its own run along the strips
+set ribs [buffer_clock_level clk_input sky130_fd_sc_hd__buf_16 6 1000 clock_rib $spine_y]
+
+# Spine
+set spine [build_clock_spine clk_input sky130_fd_sc_hd__buf_16 1200 $spine_y]
+puts "cts: $leaves leaf, $taps tap, $ribs rib and $spine spine buffers"
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Pixel clock tree
 # ----------------------------------------------------------------------------
 
 repair_clock_inverters
 
-# One tree a clock, with gates and ungated registers as equal sinks and the
-# gated nets left to the gates. Without -no_insertion_delay the builder
-# gives the gates a tree of their own and pads the register tree to match,
-# which took the slow corner past 7 ns. Plain buffers are about 50 ps
-# faster a stage than clkbuf cells at the slow corner. No non-default rule
-# on the tree, because repair after the tree stops on one (ODB-0445) and
-# met3 and met4 have no tracks to spare. Dummy loads stay off, because with
-# both corners loaded the builder finds no layout master for the inverter
-# it picks (CTS-0118).
+# Gates and ungated registers are equal sinks, and the gated nets are left
+# to the gates. Without -no_insertion_delay the builder gives the gates a
+# tree of their own and pads the register tree to match. Plain buffers are
+# about 50 ps faster a stage than clkbuf cells at the slow corner. No
+# non-default rule on the tree, because repair after the tree stops on one
+# (ODB-0445) and met3 and met4 have no tracks to spare. Dummy loads stay
+# off, because with both corners loaded the builder finds no layout master
+# for the inverter it picks (CTS-0118).
 clock_tree_synthesis \
-    -clk_nets {clk_input pix_clk_input} \
+    -clk_nets pix_clk_input \
     -no_insertion_delay \
     -root_buf sky130_fd_sc_hd__buf_16 \
     -buf_list {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16} \
@@ -116,11 +141,9 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
-# Branch balancing
-set ungated [buffer_ungated_registers {clk_input pix_clk_input} sky130_fd_sc_hd__clkbuf_4]
+# Ungated registers pass one buffer, as gated registers pass their gate
+set ungated [buffer_ungated_registers {clk pix_clk} sky130_fd_sc_hd__clkbuf_4]
 puts "cts: $ungated buffers ahead of ungated registers"
-set pads [pad_early_branches clk_input sky130_fd_sc_hd__clkbuf_2 0.3 4]
-puts "cts: $pads padding buffers"
 
 # ----------------------------------------------------------------------------
 # SRAM clock hookup
@@ -155,8 +178,12 @@ proc pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each clk0 joins the leaf net of the nearest ungated register of its own bank
-# port, which are its address and control registers
+# Each clk0 gets a buffer of its own, placed beside the buffer of the
+# nearest ungated register of its own bank port (its address and control
+# registers) and fed from the same leaf net. Joined to that register's net,
+# the wire to the pin, up to 400 um, slowed the register's clkbuf_4 and
+# clocked the SRAM 0.25 ns after its registers at the slow corner.
+set sram_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 set hookup {}
 foreach entry $srams {
     lassign $entry sram root_name
@@ -183,9 +210,27 @@ foreach entry $srams {
     if {$best_net eq ""} {
         error "no ungated register of [$sram getName] found on $root_name"
     }
-    $clock_pin connect $best_net
-    lappend hookup [list [$sram getName] [$best_net getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set register_buffer [[$best_net getFirstOutput] getInst]
+    set leaf [[$register_buffer findITerm A] getNet]
+    lassign [$register_buffer getLocation] x y
+    set clock_net [insert_clock_buffer $sram_buffer sram_clock_[llength $hookup] $leaf $x $y]
+    $clock_pin connect $clock_net
+    lappend hookup [list [$sram getName] [$leaf getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# ----------------------------------------------------------------------------
+# Branch balancing
+# ----------------------------------------------------------------------------
+
+# The SDC leaves the clocks ideal until it is read again below, and the
+# arrivals of an ideal clock are no guide to the padding
+set_propagated_clock [all_clocks]
+
+# Whole ribs first, then single gates and ungated buffers. A clkbuf_2 adds
+# about 0.2 ns at the slow corner.
+set pads [pad_early_groups clk clock_rib_* sky130_fd_sc_hd__clkbuf_2 0.2 0.0 4 rib_pad]
+incr pads [pad_early_groups clk {} sky130_fd_sc_hd__clkbuf_2 0.2 0.3 4 clock_pad]
+puts "cts: $pads padding buffers"
 
 # ----------------------------------------------------------------------------
 # Port budgets on the built tree
@@ -240,6 +285,7 @@ puts $report ""
 
 # Cells of the clock trees, found by the clock nets they drive
 set counts [dict create "clock gates" 0 "clock gate copies" $gate_copies \
+    "core trunk buffers" [expr {$leaves + $taps + $ribs + $spine}] \
     "buffers ahead of ungated registers" $ungated "padding buffers" $pads "clock buffers in all" 0]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

@@ -25,19 +25,21 @@ Detailed routing, the routed GDS and the full sign-off run are open, and the
 RTL is not frozen, because the fix changes the plan.
 
 The following table gives the targets against the measured figures. Flow
-figures come from run 15 of [runs/](runs/README.rst) (RTL and flow of commit
-98df12d, 8 threads, with `and2_0` padded where that commit swaps it), the
+figures come from runs 15 and 16 of [runs/](runs/README.rst): run 15 is
+the RTL and flow of commit 98df12d (8 threads, with `and2_0` padded where
+that commit swaps it) through global routing, and run 16 the flow of the
+commit that adds the clock-trunk record, through the clock tree. The
 sign-off verdicts from runs 13 and 15 on the unrouted block, and the latency
 and function figures from the testbench on the RTL of commit 98df12d, whose
 CI run on a clean clone passed in 15 minutes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.691 ns placed (658 endpoints), -0.726 ns after the tree (280) | run 15 |
+| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.691 ns placed (658 endpoints), -0.726 ns after the tree (280); run 16: -0.627 ns placed, -0.871 ns after the trunk (260) | runs 15, 16 |
 | pixel clock, setup at ss_100C_1v60 | 13.47 ns | +5.203 ns placed, +4.587 ns after the tree | run 15 |
-| hold at ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.051 ns (clk), +0.038 ns (pix_clk) after the tree | run 15 |
-| core clock skew | 0.7 ns | 0.462 ns (ss), 0.195 ns (ff), placement estimates | run 15, `make clock-report` |
-| core clock insertion delay | 3.5 ns | 3.588 to 4.050 ns (ss), 1.392 to 1.587 ns (ff) | run 15, `make clock-report` |
+| hold at ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.046 ns (clk), +0.044 ns (pix_clk) after the tree | run 16 |
+| core clock skew | 0.7 ns | 0.444 ns (ss), 0.178 ns (ff), placement estimates | run 16, `make clock-report` |
+| core clock insertion delay | 3.5 ns | 3.234 to 3.678 ns (ss), 1.244 to 1.421 ns (ff); 4.050 ns with the H-tree of run 15 | run 16, `make clock-report` |
 | global-route overflow | 0 | 47,771 after 50 congestion iterations | run 15 |
 | static IR drop per rail | 3% | not measured, no routed layout | |
 | result latency at 3840x2160 | 8,000 cycles | 7,026 cycles | bench `test=uhd` |
@@ -68,7 +70,8 @@ CI run on a clean clone passed in 15 minutes.
   its region by script, with the floorplan check.
 - CI on a clean checkout in about 15 minutes, with the function checks and
   the flow side by side.
-- The clock-tree stage, with skew met at both corners (insertion is open).
+- The clock-tree stage, with a hand-built trunk for the core clock and skew
+  met at both corners (insertion is open).
 - The score stage's digit register keeps its RTL name and encoding through
   synthesis (review case W10), and `and2_0` cells get the tie cell's
   padding against npc.2.
@@ -91,9 +94,11 @@ CI run on a clean clone passed in 15 minutes.
   review case W4), so the plan's floorplan must change before RTL freeze.
 - Detailed routing, antenna repair, the routed GDS, the full sign-off run in
   both modes with `--record`, static IR drop and power have not run.
-- The clock tree misses the 3.5 ns insertion target at ss_100C_1v60 (4.05 ns),
-  and setup after the tree misses by 0.726 ns on 280 endpoints of `clk`,
-  mostly on chains of synthesis buffers in the statistics unit.
+- The core clock's hand-built trunk misses the 3.5 ns insertion target at
+  ss_100C_1v60 by 0.18 ns on run 16's placement (it met it on run 15's), and
+  setup after the tree misses by 0.871 ns on 260 endpoints of `clk`, mostly
+  in the statistics unit's window bank and evaluator
+  ([runs/clock_trunk.rst](runs/clock_trunk.rst)).
 - Gate-level simulation of the workload run does not end within its 20
   minutes (run 13), because the bench takes 261 s on the RTL against 40 s,
   with about 300 gated clocks (review case W5).
