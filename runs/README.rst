@@ -37,7 +37,7 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
                                                                                         69,994
 15    bands, spectral order, digit     98df12d  clock tree    -0.726  -82.3   +0.038    47,771  6 (DRC)    875,613 (66.7%)
       as gates, votes by net
-16    ``and2_1`` swap, core clock      ef616d2  clock tree    -0.871  -77.1   +0.044    -       -          878,890 (66.9%)
+16    ``and2_1`` swap, core clock      902a5b2  clock tree    -0.871  -77.1   +0.044    -       -          878,890 (66.9%)
       trunk
 ====  ===============================  =======  ============  ======  ======  ========  ======  =========  ===========================
 
@@ -45,9 +45,9 @@ Run 14 is recorded in "Central channel capacity" and run 15 in "Flow run on
 the changed RTL", whose sign-off on the unrouted block is in "Sign-off on
 the unrouted block". Run 15's overflow is that of the flow's global-route
 stage after 50 iterations, and its slack is after the tree and repair. Run
-16 is recorded in "Core clock trunk"; its flow is that of commit ef616d2
-with the trunk of the commit that adds that record, and its placement gave
--0.627 ns (718 endpoints, TNS -180.7 ns) before the tree. Runs 1 and 2 are recorded in "Synthesis settings for the slow corner", runs 3
+16 is recorded in "Core clock trunk"; its placement gave -0.627 ns (718
+endpoints, TNS -180.7 ns) before the tree, and the scan shift simulation
+passed all eight chains on its clock-tree netlist. Runs 1 and 2 are recorded in "Synthesis settings for the slow corner", runs 3
 to 5 in "Choice of the horizontal search width" and run 6 in "Trial
 placement", run 9 in "First global route", runs 10 to 12 in "Placement
 held in regions" and run 13 in "Sign-off on the unrouted block". The

@@ -27,8 +27,8 @@ RTL is not frozen, because the fix changes the plan.
 The following table gives the targets against the measured figures. Flow
 figures come from runs 15 and 16 of [runs/](runs/README.rst): run 15 is
 the RTL and flow of commit 98df12d (8 threads, with `and2_0` padded where
-that commit swaps it) through global routing, and run 16 the flow of the
-commit that adds the clock-trunk record, through the clock tree. The
+that commit swaps it) through global routing, and run 16 the flow of
+commit 902a5b2 through the clock tree. The
 sign-off verdicts from runs 13 and 15 on the unrouted block, and the latency
 and function figures from the testbench on the RTL of commit 98df12d, whose
 CI run on a clean clone passed in 15 minutes.
@@ -54,7 +54,7 @@ CI run on a clean clone passed in 15 minutes.
 | equivalence, final to synthesized netlist | pass | pass | run 15, unrouted |
 | netlist against the RTL | pass | pass (8 of 46,141 points by 20,000 random cycles) | run 15, unrouted |
 | constraints and taps, early run | pass | sdc, constrained, exceptions and taps passed | CI |
-| scan shift through every chain | pass | 8 of 8 chains on the clock-tree netlist | run 15, `make scan-sim` |
+| scan shift through every chain | pass | 8 of 8 chains on the clock-tree netlist | runs 15 and 16, `make scan-sim` |
 | control outputs known after reset, four-state | pass | no X or Z in 400 cycles on the synthesized netlist | CI, `make xsim` |
 
 ### Closed
