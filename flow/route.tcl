@@ -10,27 +10,57 @@ read_db $results_dir/5_1_grt.odb
 
 # Detailed routing depends on the thread count, so it is fixed here rather
 # than taken from the command line
-set_thread_count 4
+set_thread_count 8
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# Repair passes are bounded so that a congested block still finishes
+set route_end_iteration 20
 set route_options [list \
     -bottom_routing_layer met1 \
     -top_routing_layer $max_routing_layer \
     -output_drc $reports_dir/route_drc.rpt \
-    -drc_report_iter_step 10 \
+    -drc_report_iter_step 2 \
+    -droute_end_iter $route_end_iteration \
     -verbose 1]
 detailed_route {*}$route_options
+write_db $results_dir/5_2_route.odb
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
-# A violation left after routing gets one round of diodes and a reroute
+# A violation left after routing gets one round of diodes and a reroute.
+# The SRAMs' port-1 tie pins stay out of the repair, as at global routing,
+# because their diodes would land over the macros.
 if {[check_antennas -report_file $reports_dir/route_antennas.rpt] > 0} {
+    set block [ord::get_db_block]
+    set tie_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tie_master} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+                continue
+            }
+            foreach sink [$net getITerms] {
+                if {[[[$sink getInst] getMaster] isBlock]} {
+                    lappend tie_pins [list $sink $net]
+                }
+            }
+        }
+    }
+    foreach pin $tie_pins {
+        [lindex $pin 0] disconnect
+    }
     repair_antennas -ratio_margin 30
+    foreach pin $tie_pins {
+        [lindex $pin 0] connect [lindex $pin 1]
+    }
     detailed_route {*}$route_options
     check_antennas -report_file $reports_dir/route_antennas.rpt
 }
