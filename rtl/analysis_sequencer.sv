@@ -132,6 +132,9 @@ module analysis_sequencer #(
     logic [5:0]         raster_width;
     logic [5:0]         raster_height;
     logic [3:0]         raster_words_per_row;
+    logic [3:0]         size_across;
+    logic [5:0]         size_height;
+    logic [3:0]         size_words_per_row;
     logic [5:0]         raster_row;
     logic [3:0]         raster_word;
     logic               raster_last;
@@ -152,19 +155,28 @@ module analysis_sequencer #(
     assign raster_width         = config_line_pixels[11:6];
     assign raster_height        = config_frame_lines[11:6] + 6'(|config_frame_lines[5:0]);
     assign raster_words_per_row = config_line_pixels[11:8] + 4'(|config_line_pixels[7:6]);
-    assign raster_last          = raster_row == raster_height - 6'd1 && raster_word == raster_words_per_row - 4'd1;
+    assign raster_last          = raster_row == size_height - 6'd1 && raster_word == size_words_per_row - 4'd1;
+
+    // The count starts two cycles after a change of raster, so it can work
+    // from registered sizes. This keeps the configuration registers of the
+    // message unit out of its adders.
+    always_ff @(posedge clk) begin
+        size_across        <= raster_width[5:2];
+        size_height        <= raster_height;
+        size_words_per_row <= raster_words_per_row;
+    end
 
     // Summing NWX over the first NWY rows of each level gives NW
     always_comb begin
         raster_row_windows = 8'd0;
-        if (raster_row < 6'(raster_height[5:2])) begin
-            raster_row_windows = 8'(raster_width[5:2]);
+        if (raster_row < 6'(size_height[5:2])) begin
+            raster_row_windows = 8'(size_across);
         end
-        if (raster_row < 6'(raster_height[5:3])) begin
-            raster_row_windows = raster_row_windows + 8'(raster_width[5:3]);
+        if (raster_row < 6'(size_height[5:3])) begin
+            raster_row_windows = raster_row_windows + 8'(size_across[3:1]);
         end
-        if (raster_row < 6'(raster_height[5:4])) begin
-            raster_row_windows = raster_row_windows + 8'(raster_width[5:4]);
+        if (raster_row < 6'(size_height[5:4])) begin
+            raster_row_windows = raster_row_windows + 8'(size_across[3:2]);
         end
     end
 
@@ -225,7 +237,7 @@ module analysis_sequencer #(
                 margin_remainder <= margin_carry ? 6'(margin_step - 7'd51) : 6'(margin_step);
                 raster_slack     <= raster_slack + 14'sd15 - 14'(PASSES)
                                   + 14'(bound_carry) - 14'(margin_carry);
-                if (raster_word == raster_words_per_row - 4'd1) begin
+                if (raster_word == size_words_per_row - 4'd1) begin
                     raster_word <= 4'd0;
                     raster_row  <= raster_row + 6'd1;
                 end else begin
@@ -233,8 +245,8 @@ module analysis_sequencer #(
                 end
                 if (raster_word == 4'd0) begin
                     raster_windows <= raster_windows + raster_row_windows;
-                    if (raster_row < 6'(raster_height[5:2])) begin
-                        raster_windows0 <= raster_windows0 + 7'(raster_width[5:2]);
+                    if (raster_row < 6'(size_height[5:2])) begin
+                        raster_windows0 <= raster_windows0 + 7'(size_across);
                     end
                 end
             end
@@ -648,7 +660,7 @@ module analysis_sequencer #(
     assign age              = (sweep_second ? reference_tag : analysis_frame) - sweep_tag;
     assign aged             = !age[15] && age > 16'd4;
     assign offset_mask_wide = {3'b000, offset_mask};
-    assign match_now        = scan_active && ring_valid[sweep_bank] && age == 16'd0;
+    assign match_now        = scan_active && ring_valid[sweep_bank] && sweep_tag == analysis_frame;
 
     always_comb begin
         aged_clear = '0;
@@ -952,5 +964,10 @@ module analysis_sequencer #(
 
     filling_bank_not_read: assert property (@(posedge clk)
         backup_held == '0 || !backup_read_enable[ring_filling]);
+
+    // The match compares with the analysis frame directly, which holds
+    // because the second sweep never overlaps the scan
+    scan_outside_second_sweep: assert property (@(posedge clk)
+        !(scan_active && sweep_second));
 
 endmodule

@@ -39,19 +39,22 @@ module pyramid_evaluator (
     logic [24:0] multiplicand;
     logic [12:0] multiplier;
     logic        accumulate;
+    logic        shift;
+    logic [16:0] addend;
     logic [48:0] product;
 
-    logic [25:0] c1_twice;
-    logic [25:0] c2_twice;
-    logic [25:0] sum_square;
-    logic [25:0] difference_square;
-    logic [25:0] luminance_base;
+    logic [8:0]  constant_low;
+    logic [8:0]  constant_high;
+    logic [17:0] constant_twice;
+    logic [1:0][25:0] structure_base;
+    logic [24:0] luminance_base;
     logic [25:0] structure_num_base;
     logic [25:0] structure_den_base;
-    logic [25:0] luminance_num_twice;
-    logic [25:0] luminance_den_twice;
-    logic [25:0] structure_num_twice;
     logic [25:0] structure_den_twice;
+    logic [13:0] luminance_num_low;
+    logic [13:0] structure_num_low;
+    logic        luminance_num_borrow;
+    logic        structure_num_borrow;
 
     logic [24:0] luminance_num;
     logic [24:0] luminance_den;
@@ -118,15 +121,19 @@ module pyramid_evaluator (
     // Shared multiplier
     // ------------------------------------------------------------------------
 
-    // The passes are (Sx + Sy)^2, (Sx - Sy)^2, then DEN and NUM in two 12-bit
-    // halves of the multiplier. The low half accumulates onto the high one.
+    // The passes are (Sx + Sy)^2 + 2 c1, then (Sx - Sy)^2 added onto it, then
+    // DEN and NUM in two 12-bit halves of the multiplier. The low half
+    // accumulates onto the high one.
     assign pair_sum = {1'b0, window_x} + {1'b0, window_y};
     assign difference_up = {1'b0, window_x} - {1'b0, window_y};
     assign difference_down = {1'b0, window_y} - {1'b0, window_x};
     assign difference_magnitude = difference_up[12] ? difference_down[11:0] : difference_up[11:0];
 
+    assign accumulate = token[1] || token[6] || token[11];
+    assign shift = !token[1];
+    assign addend = token[0] ? {ssim_c1, 1'b0} : '0;
+
     always_comb begin
-        accumulate = token[6] || token[11];
         if (token[0]) begin
             multiplicand = 25'(pair_sum);
             multiplier = pair_sum;
@@ -153,6 +160,8 @@ module pyramid_evaluator (
         .multiplicand (multiplicand),
         .multiplier   (multiplier),
         .accumulate   (accumulate),
+        .shift        (shift),
+        .addend       (addend),
         .product      (product)
     );
 
@@ -161,44 +170,95 @@ module pyramid_evaluator (
     // ------------------------------------------------------------------------
 
     // With P = (Sx + Sy)^2, M = (Sx - Sy)^2, A = sum (x + y)^2 and
-    // B = sum (x - y)^2, every term is formed doubled, modulo 2^26:
-    //   2 LN = P - M + 2 c1                2 LD = P + M + 2 c1
-    //   2 SN = 16 (A - B) + 2 c2 - P + M   2 SD = 16 (A + B) + 2 c2 - P - M
-    // The bases are built up by one two-input add a cycle.
-    assign c1_twice = {9'b0, ssim_c1, 1'b0};
-    assign c2_twice = {9'b0, ssim_c2, 1'b0};
-    assign sum_square = product[25:0];
-    assign difference_square = {2'b0, product[23:0]};
+    // B = sum (x - y)^2, the multiplier gives P + 2 c1, then 2 LD = P + M + 2 c1.
+    // The terms follow from these, modulo their widths:
+    //   K  = 16 (A -+ B) + 2 c2 + 2 c1
+    //   LN = (P + 2 c1) - LD    SD = K_D / 2 - LD    SN = K_N / 2 - LN
+    // Every add that the schedule allows is split over two or three cycles,
+    // to keep the carry chains short.
 
+    // The sum of the constants settles two cycles after they change, which
+    // is long before the first window of a pass.
     always_ff @(posedge clk) begin
-        if (token[0]) begin
-            structure_num_base <= {window_square_sum - 22'(window_square_diff), 4'b0};
-            structure_den_base <= {window_square_sum + 22'(window_square_diff), 4'b0};
-        end else if (token[1]) begin
-            structure_num_base <= structure_num_base + c2_twice;
-            structure_den_base <= structure_den_base + c2_twice;
-        end else if (token[3]) begin
-            structure_num_base <= structure_num_base - sum_square;
-            structure_den_base <= structure_den_base - sum_square;
-        end
-        if (token[3]) begin
-            luminance_base <= sum_square + c1_twice;
+        constant_low <= {1'b0, ssim_c1[7:0]} + {1'b0, ssim_c2[7:0]};
+        constant_high <= {1'b0, ssim_c1[15:8]} + {1'b0, ssim_c2[15:8]} + 9'(constant_low[8]);
+    end
+
+    assign constant_twice = {constant_high, constant_low[7:0], 1'b0};
+
+    // Bases K in parts of 9, 9 and 8 bits, each loaded with 16 (A -+ B) and
+    // then offset by 2 (c1 + c2) one cycle later, from token 0 to token 3
+    for (genvar term = 0; term < 2; term++) begin : g_base
+        logic [21:0] diff_operand;
+        logic [5:0]  load_low;
+        logic [9:0]  load_middle;
+        logic [7:0]  load_high;
+        logic [9:0]  offset_low;
+        logic [9:0]  offset_middle;
+        logic        load_carry;
+        logic        offset_carry;
+
+        // Term 0 takes A - B as A + ~B + 1
+        assign diff_operand = (term == 0) ? ~22'(window_square_diff) : 22'(window_square_diff);
+        assign load_low = {1'b0, window_square_sum[4:0]} + {1'b0, diff_operand[4:0]} + 6'(term == 0);
+        assign load_middle = {1'b0, window_square_sum[13:5]} + {1'b0, diff_operand[13:5]} + 10'(load_carry);
+        assign load_high = window_square_sum[21:14] + diff_operand[21:14] + 8'(load_carry);
+        assign offset_low = {1'b0, structure_base[term][8:0]} + {1'b0, constant_twice[8:0]};
+        assign offset_middle = {1'b0, structure_base[term][17:9]} + {1'b0, constant_twice[17:9]} + 10'(offset_carry);
+
+        always_ff @(posedge clk) begin
+            if (token[0]) begin
+                structure_base[term][8:0] <= {load_low[4:0], 4'b0};
+            end else if (token[1]) begin
+                structure_base[term][8:0] <= offset_low[8:0];
+            end
+            if (token[1]) begin
+                structure_base[term][17:9] <= load_middle[8:0];
+            end else if (token[2]) begin
+                structure_base[term][17:9] <= offset_middle[8:0];
+            end
+            if (token[2]) begin
+                structure_base[term][25:18] <= load_high;
+            end else if (token[3]) begin
+                structure_base[term][25:18] <= structure_base[term][25:18] + 8'(offset_carry);
+            end
+            load_carry <= token[0] ? load_low[5] : load_middle[9];
+            offset_carry <= token[1] ? offset_low[9] : offset_middle[9];
         end
     end
 
-    assign luminance_num_twice = luminance_base - difference_square;
-    assign luminance_den_twice = luminance_base + difference_square;
-    assign structure_num_twice = structure_num_base + difference_square;
-    assign structure_den_twice = structure_den_base - difference_square;
+    assign structure_num_base = structure_base[0];
+    assign structure_den_base = structure_base[1];
+
+    always_ff @(posedge clk) begin
+        if (token[3]) begin
+            luminance_base <= product[24:0];
+        end
+    end
+
+    // Terms: DEN at token 4, LN at tokens 5 and 6, SN at tokens 6 and 7
+    assign structure_den_twice = structure_den_base - product[25:0];
+    assign luminance_num_low = {1'b0, luminance_base[12:0]} - {1'b0, luminance_den[12:0]};
+    assign structure_num_low = {1'b0, structure_num_base[13:1]} - {1'b0, luminance_num[12:0]};
 
     always_ff @(posedge clk) begin
         if (token[4]) begin
-            luminance_num <= luminance_num_twice[25:1];
-            luminance_den <= luminance_den_twice[25:1];
-            structure_num <= structure_num_twice[25:1];
+            luminance_den <= product[25:1];
             structure_den <= structure_den_twice[24:1];
             terms_level <= window_level;
         end
+        if (token[5]) begin
+            luminance_num[12:0] <= luminance_num_low[12:0];
+        end
+        if (token[6]) begin
+            luminance_num[24:13] <= luminance_base[24:13] - luminance_den[24:13] - 12'(luminance_num_borrow);
+            structure_num[12:0] <= structure_num_low[12:0];
+        end
+        if (token[7]) begin
+            structure_num[24:13] <= structure_num_base[25:14] - luminance_num[24:13] - 12'(structure_num_borrow);
+        end
+        luminance_num_borrow <= luminance_num_low[13];
+        structure_num_borrow <= structure_num_low[13];
     end
 
     // Flags for DEN = 0 and NUM <= 0

@@ -66,10 +66,17 @@ module pyramid_score (
     logic        armed;
     logic        finish;
 
-    assign level_windows[0] = window_count0;
-    assign level_windows[1] = {2'b0, window_count1};
-    assign level_windows[2] = {4'b0, window_count2};
     assign map_count = level_count[0];
+
+    // The counts are copied at the start, which keeps the window-count
+    // multipliers off the divisor and weight paths.
+    always_ff @(posedge clk) begin
+        if (start) begin
+            level_windows[0] <= window_count0;
+            level_windows[1] <= {2'b0, window_count1};
+            level_windows[2] <= {4'b0, window_count2};
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Level sums
@@ -189,10 +196,10 @@ module pyramid_score (
         if (retire[0]) begin
             mean0 <= mean_value;
         end
-        if (retire[1] || (retire[0] && window_count1 == '0)) begin
+        if (retire[1] || (retire[0] && level_windows[1] == '0)) begin
             mean1 <= mean_value;
         end
-        if (retire[2] || (retire[1] && window_count2 == '0) || (retire[0] && window_count1 == '0)) begin
+        if (retire[2] || (retire[1] && level_windows[2] == '0) || (retire[0] && level_windows[1] == '0)) begin
             mean2 <= mean_value;
         end
     end
@@ -206,12 +213,12 @@ module pyramid_score (
     always_comb begin
         if (next_level == 2'd0) begin
             level_weight = {2'b0, weight0};
-            if (window_count1 == '0) begin
+            if (level_windows[1] == '0) begin
                 level_weight = level_weight + {2'b0, weight1} + {2'b0, weight2};
             end
         end else if (next_level == 2'd1) begin
             level_weight = {2'b0, weight1};
-            if (window_count2 == '0) begin
+            if (level_windows[2] == '0) begin
                 level_weight = level_weight + {2'b0, weight2};
             end
         end else begin
@@ -259,8 +266,9 @@ module pyramid_score (
     // Completion
     // ------------------------------------------------------------------------
 
-    // The last digit may still be in the adder when the pass finishes.
-    assign finish = armed && (outstanding == '0) && !dividing && input_done;
+    // The pass waits for the last digit to reach the total, so that the
+    // score is taken from a register and not from the adder.
+    assign finish = armed && (outstanding == '0) && !dividing && !applying && input_done;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -274,7 +282,7 @@ module pyramid_score (
 
     always_ff @(posedge clk) begin
         if (finish) begin
-            score <= (total_next[17:16] != 2'b0) ? 8'd255 : total_next[15:8];
+            score <= (total[17:16] != 2'b0) ? 8'd255 : total[15:8];
         end
     end
 

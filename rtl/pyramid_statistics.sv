@@ -223,16 +223,16 @@ module pyramid_statistics (
     );
 
     pyramid_downsample #(.ENTRIES(14), .PAIRS(2), .INDEX_BITS(4)) u_downsample1 (
-        .clk         (gated_clk),
-        .store       (accept && level1_store),
-        .store_index (word),
-        .store_x     (pair0_x),
-        .store_y     (pair0_y),
-        .read_index  (stage1_word),
-        .pair_x      (stage1_pair_x),
-        .pair_y      (stage1_pair_y),
-        .mean_x      (level1_x),
-        .mean_y      (level1_y)
+        .clk          (gated_clk),
+        .store        (accept && level1_store),
+        .store_index  (word),
+        .store_x      (pair0_x),
+        .store_y      (pair0_y),
+        .lookup_index (word),
+        .pair_x       (stage1_pair_x),
+        .pair_y       (stage1_pair_y),
+        .mean_x       (level1_x),
+        .mean_y       (level1_y)
     );
 
     logic [19:0]     stage2_sum_s;
@@ -295,27 +295,12 @@ module pyramid_statistics (
     logic [17:0] stage3_square_diff0;
     logic [9:0]  stage3_x0;
     logic [9:0]  stage3_y0;
-    logic [3:0]  stage3_slot0;
-    logic        stage3_add0;
-    logic        stage3_first0;
-    logic        stage3_last0;
 
     always_ff @(posedge gated_clk) begin
         stage3_square_sum0 <= stage2_sum_s + stage2_sum_c;
         stage3_square_diff0 <= stage2_diff_s + stage2_diff_c;
         stage3_x0 <= stage2_x0;
         stage3_y0 <= stage2_y0;
-        stage3_slot0 <= stage2_word;
-        stage3_first0 <= stage2_first0;
-        stage3_last0 <= stage2_last0;
-    end
-
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage3_add0 <= 1'b0;
-        end else begin
-            stage3_add0 <= stage2_add0;
-        end
     end
 
     logic [1:0][8:0] split1_sum;
@@ -342,7 +327,7 @@ module pyramid_statistics (
     logic [1:0]      stage3_negative;
     logic [8:0]      stage3_pair_x;
     logic [8:0]      stage3_pair_y;
-    logic [3:0]      stage3_word;
+    logic [2:0]      stage3_slot1;
     logic            stage3_add1;
     logic            stage3_first1;
     logic            stage3_last1;
@@ -356,7 +341,7 @@ module pyramid_statistics (
         stage3_negative <= split1_negative;
         stage3_pair_x <= pair1_x;
         stage3_pair_y <= pair1_y;
-        stage3_word <= stage2_word;
+        stage3_slot1 <= stage2_word[3:1];
         stage3_first1 <= stage2_first1;
         stage3_last1 <= stage2_last1;
         stage3_first2 <= stage2_first2;
@@ -381,10 +366,10 @@ module pyramid_statistics (
         .clk               (gated_clk),
         .rst_n             (rst_n),
         .slots_used        (across0),
-        .add_valid         (stage3_add0),
-        .add_first         (stage3_first0),
-        .add_last          (stage3_last0),
-        .add_slot          (stage3_slot0),
+        .lookup_valid      (stage2_add0),
+        .lookup_first      (stage2_first0),
+        .lookup_last       (stage2_last0),
+        .lookup_slot       (stage2_word),
         .add_sum_x         (stage3_x0),
         .add_sum_y         (stage3_y0),
         .add_square_sum    (stage3_square_sum0),
@@ -416,16 +401,16 @@ module pyramid_statistics (
     );
 
     pyramid_downsample #(.ENTRIES(12), .PAIRS(1), .INDEX_BITS(4)) u_downsample2 (
-        .clk         (gated_clk),
-        .store       (stage2_store2),
-        .store_index (stage2_word),
-        .store_x     (pair1_x),
-        .store_y     (pair1_y),
-        .read_index  (stage3_word),
-        .pair_x      (stage3_pair_x),
-        .pair_y      (stage3_pair_y),
-        .mean_x      (level2_x),
-        .mean_y      (level2_y)
+        .clk          (gated_clk),
+        .store        (stage2_store2),
+        .store_index  (stage2_word),
+        .store_x      (pair1_x),
+        .store_y      (pair1_y),
+        .lookup_index (stage2_word),
+        .pair_x       (stage3_pair_x),
+        .pair_y       (stage3_pair_y),
+        .mean_x       (level2_x),
+        .mean_y       (level2_y)
     );
 
     logic [19:0] stage4_square_sum;
@@ -434,10 +419,7 @@ module pyramid_statistics (
     logic [8:0]  stage4_y1;
     logic [7:0]  stage4_x2;
     logic [7:0]  stage4_y2;
-    logic [3:0]  stage4_word;
-    logic        stage4_add1;
-    logic        stage4_first1;
-    logic        stage4_last1;
+    logic [1:0]  stage4_slot;
     logic        stage4_add2;
     logic        stage4_first2;
     logic        stage4_last2;
@@ -449,19 +431,15 @@ module pyramid_statistics (
         stage4_y1 <= stage3_pair_y;
         stage4_x2 <= level2_x;
         stage4_y2 <= level2_y;
-        stage4_word <= stage3_word;
-        stage4_first1 <= stage3_first1;
-        stage4_last1 <= stage3_last1;
+        stage4_slot <= stage3_slot1[2:1];
         stage4_first2 <= stage3_first2;
         stage4_last2 <= stage3_last2;
     end
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage4_add1 <= 1'b0;
             stage4_add2 <= 1'b0;
         end else begin
-            stage4_add1 <= stage3_add1;
             stage4_add2 <= stage3_add2;
         end
     end
@@ -474,10 +452,10 @@ module pyramid_statistics (
         .clk               (gated_clk),
         .rst_n             (rst_n),
         .slots_used        (across1),
-        .add_valid         (stage4_add1),
-        .add_first         (stage4_first1),
-        .add_last          (stage4_last1),
-        .add_slot          (stage4_word[3:1]),
+        .lookup_valid      (stage3_add1),
+        .lookup_first      (stage3_first1),
+        .lookup_last       (stage3_last1),
+        .lookup_slot       (stage3_slot1),
         .add_sum_x         ({1'b0, stage4_x1}),
         .add_sum_y         ({1'b0, stage4_y1}),
         .add_square_sum    (stage4_square_sum),
@@ -519,7 +497,7 @@ module pyramid_statistics (
         stage5_negative <= split2_negative;
         stage5_x2 <= stage4_x2;
         stage5_y2 <= stage4_y2;
-        stage5_slot <= stage4_word[3:2];
+        stage5_slot <= stage4_slot;
         stage5_first2 <= stage4_first2;
         stage5_last2 <= stage4_last2;
     end
@@ -555,27 +533,12 @@ module pyramid_statistics (
     logic [17:0] stage6_square_diff;
     logic [7:0]  stage6_x2;
     logic [7:0]  stage6_y2;
-    logic [1:0]  stage6_slot;
-    logic        stage6_add2;
-    logic        stage6_first2;
-    logic        stage6_last2;
 
     always_ff @(posedge gated_clk) begin
         stage6_square_sum <= lane2_sum_s + lane2_sum_c;
         stage6_square_diff <= lane2_diff_s + lane2_diff_c;
         stage6_x2 <= stage5_x2;
         stage6_y2 <= stage5_y2;
-        stage6_slot <= stage5_slot;
-        stage6_first2 <= stage5_first2;
-        stage6_last2 <= stage5_last2;
-    end
-
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage6_add2 <= 1'b0;
-        end else begin
-            stage6_add2 <= stage5_add2;
-        end
     end
 
     // ------------------------------------------------------------------------
@@ -586,10 +549,10 @@ module pyramid_statistics (
         .clk               (gated_clk),
         .rst_n             (rst_n),
         .slots_used        (across2),
-        .add_valid         (stage6_add2),
-        .add_first         (stage6_first2),
-        .add_last          (stage6_last2),
-        .add_slot          (stage6_slot),
+        .lookup_valid      (stage5_add2),
+        .lookup_first      (stage5_first2),
+        .lookup_last       (stage5_last2),
+        .lookup_slot       (stage5_slot),
         .add_sum_x         ({2'b0, stage6_x2}),
         .add_sum_y         ({2'b0, stage6_y2}),
         .add_square_sum    (stage6_square_sum),

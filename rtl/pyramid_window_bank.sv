@@ -11,10 +11,10 @@ module pyramid_window_bank #(
     input  logic                  rst_n,
     input  logic [INDEX_BITS-1:0] slots_used,
 
-    input  logic                  add_valid,
-    input  logic                  add_first,
-    input  logic                  add_last,
-    input  logic [INDEX_BITS-1:0] add_slot,
+    input  logic                  lookup_valid,
+    input  logic                  lookup_first,
+    input  logic                  lookup_last,
+    input  logic [INDEX_BITS-1:0] lookup_slot,
     input  logic [9:0]            add_sum_x,
     input  logic [9:0]            add_sum_y,
     input  logic [19:0]           add_square_sum,
@@ -29,138 +29,181 @@ module pyramid_window_bank #(
     output logic [19:0]           square_diff
 );
 
-    // A window is kept as a low half {B[9:0], A[10:0], Sy[5:0], Sx[5:0]} and a
-    // high half of the same layout. The high half is added one cycle later,
-    // which keeps every adder behind the slot multiplexer at 11 bits or less.
-    localparam int HALF = 33;
+    // A window is kept in three parts of the layout {B, A, Sy[3:0], Sx[3:0]},
+    // with A in 7, 7 and 8 bits and B in 7, 7 and 6 bits. Each part is added
+    // one cycle after the part below it, onto a base that was read in the
+    // cycle before, so no carry chain is longer than 8 bits.
+    localparam int PART  = 22;
+    localparam int PARTS = 3;
 
-    logic [SLOTS-1:0][HALF-1:0] active_low;
-    logic [SLOTS-1:0][HALF-1:0] active_high;
-    logic [SLOTS-1:0][HALF-1:0] held_low;
-    logic [SLOTS-1:0][HALF-1:0] held_high;
+    logic [PARTS-1:0][SLOTS-1:0][PART-1:0] active;
+    logic [PARTS-1:0][SLOTS-1:0][PART-1:0] held;
 
-    logic [HALF-1:0]       base_low;
-    logic [HALF-1:0]       next_low;
-    logic [3:0]            carries;
+    logic [SLOTS-1:0]                lookup_hot;
+    logic                            lookup_repeat;
+    logic [PART-1:0]                 lookup_stored;
+    logic [PARTS-1:0][SLOTS-1:0]     stage_hot;
+    logic [PARTS-2:0]                stage_first;
+    logic [PARTS-1:0]                stage_last;
+    logic [PARTS-2:0]                stage_repeat;
+    logic [PARTS-1:0][PART-1:0]      base;
+    logic [PARTS-1:0][PART-1:0]      next;
+    logic [PARTS-1:0][PART-1:0]      addend;
+    logic [PARTS-1:1][3:0]           carry_in;
+    logic [PARTS-2:0][3:0]           carry_out;
 
-    logic                  high_valid;
-    logic                  high_first;
-    logic                  high_last;
-    logic [INDEX_BITS-1:0] high_slot;
-    logic [3:0]            high_carries;
-    logic [3:0]            high_x;
-    logic [3:0]            high_y;
-    logic [8:0]            high_sum;
-    logic [7:0]            high_diff;
-    logic [HALF-1:0]       base_high;
-    logic [HALF-1:0]       next_high;
+    logic [PART-1:0]                 part1_data;
+    logic [13:0]                     part2_early;
+    logic [13:0]                     part2_data;
 
-    logic [SLOTS-1:0]      filled;
-    logic [SLOTS-1:0]      emptied;
-    logic [INDEX_BITS-1:0] read_slot;
-    logic [HALF-1:0]       read_low;
-    logic [HALF-1:0]       read_high;
+    logic [SLOTS-1:0]                filled;
+    logic [SLOTS-1:0]                emptied;
+    logic [INDEX_BITS-1:0]           read_slot;
+    logic [PARTS-1:0][PART-1:0]      read_part;
 
     // ------------------------------------------------------------------------
-    // Low half
+    // Lookup stage
     // ------------------------------------------------------------------------
 
-    pyramid_select #(.WIDTH(HALF), .INPUTS(SLOTS), .INDEX_BITS(INDEX_BITS)) u_active_low (
-        .inputs   (active_low),
-        .index    (add_slot),
-        .selected (base_low)
-    );
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_lookup
+        assign lookup_hot[slot] = lookup_valid && (lookup_slot == INDEX_BITS'(slot));
+    end
 
-    always_comb begin
-        logic [HALF-1:0] start_value;
-        logic [6:0]      low_x;
-        logic [6:0]      low_y;
-        logic [11:0]     low_sum;
-        logic [10:0]     low_diff;
+    // A word that follows another word of the same slot in the next cycle
+    // takes each part from the adder instead of the slot register.
+    assign lookup_repeat = |(lookup_hot & stage_hot[0]);
 
-        start_value = add_first ? '0 : base_low;
-        low_x = {1'b0, start_value[5:0]} + {1'b0, add_sum_x[5:0]};
-        low_y = {1'b0, start_value[11:6]} + {1'b0, add_sum_y[5:0]};
-        low_sum = {1'b0, start_value[22:12]} + {1'b0, add_square_sum[10:0]};
-        low_diff = {1'b0, start_value[32:23]} + {1'b0, add_square_diff[9:0]};
-        next_low = {low_diff[9:0], low_sum[10:0], low_y[5:0], low_x[5:0]};
-        carries = {low_diff[10], low_sum[11], low_y[6], low_x[6]};
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_hot <= '0;
+        end else begin
+            stage_hot <= {stage_hot[PARTS-2:0], lookup_hot};
+        end
     end
 
     always_ff @(posedge clk) begin
-        high_first <= add_first;
-        high_last <= add_last;
-        high_slot <= add_slot;
-        high_carries <= carries;
-        high_x <= add_sum_x[9:6];
-        high_y <= add_sum_y[9:6];
-        high_sum <= add_square_sum[19:11];
-        high_diff <= add_square_diff[17:10];
+        stage_first <= {stage_first[PARTS-3:0], lookup_first};
+        stage_last <= {stage_last[PARTS-2:0], lookup_last};
+        stage_repeat <= {stage_repeat[PARTS-3:0], lookup_repeat};
     end
 
     // ------------------------------------------------------------------------
-    // High half
+    // Addends
     // ------------------------------------------------------------------------
 
-    pyramid_select #(.WIDTH(HALF), .INPUTS(SLOTS), .INDEX_BITS(INDEX_BITS)) u_active_high (
-        .inputs   (active_high),
-        .index    (high_slot),
-        .selected (base_high)
+    assign addend[0] = {add_square_diff[6:0], add_square_sum[6:0], add_sum_y[3:0], add_sum_x[3:0]};
+    assign addend[1] = part1_data;
+    assign addend[2] = {2'b0, part2_data[13:10], 2'b0, part2_data[9:4], 2'b0, part2_data[3:2], 2'b0, part2_data[1:0]};
+
+    always_ff @(posedge clk) begin
+        part1_data <= {add_square_diff[13:7], add_square_sum[13:7], add_sum_y[7:4], add_sum_x[7:4]};
+        part2_early <= {add_square_diff[17:14], add_square_sum[19:14], add_sum_y[9:8], add_sum_x[9:8]};
+        part2_data <= part2_early;
+        carry_in <= carry_out;
+    end
+
+    // ------------------------------------------------------------------------
+    // Parts
+    // ------------------------------------------------------------------------
+
+    pyramid_select #(.WIDTH(PART), .INPUTS(SLOTS), .INDEX_BITS(INDEX_BITS)) u_lookup (
+        .inputs   (active[0]),
+        .index    (lookup_slot),
+        .selected (lookup_stored)
     );
 
-    always_comb begin
-        logic [HALF-1:0] start_value;
+    for (genvar part = 0; part < PARTS; part++) begin : g_part
+        localparam int SUM_BITS = (part == PARTS - 1) ? 8 : 7;
+        localparam int DIFF_LOW = 8 + SUM_BITS;
 
-        start_value = high_first ? '0 : base_high;
-        next_high[5:0] = start_value[5:0] + {2'b0, high_x} + {5'b0, high_carries[0]};
-        next_high[11:6] = start_value[11:6] + {2'b0, high_y} + {5'b0, high_carries[1]};
-        next_high[22:12] = start_value[22:12] + {2'b0, high_sum} + {10'b0, high_carries[2]};
-        next_high[32:23] = start_value[32:23] + {2'b0, high_diff} + {9'b0, high_carries[3]};
-    end
+        logic [PART-1:0] stored;
+        logic            first;
+        logic            repeated;
+        logic [3:0]      carry;
 
-    // ------------------------------------------------------------------------
-    // Slot registers
-    // ------------------------------------------------------------------------
+        // The lowest part is read with the binary slot, the others with the
+        // one-hot slot of the stage below.
+        if (part == 0) begin : g_bottom
+            assign stored = lookup_stored;
+            assign first = lookup_first;
+            assign repeated = lookup_repeat;
+            assign carry = '0;
+        end else begin : g_upper
+            always_comb begin
+                stored = '0;
+                for (int slot = 0; slot < SLOTS; slot++) begin
+                    stored = stored | (active[part][slot] & {PART{stage_hot[part-1][slot]}});
+                end
+            end
 
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-        logic select_low;
-        logic select_high;
-
-        assign select_low = add_valid && (add_slot == INDEX_BITS'(slot));
-        assign select_high = high_valid && (high_slot == INDEX_BITS'(slot));
+            assign first = stage_first[part-1];
+            assign repeated = stage_repeat[part-1];
+            assign carry = carry_in[part];
+        end
 
         always_ff @(posedge clk) begin
-            if (select_low && !add_last) begin
-                active_low[slot] <= next_low;
-            end
-            if (select_low && add_last) begin
-                held_low[slot] <= next_low;
-            end
-            if (select_high && !high_last) begin
-                active_high[slot] <= next_high;
-            end
-            if (select_high && high_last) begin
-                held_high[slot] <= next_high;
+            if (first) begin
+                base[part] <= '0;
+            end else if (repeated) begin
+                base[part] <= next[part];
+            end else begin
+                base[part] <= stored;
             end
         end
 
-        assign filled[slot] = select_high && high_last;
+        // Field adds with the carries of the part below
+        if (part < PARTS - 1) begin : g_carry
+            logic [4:0]          field_x;
+            logic [4:0]          field_y;
+            logic [SUM_BITS:0]   field_sum;
+            logic [PART-DIFF_LOW:0] field_diff;
+
+            assign field_x = {1'b0, base[part][3:0]} + {1'b0, addend[part][3:0]} + 5'(carry[0]);
+            assign field_y = {1'b0, base[part][7:4]} + {1'b0, addend[part][7:4]} + 5'(carry[1]);
+            assign field_sum = {1'b0, base[part][DIFF_LOW-1:8]} + {1'b0, addend[part][DIFF_LOW-1:8]}
+                             + (SUM_BITS + 1)'(carry[2]);
+            assign field_diff = {1'b0, base[part][PART-1:DIFF_LOW]} + {1'b0, addend[part][PART-1:DIFF_LOW]}
+                              + (PART - DIFF_LOW + 1)'(carry[3]);
+            assign next[part] = {field_diff[PART-DIFF_LOW-1:0], field_sum[SUM_BITS-1:0], field_y[3:0], field_x[3:0]};
+            assign carry_out[part] = {field_diff[PART-DIFF_LOW], field_sum[SUM_BITS], field_y[4], field_x[4]};
+        end else begin : g_top
+            assign next[part][3:0] = base[part][3:0] + addend[part][3:0] + 4'(carry[0]);
+            assign next[part][7:4] = base[part][7:4] + addend[part][7:4] + 4'(carry[1]);
+            assign next[part][DIFF_LOW-1:8] = base[part][DIFF_LOW-1:8] + addend[part][DIFF_LOW-1:8]
+                                            + SUM_BITS'(carry[2]);
+            assign next[part][PART-1:DIFF_LOW] = base[part][PART-1:DIFF_LOW] + addend[part][PART-1:DIFF_LOW]
+                                               + (PART - DIFF_LOW)'(carry[3]);
+        end
+
+        // Slot registers
+        for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+            always_ff @(posedge clk) begin
+                if (stage_hot[part][slot] && !stage_last[part]) begin
+                    active[part][slot] <= next[part];
+                end
+                if (stage_hot[part][slot] && stage_last[part]) begin
+                    held[part][slot] <= next[part];
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Holding buffer
+    // ------------------------------------------------------------------------
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_full
+        assign filled[slot] = stage_hot[PARTS-1][slot] && stage_last[PARTS-1];
         assign emptied[slot] = take && (read_slot == INDEX_BITS'(slot));
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            high_valid <= 1'b0;
             full <= '0;
         end else begin
-            high_valid <= add_valid;
             full <= (full & ~emptied) | filled;
         end
     end
-
-    // ------------------------------------------------------------------------
-    // Holding buffer read
-    // ------------------------------------------------------------------------
 
     // Windows of a band are taken in slot order, and a full pass leaves the
     // pointer at slot 0 again.
@@ -176,22 +219,18 @@ module pyramid_window_bank #(
         end
     end
 
-    pyramid_select #(.WIDTH(HALF), .INPUTS(SLOTS), .INDEX_BITS(INDEX_BITS)) u_held_low (
-        .inputs   (held_low),
-        .index    (read_slot),
-        .selected (read_low)
-    );
-
-    pyramid_select #(.WIDTH(HALF), .INPUTS(SLOTS), .INDEX_BITS(INDEX_BITS)) u_held_high (
-        .inputs   (held_high),
-        .index    (read_slot),
-        .selected (read_high)
-    );
+    for (genvar part = 0; part < PARTS; part++) begin : g_read
+        pyramid_select #(.WIDTH(PART), .INPUTS(SLOTS), .INDEX_BITS(INDEX_BITS)) u_held (
+            .inputs   (held[part]),
+            .index    (read_slot),
+            .selected (read_part[part])
+        );
+    end
 
     assign ready = full[read_slot];
-    assign sum_x = {read_high[5:0], read_low[5:0]};
-    assign sum_y = {read_high[11:6], read_low[11:6]};
-    assign square_sum = {read_high[22:12], read_low[22:12]};
-    assign square_diff = {read_high[32:23], read_low[32:23]};
+    assign sum_x = {read_part[2][3:0], read_part[1][3:0], read_part[0][3:0]};
+    assign sum_y = {read_part[2][7:4], read_part[1][7:4], read_part[0][7:4]};
+    assign square_sum = {read_part[2][15:8], read_part[1][14:8], read_part[0][14:8]};
+    assign square_diff = {read_part[2][21:16], read_part[1][21:15], read_part[0][21:15]};
 
 endmodule
