@@ -224,18 +224,20 @@ if {$channel_capacity < $channel_nets} {
 # ----------------------------------------------------------------------------
 
 # The channel's height is fixed by the outline. Its ends, over the outer
-# SRAM columns, go to the regions named in the settings; its middle, over B1
-# and B2, holds lane 1 and the sequencer. G1 and G3 must carry the data pins
-# of the two macros on each side of the channel past their own cells, so
-# they are at least as wide as those nets need at the given track share. The
-# side regions then share the width left by the columns so that all of them
-# reach one utilization, G1 and G3 only where their area asks for more.
+# SRAM columns, go to the regions named in the settings, and its middle,
+# over B1 and B2, holds lanes 0 and 1. G1 and G3 must carry the data pins of
+# the two macros on each side of the channel past their own cells, so they
+# are at least as wide as those nets need at the given track share, and
+# otherwise as wide as their cell area with the data-region allowance needs.
+# The west and east strips share the rest at one utilization.
 set segment_area [expr {$keepout_w * ($channel_h - 2 * $macro_halo)}]
 foreach region {west g1 g3 east} {
     set share($region) 0.0
 }
 foreach owner $channel_end_regions {
-    set share($owner) [expr {$share($owner) + $segment_area}]
+    if {$owner ne "empty"} {
+        set share($owner) [expr {$share($owner) + $segment_area}]
+    }
 }
 
 set data_pins 0
@@ -265,7 +267,7 @@ foreach region {west g1 g3 east} {
 }
 set side_utilization [expr {$side_area / $side_free}]
 foreach region {g1 g3} {
-    set region_w($region) [snap [expr {([dict get $region_scan_area $region] / $side_utilization - $share($region)) / $core_h}] $site_w]
+    set region_w($region) [snap [expr {([dict get $region_scan_area $region] * $data_region_allowance / $side_utilization - $share($region)) / $core_h}] $site_w]
     set region_w($region) [expr {max($region_w($region), $data_channel_w)}]
 }
 set strip_w    [expr {$side_w - $region_w(g1) - $region_w(g3)}]

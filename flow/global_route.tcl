@@ -50,10 +50,10 @@ global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congesti
 # ----------------------------------------------------------------------------
 
 # The SRAMs' port-1 inputs are tied on the macros' outer edges, which only
-# the margin outside the core reaches, some 500 um from the nearest row. No
-# diode can protect such a wire, and the repair's diodes landed over the
-# macros and stopped it (DPL-0036). Those pins leave their nets during the
-# repair, and check_antennas lists them.
+# the margin outside the core reaches, some 400 um from the nearest row. The
+# repair put eleven diodes on one such pin, all over the macro, and stopped
+# (DPL-0036). Those pins leave their nets during the repair, and
+# check_antennas lists them.
 set block [ord::get_db_block]
 set tie_pins {}
 foreach inst [$block getInsts] {

@@ -81,13 +81,20 @@ set sram_master        sky130_sram_2kbyte_1rw1r_32x512_8
 set channel_nets       120
 set channel_track_share 0.5
 
-# Owners of the central channel's ends, over column 0 and over column 3
-set channel_end_regions {west east}
+# Owners of the central channel's ends, over column 0 and over column 3.
+# The east end stays empty, because every east-west net between the lanes
+# and the east strip passes through it, and cells placed there overflowed
+# its mouth.
+set channel_end_regions {west empty}
 
 # Data pins on an SRAM's channel side, and the share of the vertical tracks
 # of G1 and G3 that their nets may take where they leave for the channel
 set data_pin_patterns  {din0* dout0* wmask0*}
 set data_channel_share 0.6
+
+# G1 and G3 hold the lanes and bank ports, whose wiring overflowed G3 at the
+# strips' utilization, so they are sized for a third more cell area
+set data_region_allowance 1.33
 
 # Clearance kept from every SRAM data-pin edge to a reserved met4 track
 set reserved_layer     met4

@@ -264,7 +264,7 @@ set strip(east) [list [expr {$column_x1(3) + $macro_halo}] $core_x1]
 set segment_owner [list 0 [lindex $channel_end_regions 0] 1 channel 2 channel 3 [lindex $channel_end_regions 1]]
 set segment_h [expr {$channel_y1 - $channel_y0 - 2 * $macro_halo}]
 
-foreach region {west g1 channel g3 east} {
+foreach region {west g1 channel g3 east empty} {
     set free($region) 0.0
 }
 foreach region {west g1 g3 east} {
@@ -294,7 +294,7 @@ proc region_of {x y} {
 }
 
 # Placed standard-cell area by region
-foreach region {west g1 channel g3 east} {
+foreach region {west g1 channel g3 east empty} {
     set placed($region) 0.0
 }
 set placed_total 0.0
@@ -378,9 +378,9 @@ foreach region {west east} {
 foreach region {west east} {
     set other [expr {$region eq "west" ? "east" : "west"}]
     set planned $strip_planned($region)
-    result [expr {$planned <= 1.2 * $start_utilization && abs($planned / $strip_planned($other) - 1.0) <= 0.1}] \
+    result [expr {$planned <= 1.3 * $start_utilization && abs($planned / $strip_planned($other) - 1.0) <= 0.1}] \
         "region $region planned" \
-        [format "%.3f (at most 1.2 times %.2f, within 10%% of the other strip)" $planned $start_utilization]
+        [format "%.3f (at most 1.3 times %.2f, within 10%% of the other strip)" $planned $start_utilization]
 }
 
 # G1 and G3 are sized by their area or by the data nets, whichever is wider
@@ -398,8 +398,12 @@ result [expr {$planned <= $start_utilization}] "region channel planned" \
     [format "%.3f (at most %.2f)" $planned $start_utilization]
 foreach region {west g1 channel g3 east} {
     set measured [expr {$placed($region) / $free($region)}]
-    result [expr {$measured <= 1.25 * $placed_average}] "region $region placed" \
-        [format "%.3f (block %.3f, at most 1.25 times)" $measured $placed_average]
+    result [expr {$measured <= 1.3 * $placed_average}] "region $region placed" \
+        [format "%.3f (block %.3f, at most 1.3 times)" $measured $placed_average]
+}
+if {$free(empty) > 0.0} {
+    puts [format "%-5s %-36s %.3f (taps and cells left by the spreading)" "NOTE" "empty channel end placed" \
+        [expr {$placed(empty) / $free(empty)}]]
 }
 
 # ============================================================================
