@@ -20,6 +20,11 @@ set padded [split [string trim [read [open $padding_cells]]] "\n"]
 set_placement_padding -masters $padded -left 1 -right 1
 set_placement_padding -masters $spacing_masters -left 1 -right 1
 
+# The strips reach 0.78 before the tree, and the gate copies there left 52
+# front-end flops without a site within the legaliser's default reach
+# (DPL-0036), so every legalisation of this stage may move a cell further
+set legalise_reach {600 600}
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
@@ -81,12 +86,12 @@ global_connect
 source $flow_dir/clock_gates.tcl
 set gate_copies [split_clock_gates 16 120]
 puts "cts: $gate_copies clock gate copies"
-detailed_placement
+detailed_placement -max_displacement $legalise_reach
 
 # Enable nets of the copies
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement -max_displacement $legalise_reach
 
 # The tree builder moves a root net's driver to the centre of its sinks
 # unless it is fixed
@@ -115,7 +120,7 @@ set ribs [buffer_clock_level clk_input sky130_fd_sc_hd__buf_16 6 1000 clock_rib 
 # Spine
 set spine [build_clock_spine clk_input sky130_fd_sc_hd__buf_16 1200 $spine_y]
 puts "cts: $leaves leaf, $taps tap, $ribs rib and $spine spine buffers"
-detailed_placement
+detailed_placement -max_displacement $legalise_reach
 
 # ----------------------------------------------------------------------------
 # Pixel clock tree
@@ -246,7 +251,7 @@ foreach sdc $sdc_files {
     read_sdc $sdc
 }
 
-detailed_placement
+detailed_placement -max_displacement $legalise_reach
 
 # ----------------------------------------------------------------------------
 # Timing repair, both corners loaded
@@ -260,7 +265,7 @@ close $report
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+detailed_placement -max_displacement $legalise_reach
 optimize_mirroring
 check_placement -verbose
 global_connect

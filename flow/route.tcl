@@ -18,9 +18,8 @@ set_thread_count 8
 
 # Repair passes are bounded so that a congested block still finishes
 set route_end_iteration 20
+set_routing_layers -signal met1-$max_routing_layer -clock [join $clock_trunk_layers -]
 set route_options [list \
-    -bottom_routing_layer met1 \
-    -top_routing_layer $max_routing_layer \
     -output_drc $reports_dir/route_drc.rpt \
     -drc_report_iter_step 2 \
     -droute_end_iter $route_end_iteration \
