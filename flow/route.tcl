@@ -16,8 +16,9 @@ set_thread_count 8
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# Repair passes are bounded so that a congested block still finishes
-set route_end_iteration 20
+# Repair passes are bounded so that a congested block still finishes. A
+# trial on a block far from routable may bound them further.
+set route_end_iteration [setting_from_env ROUTE_END_ITERATION 20]
 set_routing_layers -signal met1-$max_routing_layer -clock [join $clock_trunk_layers -]
 set route_options [list \
     -output_drc $reports_dir/route_drc.rpt \

@@ -82,10 +82,9 @@ set channel_nets       120
 set channel_track_share 0.5
 
 # Owners of the central channel's ends, over column 0 and over column 3.
-# The east end stays empty, because every east-west net between the lanes
-# and the east strip passes through it, and cells placed there overflowed
-# its mouth.
-set channel_end_regions {west empty}
+# An empty east end cleared its mouth at global placement, but the strips
+# then had no room for the clock stage's gate copies (runs 18 and 19).
+set channel_end_regions {west east}
 
 # Data pins on an SRAM's channel side, and the share of the vertical tracks
 # of G1 and G3 that their nets may take where they leave for the channel
