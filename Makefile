@@ -286,7 +286,7 @@ ci-flow: global-place check-floorplan check-floorplan-bad
 # Sign-off runs
 # ============================================================================
 
-SIGNOFF      := signoff run signoff/$(DESIGN).toml
+SIGNOFF      := signoff run signoff/$(DESIGN).toml -D results=$(patsubst $(CURDIR)/%,%,$(RESULTS_DIR))
 SIGNOFF_LOGS := $(BUILD_DIR)/signoff_logs
 
 # Function checks on the sources: lock, design, bench, coverage and

@@ -11,12 +11,13 @@ design  = "design.json"
 # -----------------------------------------------------------------------------
 
 [vars]
-final = "6_final"
+results = "build/parisol_cmp"
+final   = "6_final"
 
 [files]
-synth = "build/parisol_cmp/1_synth.v"
-odb   = "build/parisol_cmp/$final.odb"
-gds   = "build/parisol_cmp/$final.gds"
+synth = "$results/1_synth.v"
+odb   = "$results/$final.odb"
+gds   = "$results/$final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
