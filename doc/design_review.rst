@@ -90,8 +90,11 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
    * - R10
      - The east strip was packed to 70% while G3 sat at 20%.
      - low
-     - Each region is sized from its own units' synthesized area.
-     - per-region utilization in the floorplan check; placement density map
+     - Each region is sized from its own units' synthesized area, and G1
+       and G3 for 1.33 times theirs, because the lanes' wiring overflowed
+       G3 at the strips' utilization.
+     - per-region utilization in the floorplan check; placement density
+       map; region trials in the runs (quick global route)
 
 Findings of the second review
 =============================
@@ -164,18 +167,27 @@ plan and the specification.
      - high
      - Partly. With the sequencer in the east strip the netlist itself has
        333 nets across the busiest region boundary. Lanes in bands, in their
-       netlist's spectral order, cut the overflow by about a third. No
-       variant within the plan's outline and macro rows routes: the channel
-       needs fewer cells of its own or about a third more height, which
-       changes the plan.
-     - floorplan check, pending list, channel trials in the runs
+       netlist's spectral order, cut the overflow by about a third. With
+       no layer adjustment the overflow left lay around G3, where lane 3
+       meets the channel's through traffic. G1 and G3 sized for a third
+       more area took the global-route stage after the tree from 7,168 to
+       3,581 (runs 21 and 20). An empty east end of the channel cleared its
+       mouth at global placement but left the strips no room for the tree's
+       gate copies (run 19, 48,327).
+     - floorplan check, channel and region trials in the runs, runs 19 to
+       21
    * - W5
      - With about 300 gated clocks the design simulates at about 35,000 core
        cycles a second, so the mandated runs take 175 to 261 s against 40 s,
        and the gate-level workload run does not end within sign-off's 20
        minutes.
      - low
-     - Open. Fewer, coarser clock gates are the planned fix.
+     - Open. One gate per unit (303 gates to 25) took the runs from 187 s
+       to 58 s, but synthesis then gave 689,887 um2 against 630,538 um2
+       (9.4% more, for the enables of the ungated registers), and the
+       final netlist would still carry the clock stage's gate copies. The
+       workload and 2160p runs alone need about 43 s at the best rate
+       measured. The change was not taken.
      - sign-off bench time
    * - W6
      - G1, sized by its units' area alone, is 43.7 um wide, but the data pins
@@ -188,18 +200,16 @@ plan and the specification.
        sequencer stays in the east strip. Overflow is still above zero.
      - region trials in the runs (quick global route), floorplan check
    * - W7
-     - Mutants 2, 11 and 95 survive every run.
+     - Mutant 12 of the draw for the RTL of commit c0f1bcb survives every
+       run. It removes the level-2 term of ``blocked`` in the statistics
+       scan.
      - low
-     - None, because no legal input shows them at the ports. Mutant 95
-       loads the aligner's program address on every gated cycle, but the
-       address is used only with ``program_load``, registered at the same
-       edge. Mutant 11 removes the level-2 term of ``blocked``, which can
+     - None, because no legal input shows it at the ports. The term can
        never be set when the next completion arrives, because the evaluator
        takes a ready level-2 window within 12 cycles and a level-2 slot
-       refills at least 64 words later. Mutant 2 writes slot 1's
-       ``held_high`` once more while the stage holds that same word, so it
-       stores the correct sum, and the next wrong write comes more than 24
-       cycles later, after the slot has been taken.
+       refills at least 64 words later. The earlier draw's survivors 2
+       (``held_high`` of the old window bank) and 95 (the aligner's program
+       address) are not in this draw.
      - ``signoff run --only mutants``
    * - W8
      - The clock tree of ``clk`` reached 5.3 to 7.2 ns of insertion delay and
@@ -235,5 +245,7 @@ plan and the specification.
        pass before ``SYNTH_ARGS`` apply, so ``-nofsm`` had no effect. The
        digit is now written as gates, and the netlist keeps both bits
        under their own name. Yosys proves the new score stage equal to the
-       old one, and the bench and coverage pass.
+       old one, and the bench and coverage pass. Since commit c0f1bcb the stage
+       copies its window counts at start and reads ``total``, and ``done``
+       comes one cycle later.
      - sign-off ``rtl``, ``bench``, ``coverage``

@@ -39,8 +39,25 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       as gates, votes by net
 16    ``and2_1`` swap, core clock      902a5b2  clock tree    -0.871  -77.1   +0.044    -       -          878,890 (66.9%)
       trunk
+17    run 16's tree routed without     ea82b2e  global route  -2.961  -395.3  -0.058    7,620   -          878,943 (66.9%)
+      layer adjustment
+18    G3 for 1.33 times its area,      403cd34  placement     -2.717  -174.9  +0.051    395     -          819,414 (62.4%)
+      channel's east end empty
+19    statistics restructured,         ea82b2e  global route  -0.692  -2.9    +0.030    48,327  -          888,491 (66.9%)
+      regions of run 18
+20    G3 for 1.33 times its area,      a80dd3f  global route  +0.032  0.000   +0.046    3,581   -          881,050 (66.3%)
+      east end with the east strip
+21    run 20 with G3 for its own area  (work)   global route  +0.043  0.000   +0.042    7,168   -          882,719 (66.5%)
 ====  ===============================  =======  ============  ======  ======  ========  ======  =========  ===========================
 
+Runs 17 to 21 and the region trials at global placement are recorded in
+"Layer adjustments and region widths". Run 17 is run 16's clock-tree
+database taken through the routing stages of commit ea82b2e, and its slack
+and hold are with global-route parasitics. Run 18 used run 15's synthesis,
+its overflow is that of a quick global route of its global placement, and
+its clock stage stopped in legalisation. Run 19's slack is after the tree
+with placement estimates, and its overflow that of the global-route stage,
+as for runs 20 and 21.
 Run 14 is recorded in "Central channel capacity" and run 15 in "Flow run on
 the changed RTL", whose sign-off on the unrouted block is in "Sign-off on
 the unrouted block". Run 15's overflow is that of the flow's global-route

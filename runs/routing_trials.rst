@@ -1,0 +1,208 @@
+====================================
+Layer adjustments and region widths
+====================================
+
+.. sectnum::
+
+Layer adjustments
+=================
+
+Run 15's global-route stage stopped at 47,771 units of overflow with the
+adjustments of the placement trials (0.45, 0.35, 0.10 and 0.10 on met1 to
+met4). Run 16's clock-tree database was globally routed again with three
+sets of adjustments, ten congestion iterations each, on 4 threads.
+
+The following table gives the overflow per layer.
+
+==============================  ======  ======  =====  =====  ======
+Adjustments, met1 to met4       met1    met2    met3   met4   Total
+==============================  ======  ======  =====  =====  ======
+0.45, 0.35, 0.10, 0.10          14,949  16,391  1,929  2,642  35,911
+0.20, 0.20, 0.10, 0.10           9,028   7,573    671    860  18,132
+none                             3,700   3,228    372    369   7,669
+==============================  ======  ======  =====  =====  ======
+
+Without adjustments the overflow over the SRAMs fell from most of the
+total to 5,783, and the rest lay in G3 (1,798), where lane 3 alone appeared
+in 5,920 overflowing gcells. Over a macro the detailed router has no track
+on met1 to met3, so a guide there can't be routed at any adjustment, while
+an adjustment only sets the margin that the detailed router gets for pin
+access. The flow's global-route stage now takes no adjustment and goes on
+past overflow, so that a congested block still reaches GDS and a full
+sign-off run (commit ff3c2dd).
+
+Antenna repair
+==============
+
+The stage then stopped inside the antenna repair of run 17:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 1180 antenna violations.
+   [INFO GRT-0302] Inserted 706 jumpers for 585 nets.
+   [INFO GRT-0012] Found 688 antenna violations.
+   [INFO DPL-0034] Detailed placement failed on the following 11 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+The eleven diodes lay at (1,154.56, 1,533.02) um, on the top edge of B2,
+all on the net from a tie cell at (1,560.32, 1,422.56) um to B2's ``csb1``.
+The SRAMs' port-1 inputs are tied on the macros' outer edges, which only
+the core-to-die margin reaches, and the repair places its diodes at the
+gate pin, over the macro and beyond the legaliser's reach.
+
+Three fixes were tried on run 16's tree:
+
+* A second legalisation with a reach of 2,000 by 400 um placed the diodes,
+  but the stopped repair had left 100 to 155 cells breaking their padding
+  (DPL-0011), and a second repair found no routing (GRT-0045).
+* One diode beside each tie cell on the 90 tie nets to the macros changed
+  nothing (1,215 violations, the same eleven diodes, DPL-0036).
+* Disconnecting the macros' tie pins during the repair, and connecting them
+  again inside an incremental global route, let the repair finish: 1,135
+  violations, 706 jumpers, 2,450 diodes.
+
+The flow takes the third, at global routing and after detailed routing.
+The tie nets' own antenna ratios are left to ``check_antennas`` and the
+sign-off run. The repair's 2,450 diodes then moved cells in legalisation,
+and the incremental route of the 25,220 nets that they touched had not
+ended after 45 minutes, so the global-route stage now inserts jumpers only
+(commit ea82b2e) and diodes wait for the round after detailed routing.
+
+Region widths
+=============
+
+With no adjustment the overflow left is local, so the regions were tried
+again, each variant placed from run 15's synthesis (global placement only,
+4 threads) and routed globally for ten iterations without adjustment. The
+strip utilizations are planned, by synthesized area.
+
+The following table gives the variants.
+
+=========  ==================================================  ======  ============
+Variant    Change                                              Total   Strips
+=========  ==================================================  ======  ============
+base       committed regions (commit 58e1867)                  3,892   0.521, 0.550
+v27        lane 3 in the channel, beside lane 1                4,583   0.510, 0.535
+v31        channel's east end empty                            3,388   0.553, 0.583
+v30        east end empty, G1 and G3 for 1.15 times their area 1,786   0.566, 0.599
+v28        G1 and G3 for 1.33 times their area                 2,415   0.551, 0.579
+v29        east end empty, G1 and G3 for 1.33 times            395     0.587, 0.616
+=========  ==================================================  ======  ============
+
+In the base placement the overflow lay over B2, B3 and G3 around the
+central channel's crossing, where lane 3 sits between the channel's
+through traffic and its banks to the north and south. A wider G3 took that
+away (v28), and left a spot at the mouth of the channel's east end, where
+the statistics and aligner cells placed there meet the east strip.
+Emptying the end took that away as well (v29). Lane 3 moved into the
+channel (v27) only moved its overflow there.
+
+The flow takes v29 (commit 403cd34). The floorplan check's bounds on the
+strips rise from 1.2 to 1.3 times the starting utilization planned and from
+1.25 to 1.3 times the block's average placed, which v29 needs (0.616
+planned, 0.736 and 0.728 placed against a block average of 0.579).
+
+Denser strips
+=============
+
+Run 18 took v29 with run 15's synthesis through the placement stage. The
+strips rose to 0.762 and 0.777 after repair (block 0.624), the first
+legalisation after ``repair_design`` moved cells by up to 434.6 um (HPWL
++15%), and setup at ss_100C_1v60 ended at -2.717 ns on 489 endpoints,
+against -0.754 ns at the end of ``repair_timing``. The worst path runs from
+the evaluator's ``token`` register through its synthesis buffer chain, and
+435 cells had moved more than 100 um, most of them beside the core's east
+and west edges. The clock stage then stopped in the legalisation after the
+clock-gate copies:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 119 instances:
+   [INFO DPL-0035]  u_program_front_end/u_fifo\/g_entry\[5\].stored\[39\]$_DFF_P_
+   [ERROR DPL-0036] Detailed placement failed.
+
+Run 16's regions reached 0.755 (west) and 0.735 (east) only after the tree.
+The strips of v29 are therefore at the edge of what the legaliser and the
+repair can use, and run 19 takes v29 with the restructured statistics unit
+(commit c0f1bcb) to see whether its timing and tree hold.
+
+Run 19
+======
+
+Run 19 took the restructured statistics unit (commit c0f1bcb) through the
+flow of commit ea82b2e, on 8 threads, to the global-route stage. Synthesis
+gave 637,717 um2, so the outline grew to a core of 2,439.38 x 1,536.80 um
+and a channel of 170.6 um. The global placement passed the floorplan check
+with 330 nets across the channel's busiest column against 376, and its
+quick global route gave 1,893 (852, 869, 10 and 162 on met1 to met4), more
+than v29's 395 with the earlier netlist, nearly all of it around G3 and
+lane 3.
+
+The following table gives its timing at ss_100C_1v60 and ff_n40C_1v95 with
+placement estimates.
+
+===============================  ==================  ==================
+Figure                           Placed              After the tree
+===============================  ==================  ==================
+clk setup WNS, TNS, endpoints    +0.035 ns, 0, 0     -0.692 ns, -2.9, 19
+pix_clk setup WNS                +5.19 ns            +4.634 ns
+Hold WNS, clk and pix_clk        +0.15, +0.05 ns     +0.030, +0.047 ns
+clk insertion and skew, ss       -                   3.146 to 3.813, 0.667 ns
+clk insertion and skew, ff       -                   1.214 to 1.452, 0.239 ns
+pix_clk skew, ss                 -                   0.666 ns
+===============================  ==================  ==================
+
+The worst path after the tree runs from the sequencer's ``weight1`` into
+the score stage's ``weight_single`` through five ``maj3`` cells of a ripple
+adder (-0.69 ns).
+
+The global-route stage then ended at 48,327 units of overflow (met1
+23,742, met2 15,880, met3 5,708, met4 3,088). The overflow lay in the
+north half of the west strip and over P0 beside it, where the program
+front end sits, and nets of the two front ends appeared in 86,648
+overflowing gcells. In a box of the strip's north half (x below 150 um, y
+above 900 um) the tree stage had added 700 cells (226 ``sdlclkp_4`` gate
+copies, 188 ``buf_8`` leaves, 164 ``clkbuf_2`` padding buffers) and taken
+the cell area from 0.794 to 0.914 of the box. The front ends hold about
+150 of the design's 300 clock gates, and the tree copies each of them per
+16 registers, so the strip's planned 0.596 left no room for them.
+
+Runs 20 and 21
+==============
+
+Runs 20 and 21 took the netlist of run 19 through the same stages on 4
+threads each, with the channel's east end given back to the east strip.
+Run 20 keeps G1 and G3 at 1.33 times their cell area (strips planned at
+0.559 and 0.585), and run 21 sizes them for their own area (0.529 and
+0.554). The place and tree stages took 4 and 8 minutes, against 34 and 46
+for run 19, whose repair worked on far more violations.
+
+The following table gives both after the tree, with placement estimates,
+and at the global-route stage.
+
+====================================  ======================  ======================
+Figure                                Run 20 (1.33)           Run 21 (1.0)
+====================================  ======================  ======================
+clk setup after the tree              +0.032 ns, 0            +0.043 ns, 0
+Hold after the tree, clk, pix_clk     +0.046, +0.047 ns       +0.042, +0.050 ns
+clk insertion, skew, ss_100C_1v60     3.017 to 3.451, 0.434   3.184 to 3.744, 0.560
+clk insertion, skew, ff_n40C_1v95     1.161 to 1.331, 0.170   1.232 to 1.429, 0.197
+pix_clk skew, ss_100C_1v60            0.390 ns                0.601 ns
+Overflow, met1 to met4                1,608, 1,368, 146, 459  2,730, 3,416, 568, 454
+Overflow in all                       3,581                   7,168
+clk setup at global route             -1.911 ns, 224          -2.195 ns, 201
+Hold at global route, clk (ff)        -0.100 ns, 11           -0.051 ns, 10
+Cell area after the tree              881,050 um2 (66.3%)     882,719 um2 (66.5%)
+====================================  ======================  ======================
+
+Run 20's overflow lies over the SRAMs beside G3 (2,248) and in G3 (853),
+with lane 3's nets in 3,577 overflowing gcells, and a little in the west
+strip (293). The flow takes run 20's regions (commit a80dd3f), and run 20
+goes on to detailed routing.
+
+Not run
+=======
+
+The variants were judged at global placement only, without repair or
+tree. v30's placement and timing were not tried. Run 19 was not routed
+further.
