@@ -342,3 +342,8 @@ placed-image: $(RESULTS_DIR)/4_place.odb scripts/dump_units.tcl scripts/unit_ima
 	UNITS_DB=$< UNITS_CSV=$(REPORTS_DIR)/units.csv $(OPENROAD) scripts/dump_units.tcl > $(LOG_DIR)/dump_units.log 2>&1
 	klayout -zz -r scripts/unit_image.py -rd units_csv=$(REPORTS_DIR)/units.csv -rd out=$(REPORTS_DIR)/placed.png
 	cp $(REPORTS_DIR)/placed.png doc/images/placed.png
+
+# The routed layout on met1 to met5, from the final GDS
+layout-image: $(RESULTS_DIR)/6_final.gds scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py $< $(PLATFORM_DIR)/sky130hd.lyp $(REPORTS_DIR)/layout.png 1600
+	cp $(REPORTS_DIR)/layout.png doc/images/layout.png

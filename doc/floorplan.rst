@@ -390,19 +390,26 @@ Global routing
 Over the SRAMs no routing layer is free: the macros block met1 to met3,
 and after the turn their met4 supply stripes run east-west across every
 vertical track. Every east-west net therefore crosses the columns in the
-central channel. Counted from the guides of a trial, each gcell row of the
-channel carries 27 or more horizontal guides against about 20 tracks over
-its whole length, ends included. About 240 nets of through traffic, twice
-the plan's 120, take half of the tracks, and the wiring of the lanes and of
-the strips' cells placed in the channel fills the rest. The nets that do
-not fit are routed over the macros, where every gcell overflows.
+central channel, and a net that finds no room there is routed over a macro,
+where the detailed router has no track at all.
 
-The global-route stage runs up to 50 congestion iterations at layer
-adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4 and stops on
-overflow. Run 15 ended with an overflow of 47,771. The channel trials of the
-runs record (run 14) found no variant within the outline, the macro rows and
-the floorplan check's strip bound that routes. The layout is not routable as
-planned, and detailed routing has not been started.
+The global-route stage therefore holds no capacity back (no layer
+adjustment), runs ten congestion iterations and goes on past overflow, so
+that the block reaches detailed routing and a full sign-off run, which then
+lists what is left. With the adjustments of the earlier placement trials
+(0.45, 0.35, 0.10 and 0.10 on met1 to met4) run 16's tree overflowed by
+35,911, and by 7,620 without them. G1 and G3 sized for a third more cell
+area took the restructured netlist's overflow from 7,168 to 3,581 (runs 21
+and 20). Run 20's overflow lies over the SRAMs beside G3 and in G3, where
+lane 3 sits between the channel's through traffic and its banks to the
+north and south.
+
+Antenna repair at this stage inserts jumpers only, since its diodes moved
+cells and the incremental route after them ran for over 45 minutes. The
+SRAMs' port-1 inputs are tied on the macros' outer edges, which only the
+core-to-die margin reaches, about 400 um from the nearest row. Their pins
+leave their nets during each antenna repair, because the repair put their
+diodes over the macros and stopped (DPL-0036).
 
 Floorplan check
 ===============
@@ -440,13 +447,16 @@ check. ``make check-floorplan`` runs it on the global placement and
 5 um east and one with P0 mirrored in place so that its controls face the core
 edge, and fails unless the check fails on both.
 
-The following table gives the check's results on the present netlist.
+The following table gives the check's results on the present netlist (run
+20 for the placements).
 
 ==============================  ========  =============================================
 Database                        Verdict   Failing items
 ==============================  ========  =============================================
-Global placement                pass      none (central channel nets open)
-Placement after repair          pass      none (central channel nets open)
+Global placement                pass      none
+Placement after repair          fail      central channel nets, 414 across column 3
+                                          against 376, since repair buffers split
+                                          the crossing nets (run 20)
 P0 moved 5 um east              fail      column alignment, reserved-track clearance
                                           (0.86 um), stripes under met5, rows and
                                           blockage in the ring, G1 planned at 0.563
