@@ -173,7 +173,10 @@ plan and the specification.
        more area took the global-route stage after the tree from 7,168 to
        3,581 (runs 21 and 20). An empty east end of the channel cleared its
        mouth at global placement but left the strips no room for the tree's
-       gate copies (run 19, 48,327).
+       gate copies (run 19, 48,327). With the trials' layer adjustments run
+       20 still overflows by 48,006 (met2 at 96%), and the detailed router's
+       first pass met about 127,000 violations, so the layout is not yet
+       routable and the plan's floorplan or the cell area must change.
      - floorplan check, channel and region trials in the runs, runs 19 to
        21
    * - W5

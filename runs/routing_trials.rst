@@ -200,9 +200,34 @@ with lane 3's nets in 3,577 overflowing gcells, and a little in the west
 strip (293). The flow takes run 20's regions (commit a80dd3f), and run 20
 goes on to detailed routing.
 
+Detailed routing of run 20
+==========================
+
+The detailed router's first pass on run 20 ended with about 127,000
+violations, more than on run 16's tree (72,269 at 70% of the pass):
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 50% with 42948 violations.
+       Completing 80% with 126741 violations.
+
+Globally routed again with the adjustments of the earlier trials (0.45,
+0.35, 0.10 and 0.10), run 20's tree overflows by 48,006 (met1 15,394, met2
+25,436, met3 2,590, met4 4,586) against run 16's 35,911, with met2 at 96%
+of its adjusted capacity. The overflow without adjustments therefore
+understates what the detailed router meets: the wider G3 moved the excess
+rather than removing it, and the binding resource is vertical track over
+the strips and the data channels, which the SRAMs leave nowhere else. The
+pass took about 45 to 50 minutes on 8 threads. A copy bounded to four
+repair iterations was still running when this record was written, and a
+copy bounded to 20 iterations was stopped near the end of its first pass
+to free the threads.
+
 Not run
 =======
 
 The variants were judged at global placement only, without repair or
 tree. v30's placement and timing were not tried. Run 19 was not routed
-further.
+further. No detailed route has finished, so no routed GDS, antenna check,
+extraction or full sign-off run exists for these runs.

@@ -19,9 +19,11 @@ brown, sequencer green, message unit pink, other cells cyan.
 
 The design is **not signed off**. With the statistics unit restructured for
 the slow corner and G1 and G3 widened, the block meets setup and hold and
-both clock targets after the tree, and global routing ends at 3,581 units
-of overflow (run 20). Detailed routing of that block is running as this is
-written; the routed GDS, the full sign-off run and the RTL freeze are open.
+both clock targets after the tree (run 20). Global routing without layer
+adjustment ends at 3,581 units of overflow, but with the adjustments of the
+earlier trials at 48,006, and the detailed router's first pass met about
+127,000 violations, so the layout is not yet routable. The routed GDS, the
+full sign-off run and the RTL freeze are open.
 
 The following table gives the targets against the measured figures. Flow
 figures come from run 20 of [runs/](runs/README.rst), the RTL of commit
@@ -80,10 +82,12 @@ testbench on the RTL of commit c0f1bcb, whose CI run on a clean clone
 
 ### Open
 
-- Global routing still overflows (run 20: 3,581), over the SRAMs beside G3
-  and in G3, where lane 3 meets the channel's through traffic
+- Routing does not close. Run 20's global route overflows by 3,581 without
+  layer adjustment and by 48,006 with the earlier trials' adjustments (met2
+  at 96%), and detailed routing met about 127,000 violations in its first
+  pass. The SRAMs leave vertical tracks only over the strips and the data
+  channels, so the plan's floorplan or the cell area must change
   ([runs/routing_trials.rst](runs/routing_trials.rst), review case W4).
-  Detailed routing of run 20 met about 127,000 violations in its first pass.
 - The routed GDS, antenna check, the full sign-off run in both modes with
   `--record`, static IR drop and power have not run on the present netlist.
 - With global-route parasitics, setup misses by 1.911 ns on 224 endpoints,
