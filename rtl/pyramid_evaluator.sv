@@ -22,7 +22,7 @@ module pyramid_evaluator (
 );
 
     // token[k] is set k + 1 cycles after a window was taken
-    logic [21:0] token;
+    logic [23:0] token;
     logic        free;
     logic [1:0]  chosen_level;
 
@@ -70,12 +70,11 @@ module pyramid_evaluator (
     logic        denominator_zero;
     logic        numerator_low;
     logic [1:0]  division_level;
-    logic [50:0] remainder;
-    logic [50:0] remainder_in;
+    logic [49:0] remainder;
     logic [50:0] remainder_next;
     logic [50:0] divisor_term;
     logic        subtract;
-    logic [6:0]  quotient;
+    logic [7:0]  quotient;
     logic        quotient_bit;
 
     // ------------------------------------------------------------------------
@@ -103,7 +102,7 @@ module pyramid_evaluator (
         if (!rst_n) begin
             token <= '0;
         end else begin
-            token <= {token[20:0], |take};
+            token <= {token[22:0], |take};
         end
     end
 
@@ -274,12 +273,18 @@ module pyramid_evaluator (
     // Non-restoring division, 8 quotient bits
     // ------------------------------------------------------------------------
 
+    // NUM is loaded at token 14 and the steps run from token 15 to 22, so that
+    // neither the load nor the step direction sits in front of the adder. A
+    // window taken 8 cycles later reloads the divisor at the end of the last
+    // step and the flags at the end of the result cycle.
     always_ff @(posedge clk) begin
         if (token[9]) begin
             denominator <= product;
         end
-        if (token[13]) begin
+        if (token[14]) begin
             divisor <= denominator;
+        end
+        if (token[15]) begin
             denominator_zero <= zero_pending;
             numerator_low <= low_pending;
             division_level <= level_pending;
@@ -288,16 +293,19 @@ module pyramid_evaluator (
 
     // NUM never exceeds DEN, because LN <= LD and SN <= SD, and NUM = DEN gives
     // all ones, so the clamp to 255 needs no compare. The remainder stays in
-    // [-DEN, DEN], and its sign picks subtract or add.
-    assign remainder_in = token[14] ? {2'b0, product} : remainder;
-    assign subtract = token[14] || !remainder[50];
+    // [-DEN, DEN], and its sign picks subtract or add for the next step.
     assign divisor_term = subtract ? ~{2'b0, divisor} : {2'b0, divisor};
-    assign remainder_next = {remainder_in[49:0], 1'b0} + divisor_term + {50'b0, subtract};
+    assign remainder_next = {remainder, 1'b0} + divisor_term + {50'b0, subtract};
     assign quotient_bit = !remainder_next[50];
 
     always_ff @(posedge clk) begin
-        remainder <= remainder_next;
-        quotient <= {quotient[5:0], quotient_bit};
+        if (token[14]) begin
+            remainder <= {1'b0, product};
+        end else begin
+            remainder <= remainder_next[49:0];
+        end
+        quotient <= {quotient[6:0], quotient_bit};
+        subtract <= token[14] || quotient_bit;
     end
 
     // ------------------------------------------------------------------------
@@ -308,19 +316,19 @@ module pyramid_evaluator (
         if (!rst_n) begin
             result_valid <= 1'b0;
         end else begin
-            result_valid <= token[21];
+            result_valid <= token[23];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (token[21]) begin
+        if (token[23]) begin
             result_level <= division_level;
             if (denominator_zero) begin
                 result_value <= 8'd255;
             end else if (numerator_low) begin
                 result_value <= 8'd0;
             end else begin
-                result_value <= {quotient, quotient_bit};
+                result_value <= quotient;
             end
         end
     end

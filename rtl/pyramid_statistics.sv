@@ -164,6 +164,7 @@ module pyramid_statistics (
     logic            stage1_add0;
     logic            stage1_first0;
     logic            stage1_last0;
+    logic            stage1_store1;
     logic            stage1_add1;
     logic            stage1_first1;
     logic            stage1_last1;
@@ -190,11 +191,13 @@ module pyramid_statistics (
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             stage1_add0 <= 1'b0;
+            stage1_store1 <= 1'b0;
             stage1_add1 <= 1'b0;
             stage1_store2 <= 1'b0;
             stage1_add2 <= 1'b0;
         end else begin
             stage1_add0 <= accept && level0_add;
+            stage1_store1 <= accept && level1_store;
             stage1_add1 <= accept && level1_add;
             stage1_store2 <= accept && level2_store;
             stage1_add2 <= accept && level2_add;
@@ -222,12 +225,15 @@ module pyramid_statistics (
         .square_diff_c (lane0_diff_c)
     );
 
+    // The upper row is stored a cycle after the accept, from the stage 1
+    // registers, to keep the stall logic off the entry enables. The entry is
+    // next read a row later.
     pyramid_downsample #(.ENTRIES(14), .PAIRS(2), .INDEX_BITS(4)) u_downsample1 (
         .clk          (gated_clk),
-        .store        (accept && level1_store),
-        .store_index  (word),
-        .store_x      (pair0_x),
-        .store_y      (pair0_y),
+        .store        (stage1_store1),
+        .store_index  (stage1_word),
+        .store_x      (stage1_pair_x),
+        .store_y      (stage1_pair_y),
         .lookup_index (word),
         .pair_x       (stage1_pair_x),
         .pair_y       (stage1_pair_y),
@@ -359,7 +365,7 @@ module pyramid_statistics (
     end
 
     // ------------------------------------------------------------------------
-    // Stage 4: level-0 windows, level-1 increments, level-2 pixels
+    // Stage 4: level-0 windows, level-1 squares, level-2 pixels
     // ------------------------------------------------------------------------
 
     pyramid_window_bank #(.SLOTS(15), .INDEX_BITS(4)) u_bank0 (
@@ -413,61 +419,51 @@ module pyramid_statistics (
         .mean_y       (level2_y)
     );
 
-    logic [19:0] stage4_square_sum;
-    logic [17:0] stage4_square_diff;
+    logic [19:0] stage4_sum_s;
+    logic [19:0] stage4_sum_c;
+    logic [17:0] stage4_diff_s;
+    logic [17:0] stage4_diff_c;
     logic [8:0]  stage4_x1;
     logic [8:0]  stage4_y1;
+    logic [2:0]  stage4_slot1;
+    logic        stage4_add1;
+    logic        stage4_first1;
+    logic        stage4_last1;
     logic [7:0]  stage4_x2;
     logic [7:0]  stage4_y2;
-    logic [1:0]  stage4_slot;
     logic        stage4_add2;
     logic        stage4_first2;
     logic        stage4_last2;
 
     always_ff @(posedge gated_clk) begin
-        stage4_square_sum <= lane1_sum_s + lane1_sum_c;
-        stage4_square_diff <= lane1_diff_s + lane1_diff_c;
+        stage4_sum_s <= lane1_sum_s;
+        stage4_sum_c <= lane1_sum_c;
+        stage4_diff_s <= lane1_diff_s;
+        stage4_diff_c <= lane1_diff_c;
         stage4_x1 <= stage3_pair_x;
         stage4_y1 <= stage3_pair_y;
+        stage4_slot1 <= stage3_slot1;
+        stage4_first1 <= stage3_first1;
+        stage4_last1 <= stage3_last1;
         stage4_x2 <= level2_x;
         stage4_y2 <= level2_y;
-        stage4_slot <= stage3_slot1[2:1];
         stage4_first2 <= stage3_first2;
         stage4_last2 <= stage3_last2;
     end
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
+            stage4_add1 <= 1'b0;
             stage4_add2 <= 1'b0;
         end else begin
+            stage4_add1 <= stage3_add1;
             stage4_add2 <= stage3_add2;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Stage 5: level-1 windows, level-2 split
+    // Stage 5: level-1 increments, level-2 split
     // ------------------------------------------------------------------------
-
-    pyramid_window_bank #(.SLOTS(7), .INDEX_BITS(3)) u_bank1 (
-        .clk               (gated_clk),
-        .rst_n             (rst_n),
-        .slots_used        (across1),
-        .lookup_valid      (stage3_add1),
-        .lookup_first      (stage3_first1),
-        .lookup_last       (stage3_last1),
-        .lookup_slot       (stage3_slot1),
-        .add_sum_x         ({1'b0, stage4_x1}),
-        .add_sum_y         ({1'b0, stage4_y1}),
-        .add_square_sum    (stage4_square_sum),
-        .add_square_diff   (stage4_square_diff),
-        .full              (full1),
-        .ready             (ready[1]),
-        .take              (take[1]),
-        .sum_x             (held_x[1]),
-        .sum_y             (held_y[1]),
-        .square_sum        (held_square_sum[1]),
-        .square_diff       (held_square_diff[1])
-    );
 
     logic [8:0] split2_sum;
     logic [7:0] split2_fold;
@@ -480,6 +476,18 @@ module pyramid_statistics (
         .fold     (split2_fold),
         .negative (split2_negative)
     );
+
+    logic [19:0] stage5_square_sum1;
+    logic [17:0] stage5_square_diff1;
+    logic [8:0]  stage5_x1;
+    logic [8:0]  stage5_y1;
+
+    always_ff @(posedge gated_clk) begin
+        stage5_square_sum1 <= stage4_sum_s + stage4_sum_c;
+        stage5_square_diff1 <= stage4_diff_s + stage4_diff_c;
+        stage5_x1 <= stage4_x1;
+        stage5_y1 <= stage4_y1;
+    end
 
     logic [8:0] stage5_sum;
     logic [7:0] stage5_fold;
@@ -497,7 +505,7 @@ module pyramid_statistics (
         stage5_negative <= split2_negative;
         stage5_x2 <= stage4_x2;
         stage5_y2 <= stage4_y2;
-        stage5_slot <= stage4_slot;
+        stage5_slot <= stage4_slot1[2:1];
         stage5_first2 <= stage4_first2;
         stage5_last2 <= stage4_last2;
     end
@@ -511,8 +519,29 @@ module pyramid_statistics (
     end
 
     // ------------------------------------------------------------------------
-    // Stage 6: level-2 increments
+    // Stage 6: level-1 windows, level-2 increments
     // ------------------------------------------------------------------------
+
+    pyramid_window_bank #(.SLOTS(7), .INDEX_BITS(3)) u_bank1 (
+        .clk               (gated_clk),
+        .rst_n             (rst_n),
+        .slots_used        (across1),
+        .lookup_valid      (stage4_add1),
+        .lookup_first      (stage4_first1),
+        .lookup_last       (stage4_last1),
+        .lookup_slot       (stage4_slot1),
+        .add_sum_x         ({1'b0, stage5_x1}),
+        .add_sum_y         ({1'b0, stage5_y1}),
+        .add_square_sum    (stage5_square_sum1),
+        .add_square_diff   (stage5_square_diff1),
+        .full              (full1),
+        .ready             (ready[1]),
+        .take              (take[1]),
+        .sum_x             (held_x[1]),
+        .sum_y             (held_y[1]),
+        .square_sum        (held_square_sum[1]),
+        .square_diff       (held_square_diff[1])
+    );
 
     logic [19:0] lane2_sum_s;
     logic [19:0] lane2_sum_c;

@@ -41,6 +41,8 @@ module search_lane #(
 
     logic gclk;
 
+    logic        shift_q;
+    logic        winner_q;
     logic [31:0] program_q;
     logic [31:0] backup_live;
     logic [31:0] backup_current;
@@ -98,9 +100,17 @@ module search_lane #(
     // Input registers
     // ------------------------------------------------------------------------
 
+    // Both selects come a long way from the sequencer and hold through an
+    // analysis, so they are registered here. The first enabled edge takes
+    // them at least two cycles before a bank word reaches the lane.
+    always_ff @(posedge gclk) begin
+        shift_q  <= bank_shift;
+        winner_q <= winner;
+    end
+
     // The bank word is used straight from the bank register as word w+1,
     // which saves a register, while the program word waits one cycle here
-    assign backup_live = bank_shift ? bank_word_high : bank_word_low;
+    assign backup_live = shift_q ? bank_word_high : bank_word_low;
 
     always_ff @(posedge gclk) begin
         program_q       <= program_word;
@@ -110,7 +120,7 @@ module search_lane #(
     end
 
     assign program_out      = program_q;
-    assign backup_chain_out = winner ? backup_current : backup_chain_in;
+    assign backup_chain_out = winner_q ? backup_current : backup_chain_in;
 
     // Window byte m is backup column 4w - 2 + m
     always_comb begin
@@ -219,14 +229,17 @@ module search_lane #(
         end
     end
 
+    // The first word of a pass lies in row 0, outside the interior, so its
+    // word sum is zero. The clear can then follow the adder, which keeps the
+    // marker's fanout off the carry chain.
     always_ff @(posedge gclk) begin
         for (int i = 0; i < P; i++) begin
             // verilator lint_off UNUSEDSIGNAL
             logic [19:0] total;
             // verilator lint_on UNUSEDSIGNAL
 
-            total          = {first_sum ? 19'd0 : accumulator[i], 1'b1} + {9'd0, word_sum[i], sum_borrow[i]};
-            accumulator[i] <= total[19:1];
+            total          = {accumulator[i], 1'b1} + {9'd0, word_sum[i], sum_borrow[i]};
+            accumulator[i] <= first_sum ? 19'd0 : total[19:1];
         end
     end
 
@@ -331,5 +344,12 @@ module search_lane #(
     end
 
     assign chain_out = {best_sad, best_dy, best_dx};
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    first_word_sum_zero: assert property (@(posedge gclk)
+        !first_sum || (word_sum == '0 && sum_borrow == '0));
 
 endmodule
