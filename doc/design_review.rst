@@ -203,9 +203,9 @@ plan and the specification.
        sequencer stays in the east strip. Overflow is still above zero.
      - region trials in the runs (quick global route), floorplan check
    * - W7
-     - Mutant 12 of the draw for the RTL of commit c0f1bcb survives every
-       run. It removes the level-2 term of ``blocked`` in the statistics
-       scan.
+     - Mutant 12 of the draws for the RTL of commits c0f1bcb and 24ec9de
+       survives every run. It removes the level-2 term of ``blocked`` in
+       the statistics scan.
      - low
      - None, because no legal input shows it at the ports. The term can
        never be set when the next completion arrives, because the evaluator

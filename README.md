@@ -29,8 +29,9 @@ The following table gives the targets against the measured figures. Flow
 figures come from run 20 of [runs/](runs/README.rst), the RTL of commit
 c0f1bcb through the flow of commit a80dd3f on 4 threads, with placement
 estimates after the tree unless marked. Function figures come from the
-testbench on the RTL of commit c0f1bcb, whose CI run on a clean clone
-(commit 403cd34) passed.
+testbench on the RTL of commit 24ec9de, which also registers the long
+selects that run 20's global-route timing showed, so the present RTL is
+one step ahead of run 20's netlist.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,14 +42,14 @@ testbench on the RTL of commit c0f1bcb, whose CI run on a clean clone
 | core clock insertion delay | 3.5 ns | 3.017 to 3.451 ns (ss), 1.161 to 1.331 ns (ff) | run 20 |
 | global-route overflow | 0 | 3,581 after 10 congestion iterations, no layer adjustment | run 20 |
 | static IR drop per rail | 3% | not measured, no routed layout yet | |
-| result latency at 3840x2160 | 8,000 cycles | 7,028 cycles | bench `test=uhd` |
-| result latency scaled, 1920x1080 | 8,000 cycles | 7,263 cycles | bench `test=workload` |
+| result latency at 3840x2160 | 8,000 cycles | 7,030 cycles | bench `test=uhd` |
+| result latency scaled, 1920x1080 | 8,000 cycles | 7,271 cycles | bench `test=workload` |
 | planned cells | 37,000 | 48,518 at P = 3 | `make cells`, run 19 |
 | starting utilization | 48% | 48.0% | floorplan, run 20 |
 | outline | 1.6:1 | core 2,439.38 x 1,536.80 um, die 2,459.62 x 1,558.56 um (1.587) | floorplan, run 20 |
 | placed utilization by the plan's rule | | 62.4% placed, 66.3% after the tree | run 20 |
 | line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants` on c0f1bcb |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants` on 24ec9de |
 | bench time | 40 s | 204 s | `signoff --only bench` |
 | equivalence, final to synthesized netlist | pass | pass on the earlier netlist | run 15, unrouted |
 | netlist against the RTL | pass | pass on the earlier netlist (8 of 46,141 points by 20,000 random cycles) | run 15, unrouted |
