@@ -219,10 +219,27 @@ of its adjusted capacity. The overflow without adjustments therefore
 understates what the detailed router meets: the wider G3 moved the excess
 rather than removing it, and the binding resource is vertical track over
 the strips and the data channels, which the SRAMs leave nowhere else. The
-pass took about 45 to 50 minutes on 8 threads. A copy bounded to four
-repair iterations was still running when this record was written, and a
-copy bounded to 20 iterations was stopped near the end of its first pass
-to free the threads.
+pass took about 45 to 50 minutes on 8 threads and ended at 178,805:
+
+.. code-block:: text
+
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+   Metal Spacing        0      0  14966      0  10058      0   2598      0    998
+   Short                0     12  74689    218  52310     61   9203    199   2295
+   Total wire length on LAYER met1 = 1416121 um.
+   Total wire length on LAYER met2 = 2047922 um.
+   Total wire length on LAYER met3 = 761460 um.
+   Total wire length on LAYER met4 = 393944 um.
+
+Without adjustments the global router kept most wiring on met1 and met2
+(met3 at 31% and met4 at 29% of their tracks), and the shorts lie there.
+With 0.5 and 0.3 held back on met1 and met2 and none above, the same tree
+used met3 and met4 at 55% and 62% and overflowed by 30,360 (met1 11,879,
+met2 13,947, met3 1,827, met4 2,707). At every setting tried the vertical
+layers over the strips and the data channels are short of tracks. Both
+copies of the detailed route were stopped in their second iteration (the
+bounded one at 10% with 178,805 violations) to free the threads, so no
+routed database was written.
 
 Not run
 =======
