@@ -236,10 +236,10 @@ Without adjustments the global router kept most wiring on met1 and met2
 With 0.5 and 0.3 held back on met1 and met2 and none above, the same tree
 used met3 and met4 at 55% and 62% and overflowed by 30,360 (met1 11,879,
 met2 13,947, met3 1,827, met4 2,707). At every setting tried the vertical
-layers over the strips and the data channels are short of tracks. Both
-copies of the detailed route were stopped in their second iteration (the
-bounded one at 10% with 178,805 violations) to free the threads, so no
-routed database was written.
+layers over the strips and the data channels are short of tracks. The
+copy bounded to four iterations was stopped at 10% of its second
+iteration, and the copy bounded to 20 near the end of its first pass, to
+free the threads, so no routed database was written.
 
 Not run
 =======
