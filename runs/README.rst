@@ -48,16 +48,18 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
 20    G3 for 1.33 times its area,      a80dd3f  global route  +0.032  0.000   +0.046    3,581   -          881,050 (66.3%)
       east end with the east strip
 21    run 20 with G3 for its own area  (work)   global route  +0.043  0.000   +0.042    7,168   -          882,719 (66.5%)
+22    long selects registered in the   0c82811  global route  +0.052  0.000   +0.038    2,093   -          876,264 (66.2%)
+      lanes
 ====  ===============================  =======  ============  ======  ======  ========  ======  =========  ===========================
 
-Runs 17 to 21 and the region trials at global placement are recorded in
+Runs 17 to 22 and the region trials at global placement are recorded in
 "Layer adjustments and region widths". Run 17 is run 16's clock-tree
 database taken through the routing stages of commit ea82b2e, and its slack
 and hold are with global-route parasitics. Run 18 used run 15's synthesis,
 its overflow is that of a quick global route of its global placement, and
 its clock stage stopped in legalisation. Run 19's slack is after the tree
 with placement estimates, and its overflow that of the global-route stage,
-as for runs 20 and 21.
+as for runs 20 to 22.
 Run 14 is recorded in "Central channel capacity" and run 15 in "Flow run on
 the changed RTL", whose sign-off on the unrouted block is in "Sign-off on
 the unrouted block". Run 15's overflow is that of the flow's global-route

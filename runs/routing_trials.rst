@@ -241,10 +241,40 @@ copy bounded to four iterations was stopped at 10% of its second
 iteration, and the copy bounded to 20 near the end of its first pass, to
 free the threads, so no routed database was written.
 
+Run 22
+======
+
+Run 22 took the RTL of commit 24ec9de, which registers the long selects
+that run 20's global-route timing showed, through the flow of commit
+0c82811 on 4 threads to the global-route stage. Synthesis gave 635,406 um2,
+and the strap fit then chose a core of 2,458.24 x 1,523.20 um, so the
+channel is 157.0 um high again and 383 nets cross it at column 3 against
+346 (listed as open).
+
+The following table compares it with run 20.
+
+====================================  ======================  ======================
+Figure                                Run 20                  Run 22
+====================================  ======================  ======================
+clk setup after the tree              +0.032 ns, 0            +0.052 ns, 0
+Hold after the tree, clk, pix_clk     +0.046, +0.047 ns       +0.053, +0.038 ns
+clk insertion, skew, ss_100C_1v60     3.017 to 3.451, 0.434   3.107 to 3.524, 0.417
+clk insertion, skew, ff_n40C_1v95     1.161 to 1.331, 0.170   1.187 to 1.355, 0.168
+Overflow, no adjustment               3,581                   2,093
+Overflow, 0.45, 0.35, 0.10, 0.10      48,006                  43,517
+clk setup at global route             -1.911 ns, 224          -0.704 ns, 9
+Hold at global route, clk, pix_clk    -0.100, -0.007 ns       -0.059, -0.026 ns
+Cell area after the tree              881,050 um2 (66.3%)     876,264 um2 (66.2%)
+====================================  ======================  ======================
+
+The registered selects took the global-route setup miss from 1.911 ns on
+224 endpoints to 0.704 ns on 9. The insertion delay at ss_100C_1v60 is
+24 ps over 3.5 ns.
+
 Not run
 =======
 
 The variants were judged at global placement only, without repair or
-tree. v30's placement and timing were not tried. Run 19 was not routed
-further. No detailed route has finished, so no routed GDS, antenna check,
+tree. v30's placement and timing were not tried. Runs 19 and 22 were not
+routed further. No detailed route has finished, so no routed GDS, antenna check,
 extraction or full sign-off run exists for these runs.

@@ -18,36 +18,36 @@ brown, sequencer green, message unit pink, other cells cyan.
 ## Status
 
 The design is **not signed off**. With the statistics unit restructured for
-the slow corner and G1 and G3 widened, the block meets setup and hold and
-both clock targets after the tree (run 20). Global routing without layer
-adjustment ends at 3,581 units of overflow, but with the adjustments of the
-earlier trials at 48,006, and the detailed router's first pass met about
-127,000 violations, so the layout is not yet routable. The routed GDS, the
-full sign-off run and the RTL freeze are open.
+the slow corner, the long selects registered in the lanes and G1 and G3
+widened, the block meets setup and hold after the tree, and skew at both
+corners (run 22). Global routing without layer adjustment ends at 2,093
+units of overflow, but at 43,517 with the adjustments of the earlier
+trials, and the detailed router's first pass on run 20 met 178,805
+violations, so the layout is not yet routable. The routed GDS, the full
+sign-off run and the RTL freeze are open.
 
 The following table gives the targets against the measured figures. Flow
-figures come from run 20 of [runs/](runs/README.rst), the RTL of commit
-c0f1bcb through the flow of commit a80dd3f on 4 threads, with placement
+figures come from run 22 of [runs/](runs/README.rst), the RTL of commit
+24ec9de through the flow of commit 0c82811 on 4 threads, with placement
 estimates after the tree unless marked. Function figures come from the
-testbench on the RTL of commit 24ec9de, which also registers the long
-selects that run 20's global-route timing showed, so the present RTL is
-one step ahead of run 20's netlist.
+testbench on the same RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.095 ns placed (1 endpoint), +0.032 ns after the tree; -1.911 ns (224) with global-route parasitics | run 20 |
-| pixel clock, setup at ss_100C_1v60 | 13.47 ns | +5.203 ns placed, +4.654 ns after the tree | run 20 |
-| hold at ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.046 ns (clk), +0.047 ns (pix_clk) after the tree; -0.100 ns (11) with global-route parasitics | run 20 |
-| core clock skew | 0.7 ns | 0.434 ns (ss), 0.170 ns (ff) | run 20 |
-| core clock insertion delay | 3.5 ns | 3.017 to 3.451 ns (ss), 1.161 to 1.331 ns (ff) | run 20 |
-| global-route overflow | 0 | 3,581 after 10 congestion iterations, no layer adjustment | run 20 |
+| core clock, setup at ss_100C_1v60 | 12.12 ns | +0.128 ns placed, +0.052 ns after the tree; -0.704 ns (9 endpoints) with global-route parasitics | run 22 |
+| pixel clock, setup at ss_100C_1v60 | 13.47 ns | +5.205 ns placed, +4.619 ns after the tree | run 22 |
+| hold at ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.053 ns (clk), +0.038 ns (pix_clk) after the tree; -0.059 ns (6) and -0.026 ns (7) with global-route parasitics | run 22 |
+| core clock skew | 0.7 ns | 0.417 ns (ss), 0.168 ns (ff) | run 22 |
+| core clock insertion delay | 3.5 ns | 3.107 to 3.524 ns (ss), 1.187 to 1.355 ns (ff) | run 22 |
+| global-route overflow | 0 | 2,093 after 10 congestion iterations without layer adjustment, 43,517 at 0.45, 0.35, 0.10, 0.10 | run 22 |
+| detailed-route violations | 0 | 178,805 after the first pass | run 20 |
 | static IR drop per rail | 3% | not measured, no routed layout yet | |
 | result latency at 3840x2160 | 8,000 cycles | 7,030 cycles | bench `test=uhd` |
 | result latency scaled, 1920x1080 | 8,000 cycles | 7,271 cycles | bench `test=workload` |
-| planned cells | 37,000 | 48,518 at P = 3 | `make cells`, run 19 |
-| starting utilization | 48% | 48.0% | floorplan, run 20 |
-| outline | 1.6:1 | core 2,439.38 x 1,536.80 um, die 2,459.62 x 1,558.56 um (1.587) | floorplan, run 20 |
-| placed utilization by the plan's rule | | 62.4% placed, 66.3% after the tree | run 20 |
+| planned cells | 37,000 | 48,518 at P = 3 (RTL of commit c0f1bcb) | `make cells`, run 19 |
+| starting utilization | 48% | 48.0% | floorplan, run 22 |
+| outline | 1.6:1 | core 2,458.24 x 1,523.20 um, die 2,478.48 x 1,544.96 um (1.614) | floorplan, run 22 |
+| placed utilization by the plan's rule | | 62.2% placed, 66.2% after the tree | run 22 |
 | line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants` on 24ec9de |
 | bench time | 40 s | 204 s | `signoff --only bench` |
@@ -70,9 +70,10 @@ one step ahead of run 20's netlist.
   with only the units kept, so constants reach the gates inside them.
 - Floorplan, power grid, scan chains, and placement with each unit held in
   its region by script, with the floorplan check.
-- The clock-tree stage, with a hand-built trunk for the core clock; skew and
-  insertion met at both corners on run 20 with placement estimates.
-- Setup and hold after the tree at both corners (run 20, placement
+- The clock-tree stage, with a hand-built trunk for the core clock; skew
+  met at both corners on run 22 with placement estimates (insertion met on
+  run 20, 24 ps over on run 22).
+- Setup and hold after the tree at both corners (runs 20 and 22, placement
   estimates).
 - Global and detailed routing stages that reach the end on a congested
   block, with the SRAM tie pins held out of antenna repair; CI on a clean
@@ -83,19 +84,21 @@ one step ahead of run 20's netlist.
 
 ### Open
 
-- Routing does not close. Run 20's global route overflows by 3,581 without
-  layer adjustment and by 48,006 with the earlier trials' adjustments (met2
-  at 96%), and detailed routing met about 127,000 violations in its first
-  pass. The SRAMs leave vertical tracks only over the strips and the data
+- Routing does not close. Run 22's global route overflows by 2,093 without
+  layer adjustment and by 43,517 with the earlier trials' adjustments (met2
+  at 95%), and detailed routing of run 20 met 178,805 violations in its
+  first pass, mostly met1 and met2 shorts. The SRAMs leave vertical tracks only over the strips and the data
   channels, so the plan's floorplan or the cell area must change
   ([runs/routing_trials.rst](runs/routing_trials.rst), review case W4).
 - The routed GDS, antenna check, the full sign-off run in both modes with
   `--record`, static IR drop and power have not run on the present netlist.
-- With global-route parasitics, setup misses by 1.911 ns on 224 endpoints,
-  mostly long nets from the sequencer to the aligner and the lanes, and
-  hold by 0.100 ns on 11 endpoints (run 20).
-- The placement after repair has 414 nets across the central channel at
-  column 3 against 376, because repair buffers split the crossing nets.
+- With global-route parasitics, setup misses by 0.704 ns on 9 endpoints and
+  hold by 0.059 ns on 6 (run 22); clock insertion at ss_100C_1v60 is 24 ps
+  over 3.5 ns.
+- The present RTL's outline gives a 157.0 um channel, and 383 nets cross it
+  at column 3 against 346 in the global placement (pending list); after
+  repair run 20 had 414 against 376, because repair buffers split the
+  crossing nets.
 - Gate-level simulation of the workload run does not end within its 20
   minutes, because the bench takes about 200 s on the RTL against 40 s,
   with about 300 gated clocks. One gate per unit took it to 58 s for 9.4%
