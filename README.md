@@ -30,7 +30,9 @@ The following table gives the targets against the measured figures. Flow
 figures come from run 22 of [runs/](runs/README.rst), the RTL of commit
 24ec9de through the flow of commit 0c82811 on 4 threads, with placement
 estimates after the tree unless marked. Function figures come from the
-testbench on the same RTL.
+testbench on the same RTL, in the CI run of commit 0c82811 on a clean clone
+with an empty HOME, which passed in 22 minutes. Later commits change
+documents only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,8 +51,8 @@ testbench on the same RTL.
 | outline | 1.6:1 | core 2,458.24 x 1,523.20 um, die 2,478.48 x 1,544.96 um (1.614) | floorplan, run 22 |
 | placed utilization by the plan's rule | | 62.2% placed, 66.2% after the tree | run 22 |
 | line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants` on 24ec9de |
-| bench time | 40 s | 204 s | `signoff --only bench` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | CI run of commit 0c82811 |
+| bench time | 40 s | 279 s under load (about 200 s alone) | CI run of commit 0c82811 |
 | equivalence, final to synthesized netlist | pass | pass on the earlier netlist | run 15, unrouted |
 | netlist against the RTL | pass | pass on the earlier netlist (8 of 46,141 points by 20,000 random cycles) | run 15, unrouted |
 | constraints and taps, early run | pass | sdc, constrained, exceptions and taps passed | CI |
