@@ -271,6 +271,17 @@ The registered selects took the global-route setup miss from 1.911 ns on
 224 endpoints to 0.704 ns on 9. The insertion delay at ss_100C_1v60 is
 24 ps over 3.5 ns.
 
+Lower utilization
+=================
+
+To size the gap, run 22's netlist was placed once more with a starting
+utilization of 0.42 in place of the specification's 0.48 (core 2,514.82 x
+1,564.00 um, channel 197.8 um), global placement only. With the trials'
+adjustments its quick global route gave 21,113 against 28,822 for run 22's
+own global placement. Five percent more core took about a quarter of the
+overflow away, so neither the wider data channels nor a modestly larger
+outline closes routing alone.
+
 Not run
 =======
 
