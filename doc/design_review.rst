@@ -175,8 +175,9 @@ plan and the specification.
        mouth at global placement but left the strips no room for the tree's
        gate copies (run 19, 48,327). With the trials' layer adjustments run
        20 still overflows by 48,006 (met2 at 96%), and the detailed router's
-       first pass met about 127,000 violations, so the layout is not yet
-       routable and the plan's floorplan or the cell area must change.
+       first pass met about 127,000 violations. Test-ready synthesis sized
+       the outline for the scan flops (W11), and run 26's global route
+       ends at 66 units of overflow.
      - floorplan check, channel and region trials in the runs, runs 19 to
        21
    * - W5
@@ -252,3 +253,18 @@ plan and the specification.
        copies its window counts at start and reads ``total``, and ``done``
        comes one cycle later.
      - sign-off ``rtl``, ``bench``, ``coverage``
+   * - W11
+     - The starting utilization counted on a netlist without scan flops
+       sizes the free area for 635,406 um2, but the flow swaps in 98,572 um2
+       of scan flops and the tree and repair add more, so after the tree
+       the cells fill 66% of the free area (run 22). The macros block met1
+       to met4 over two thirds of the core, so every wire runs in that free
+       area, and global routing overflowed by 2,093 without adjustment and
+       by 43,517 with the trials' adjustments.
+     - high
+     - Synthesis maps every flop to its scan twin with its scan pins tied
+       low (test-ready synthesis), so the synthesized area that sizes the
+       outline is 733,978 um2 and the die grows from 3.83 to 4.04 mm2. The
+       same RTL then fills 58% after the tree, and the global-route stage
+       ends at 66 units of overflow (run 26).
+     - floorplan check (starting utilization), runs 22, 25 and 26

@@ -16,13 +16,15 @@ west edge and the message link on the east edge.
 The floorplan is built by ``flow/floorplan.tcl`` from the synthesized netlist.
 Every size below is computed by that script from the measured cell area and
 from the kit views, so the figures follow the netlist. The figures quoted are
-those of the netlist of commit 24ec9de at P = 3 (run 22).
+those of the RTL of commit 24ec9de at P = 3, synthesized test-ready (run 26).
 
 Outline
 =======
 
 The starting utilization is the synthesized standard-cell area divided by the
-core area less the macros with their 10 um keep-out rings. A macro flush with a
+core area less the macros with their 10 um keep-out rings. Synthesis maps
+every flop to its scan twin (test-ready synthesis), so that area holds the
+flops that the block is built from. A macro flush with a
 core edge loses the outer side of its ring, so each turned macro (416.54 um wide
 and 683.1 um tall) takes 436.54 x 693.1 um of the core.
 
@@ -43,21 +45,24 @@ The following table gives the outline of the present netlist.
 ==============================  ====================
 Quantity                        Value
 ==============================  ====================
-Synthesized cell area           635,406 um2
-Core area                       3,744,391 um2
+Synthesized cell area           733,978 um2
+Core area                       3,949,963 um2
 SRAMs with keep-out rings       2,420,527 um2
 Starting utilization            0.480
-Core                            2,458.24 x 1,523.20 um
-Die                             2,478.48 x 1,544.96 um
-Aspect ratio                    1.614
-Central channel height          157.00 um
+Core                            2,503.78 x 1,577.60 um
+Die                             2,524.02 x 1,599.36 um
+Die area                        4,036,899 um2
+Aspect ratio                    1.587
+Central channel height          211.40 um
 ==============================  ====================
 
-The cell area is 44% above the 0.44 mm2 of the plan, so the core is 1.12 times
-the planned 3.35 mm2 and the central channel is 157.0 um high instead of 80
-um. The strap fit moves the core height by a few rows either way, so the
-channel height steps with the netlist: the netlist of commit c0f1bcb got a
-core 1,536.80 um high and a channel of 170.6 um.
+The cell area is 67% above the 0.44 mm2 of the plan, of which the scan
+flops are 98,572 um2, so the core is 1.18 times the planned 3.35 mm2 and the
+central channel is 211.4 um high instead of 80 um. The strap fit moves the
+core height by a few rows either way, so the channel height steps with the
+netlist. Before synthesis was made test-ready, the same RTL gave 635,406 um2
+without scan flops, a core of 2,458.24 x 1,523.20 um and a channel of 157.0
+um (run 22), and the block filled 66% of the free area after the tree.
 
 SRAM placement
 ==============
@@ -81,14 +86,14 @@ The following table gives the macro placement of the present netlist.
 =====  ======  ===  =======  =========  =========  =========  ==========
 Bank   Column  Row  Orient   Data side  x (um)     y (um)     Clearance
 =====  ======  ===  =======  =========  =========  =========  ==========
-P0     0       top  R90      east       163.180    850.980    2.18 um
-B1     1       top  MXR90    west       676.080    850.980    2.18 um
-B2     2       top  R90      east       1,112.620  850.980    2.18 um
-B3     3       top  MXR90    west       1,669.680  850.980    2.18 um
-P1     0       bot  MYR90    east       163.180    10.880     2.18 um
-B0     1       bot  R270     west       676.080    10.880     2.18 um
-B5     2       bot  MYR90    east       1,112.620  10.880     2.18 um
-B4     3       bot  R270     west       1,669.680  10.880     2.18 um
+P0     0       top  R90      east       169.160    905.380    3.56 um
+B1     1       top  MXR90    west       683.440    905.380    2.18 um
+B2     2       top  R90      east       1,116.300  905.380    2.18 um
+B3     3       top  MXR90    west       1,684.860  905.380    2.64 um
+P1     0       bot  MYR90    east       169.160    10.880     3.56 um
+B0     1       bot  R270     west       683.440    10.880     2.18 um
+B5     2       bot  MYR90    east       1,116.300  10.880     2.18 um
+B4     3       bot  R270     west       1,684.860  10.880     2.64 um
 =====  ======  ===  =======  =========  =========  =========  ==========
 
 Columns 1 and 2 are one keep-out ring apart, so the rings of B1 and B2 meet
@@ -115,21 +120,19 @@ less every fourth track):
 G1 and G3 take the wider of W_data and the width that 1.33 times their own
 cell area needs at the strips' utilization, because the lanes' wiring
 overflowed G3 when it was sized for its cells alone. The west and east
-strips share the rest so that both reach one utilization. Every flop is counted at its scan twin's area
-when the widths are shared, because the flop-heavy front ends grow most at the
-scan swap. The utilizations below are by the synthesized area, as the rule of
-section 1 counts.
+strips share the rest so that both reach one utilization. The utilizations
+below are by the synthesized area, as the rule of section 1 counts.
 
 The following table gives the regions of the present netlist.
 
 =======  ==============================================  ======  =========  ===========
 Region   Units                                           Width   Cells      Utilization
 =======  ==============================================  ======  =========  ===========
-West     both front ends, bridge reset synchronisers     143.06  153,132    0.551
-G1       bank ports P0, P1, B0, B1                       76.36   11,336     0.097
-Channel  lanes 0 and 1                                   873.08  39,104     0.327
-G3       lanes 2 to 4, bank ports B2 to B5               120.52  69,124     0.377
-East     selector, aligner, statistics, message unit,    372.14  362,710    0.579
+West     both front ends, bridge reset synchronisers     149.04  183,851    0.577
+G1       bank ports P0, P1, B0, B1                       77.74   13,253     0.108
+Channel  lanes 0 and 1                                   873.08  43,916     0.263
+G3       lanes 2 to 4, bank ports B2 to B5               132.02  78,259     0.376
+East     selector, aligner, statistics, message unit,    402.50  414,699    0.577
          sequencer, core reset synchroniser
 =======  ==============================================  ======  =========  ===========
 
@@ -137,8 +140,8 @@ Widths are in um and cell areas in um2. The channel width is its length over
 B1 and B2. Lane 0 sits in the channel rather than in G1, and the sequencer
 in the east strip rather than the channel, because global routing showed
 both to be better (section 10). The strips are planned above the starting
-utilization, and at global placement of run 20 they reached 0.701 and 0.695
-against a block average of 0.580, which the floorplan check holds to 1.3 times. An
+utilization, and at global placement of run 26 they reached 0.605 and 0.602
+against a block average of 0.505, which the floorplan check holds to 1.3 times. An
 empty east end of the channel cleared its mouth at global placement, but it
 left the strips too little room for the clock stage's gate copies, so it
 stays with the east strip.
@@ -155,16 +158,16 @@ to these nets and the rest is left to the cells placed in the channel.
 
    capacity = 0.5 x h x (1 / 0.34 + 1 / 0.68) = 2.206 nets per um of height
 
-The planned 120 nets need 54.4 um. The present channel of 157.0 um holds 346.
+The planned 120 nets need 54.4 um. The present channel of 211.4 um holds 466.
 Counted on the netlist by region, 333 nets cross the busiest boundary, between
 G1 and the channel. These are the program word, the bank words of B0 and B1,
 the bank controls, the configuration of the front ends and the front ends'
 write buses. The floorplan check counts the nets that cross each column's
-centre line in the placed design. The global placement of run 22 gives 266,
-333, 336 and 383 at columns 0 to 3, above the 346 at column 3, so the item
-stands open in the pending list (run 20, with a 170.6 um channel, gave 355
-against 376). The quick global route of that placement
-is in section 10.
+centre line in the placed design. The global placement of run 26 gives 382,
+326, 362 and 454 at columns 0 to 3, within the 466 that the channel holds.
+Run 22, on the outline without scan flops, gave 383 at column 3 against a
+capacity of 346. The quick global routes of the earlier placements are in
+section 10.
 
 Power grid
 ==========
@@ -233,11 +236,13 @@ the south half. The two halves mirror each other about the clock and test pins.
 Scan
 ====
 
-``flow/scan.tcl`` swaps every flip-flop for the scan flip-flop of the same
-drive (``dfxtp`` to ``sdfxtp``, ``dfrtp`` to ``sdfrtp``, ``dfstp`` to
-``sdfstp``) before global placement and keeps its name. SCE and SCD stay open
-during global placement, because timing-driven placement rebuilds the
-Steiner tree of the 15,200-pin ``scan_en`` net at every repair step and stalls.
+Synthesis maps every flip-flop to the scan flip-flop of the same drive
+(``sdfxtp``, ``sedfxtp``, ``sdfrtp``, ``sdfstp``) under its own name, with SCD
+and SCE tied low (``flow/scan_flops.v``, applied by ``flow/scan_flops.tcl``).
+``flow/scan.tcl`` opens both pins before global placement and removes the tie
+cells left without loads. They stay open during global placement, because
+timing-driven placement rebuilds the Steiner tree of the 15,700-pin
+``scan_en`` net at every repair step and stalls.
 After global placement every flop's clock is traced back through clock gates
 and buffers to its port, and each domain's flops are ordered along a Hilbert
 curve over the die. The core flops are cut into seven equal runs of the curve.
@@ -259,12 +264,11 @@ The following table gives the chains of the present netlist.
 =======  ========  ======  ======
 Chain    Clock     Flops   Pins
 =======  ========  ======  ======
-0 to 6   clk       1,955   east
-         or 1,956
+0 to 6   clk       2,030   east
 7        pix_clk   1,510   west
 =======  ========  ======  ======
 
-The seven core chains differ by one flop. OpenROAD's own ``scan_replace`` is
+The seven core chains are of equal length. OpenROAD's own ``scan_replace`` is
 not used, because it turns ``dfrtp`` into ``sdfrbp``.
 
 Placement
@@ -406,7 +410,11 @@ lists what is left. With the adjustments of the earlier placement trials
 area took the restructured netlist's overflow from 7,168 to 3,581 (runs 21
 and 20). Run 20's overflow lies over the SRAMs beside G3 and in G3, where
 lane 3 sits between the channel's through traffic and its banks to the
-north and south.
+north and south. The outline of test-ready synthesis gives the cells 18%
+more free area and the channel 54 um more height: with the same RTL, the
+stage ended at 66 units of overflow (run 26) against 2,093 (run 22), and a
+quick global route at the trials' adjustments of the same netlist went from
+43,517 to 21,089 (run 25).
 
 Antenna repair at this stage inserts jumpers only, since its diodes moved
 cells and the incremental route after them ran for over 45 minutes. The
@@ -452,13 +460,13 @@ check. ``make check-floorplan`` runs it on the global placement and
 edge, and fails unless the check fails on both.
 
 The following table gives the check's results on the placements of runs 20
-and 22.
+and 26.
 
 ==============================  ========  =============================================
 Database                        Verdict   Failing items
 ==============================  ========  =============================================
-Global placement                pass      none (central channel nets open, 383
-                                          against 346, run 22)
+Global placement                pass      none (454 nets across column 3 against
+                                          466, run 26)
 Placement after repair          fail      central channel nets, 414 across column 3
                                           against 376, since repair buffers split
                                           the crossing nets (run 20)

@@ -40,7 +40,6 @@ proc snap {value step} {
 
 set cell_area 0.0
 set region_area [dict create west 0.0 g1 0.0 channel 0.0 g3 0.0 east 0.0]
-set region_scan_area $region_area
 set srams {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -51,15 +50,6 @@ foreach inst [$block getInsts] {
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
 
-    # Region widths are shared with every flop at its scan twin's area,
-    # because the flop-heavy front ends grow more than the rest at the swap
-    set scan_area $area
-    if {[regexp {^(.*__)(e?df\w+)$} [$master getName] -> prefix flop]} {
-        set scan_master [$db findMaster ${prefix}s$flop]
-        if {$scan_master ne "NULL"} {
-            set scan_area [expr {[microns [$scan_master getWidth]] * [microns [$scan_master getHeight]]}]
-        }
-    }
     set owner east
     set name [string map {\\ {}} [$inst getName]]
     dict for {region patterns} $region_units {
@@ -70,7 +60,6 @@ foreach inst [$block getInsts] {
         }
     }
     dict set region_area $owner [expr {[dict get $region_area $owner] + $area}]
-    dict set region_scan_area $owner [expr {[dict get $region_scan_area $owner] + $scan_area}]
 }
 if {[llength $srams] != [dict size $bank_patterns]} {
     error "found [llength $srams] SRAMs, expected [dict size $bank_patterns]"
@@ -262,18 +251,18 @@ set side_w    [expr {$core_w - 4 * $keepout_w}]
 set side_area 0.0
 set side_free [expr {$side_w * $core_h}]
 foreach region {west g1 g3 east} {
-    set side_area [expr {$side_area + [dict get $region_scan_area $region]}]
+    set side_area [expr {$side_area + [dict get $region_area $region]}]
     set side_free [expr {$side_free + $share($region)}]
 }
 set side_utilization [expr {$side_area / $side_free}]
 foreach region {g1 g3} {
-    set region_w($region) [snap [expr {([dict get $region_scan_area $region] * $data_region_allowance / $side_utilization - $share($region)) / $core_h}] $site_w]
+    set region_w($region) [snap [expr {([dict get $region_area $region] * $data_region_allowance / $side_utilization - $share($region)) / $core_h}] $site_w]
     set region_w($region) [expr {max($region_w($region), $data_channel_w)}]
 }
 set strip_w    [expr {$side_w - $region_w(g1) - $region_w(g3)}]
-set strip_area [expr {[dict get $region_scan_area west] + [dict get $region_scan_area east]}]
+set strip_area [expr {[dict get $region_area west] + [dict get $region_area east]}]
 set strip_utilization [expr {$strip_area / ($strip_w * $core_h + $share(west) + $share(east))}]
-set region_w(west) [snap [expr {([dict get $region_scan_area west] / $strip_utilization - $share(west)) / $core_h}] $site_w]
+set region_w(west) [snap [expr {([dict get $region_area west] / $strip_utilization - $share(west)) / $core_h}] $site_w]
 set region_w(east) [expr {$strip_w - $region_w(west)}]
 
 set column_x(0) [expr {$core_x0 + $region_w(west) + $macro_halo}]

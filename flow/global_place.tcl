@@ -1,6 +1,6 @@
 # ============================================================================
 # global_place.tcl
-# Taps, scan swap, global placement and chain stitching
+# Taps, scan pins, global placement and chain stitching
 # ============================================================================
 
 set flow_dir [file dirname [file normalize [info script]]]
@@ -26,7 +26,7 @@ set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*not found} $sdc_messages
 # Scan flops and taps
 # ----------------------------------------------------------------------------
 
-scan_replace_flops
+scan_open_flops
 
 foreach {barred replacement} $spacing_swaps {
     set master [[ord::get_db] findMaster $replacement]

@@ -1,45 +1,59 @@
 # ============================================================================
 # scan.tcl
-# Scan flop swap and chain stitching by location
+# Scan pins and chain stitching by location
 # ============================================================================
 
-# OpenROAD's scan_replace turns dfrtp into sdfrbp and its chain builder
-# mixes clocks, so flops are swapped and chains stitched here in odb.
+# OpenROAD's chain builder mixes clocks, so chains are stitched here in odb.
 
 # ----------------------------------------------------------------------------
-# Flop swap
+# Scan pins
 # ----------------------------------------------------------------------------
 
-# Every flop takes the scan twin of its own drive strength and keeps its name
-# and connections. SCD and SCE stay open until stitching, because timing-driven
-# placement rebuilds the Steiner tree of a 15,000-pin scan_en net at every
-# repair step and stalls.
-proc scan_replace_flops {} {
+# Synthesis maps every flop to its scan twin with SCD and SCE tied low. Both
+# stay open from here until stitching, because timing-driven placement
+# rebuilds the Steiner tree of a 15,000-pin scan_en net at every repair step
+# and stalls. Tie cells left without loads go too.
+proc scan_open_flops {} {
     set block [ord::get_db_block]
-    set db [ord::get_db]
     set count 0
     foreach inst [$block getInsts] {
         set master_name [[$inst getMaster] getName]
-        if {![regexp {^(.*__)(e?df\w+)$} $master_name -> prefix flop]} {
+        if {[regexp {__e?df\w+$} $master_name]} {
+            error "$master_name on [$inst getName] is not a scan flop"
+        }
+        set scan_data [$inst findITerm SCD]
+        if {$scan_data eq "NULL"} {
             continue
         }
-        set scan_master [$db findMaster ${prefix}s$flop]
-        if {$scan_master eq "NULL"} {
-            error "$master_name on [$inst getName] has no scan twin"
-        }
-        set name [$inst getName]
-        set scan [odb::dbInst_create $block $scan_master ${name}_scan]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                [$scan findITerm [[$iterm getMTerm] getName]] connect $net
-            }
-        }
-        odb::dbInst_destroy $inst
-        $scan rename $name
+        $scan_data disconnect
+        [$inst findITerm SCE] disconnect
         incr count
     }
-    puts "scan: $count flops swapped"
+
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::tie_master} {
+            continue
+        }
+        set nets {}
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            lappend nets $net
+            incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+        if {$loads == 0} {
+            odb::dbInst_destroy $inst
+            foreach net $nets {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+        }
+    }
+    puts "scan: $count flops opened, $removed tie cells removed"
 }
 
 # ----------------------------------------------------------------------------
