@@ -46,6 +46,20 @@ global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congesti
     -congestion_iterations $grt_congestion_iterations -verbose
 
 # ----------------------------------------------------------------------------
+# Timing repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+# Routed estimates lost 0.45 to 0.75 ns of setup and up to 0.22 ns of hold
+# against the tree stage's placement estimates (runs 20 and 22), so both are
+# repaired again here and the moved cells routed again
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement -max_displacement {600 600}
+global_route -end_incremental -allow_congestion
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 

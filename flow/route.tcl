@@ -9,8 +9,9 @@ source $flow_dir/settings.tcl
 read_db $results_dir/5_1_grt.odb
 
 # Detailed routing depends on the thread count, so it is fixed here rather
-# than taken from the command line
-set_thread_count 8
+# than taken from the command line. A trial beside another run may set its
+# own, and its record names it.
+set_thread_count [setting_from_env ROUTE_THREADS 8]
 
 # ----------------------------------------------------------------------------
 # Detailed route
