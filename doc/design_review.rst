@@ -255,7 +255,7 @@ plan and the specification.
      - sign-off ``rtl``, ``bench``, ``coverage``
    * - W11
      - The starting utilization counted on a netlist without scan flops
-       sizes the free area for 635,406 um2, but the flow swaps in 98,572 um2
+       sizes the free area for 635,406 um2, but the flow swaps in 98,486 um2
        of scan flops and the tree and repair add more, so after the tree
        the cells fill 66% of the free area (run 22). The macros block met1
        to met4 over two thirds of the core, so every wire runs in that free

@@ -57,7 +57,7 @@ Central channel height          211.40 um
 ==============================  ====================
 
 The cell area is 67% above the 0.44 mm2 of the plan, of which the scan
-flops are 98,572 um2, so the core is 1.18 times the planned 3.35 mm2 and the
+flops are 98,486 um2, so the core is 1.18 times the planned 3.35 mm2 and the
 central channel is 211.4 um high instead of 80 um. The strap fit moves the
 core height by a few rows either way, so the channel height steps with the
 netlist. Before synthesis was made test-ready, the same RTL gave 635,406 um2

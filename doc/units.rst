@@ -45,13 +45,13 @@ The top module builds three resets. Every one is asserted asynchronously and
 released by a ``reset_sync`` in the named domain. With ``test_mode`` high each
 follows its input directly.
 
-=====================  =========  ======================================
-Reset                  Domain     Asserted by
-=====================  =========  ======================================
-``core_rst_n``         ``clk``    ``rst_n``
-``bridge_core_rst_n``  ``clk``    ``rst_n`` or ``pix_rst_n``
-``bridge_pixel_rst_n`` pixel      ``rst_n`` or ``pix_rst_n``
-=====================  =========  ======================================
+======================  =========  ======================================
+Reset                   Domain     Asserted by
+======================  =========  ======================================
+``core_rst_n``          ``clk``    ``rst_n``
+``bridge_core_rst_n``   ``clk``    ``rst_n`` or ``pix_rst_n``
+``bridge_pixel_rst_n``  pixel      ``rst_n`` or ``pix_rst_n``
+======================  =========  ======================================
 
 The front ends use ``bridge_pixel_rst_n`` on their pixel side and
 ``bridge_core_rst_n`` on their core side. Everything else in the core domain
@@ -167,7 +167,8 @@ Signal                      Width  Dir  Meaning
 ``result_sad``              19     in   with the offer
 ``result_map_count``        7      in   with the offer: ``NW0``
 ``map_valid``               1      in   a map entry to store (taken results only)
-``map_index``, ``map_value``       in
+``map_index``               7      in   with ``map_valid``
+``map_value``               8      in   with ``map_valid``
 ``result_complete``         1      in   pulse, the score is ready; sending starts
 ``result_score``            8      in   with complete
 ``result_means``            24     in   with complete, ``{m2, m1, m0}``

@@ -50,23 +50,23 @@ iterations, layer adjustments of 0.2, 0.2, 0.1 and 0.1 on met1 to met4, and
 no repair. The following table gives the overflow per layer and in all.
 ``scripts/congestion_by_area.py`` sums the report's gcells by area.
 
-=======  ===============  =========  =====  ==========  ======  ======  =====  =====  ======
-Variant  Lanes 0 and 1    Sequencer  G1     Channel     met1    met2    met3   met4   Total
+=======  ===============  =========  =====  ==========  ======  ======  ======  =====  ======
+Variant  Lanes 0 and 1    Sequencer  G1     Channel     met1    met2    met3    met4   Total
                                      (um)   ends
-=======  ===============  =========  =====  ==========  ======  ======  =====  =====  ======
-R        G1, channel      channel    43.7   west, east  32,642  38,034  4,880  4,770  80,326
-A        G1, channel      channel    77.3   west, east  31,711  29,028  7,368  4,712  72,819
-B        channel          channel    77.7   west, east  31,906  22,307  7,642  3,843  65,698
-C        channel          channel    76.4   west, G3    38,162  31,999  11,391 5,886  87,438
-D        channel          east       76.8   west, east  19,531  14,520  3,945  1,670  39,666
-E        G1, channel      east       76.4   west, east  20,439  19,500  4,051  1,803  45,793
-F        channel          east       76.4   west, G3    20,739  10,492  2,540  823    34,594
-G        0 to 2 channel   east       76.4   west, G3    25,406  7,051   3,409  645    36,511
-H        0 to 2 channel   east       76.8   west, east  22,330  11,912  3,762  1,560  39,564
-Dn       channel          east       76.8   west, east  16,840  13,254  3,005  1,684  34,783
-Gn       0 to 2 channel   east       76.4   west, G3    15,711  13,653  2,198  1,362  32,924
-I        channel          east       77.3   west, east  11,693  3,665   1,512  439    17,309
-=======  ===============  =========  =====  ==========  ======  ======  =====  =====  ======
+=======  ===============  =========  =====  ==========  ======  ======  ======  =====  ======
+R        G1, channel      channel    43.7   west, east  32,642  38,034  4,880   4,770  80,326
+A        G1, channel      channel    77.3   west, east  31,711  29,028  7,368   4,712  72,819
+B        channel          channel    77.7   west, east  31,906  22,307  7,642   3,843  65,698
+C        channel          channel    76.4   west, G3    38,162  31,999  11,391  5,886  87,438
+D        channel          east       76.8   west, east  19,531  14,520  3,945   1,670  39,666
+E        G1, channel      east       76.4   west, east  20,439  19,500  4,051   1,803  45,793
+F        channel          east       76.4   west, G3    20,739  10,492  2,540   823    34,594
+G        0 to 2 channel   east       76.4   west, G3    25,406  7,051   3,409   645    36,511
+H        0 to 2 channel   east       76.8   west, east  22,330  11,912  3,762   1,560  39,564
+Dn       channel          east       76.8   west, east  16,840  13,254  3,005   1,684  34,783
+Gn       0 to 2 channel   east       76.4   west, G3    15,711  13,653  2,198   1,362  32,924
+I        channel          east       77.3   west, east  11,693  3,665   1,512   439    17,309
+=======  ===============  =========  =====  ==========  ======  ======  ======  =====  ======
 
 Variants R to H were spread from a first placement with the narrow regions
 blocked, Dn, Gn and I from one without blockages. Variant I is Dn with G3

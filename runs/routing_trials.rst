@@ -78,16 +78,16 @@ strip utilizations are planned, by synthesized area.
 
 The following table gives the variants.
 
-=========  ==================================================  ======  ============
-Variant    Change                                              Total   Strips
-=========  ==================================================  ======  ============
-base       committed regions (commit 58e1867)                  3,892   0.521, 0.550
-v27        lane 3 in the channel, beside lane 1                4,583   0.510, 0.535
-v31        channel's east end empty                            3,388   0.553, 0.583
-v30        east end empty, G1 and G3 for 1.15 times their area 1,786   0.566, 0.599
-v28        G1 and G3 for 1.33 times their area                 2,415   0.551, 0.579
-v29        east end empty, G1 and G3 for 1.33 times            395     0.587, 0.616
-=========  ==================================================  ======  ============
+=========  =====================================================  ======  ============
+Variant    Change                                                 Total   Strips
+=========  =====================================================  ======  ============
+base       committed regions (commit 58e1867)                     3,892   0.521, 0.550
+v27        lane 3 in the channel, beside lane 1                   4,583   0.510, 0.535
+v31        channel's east end empty                               3,388   0.553, 0.583
+v30        east end empty, G1 and G3 for 1.15 times their area    1,786   0.566, 0.599
+v28        G1 and G3 for 1.33 times their area                    2,415   0.551, 0.579
+v29        east end empty, G1 and G3 for 1.33 times               395     0.587, 0.616
+=========  =====================================================  ======  ============
 
 In the base placement the overflow lay over B2, B3 and G3 around the
 central channel's crossing, where lane 3 sits between the channel's
@@ -281,6 +281,61 @@ adjustments its quick global route gave 21,113 against 28,822 for run 22's
 own global placement. Five percent more core took about a quarter of the
 overflow away, so neither the wider data channels nor a modestly larger
 outline closes routing alone.
+
+Test-ready synthesis
+====================
+
+Runs 23 to 27 take the RTL of commit 24ec9de (unchanged since run 22).
+
+Run 23 took run 22's global route through detailed routing on 7 threads,
+bounded to end at iteration 1 so that the old outline would reach a full
+sign-off run. Its first pass ended at 180,527 violations, as run 20's did,
+and it was stopped in its second pass to free the threads for run 27.
+Run 24, the same database bounded at 8 iterations on 4 threads as a probe
+of convergence, was stopped in its first pass.
+
+The starting utilization counts the synthesized cell area, and the flow
+had swapped the scan flops in after synthesis, so the rule sized the free
+area for 635,406 um2 while placement started from 733,891 um2, 15.5% more.
+Synthesis now maps every flop to its scan twin (test-ready synthesis, the
+usual practice of a scan flow), so the synthesized area holds the cells the
+block is built from. At 0.48 of that area the core is 2,503.78 x 1,577.60 um
+and the channel 211.4 um, about the size of the trial at 0.42 above. Run 25
+took run 22's netlist through a copy of the floorplan script sized for the
+scan area, and run 26 took the RTL through the new synthesis and the full
+flow to detailed routing, both on 4 threads up to the global route. Run 26's
+global-route stage also repairs timing on the routed estimate.
+
+The following table compares them with run 22.
+
+====================================  ======================  ======================  ======================
+Figure                                Run 22                  Run 25                  Run 26
+====================================  ======================  ======================  ======================
+Synthesized area, outline rule        635,406 um2             733,891 um2 (counted)   733,977.7 um2
+Core                                  2,458.24 x 1,523.20     2,503.32 x 1,577.60     2,503.78 x 1,577.60
+Central channel                       157.0 um                211.4 um                211.4 um
+clk setup after the tree              +0.052 ns               +0.099 ns               -0.008 ns, 1
+Hold after the tree, clk (ff)         +0.038 ns               +0.041 ns               +0.049 ns
+clk insertion, skew, ss_100C_1v60     3.107 to 3.524, 0.417   3.111 to 3.647, 0.536   3.185 to 3.523, 0.338
+Cell area after the tree              876,264 (66.2%)         -                       890,206 (58.2%)
+Overflow, no adjustment               2,093                   131                     66
+Overflow, 0.45, 0.35, 0.10, 0.10      43,517                  21,089                  -
+Overflow, 0.5, 0.3, 0, 0              30,360 (run 20)         -                       12,080
+clk setup at global route             -0.704 ns, 9            -0.349 ns, 22           -0.037 ns, 2
+Hold at global route, clk (ff)        -0.059 ns, 6            -0.055 ns, 14           +0.037 ns
+Detailed route, first pass            180,527 (run 23)        -                       94,888
+====================================  ======================  ======================  ======================
+
+Run 25's figures are from the flow of commit 0c82811 with the copied
+floorplan script, so its global-route stage had no timing repair. The
+utilization in brackets is by the plan's rule, on the free area of each
+outline.
+
+The larger free area halved the detailed router's first-pass violations.
+The shorts of run 26's first pass are still on met1 (40,648) and met2
+(22,982), which carry 1.42 m and 1.94 m of its 4.28 m of wire, while met3
+and met4 carry 0.62 m and 0.31 m. Without adjustment the global router
+uses met3 and met4 at 24% and 26% of their tracks.
 
 Not run
 =======
