@@ -29,11 +29,16 @@ set_placement_padding -masters $spacing_masters -left 1 -right 1
 # the signal range. Pins below the range are reached by via stacks.
 set_routing_layers -signal met1-$max_routing_layer -clock [join $clock_trunk_layers -]
 
-# No capacity is held back. The macros leave every east-west net one
-# channel, and with the adjustments of the placement trials (0.45, 0.35,
-# 0.10 and 0.10 on met1 to met4) the router sent 36,000 units of overflow
-# over the SRAMs, where the detailed router has no track at all.
-set_global_routing_layer_adjustment met1-met4 0.0
+# Half of met1 and a third of met2 are held back for pin access, and none
+# of met3 and met4. Without adjustment the guides put 3.4 m of the 4.3 m of
+# wire on met1 and met2 and the detailed router's first two passes ended at
+# 94,888 and 60,673 violations (run 26); with these it was 66,710 and 30,766
+# (run 28), with met3 and met4 carrying 1.5 m. The trials' 0.10 on met3 and
+# met4 sent 36,000 units of overflow over the SRAMs, where the detailed
+# router has no track at all.
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3-met4 0.0
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -6,7 +6,11 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
-read_db $results_dir/5_1_grt.odb
+# A bounded trial may resume from the database saved after detailed routing
+# and leave the antenna round out, whose reroute costs as much again
+set route_resume        [setting_from_env ROUTE_RESUME 0]
+set route_antenna_round [setting_from_env ROUTE_ANTENNA_ROUND 1]
+read_db $results_dir/[expr {$route_resume ? "5_2_route" : "5_1_grt"}].odb
 
 # Detailed routing depends on the thread count, so it is fixed here rather
 # than taken from the command line. A trial beside another run may set its
@@ -26,8 +30,10 @@ set route_options [list \
     -drc_report_iter_step 2 \
     -droute_end_iter $route_end_iteration \
     -verbose 1]
-detailed_route {*}$route_options
-write_db $results_dir/5_2_route.odb
+if {!$route_resume} {
+    detailed_route {*}$route_options
+    write_db $results_dir/5_2_route.odb
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -36,7 +42,7 @@ write_db $results_dir/5_2_route.odb
 # A violation left after routing gets one round of diodes and a reroute.
 # The SRAMs' port-1 tie pins stay out of the repair, as at global routing,
 # because their diodes would land over the macros.
-if {[check_antennas -report_file $reports_dir/route_antennas.rpt] > 0} {
+if {[check_antennas -report_file $reports_dir/route_antennas.rpt] > 0 && $route_antenna_round} {
     set block [ord::get_db_block]
     set tie_pins {}
     foreach inst [$block getInsts] {
