@@ -226,7 +226,9 @@ plan and the specification.
        along the central channel), six cells from the pin to the far end.
        Skew is met at both corners, and insertion at ss_100C_1v60 is 3.68
        ns on run 16's placement (3.28 ns on run 15's), against 4.05 ns
-       with the H-tree; the routed tree is not yet measured.
+       with the H-tree. On run 28's routed layout, with extracted
+       parasitics, insertion is 3.896 ns and skew 0.623 ns at the slow
+       corner, so insertion is still open.
      - clock-tree report, ``make clock-report``
    * - W9
      - After stitching, ``scan_out`` shows the last flop of each chain, which

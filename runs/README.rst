@@ -50,8 +50,26 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
 21    run 20 with G3 for its own area  (work)   global route  +0.043  0.000   +0.042    7,168   -          882,719 (66.5%)
 22    long selects registered in the   0c82811  global route  +0.052  0.000   +0.038    2,093   -          876,264 (66.2%)
       lanes
+23    run 22's global route, detailed  0c82811  detail route  -       -       -         2,093   180,527    876,264 (66.2%)
+      route bounded at 2 passes
+24    run 22, bounded at 8 passes      0c82811  detail route  -       -       -         2,093   -          876,264 (66.2%)
+25    run 22's netlist, outline sized  (work)   global route  -0.349  -4.8    -0.055    131     -          -
+      for the scan flops
+26    test-ready synthesis, repair at  6020e4a  detail route  -0.037  -0.04   +0.037    66      60,673     890,206 (58.2%)
+      global route
+27    run 26 bounded at 4 passes       6020e4a  detail route  -       -       -         66      56,668     890,206 (58.2%)
+28    met1 and met2 held back, full    610656b  sign-off      -0.575  -11.9   +0.038    12,164  30,766     890,491 (58.2%)
+      sign-off
 ====  ===============================  =======  ============  ======  ======  ========  ======  =========  ===========================
 
+Runs 23 to 27 are recorded in "Layer adjustments and region widths" and
+run 28 in "First full sign-off run". For runs 23 to 28 the DRC column gives
+the detailed router's violations after its last finished pass (run 24 was
+stopped in its first); run 28's GDS gave 15,333 markers in 15 rules in sign-off's DRC.
+Runs 23, 24, 26 and 27 were stopped in their route stage to free the
+threads. Run 26's slack and hold are with global-route parasitics, and run
+28's are sign-off's, with extracted parasitics. Run 25's slack and hold are
+with global-route parasitics, without repair at that stage.
 Runs 17 to 22 and the region trials at global placement are recorded in
 "Layer adjustments and region widths". Run 17 is run 16's clock-tree
 database taken through the routing stages of commit ea82b2e, and its slack

@@ -337,10 +337,21 @@ The shorts of run 26's first pass are still on met1 (40,648) and met2
 and met4 carry 0.62 m and 0.31 m. Without adjustment the global router
 uses met3 and met4 at 24% and 26% of their tracks.
 
+Run 26's second pass ended at 60,673. Run 27, the same global route
+bounded at four passes on 7 threads, gave the same first two passes and
+56,668 after the third, when it was stopped. Run 28 routed the same
+clock-tree database globally with 0.5 of met1 and 0.3 of met2 held back:
+the global route overflowed by 12,164, 10,226 of it over the SRAMs, but
+the detailed router's first two passes ended at 66,710 and 30,766, with
+met3 and met4 carrying 1.50 m of the 4.32 m of wire. The flow takes these
+adjustments (commit 610656b), and run 28 went on to the full sign-off run
+("First full sign-off run").
+
 Not run
 =======
 
-The variants were judged at global placement only, without repair or
-tree. v30's placement and timing were not tried. Runs 19 and 22 were not
-routed further. No detailed route has finished, so no routed GDS, antenna check,
-extraction or full sign-off run exists for these runs.
+The region variants were judged at global placement only, without repair
+or tree. v30's placement and timing were not tried. Runs 19 and 22 were
+not routed further. No detailed route has run to its end: runs 23, 24, 26
+and 27 were stopped, and run 28 was bounded at two passes. The adjustments
+of run 28 were tried once, on one database, and no other split was tried.

@@ -9,106 +9,117 @@ monitoring processor on a 32-bit message link. It is one flat block in
 sky130hd with eight 512x32 SRAMs, a core clock of 82.5 MHz and a pixel clock
 of 74.25 MHz.
 
-![Placed layout, cells coloured by unit](doc/images/placed.png)
+![Routed layout of run 28](doc/images/layout.png)
 
-Placed layout of run 20: front ends dark blue, bank ports orange, lanes 0 to
-4 red, amber, olive, blue and black, statistics purple, selector and aligner
-brown, sequencer green, message unit pink, other cells cyan.
+Routed layout of run 28 (met1 to met4): the eight SRAMs in two rows, the
+front ends in the west strip, bank ports and lanes in the data channels and
+the central channel, and the statistics, selector, aligner, message unit and
+sequencer in the east strip.
 
 ## Status
 
-The design is **not signed off**. With the statistics unit restructured for
-the slow corner, the long selects registered in the lanes and G1 and G3
-widened, the block meets setup and hold after the tree, and skew at both
-corners (run 22). Global routing without layer adjustment ends at 2,093
-units of overflow, but at 43,517 with the adjustments of the earlier
-trials, and the detailed router's first pass on run 20 met 178,805
-violations, so the layout is not yet routable. The routed GDS, the full
-sign-off run and the RTL freeze are open.
+The design is **not signed off**. The RTL is frozen: the RTL of commit
+24ec9de, synthesized test-ready (every flop as its scan twin), gives
+733,977.7 um2 of standard cells, and the starting-utilization rule then
+gives a die of 2,524.02 x 1,599.36 um (4,036,899 um2) around a core of
+2,503.78 x 1,577.60 um. Run 28 took it through every stage to GDS and a full
+sign-off run in modes `func` and `shift`, recorded in `runs/signoff.csv`,
+with detailed routing bounded at two passes. Routing does not close: the
+router stopped at 30,766 violations, so routing, DRC, LVS and antennas fail,
+and setup misses by 0.575 ns on the routed detours. Every miss stands in
+`signoff/pending`. The SRAM has typical-only timing views and no power
+model beyond the specification's 6 mW, so timing through the SRAMs, power
+and IR drop are estimates.
 
 The following table gives the targets against the measured figures. Flow
-figures come from run 22 of [runs/](runs/README.rst), the RTL of commit
-24ec9de through the flow of commit 0c82811 on 4 threads, with placement
-estimates after the tree unless marked. Function figures come from the
-testbench on the same RTL, in the CI run of commit 0c82811 on a clean clone
-with an empty HOME, which passed in 22 minutes. Later commits change
-documents only.
+and sign-off figures come from run 28 of [runs/](runs/README.rst)
+([runs/full_signoff.rst](runs/full_signoff.rst)): the RTL of commit 24ec9de
+through the flow of commit 610656b, detailed route on 8 threads bounded at
+two passes without its antenna round. Function figures come from the same
+sign-off run. CI on a clean clone with an empty HOME passed on commit
+50615d7; later commits change documents and the pending list only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 12.12 ns | +0.128 ns placed, +0.052 ns after the tree; -0.704 ns (9 endpoints) with global-route parasitics | run 22 |
-| pixel clock, setup at ss_100C_1v60 | 13.47 ns | +5.205 ns placed, +4.619 ns after the tree | run 22 |
-| hold at ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.053 ns (clk), +0.038 ns (pix_clk) after the tree; -0.059 ns (6) and -0.026 ns (7) with global-route parasitics | run 22 |
-| core clock skew | 0.7 ns | 0.417 ns (ss), 0.168 ns (ff) | run 22 |
-| core clock insertion delay | 3.5 ns | 3.107 to 3.524 ns (ss), 1.187 to 1.355 ns (ff) | run 22 |
-| global-route overflow | 0 | 2,093 after 10 congestion iterations without layer adjustment, 43,517 at 0.45, 0.35, 0.10, 0.10 | run 22 |
-| detailed-route violations | 0 | 178,805 after the first pass | run 20 |
-| static IR drop per rail | 3% | not measured, no routed layout yet | |
-| result latency at 3840x2160 | 8,000 cycles | 7,030 cycles | bench `test=uhd` |
-| result latency scaled, 1920x1080 | 8,000 cycles | 7,271 cycles | bench `test=workload` |
-| planned cells | 37,000 | 48,518 at P = 3 (RTL of commit c0f1bcb) | `make cells`, run 19 |
-| starting utilization | 48% | 48.0% | floorplan, run 22 |
-| outline | 1.6:1 | core 2,458.24 x 1,523.20 um, die 2,478.48 x 1,544.96 um (1.614) | floorplan, run 22 |
-| placed utilization by the plan's rule | | 62.2% placed, 66.2% after the tree | run 22 |
-| line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | CI run of commit 0c82811 |
-| bench time | 40 s | 279 s under load (about 200 s alone) | CI run of commit 0c82811 |
-| equivalence, final to synthesized netlist | pass | pass on the earlier netlist | run 15, unrouted |
-| netlist against the RTL | pass | pass on the earlier netlist (8 of 46,141 points by 20,000 random cycles) | run 15, unrouted |
-| constraints and taps, early run | pass | sdc, constrained, exceptions and taps passed | CI |
-| scan shift through every chain | pass | 8 of 8 chains on the clock-tree netlist | run 20, `make scan-sim` |
-| control outputs known after reset, four-state | pass | no X or Z in 400 cycles on the synthesized netlist | CI, `make xsim` |
+| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.575 ns on 53 endpoints (TNS -11.9 ns), extracted | run 28, sign-off |
+| pixel clock, setup at ss_100C_1v60 | 13.47 ns | +4.452 ns | run 28, sign-off |
+| hold, both modes, ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.038 ns (clk), +0.068 ns (pix_clk) | run 28, sign-off |
+| core clock skew | 0.7 ns | 0.623 ns (ss), 0.212 ns (ff), routed, extracted | run 28, `make clock-report` |
+| core clock insertion delay | 3.5 ns | 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss | run 28, `make clock-report` |
+| global-route overflow | 0 | 12,164 with 0.5 of met1 and 0.3 of met2 held back (66 without) | runs 28 and 26 |
+| detailed-route violations | 0 | 30,766 after two passes | run 28 |
+| DRC | clean | 15 rules, 15,333 markers | run 28, sign-off |
+| LVS | clean | 1,693 shorts, 10,798 wires touching SRAM met1 | run 28, sign-off |
+| antenna | clean | 833 nets over their ratio; the route stage's antenna round was left out | run 28, sign-off |
+| static IR drop per rail, SRAMs at 6 mW | 3% | 0.019% on VDD, 0.023% on VSS (0.41 mV), with every met5 pin shape an ideal source | run 28, sign-off |
+| power of the sustained workload | | 104.2 mW at tt_025C_1v80: SRAMs 66.4 mW, clock network 27.4 mW | run 28, sign-off |
+| result latency at 3840x2160 | 8,000 cycles | 7,030 cycles | bench `test=uhd`, run 28 |
+| result latency scaled, 1920x1080 | 8,000 cycles | 7,271 cycles | bench `test=workload`, run 28 |
+| planned cells | 37,000 | 50,787 synthesized at P = 3 | run 28, sign-off |
+| starting utilization | 48% | 48.0% of test-ready synthesis | floorplan, run 26 |
+| outline | 1.6:1 | core 2,503.78 x 1,577.60 um, die 2,524.02 x 1,599.36 um (1.587) | floorplan, run 26 |
+| utilization by the plan's rule | | 54.3% placed, 58.2% after the tree and final; regions at global placement: west 0.605, G1 0.130, channel 0.285, G3 0.397, east 0.602 | runs 26 and 28 |
+| line and branch coverage | 90% | 100% and 100% | run 28, sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor is review case W7 | run 28, sign-off |
+| bench time | 40 s | 243 s for the eleven runs | run 28, sign-off |
+| equivalence and netlist against the RTL | pass | pass (9 of 47,774 points by 20,000 random cycles) | run 28, sign-off |
+| gate-level simulation | pass | 13 of 14; the final netlist's workload run has no verdict in 20 minutes | run 28, sign-off |
+| scan shift through every chain | pass | 8 of 8 chains on the final netlist | run 28, `make scan-sim` |
+| control outputs known after reset, four-state | pass | no X or Z in 400 cycles, test-ready synthesized netlist | `make xsim` |
+| rule check: reserved met4, clock trunks, padding | 0, 0, all | 269 shapes, 3,447 segments, all 9,015 padded | run 28, `make check-rules` |
 
 ### Closed
 
 - Specification, interface, unit design, floorplan and review documents.
-- Reference model and the self-checking testbench: seven runs, all passing,
-  with 100% line and branch coverage. Mutants pass; the one survivor is
-  argued equivalent in the review (W7).
-- Full RTL at P = 3, chosen by synthesis at P = 3, 4 and 5, with the
-  statistics unit and sequencer restructured so that no carry chain behind
-  a slot multiplexer exceeds 8 bits.
+- Reference model and the self-checking testbench: eleven runs, all
+  passing. Mutants pass; the one survivor is argued equivalent in the
+  review (W7).
+- Full RTL at P = 3, frozen at the RTL of commit 24ec9de.
 - SDC for modes `func` and `shift`, the run-time kit rules, ORFS synthesis
-  with only the units kept, so constants reach the gates inside them.
-- Floorplan, power grid, scan chains, and placement with each unit held in
-  its region by script, with the floorplan check.
-- The clock-tree stage, with a hand-built trunk for the core clock; skew
-  met at both corners on run 22 with placement estimates (insertion met on
-  run 20, 24 ps over on run 22).
-- Setup and hold after the tree at both corners (runs 20 and 22, placement
-  estimates).
-- Global and detailed routing stages that reach the end on a congested
-  block, with the SRAM tie pins held out of antenna repair; CI on a clean
-  checkout in about 15 minutes.
-- Scripts for fill, GDS, hand-off views and the layout picture; the scan
-  shift simulation, the four-state simulation, the clock-tree report and
-  the routed-layout rule check, each seen to fail on a spoiled input.
+  with only the units kept and every flop mapped to its scan twin.
+- Floorplan, power grid, scan chains, placement with each unit held in its
+  region by script, and the floorplan check, which passes with no open
+  item (the central channel holds 466 nets, 454 cross it).
+- Clock tree with a hand-built trunk for the core clock; skew met at both
+  corners on the routed layout.
+- Global route with timing repair on its parasitics, detailed route, fill,
+  GDS, hand-off views (Liberty and SPEF per corner, SDC per mode, LEF
+  abstract, netlists) and the full sign-off run, all from `make`.
+- Hold in both modes at both corners, and setup of the pixel clock, with
+  extracted parasitics.
+- The project's scan shift simulation, four-state simulation, clock-tree
+  report and routed-layout rule check, each seen to fail on a spoiled input.
 
 ### Open
 
-- Routing does not close. Run 22's global route overflows by 2,093 without
-  layer adjustment and by 43,517 with the earlier trials' adjustments (met2
-  at 95%), and detailed routing of run 20 met 178,805 violations in its
-  first pass, mostly met1 and met2 shorts. The SRAMs leave vertical tracks only over the strips and the data
-  channels, so the plan's floorplan or the cell area must change
-  ([runs/routing_trials.rst](runs/routing_trials.rst), review case W4).
-- The routed GDS, antenna check, the full sign-off run in both modes with
-  `--record`, static IR drop and power have not run on the present netlist.
-- With global-route parasitics, setup misses by 0.704 ns on 9 endpoints and
-  hold by 0.059 ns on 6 (run 22); clock insertion at ss_100C_1v60 is 24 ps
-  over 3.5 ns.
-- The present RTL's outline gives a 157.0 um channel, and 383 nets cross it
-  at column 3 against 346 in the global placement (pending list); after
-  repair run 20 had 414 against 376, because repair buffers split the
-  crossing nets.
+- Routing does not close. With the test-ready outline and 0.5 of met1 and
+  0.3 of met2 held back, the detailed router's second pass ended at 30,766
+  violations (run 28), against 60,673 without adjustment (run 26). Each
+  pass takes about 20 minutes on 8 threads, and run 28 was bounded at two.
+  The adjusted global route leaves 10,226 units of overflow over the SRAMs,
+  which become wires across the macros ([runs/full_signoff.rst](runs/full_signoff.rst)).
+- DRC, LVS and antennas fail on the unfinished route.
+- Setup at ss_100C_1v60 misses by 0.575 ns on 53 endpoints, on the backup
+  word chain through the lanes, where the routed detours load a weak mux.
+- Clock insertion at ss_100C_1v60 is 0.396 ns over 3.5 ns on the routed
+  layout, the clock slew at tt_025C_1v80 is 222 ps against sign-off's 150 ps,
+  and 3,447 trunk segments lie below met3.
+- 269 wire shapes lie on reserved met4 tracks, at the SRAM edges where the
+  route is unfinished.
+- 5,045 pins exceed the slew limit and 56 their capacitance limit.
 - Gate-level simulation of the workload run does not end within its 20
-  minutes, because the bench takes about 200 s on the RTL against 40 s,
-  with about 300 gated clocks. One gate per unit took it to 58 s for 9.4%
-  more cell area and was not taken (review case W5).
-- The cell count is 31% over the plan. The locked `cells` limit is twice the
+  minutes, because the bench takes 243 s on the RTL against 40 s (review
+  case W5).
+- The IR drop check feeds each rail at every met5 pin shape as an ideal
+  source, so it gives the block's own drop only; the chip's share of the
+  3% is not agreed.
+- The cell count is over the plan. The locked `cells` limit is twice the
   plan, and sign-off reads it as the plan itself; it is listed in
   `signoff/pending`.
-- The RTL is not frozen.
+- The starting utilization counts the scan flops of the synthesized
+  netlist (review case W11). Counted without them, as the flow did before
+  run 26, the same RTL gives a core of 2,458.24 x 1,523.20 um, in which
+  routing overflowed far more (run 22).
 
 ## Documents
 
@@ -143,6 +154,7 @@ the placement's spectral ordering) come from Debian.
 | `make signoff-unrouted` | the sign-off run on the clock-tree database without signal wires |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make scan-sim xsim clock-report check-rules` | the project's own checks, each with a `-bad` twin that must fail |
-| `make placed-image` | the picture above |
+| `make layout-image` | the picture above, from the GDS |
+| `make placed-image` | the placed layout coloured by unit (`doc/images/placed.png`) |
 
 All outputs go to `build/`.
