@@ -401,10 +401,14 @@ vertical track. Every east-west net therefore crosses the columns in the
 central channel, and a net that finds no room there is routed over a macro,
 where the detailed router has no track at all.
 
-The global-route stage therefore holds no capacity back (no layer
-adjustment), runs ten congestion iterations and goes on past overflow, so
-that the block reaches detailed routing and a full sign-off run, which then
-lists what is left. With the adjustments of the earlier placement trials
+The global-route stage runs ten congestion iterations and goes on past
+overflow, so that the block reaches detailed routing and a full sign-off
+run, which then lists what is left. It holds back 0.5 of met1 and 0.3 of
+met2 for pin access and none of met3 and met4. Without that, the guides
+left met3 and met4 at a quarter of their tracks and the detailed router's
+second pass ended at 60,673 violations (run 26), against 30,766 with it
+(run 28), but the held-back share sends overflow over the SRAMs (10,226
+of run 28's 12,164). With the adjustments of the earlier placement trials
 (0.45, 0.35, 0.10 and 0.10 on met1 to met4) run 16's tree overflowed by
 35,911, and by 7,620 without them. G1 and G3 sized for a third more cell
 area took the restructured netlist's overflow from 7,168 to 3,581 (runs 21

@@ -60,10 +60,12 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
 27    run 26 bounded at 4 passes       6020e4a  detail route  -       -       -         66      56,668     890,206 (58.2%)
 28    met1 and met2 held back, full    610656b  sign-off      -0.575  -11.9   +0.038    12,164  30,766     890,491 (58.2%)
       sign-off
+29    run 28 with 0.3 and 0.2 held     (work)   detail route  -       -       -         4,852   37,390     890,206 (58.2%)
+      back
 ====  ===============================  =======  ============  ======  ======  ========  ======  =========  ===========================
 
-Runs 23 to 27 are recorded in "Layer adjustments and region widths" and
-run 28 in "First full sign-off run". For runs 23 to 28 the DRC column gives
+Runs 23 to 27 and 29 are recorded in "Layer adjustments and region widths"
+and run 28 in "First full sign-off run". For runs 23 to 29 the DRC column gives
 the detailed router's violations after its last finished pass (run 24 was
 stopped in its first); run 28's GDS gave 15,333 markers in 15 rules in sign-off's DRC.
 Runs 23, 24, 26 and 27 were stopped in their route stage to free the

@@ -58,7 +58,7 @@ met1.
 Sign-off verdicts
 =================
 
-The run took 48 minutes. The following table gives each check's verdict.
+The run took 58 minutes. The following table gives each check's verdict.
 
 ============  ========  ======================================================
 Check         Verdict   Detail
@@ -218,12 +218,31 @@ holds (454 at global placement), since repair buffers split crossing nets.
 Diagnosis and next steps
 ========================
 
+The router's report (``route_drc.rpt``, 18,808 markers after the second
+pass) splits by area as follows, by the areas of
+``scripts/congestion_by_area.py`` (the central channel there runs the full
+width of the core, ends included).
+
+===============  =======
+Area             Markers
+===============  =======
+over SRAM        5,762
+central channel  5,132
+east strip       4,300
+G3               1,737
+west strip       1,523
+G1               325
+margin           29
+===============  =======
+
 The test-ready outline and the layer adjustments took the router's second
 pass from 60,673 to 30,766 violations, but two passes leave the block far
 from clean. Each pass takes 17 to 20 minutes on 8 threads, so the stage's
-default of 20 passes needs about six hours. The overflow that the adjusted
-global route leaves over the SRAMs becomes wires across the macros, which
-the detailed router cannot move off, so the next run must keep the
-adjustments from pushing guides over the macros (for instance with the
-adjustments raised only over the cell regions, or with the overflow over
-the macros removed before detailed routing) and then route to the end.
+default of 20 passes needs about six hours. A third of the markers lie over
+the SRAMs, where the adjusted global route left its overflow and the
+detailed router has no track, and most of the rest lie in the central
+channel, which carries 482 crossing nets against the 466 it was sized for,
+and in the east strip, at 0.675 of its area. G1 is at 0.212 and the channel
+at 0.335. The next run therefore needs guides that stay off the macros and
+fewer nets or more room across the channel, before it is routed to the
+end.

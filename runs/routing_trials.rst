@@ -347,11 +347,38 @@ met3 and met4 carrying 1.50 m of the 4.32 m of wire. The flow takes these
 adjustments (commit 610656b), and run 28 went on to the full sign-off run
 ("First full sign-off run").
 
+Held-back share
+===============
+
+The overflow that run 28's adjustments leave over the SRAMs becomes wires
+across the macros, which the detailed router cannot move off. Run 26's
+clock-tree database was therefore routed globally with smaller shares held
+back on met1 and met2 (quick global route, ten congestion iterations, 2
+threads, no repair). The area split is by ``scripts/congestion_by_area.py``.
+
+==========================  ======  =========  ====  ====
+met1 and met2 held back     Total   Over SRAM  met3  met4
+==========================  ======  =========  ====  ====
+none (run 26's stage)       66      -          24%   26%
+0.3 and 0.2                 4,668   3,204      35%   36%
+0.4 and 0.25                7,354   5,319      39%   40%
+0.5 and 0.3                 12,080  9,167      44%   46%
+==========================  ======  =========  ====  ====
+
+The last two columns are the use of met3 and met4. Every share that
+moves wire up to met3 and met4 also sends overflow over the SRAMs.
+Run 29 took the global-route stage with 0.3 and 0.2 held back (commit
+610656b otherwise) on the same database, and the detailed router's first
+two passes on 8 threads ended at 71,713 and 37,390, against 66,710 and
+30,766 for run 28, with met3 and met4 carrying 0.84 m and 0.42 m. The
+smaller share kept less overflow over the SRAMs but left more wire on met1
+and met2, and routed worse, so the flow keeps 0.5 and 0.3.
+
 Not run
 =======
 
 The region variants were judged at global placement only, without repair
 or tree. v30's placement and timing were not tried. Runs 19 and 22 were
 not routed further. No detailed route has run to its end: runs 23, 24, 26
-and 27 were stopped, and run 28 was bounded at two passes. The adjustments
-of run 28 were tried once, on one database, and no other split was tried.
+and 27 were stopped, and runs 28 and 29 were bounded at two passes. The
+shares held back were tried on one database only.

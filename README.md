@@ -36,8 +36,9 @@ and sign-off figures come from run 28 of [runs/](runs/README.rst)
 ([runs/full_signoff.rst](runs/full_signoff.rst)): the RTL of commit 24ec9de
 through the flow of commit 610656b, detailed route on 8 threads bounded at
 two passes without its antenna round. Function figures come from the same
-sign-off run. CI on a clean clone with an empty HOME passed on commit
-50615d7; later commits change documents and the pending list only.
+sign-off run. CI on a clean clone with an empty HOME passed on commits
+50615d7 and 7beb652 (15 minutes, beside a routing run); later commits change
+documents only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
