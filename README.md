@@ -37,8 +37,8 @@ and sign-off figures come from run 28 of [runs/](runs/README.rst)
 through the flow of commit 610656b, detailed route on 8 threads bounded at
 two passes without its antenna round. Function figures come from the same
 sign-off run. CI on a clean clone with an empty HOME passed on commits
-50615d7 and 7beb652 (15 minutes, beside a routing run); later commits change
-documents only.
+50615d7, 7beb652 (15 minutes, beside a routing run) and b63eb61 (19
+minutes); later commits change documents only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -59,7 +59,7 @@ documents only.
 | planned cells | 37,000 | 50,787 synthesized at P = 3 | run 28, sign-off |
 | starting utilization | 48% | 48.0% of test-ready synthesis | floorplan, run 26 |
 | outline | 1.6:1 | core 2,503.78 x 1,577.60 um, die 2,524.02 x 1,599.36 um (1.587) | floorplan, run 26 |
-| utilization by the plan's rule | | 54.3% placed, 58.2% after the tree and final; regions at global placement: west 0.605, G1 0.130, channel 0.285, G3 0.397, east 0.602 | runs 26 and 28 |
+| utilization by the plan's rule | | 54.3% placed, 58.2% after the tree and final; regions at global placement west 0.605, G1 0.130, channel 0.285, G3 0.397, east 0.602, and routed west 0.706, G1 0.212, channel 0.335, G3 0.474, east 0.675 | runs 26 and 28 |
 | line and branch coverage | 90% | 100% and 100% | run 28, sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor is review case W7 | run 28, sign-off |
 | bench time | 40 s | 243 s for the eleven runs | run 28, sign-off |
