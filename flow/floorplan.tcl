@@ -285,9 +285,9 @@ set column_x(3) [expr {$column_x(2) + $keepout_w + $region_w(g3)}]
 # ----------------------------------------------------------------------------
 
 # A reserved track closer than the clearance to a data-pin edge would take
-# the pins' met4 access, so each column steps away from its data channel, one
-# site at a time, until the nearest track outside is clear. Eight sites span
-# a reserved-track period, so a position is always found.
+# the pins' met4 access, so each column may step away from its data channel
+# by up to two reserved-track periods, to a position where the nearest track
+# outside is clear.
 proc track_clearance {edge side} {
     global reserved_offset reserved_pitch
     set index [expr {($edge - $reserved_offset) / $reserved_pitch}]
@@ -302,16 +302,32 @@ proc track_clearance {edge side} {
 foreach {bank column row side} $bank_slots {
     set column_side($column) $side
 }
+# Of the positions with that clearance, in steps of 0.02 um, the one whose
+# edges reach least into a global-route cell is taken. The site grid alone
+# left P0 2.42 um into one.
+set position_step 0.02
+proc gcell_reach {low high} {
+    global gcell_size
+    set into_low [expr {$gcell_size * ceil($low / $gcell_size - 1e-9) - $low}]
+    set into_high [expr {$high - $gcell_size * floor($high / $gcell_size + 1e-9)}]
+    return [expr {max($into_low, $into_high)}]
+}
+
 foreach column {0 1 2 3} {
     set away [expr {$column_side($column) eq "east" ? -1 : 1}]
-    for {set step 0} {$step < 2 * $reserved_pitch / $site_w} {incr step} {
-        set x [expr {$column_x($column) + $away * $step * $site_w}]
+    set best {}
+    for {set step 0} {$step * $position_step < 2 * $reserved_pitch} {incr step} {
+        set x [expr {$column_x($column) + $away * $step * $position_step}]
         set edge [expr {$column_side($column) eq "east" ? $x + $column_w : $x}]
-        if {[track_clearance $edge $column_side($column)] >= $reserved_clearance} {
-            set column_x($column) $x
-            break
+        if {[track_clearance $edge $column_side($column)] < $reserved_clearance} {
+            continue
+        }
+        set reach [gcell_reach $x [expr {$x + $column_w}]]
+        if {$best eq "" || $reach < [lindex $best 1] - 1e-6} {
+            set best [list $x $reach]
         }
     }
+    set column_x($column) [lindex $best 0]
 }
 
 # Region widths as placed
@@ -352,6 +368,17 @@ foreach sram $srams {
         [expr {max($core_y0, [microns [$box yMin]] - $macro_halo)}] \
         [expr {min($core_x1, [microns [$box xMax]] + $macro_halo)}] \
         [expr {min($core_y1, [microns [$box yMax]] + $macro_halo)}]]
+}
+
+# The crossings of G1 and G3 with the central channel are kept for the
+# east-west wiring
+if {$channel_crossings_empty} {
+    set crossing_y0 [expr {$row_y(0) + $column_h + $macro_halo}]
+    set crossing_y1 [expr {$row_y(1) - $macro_halo}]
+    foreach {west east} {0 1 2 3} {
+        create_blockage -region [list [expr {$column_x($west) + $column_w + $macro_halo}] $crossing_y0 \
+            [expr {$column_x($east) - $macro_halo}] $crossing_y1]
+    }
 }
 
 # Kept in the database for the power grid and the floorplan check

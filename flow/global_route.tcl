@@ -43,9 +43,16 @@ set_routing_layers -signal met1-$max_routing_layer -clock [join $clock_trunk_lay
 source $flow_dir/regions.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+# Each box is taken in by one global-route cell. On its outer cells the
+# router lowers every edge's capacity, and an edge already at zero there
+# wraps round to 65,5xx tracks (GRT-0113 and GRT-0114). Quick global routes
+# of run 34's tree gave 230 such edges with the strips' full boxes and 2
+# with the boxes taken in, at 737 and 774 units of overflow.
 set boxes [region_boxes $block $macro_halo $channel_end_regions]
 foreach region $grt_dense_regions {
-    set region_um [lmap value [lindex [dict get $boxes $region] 0] {expr {double($value) / $dbu}}]
+    lassign [lmap value [lindex [dict get $boxes $region] 0] {expr {double($value) / $dbu}}] x0 y0 x1 y1
+    set region_um [list [expr {$x0 + $gcell_size}] [expr {$y0 + $gcell_size}] \
+        [expr {$x1 - $gcell_size}] [expr {$y1 - $gcell_size}]]
     foreach {layer adjustment} $grt_dense_adjustment {
         set_global_routing_region_adjustment $region_um -layer $layer -adjustment $adjustment
     }

@@ -54,10 +54,19 @@ proc region_boxes {block halo_um end_regions} {
 
     set boxes [dict create \
         west    [list [list [$core xMin] [$core yMin] $c0_west [$core yMax]]] \
-        g1      [list [list $c0_east [$core yMin] $c1_west [$core yMax]]] \
         channel [list [list $c1_west $y_low $c2_east $y_high]] \
-        g3      [list [list $c2_east [$core yMin] $c3_west [$core yMax]]] \
         east    [list [list $c3_east [$core yMin] [$core xMax] [$core yMax]]]]
+
+    # G1 and G3 stop at the central channel where its crossings are kept empty
+    foreach {region x0 x1} [list g1 $c0_east $c1_west g3 $c2_east $c3_west] {
+        if {$::channel_crossings_empty} {
+            dict set boxes $region [list \
+                [list $x0 [$core yMin] $x1 $y_low] \
+                [list $x0 $y_high $x1 [$core yMax]]]
+        } else {
+            dict set boxes $region [list [list $x0 [$core yMin] $x1 [$core yMax]]]
+        }
+    }
     lassign $end_regions west_end east_end
     dict lappend boxes $west_end [list $c0_west $y_low $c0_east $y_high]
     dict lappend boxes $east_end [list $c3_west $y_low $c3_east $y_high]
@@ -396,7 +405,13 @@ proc region_place {block boxes assigned leaf_cells} {
     }
     dict for {region bands} $region_bands {
         if {[info exists members($region)]} {
-            set members($region) [region_band $members($region) [lindex [dict get $boxes $region] 0] $bands]
+            set outline [lindex [dict get $boxes $region] 0]
+            foreach box [dict get $boxes $region] {
+                set outline [list \
+                    [expr {min([lindex $outline 0], [lindex $box 0])}] [expr {min([lindex $outline 1], [lindex $box 1])}] \
+                    [expr {max([lindex $outline 2], [lindex $box 2])}] [expr {max([lindex $outline 3], [lindex $box 3])}]]
+            }
+            set members($region) [region_band $members($region) $outline $bands]
         }
     }
     dict for {region region_boxes} $boxes {

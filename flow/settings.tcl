@@ -76,6 +76,15 @@ set aspect_ratio       1.6
 set frozen_core        {2503.78 1577.60}
 set aspect_tolerance   0.05
 set macro_halo         10.0
+
+# Global-route cells are 6.9 um squares from the die origin (15 met2
+# pitches). A macro edge that ends deep inside one leaves the router a
+# wrong capacity there, so each column's edges are set just past a
+# boundary, as far as the reserved-track clearance allows (2.24 um for
+# column 0). The rows stay flush with the core edges: the met5 pair fit
+# would cost the channel 12.5 um for the same on its edges.
+set gcell_size         6.9
+set gcell_reach_limit  2.5
 set die_margin_rows    4
 set die_margin_sites   22
 set row_min_width      14.0
@@ -90,6 +99,10 @@ set channel_track_share 0.5
 # An empty east end cleared its mouth at global placement, but the strips
 # then had no room for the clock stage's gate copies (runs 18 and 19).
 set channel_end_regions {west east}
+
+# Where G1 and G3 cross the central channel, the east-west wiring meets
+# the data channels' own. Those two crossings carry no cells.
+set channel_crossings_empty [setting_from_env CHANNEL_CROSSINGS_EMPTY 1]
 
 # Data pins on an SRAM's channel side, and the share of the vertical tracks
 # of G1 and G3 that their nets may take where they leave for the channel

@@ -207,6 +207,36 @@ add their own nets to the crossings as the channel's ends do today. The
 change redoes the floorplan, power grid, regions and floorplan check, with
 no change to the RTL.
 
+Pin access of unturned macros
+-----------------------------
+
+The unturned arrangement puts the 72 met4 pins of a macro's data edge
+(``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]`` and ``addr1[8:7]``) across
+the reserved tracks. The pins lie on a 0.68 um grid and the reserved tracks
+on a 3.68 um grid, so no macro position keeps them all clear. A met4 wire to
+a pin needs its centre 0.6 um or more from a reserved track's centre (half
+the wire, the spacing and half the blocked track). The following table gives
+the pins that miss this at the best and at the worst macro position, counted
+from the LEF in 0.01 um steps over one track period.
+
+==============================  ==========  ===========
+Pins within 0.6 um of a track   Best x      Worst x
+==============================  ==========  ===========
+R0 and MX                       14          30
+MY and R180                     14          30
+==============================  ==========  ===========
+
+Such a pin could only be reached from met3 through a via3 inside the
+macro's footprint. The macro's met3 obstruction starts 0.62 um inside the
+data edge, so the via's met3 pad (0.16 um about the cut) must be centred at
+most 0.16 um inside the edge, while its met4 pad (0.165 um) must be centred
+at least 0.165 um inside to stay off the reserved track outside the
+footprint. Both cannot hold, so at least 14 pins of each macro would need a
+block wire on a reserved track, which the rule check forbids. The turned
+arrangement avoids this because its data edge runs parallel to the reserved
+tracks. The unturned arrangement is therefore not taken. This was computed
+from the SRAM and technology LEFs only, and nothing was placed or routed.
+
 Recommendation
 ==============
 
@@ -226,7 +256,8 @@ they take.
 #. F, fewer statistics cells in the channel's east end, saves up to 239 at
    column 3 and needs placement trials against the east strip's density.
 #. The unturned arrangement adds 257 nets of capacity a column at the cost
-   of a new floorplan. It is the fallback if A to F do not route.
+   of a new floorplan, but it puts at least 14 data pins of every macro
+   under the reserved tracks (section 4.1), so it is not a fallback.
 
 A to E bring columns 0 to 2 within 373 and column 3 to 388, so F must
 give at least 15.

@@ -165,6 +165,10 @@ foreach column {0 1 2 3} {
     result [expr {[llength $xs] == 1}] "column $column aligned" "x [lmap x $xs {microns $x}]"
     set column_x0($column) [microns [lindex $xs 0]]
     set column_x1($column) [microns [[lindex $column_boxes($column) 0] xMax]]
+    set into_west [expr {$gcell_size * ceil($column_x0($column) / $gcell_size - 1e-9) - $column_x0($column)}]
+    set into_east [expr {$column_x1($column) - $gcell_size * floor($column_x1($column) / $gcell_size + 1e-9)}]
+    result [expr {max($into_west, $into_east) <= $gcell_reach_limit + 1e-6}] "column $column on the route grid" \
+        [format "edges %.2f and %.2f um into a global-route cell (at most %.1f)" $into_west $into_east $gcell_reach_limit]
 }
 set channel_y0 [microns [[lindex $row_boxes(0) 0] yMax]]
 set channel_y1 [microns [[lindex $row_boxes(1) 0] yMin]]
@@ -285,6 +289,12 @@ foreach region {west g1 g3 east} {
 dict for {column owner} $segment_owner {
     set free($owner) [expr {$free($owner) + ($column_x1($column) - $column_x0($column) + 2 * $macro_halo) * $segment_h}]
 }
+if {$channel_crossings_empty} {
+    foreach region {g1 g3} {
+        lassign $strip($region) x0 x1
+        set free($region) [expr {$free($region) - ($x1 - $x0) * $segment_h}]
+    }
+}
 
 proc region_of {x y} {
     global strip segment_owner column_x0 column_x1 channel_y0 channel_y1 macro_halo
@@ -309,6 +319,7 @@ foreach region {west g1 channel g3 east empty} {
     set placed($region) 0.0
 }
 set placed_total 0.0
+set crossing_cells 0
 set keepout_hits 0
 set off_rows 0
 set row_origins {}
@@ -335,6 +346,9 @@ foreach inst [$block getInsts] {
     set region [region_of $x $y]
     if {$region ne ""} {
         set placed($region) [expr {$placed($region) + $area}]
+    }
+    if {$region in {g1 g3} && $y > $channel_y0 + $macro_halo && $y < $channel_y1 - $macro_halo} {
+        incr crossing_cells
     }
     foreach sram $srams {
         set ring [$sram getBBox]
@@ -376,6 +390,11 @@ foreach sram $srams {
     }
 }
 result [expr {$blocked == [llength $srams]}] "keep-out rings blocked" "$blocked of [llength $srams] SRAMs"
+
+if {$channel_crossings_empty} {
+    result [expr {$crossing_cells == 0}] "channel crossings empty" \
+        "$crossing_cells cells where G1 and G3 cross the central channel"
+}
 
 if {$off_rows == 0} {
     result [expr {$keepout_hits == 0}] "keep-out rings free of cells" "$keepout_hits cells inside a ${macro_halo} um ring"
