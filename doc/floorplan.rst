@@ -99,6 +99,18 @@ B5     2       bot  MYR90    east       1,116.300  10.880     2.18 um
 B4     3       bot  R270     west       1,684.860  10.880     2.64 um
 =====  ======  ===  =======  =========  =========  =========  ==========
 
+The router's global-route cells are 6.9 um squares counted from the die
+origin. A macro edge deep inside one leaves it with a capacity that the
+detailed router cannot use, so of the positions within two reserved-track
+periods that keep the clearance, in steps of 0.02 um, each column takes the
+one whose edges reach least into a cell. The floorplan check allows 2.5 um.
+Column 0 reaches 2.24 um (the clearance allows no less), the others 1.84
+um or less, against up to 5.42 um before. Moved so, run 34's tree gave a
+quick global route of 641 units of overflow against 774, and 212 over the
+SRAMs against 344. The rows stay flush with the core edges, because the
+met5 pair fit would cost the channel 12.5 um of height for the same on the
+channel edges.
+
 Columns 1 and 2 are one keep-out ring apart, so the rings of B1 and B2 meet
 and no row is left between them. Rows are cut 10 um around every macro, row
 segments under 14 um are removed so that no cell lands beyond a tap's reach,
@@ -140,7 +152,25 @@ East     selector, aligner, statistics, message unit,    402.50  414,699    0.57
 =======  ==============================================  ======  =========  ===========
 
 Widths are in um and cell areas in um2. The channel width is its length over
-B1 and B2. Lane 0 sits in the channel rather than in G1, and the sequencer
+B1 and B2.
+
+Where G1 and G3 cross the central channel, the east-west wiring of the
+channel meets the north-south wiring of the data channels, so these two
+crossings hold no cells. Each carries a hard placement blockage, and G1
+and G3 each have a box north and a box south of it. The cells move to the
+rest of G1 and G3, which rise from 0.108 to 0.123 and from 0.361 to 0.411 of
+their free area at global placement. Quick global routes of the global
+placements (no tree or repair, 10 iterations, met1 held back by 0.5 in the
+strips) gave the following overflow.
+
+=========================================  =======  ==========  ====  =======
+Floorplan                                  Total    Over SRAMs  G3    Channel
+=========================================  =======  ==========  ====  =======
+Run 34's                                   661      430         156   58
+Columns on the route grid                  257      80          158   9
+Route grid and empty crossings (run 37)    146      56          16    57
+=========================================  =======  ==========  ====  =======
+ Lane 0 sits in the channel rather than in G1, and the sequencer
 in the east strip rather than the channel, because global routing showed
 both to be better (section 10). The strips are planned above the starting
 utilization, and at global placement of run 26 they reached 0.605 and 0.602
@@ -533,6 +563,13 @@ and met2, and the detailed router's second pass ended at 60,673 violations
 area and the channel 54 um more height than run 22's, whose stage
 overflowed by 2,093 without adjustment.
 
+On the outer global-route cells of a region adjustment's box, the router
+lowers each edge's capacity, and an edge that is already at zero wraps round
+to 65,5xx tracks (GRT-0113 and GRT-0114). The strips' boxes are therefore
+taken in by one global-route cell (6.9 um) on every side. On run 34's tree
+this left 2 such edges instead of 230, for 774 units of overflow instead
+of 737, so the earlier strip figures were not much flattered by it.
+
 Placement estimates take no detour round the macro columns, so a net across
 a column reaches this stage with a driver sized for half its routed length.
 The stage repairs slew, setup and hold on global-route parasitics in two
@@ -562,11 +599,13 @@ rules of this document. It fails on any of the following:
 * a core other than the frozen outline (before the freeze, a starting
   utilization outside 0.48 +- 0.005), or an aspect ratio outside 1.6 +- 0.05,
 * a bank in the wrong orientation, its data pins off the data-channel side, its
-  controls on the core edge, a row not flush, a column not aligned, or a
-  reserved track closer than 2 um to a data-pin edge,
+  controls on the core edge, a row not flush, a column not aligned, a column
+  edge more than 2.5 um into a global-route cell, or a reserved track closer
+  than 2 um to a data-pin edge,
 * an SRAM supply stripe without a met5 strap of its net over it and via4 on it,
 * a row or, once legalised, a cell inside a keep-out ring, or a ring without a
-  hard blockage,
+  hard blockage, or, once legalised, a cell where G1 or G3 crosses the
+  central channel,
 * a strip planned above 1.3 times 0.48 or more than 10% away from the other
   strip, G1 or G3 planned above 1.15 times 0.48 or narrower than its data
   nets need, the channel planned above 0.48, or any region placed above 1.3
