@@ -371,13 +371,41 @@ foreach sram $srams {
 }
 
 # The crossings of G1 and G3 with the central channel are kept for the
-# east-west wiring
+# east-west wiring. Their rows are cut, so that no tap lands there either,
+# and a blockage keeps global placement out.
 if {$channel_crossings_empty} {
     set crossing_y0 [expr {$row_y(0) + $column_h + $macro_halo}]
     set crossing_y1 [expr {$row_y(1) - $macro_halo}]
     foreach {west east} {0 1 2 3} {
-        create_blockage -region [list [expr {$column_x($west) + $column_w + $macro_halo}] $crossing_y0 \
-            [expr {$column_x($east) - $macro_halo}] $crossing_y1]
+        set x0 [expr {$column_x($west) + $column_w + $macro_halo}]
+        set x1 [expr {$column_x($east) - $macro_halo}]
+        create_blockage -region [list $x0 $crossing_y0 $x1 $crossing_y1]
+        set cut_x0 [expr {round($x0 * $dbu)}]
+        set cut_x1 [expr {round($x1 * $dbu)}]
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMax] <= round($crossing_y0 * $dbu) || [$box yMin] >= round($crossing_y1 * $dbu) ||
+                [$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1} {
+                continue
+            }
+            set name   [$row getName]
+            set row_site [$row getSite]
+            set step   [$row getSpacing]
+            set origin [$row getOrigin]
+            set orient [$row getOrient]
+            set sites  [$row getSiteCount]
+            lassign $origin origin_x origin_y
+            odb::dbRow_destroy $row
+            set west_sites [expr {int(floor(double($cut_x0 - $origin_x) / $step))}]
+            set east_first [expr {int(ceil(double($cut_x1 - $origin_x) / $step))}]
+            if {$west_sites * $step >= $row_min_width * $dbu} {
+                odb::dbRow_create $block ${name}_w $row_site $origin_x $origin_y $orient HORIZONTAL $west_sites $step
+            }
+            if {($sites - $east_first) * $step >= $row_min_width * $dbu} {
+                odb::dbRow_create $block ${name}_e $row_site [expr {$origin_x + $east_first * $step}] $origin_y \
+                    $orient HORIZONTAL [expr {$sites - $east_first}] $step
+            }
+        }
     }
 }
 
