@@ -473,15 +473,18 @@ port's own driver took 1.1 ns over the millimetre to the tree's root at the
 slow corner.
 
 The bottom level drives the registers. Every clock gate whose output
-reaches more than 6 registers or spreads over more than 60 um (width plus
+reaches more than 10 registers or spreads over more than 80 um (width plus
 height) is copied once for each further cluster of its registers, and each
-copy is placed at its cluster's centre. Ungated registers are clustered
+copy is placed at its cluster's centre. With 6 registers within 60 um, the
+copies put 1,317 gates into the west strip and its first global route
+overflowed by 2,450 units (run 37), against 412 units with 10 within 80 um,
+whose clock slew at tt_025C_1v80 is 135 ps on placement estimates. Ungated registers are clustered
 the same way, at most 3 within 40 um, behind a ``clkdlybuf4s15_2``, whose
 delay at the slow corner is close to a gate's, so that ungated and gated
 registers arrive together. Each SRAM's ``clk0`` gets a ``clkbuf_4`` beside
 the pin. Gates are sized by load among ``sdlclkp_1``, ``_2`` and ``_4``,
 since a gate of one register otherwise switches 0.25 ns ahead of a gate of
-six.
+ten.
 
 The following table gives the trunk levels of the core clock.
 

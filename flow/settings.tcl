@@ -278,9 +278,12 @@ set electrical_margin  10
 
 # Registers on one gate or gate copy, and their span in um (width plus
 # height). Ungated registers get a clock delay buffer, whose delay is close
-# to a gate's, but whose drive allows only three registers.
-set clock_gate_sinks     6
-set clock_gate_span      60
+# to a gate's, but whose drive allows only three registers. Copies of 6
+# registers within 60 um put 1,317 gates into the west strip, whose first
+# global route then overflowed by 2,450 units (run 37); 10 within 80 um
+# gave 412 units and 135 ps of clock slew at tt_025C_1v80.
+set clock_gate_sinks     10
+set clock_gate_span      80
 set ungated_clock_buffer sky130_fd_sc_hd__clkdlybuf4s15_2
 set ungated_clock_sinks  3
 set ungated_clock_span   40
