@@ -79,24 +79,26 @@ edge.
 
 Every fourth met4 track is reserved for the chip (offset 0.46 um, pitch
 3.68 um). A reserved track outside the macro closer than 2 um to a data-pin
-edge would block the met4 access to those pins, so each column is stepped one
-site at a time away from its data channel until the nearest reserved track
+edge would block the met4 access to those pins, so each column may step
+away from its data channel to a position where the nearest reserved track
 outside the macro is at least 2 um from the edge. The column positions before
-the step follow from the region widths of section 3.
+the step follow from the region widths of section 3, and the step itself is
+chosen with the global-route cells as described below.
 
-The following table gives the macro placement of the present netlist.
+The following table gives the macro placement of the present netlist (run
+39).
 
 =====  ======  ===  =======  =========  =========  =========  ==========
 Bank   Column  Row  Orient   Data side  x (um)     y (um)     Clearance
 =====  ======  ===  =======  =========  =========  =========  ==========
-P0     0       top  R90      east       169.160    905.380    3.56 um
-B1     1       top  MXR90    west       683.440    905.380    2.18 um
-B2     2       top  R90      east       1,116.300  905.380    2.18 um
-B3     3       top  MXR90    west       1,684.860  905.380    2.64 um
-P1     0       bot  MYR90    east       169.160    10.880     3.56 um
-B0     1       bot  R270     west       683.440    10.880     2.18 um
-B5     2       bot  MYR90    east       1,116.300  10.880     2.18 um
-B4     3       bot  R270     west       1,684.860  10.880     2.64 um
+P0     0       top  R90      east       163.360    905.380    2.00 um
+B1     1       top  MXR90    west       681.260    905.380    3.68 um
+B2     2       top  R90      east       1,109.120  905.380    2.00 um
+B3     3       top  MXR90    west       1,689.220  905.380    3.32 um
+P1     0       bot  MYR90    east       163.360    10.880     2.00 um
+B0     1       bot  R270     west       681.260    10.880     3.68 um
+B5     2       bot  MYR90    east       1,109.120  10.880     2.00 um
+B4     3       bot  R270     west       1,689.220  10.880     3.32 um
 =====  ======  ===  =======  =========  =========  =========  ==========
 
 The router's global-route cells are 6.9 um squares counted from the die
@@ -635,13 +637,15 @@ final database, is printed as open and does not fail the check.
 edge, and fails unless the check fails on both.
 
 The following table gives the check's results on the placements of runs 20,
-26, 28 and 34.
+26, 28, 34 and 39.
 
 ==============================  ========  =============================================
 Database                        Verdict   Failing items
 ==============================  ========  =============================================
-Global placement                pass      none (454 nets across column 3 against
-                                          466, run 26)
+Global placement                pass      none (444 nets across column 3 against
+                                          466, run 39)
+Global route                    fail      west strip 0.777, east strip 0.713, 474
+                                          nets across column 3 (run 39)
 Global placement                open      central channel nets, 512 across column 3
                                           (run 34)
 Global route                    fail      west strip 0.720, east strip 0.686, 541

@@ -76,9 +76,18 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
 36    run 28's floorplan, planned      037ad16  clock tree    +0.052  0.000   +0.072    -       -          957,429 (62.6%)
       test trees, clock tree
       balanced by topology
+37    columns on the route grid,       30c1b9a  global route  +0.006  0.000   +0.054    2,450   -          962,189 (62.9%)
+      crossings empty, run 36's tree
+38    run 37's placement, gate         ef61e51  detail route  +0.089  0.000   +0.055    412     110,008    942,157 (61.6%)
+      copies of 10 within 80 um
+39    clean flow run of commit         ef61e51  detail route  +0.067  0.000   +0.051    238     DRC39      942,018 (61.6%)
+      ef61e51 from synthesis
 ====  ===============================  =======  ============  ======  ======  ========  ======  =========  ===========================
 
-Runs 30 to 35 are recorded in "Routing margin: guides off the SRAMs". Run
+Runs 37 to 39 are recorded in the same document, section "Route grid and
+empty crossings"; their slack is on global-route estimates and run 37's
+placement was patched as described there. Run 38's detailed route was
+stopped after its first pass, in favour of run 39. Runs 30 to 35 are recorded in "Routing margin: guides off the SRAMs". Run
 32's overflow is that of the strips-only share. Runs 33 to 35 give slack
 and hold with global-route parasitics, and their DRC column the detailed
 router's count after its last pass finished before the records were

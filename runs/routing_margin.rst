@@ -276,6 +276,107 @@ of 76 um could not carry its lanes' vertical wiring. Without units in the
 channel's ends the strips rise to 0.647 of their area (e4). None was taken,
 and the trial settings are kept on branch ``trial-halves``.
 
+Route grid and empty crossings
+==============================
+
+Runs 34 and 35 left their overflow over the SRAMs, in G3 and, on the
+detailed router's side, in the channel. Two causes were found in the
+global router's model rather than in the demand.
+
+The router's cells are 6.9 um squares from the die origin, and every
+column edge of run 34 ended deep inside one (up to 5.42 um), so the cells
+along the data-pin edges had a capacity that no track gave. Each column
+now takes, within the reserved-track clearance, the position whose edges
+reach least into a cell (2.24 um at most). A region adjustment also
+lowers every edge of its outer cells, and an edge already at zero wraps
+round to 65,5xx tracks (GRT-0113 and GRT-0114, 230 edges in run 34's
+stage). The strips' boxes are now taken in by one cell, which leaves 2.
+
+The crossings of G1 and G3 with the central channel carried lane 3 and the
+bank ports, where the channel's east-west wiring meets the data channels'
+north-south wiring. They are now kept empty by cut rows and a blockage.
+
+Quick global routes of run 34's clock-tree database, with the SRAMs moved
+onto the route grid by hand, and of run 37's global placements (same RTL,
+10 iterations, 0.5 of met1 held back in the strips) gave the following.
+
+==============================================  ========  ==========  ====  =======
+Database and floorplan                          Overflow  Over SRAMs  G3    Channel
+==============================================  ========  ==========  ====  =======
+Run 34's tree, strips' boxes taken in           774       344         248   41
+The same with the SRAMs on the route grid       641       212         276   98
+Run 34's tree, 0.5 of met1 held back in the     2,122     1,403       346   207
+channel as well
+Run 34's global placement                       661       430         156   58
+Run 37, route grid only (``r37a``)              257       80          158   9
+Run 37, route grid and empty crossings          146       56          16    57
+==============================================  ========  ==========  ====  =======
+
+With met1 held back in the channel the overflow rose to 2,122, most of it
+over the SRAMs, so the channel has no margin once met1 is counted as the
+detailed router can use it. That share was not taken.
+
+Run 37 took the route grid and the empty crossings through the flow. Its
+global placement was made before the rows in the crossings were cut, and
+its placement stopped on 591 taps inside the blockages (DPL-0033). The
+rows and taps were then cut from the placed database by a one-off script
+that repeats the floorplan's new step (not kept in the repository), and the
+flow went on from there.
+The first global route overflowed by 2,450 units, against 135 for the
+placement before the tree: the clock stage had put 1,317 gate copies, 138
+leaf buffers and 128 delay buffers into the west strip (of 1,914 new cells
+there) and moved 761 of its cells by more than 20 um. The front ends'
+averager columns then overflowed the strip's vertical tracks (982 units
+at y = 1,000 to 1,200 um), and clk skew at ss_100C_1v60 reached 1.398 ns
+on global-route estimates. Its detailed route was stopped before its first
+pass.
+
+Run 38 took run 37's placement through the clock stage with gate copies of
+up to 10 registers within 80 um (commit ef61e51), against 6 within 60 um.
+Its first detailed-routing pass ended at 110,008 violations on 10 threads,
+and it was then stopped in favour of run 39.
+
+Run 39 is a clean run of commit ef61e51 from synthesis, in which the
+floorplan cuts the rows and the tap cells follow the cut rows. It differs
+from run 38 only there, and in the placement that follows from it.
+
+The following table gives runs 37 to 39 at the clock and global-route
+stages.
+
+=========================================  ============  ============  ============
+Figure                                     Run 37        Run 38        Run 39
+=========================================  ============  ============  ============
+Gate copies                                3,631         2,857         2,775
+Overflow (first route)                     2,450         412           238
+Setup at ss_100C_1v60 (global route)       +0.006        +0.089        +0.067
+Hold at ff_n40C_1v95 (global route)        +0.054        +0.055        +0.051
+clk insertion at ss (clock stage, ns)      2.636-3.354   2.611-3.150   2.501-3.202
+clk skew at ss (clock stage, ns)           0.718         0.539         0.701
+clk skew at ss (global route, ns)          1.398         0.879         0.790
+Standard-cell area (um2)                   962,189       942,157       942,018
+=========================================  ============  ============  ============
+
+Skews in this table are the stages' own derated figures. ``make
+clock-report`` on the global-route databases, with placement estimates and
+no derate, gives the following.
+
+==================================  ==============  ==============
+Figure                              Run 38          Run 39
+==================================  ==============  ==============
+clk at ss_100C_1v60 (ns)            2.629 to 3.185  2.583 to 3.215
+clk skew at ss_100C_1v60 (ns)       0.556           0.632
+clock slew at tt_025C_1v80 (ps)     135.4, 108.9    128.1, 104.4
+==================================  ==============  ==============
+
+Slews are for clk and pix_clk. Of run 38's 412 units of overflow, 123 lie
+over the SRAMs, 99 in the channel and 86 in G3; of run 39's 238, 97 lie in
+the channel, 56 over the SRAMs, 34 in the east strip and 23 in G3. The
+floorplan check passes run 39's global placement (444 nets across column
+3) and fails its global-route database on the west strip (0.777), the east
+strip (0.713) and column 3's centre line (474 nets, 460 at column 0,
+against 466); G1, the channel and G3 are at 0.237, 0.368 and 0.533, and the
+crossings hold no cell. Run 38's database gives 0.783, 0.712 and 494.
+
 Not run
 =======
 

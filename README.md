@@ -37,31 +37,37 @@ run in modes `func` and `shift`, recorded in `runs/signoff.csv`, with
 detailed routing bounded at two passes. Routed on (run 30), its global
 route fell to 7,502 router violations in ten passes, and 7,201 of the
 7,797 markers of pass 8 lay over the SRAMs, where the global route had put
-10,226 units of overflow. Global routing now holds back met1 in the dense
-strips only. Run 35 took the current RTL and flow to global route with
-setup (+0.120 ns) and hold (+0.053 ns) met on global-route estimates and
-754 units of overflow, 375 over the SRAMs; its detailed route had not
-finished when this was written. The SRAM has typical-only timing views and no power model beyond
+10,226 units of overflow. Since then the SRAM columns sit on the global
+router's cell grid, the crossings of the data channels G1 and G3 with the
+central channel hold no cells, the router's region boxes no longer wrap
+edge capacities round, and the clock stage copies gates in groups of up
+to 10 registers (commits 30c1b9a to ef61e51). Run 39, a clean run of
+commit ef61e51, reached global route with 238 units of overflow (run 35:
+754), setup +0.067 ns and hold +0.051 ns on global-route estimates, clk
+insertion 2.583 to 3.215 ns (skew 0.632 ns) at ss_100C_1v60 and clock slew
+of 128 ps at tt_025C_1v80 on placement estimates. PASSES39
+The SRAM has typical-only timing views and no power model beyond
 the specification's 6 mW, so timing through the SRAMs, power and IR drop
 are estimates.
 
 The following table gives the targets against the measured figures. Routed
 and sign-off figures come from run 28 of [runs/](runs/README.rst)
 ([runs/full_signoff.rst](runs/full_signoff.rst)): the RTL of commit 24ec9de
-through the flow of commit 610656b. Figures of runs 34 and 35 (RTL of commit
-6b0a5f5, flow of commits 610fb7c and e6925f3) are marked, with the
-estimates of their stage ([runs/routing_margin.rst](runs/routing_margin.rst)). CI on a clean
+through the flow of commit 610656b. Figures of run 39 (RTL of commit
+6b0a5f5, flow of commit ef61e51) are marked, with the estimates of their
+stage ([runs/routing_margin.rst](runs/routing_margin.rst)). CI on a clean
 clone with an empty HOME passed on commits 610fb7c (21 minutes), b2f02e2 (30 minutes), a8a1e2c (24 minutes) and 83778fa (16 minutes,
 the earlier three beside routing runs); later commits change documents only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.575 ns on 53 endpoints (TNS -11.9 ns), extracted; +0.120 ns at global route after the chain was registered | run 28, sign-off; run 35 |
+| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.575 ns on 53 endpoints (TNS -11.9 ns), extracted; +0.067 ns at global route after the chain was registered | run 28, sign-off; run 39 |
 | pixel clock, setup at ss_100C_1v60 | 13.47 ns | +4.452 ns | run 28, sign-off |
-| hold, both modes, ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.038 ns (clk), +0.068 ns (pix_clk); +0.053 ns at global route | run 28, sign-off; run 35 |
-| core clock skew | 0.7 ns | 0.623 ns (ss), 0.212 ns (ff), routed, extracted; 0.490 ns (ss), 0.198 ns (ff) on global-route estimates | run 28, `make clock-report`; run 35 |
-| core clock insertion delay | 3.5 ns | 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss; 3.123 to 3.613 ns (ss) on global-route estimates | run 28, `make clock-report`; run 35 |
-| global-route overflow | 0 | 754 (375 over the SRAMs) with met1 held back in the strips; 12,164 in run 28 | run 35 |
+| hold, both modes, ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.038 ns (clk), +0.068 ns (pix_clk); +0.051 ns at global route | run 28, sign-off; run 39 |
+| core clock skew | 0.7 ns | 0.623 ns (ss), 0.212 ns (ff), routed, extracted; 0.632 ns (ss) on placement estimates of the tree without padding | run 28, `make clock-report`; run 39 |
+| core clock insertion delay | 3.5 ns | 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss; 2.583 to 3.215 ns (ss) on placement estimates of the tree without padding | run 28, `make clock-report`; run 39 |
+| clock slew at tt_025C_1v80 | 150 ps | 222 ps on 1,958 clock pins, routed; 128 ps (clk) and 104 ps (pix_clk) on placement estimates | run 28, sign-off; run 39, `make clock-report` |
+| global-route overflow | 0 | 238 (97 in the central channel, 56 over the SRAMs); 754 in run 35, 12,164 in run 28 | run 39 |
 | detailed-route violations | 0 | 7,502 after ten passes of run 28's global route, 7,201 of pass 8's markers over the SRAMs; 9,714 after seven passes of run 34, 1,394 over the SRAMs | runs 30 and 34 |
 | DRC | clean | 15 rules, 15,333 markers | run 28, sign-off |
 | LVS | clean | 1,693 shorts, 10,798 wires touching SRAM met1 | run 28, sign-off |
@@ -73,8 +79,8 @@ the earlier three beside routing runs); later commits change documents only.
 | planned cells | 50,800, at most 1.5 times | 51,175 synthesized at P = 3 (50,787 frozen) | run 34 |
 | die area | 4,032,800 to 4,036,900 um2 | 4,036,899 um2 (2,524.02 x 1,599.36 um) | floorplan, run 34 |
 | die aspect ratio | 1.55 to 1.65 | 1.578 | floorplan, run 34 |
-| utilization by region, no region above 0.65 | | global placement west 0.613, G1 0.131, channel 0.299, G3 0.402, east 0.611; global route west 0.720, G1 0.219, channel 0.355, G3 0.484, east 0.685 | runs 34 and 35, floorplan check |
-| nets across the central channel, 80% of the 466 it holds | 373 | 468, 329, 363 and 512 across columns 0 to 3 at global placement | run 34, floorplan check |
+| utilization by region, no region above 0.65 | | global placement west 0.633, G1 0.147, channel 0.305, G3 0.440, east 0.621; global route west 0.777, G1 0.237, channel 0.368, G3 0.533, east 0.713 | run 39, floorplan check |
+| nets across the central channel, 80% of the 466 it holds | 373 | 378, 328, 370 and 444 across columns 0 to 3 at global placement; 460, 359, 393 and 474 at global route | run 39, floorplan check |
 | line and branch coverage | 90% | 100% and 100% | RTL 6b0a5f5, sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor is review case W7 | RTL 6b0a5f5, sign-off mutants |
 | bench time | 40 s | 269 s for the seven runs | run 28's netlists, `--only bench,gatesim`, commit f3d229b |
@@ -114,42 +120,32 @@ the earlier three beside routing runs); later commits change documents only.
 
 ### Open
 
-- Routing does not close. Run 28's global route left its overflow over the
-  SRAMs, and ten detailed-routing passes ended at 7,502 violations, nearly
-  all over the macros (run 30). With met1 and met2 held back in the strips
-  only, run 35's global route has 754 units of overflow, 375 of them over
-  the SRAMs; its detailed route, and run 34's, are not finished. Run 34's
-  seventh pass ended at 9,714 violations against run 30's 8,422: 1,394 of
-  its markers lie over the SRAMs (run 30: 7,201 of 7,797 after pass 8), and
-  5,374 in the channel, which no longer has met1 held back and which the
-  router was still clearing when it was stopped. A full route takes
-  some 10 to 25 minutes a pass on 8 threads.
+- Routing does not close. ROUTE39
 - DRC, LVS and antennas fail on run 28's unfinished route.
-- The west and east strips fill 0.72 and 0.69 of their area at run 35's
-  global route against 0.65, while G1 and G3 stay at 0.22 and 0.48, because
-  they are sized for the SRAM data nets. The central channel carries 512
-  nets across column 3 at global placement against the 466 it holds and
-  the 373 of the target, mostly the nets of units placed in its ends
-  ([runs/channel_crossings.rst](runs/channel_crossings.rst)). Channel halves
-  owned by the regions on each side brought the centre lines within 373
-  but raised the strips to 0.65 and the overflow (run 31). The turned
-  2 x 4 macro arrangement leaves too little room in the strips; unturned
-  macros stacked three high are the studied alternative.
-- Setup and hold are met only on global-route estimates (run 35); run
+- The west and east strips fill 0.777 and 0.713 of their area at run 39's
+  global route against 0.65, while G1, the channel and G3 stay at 0.237,
+  0.368 and 0.533; at global placement they are 0.633 and 0.621. The clock
+  stage and repair add 0.14 to the west strip, where the front ends' clock
+  gates are copied. Column 3's centre line carries 474 nets at global route
+  (444 at placement) against the 466 the channel holds and the 373 of the
+  target, mostly the nets of units placed in the channel's ends
+  ([runs/channel_crossings.rst](runs/channel_crossings.rst)). Channel
+  halves brought the centre lines within 373 but raised the strips and the
+  overflow (run 31), and unturned macros stacked three high would put at
+  least 14 data pins of every macro under the reserved met4 tracks, so
+  neither was taken.
+- Setup and hold are met only on global-route estimates (run 39); run
   28's extracted figures are the last sign-off ones.
-- The flow now builds planned buffer trees for `scan_en`, `test_mode` and
-  the resets, and clock trees balanced by topology without padding buffers,
+- The flow builds planned buffer trees for `scan_en`, `test_mode` and the
+  resets, and clock trees balanced by topology without padding buffers,
   with their trunks under a double width and spacing rule on met3 and met4
-  (commits 0136803 to 037ad16, with the test-net check of commit 44b3e96).
-  Run 36 took them to the clock tree on placement estimates: clock slew at
-  tt 117 ps (clk) and 124 ps (pix_clk) against 150 ps, no slew,
-  capacitance or fanout violations in either mode, setup +0.052 ns and
-  hold +0.072 ns, but clk insertion 2.671 to 3.283 ns and skew 0.612 ns at
-  ss, which leaves little for routing, and 57,230 um2 more cell area. The
-  global router strips the trunks' non-default rule from congested nets, so
-  the trunks are not yet shown to stay on met3 and met4
-  ([runs/clock_and_test_trees.rst](runs/clock_and_test_trees.rst)). No
-  routed run has used these trees.
+  ([runs/clock_and_test_trees.rst](runs/clock_and_test_trees.rst)). Gate
+  copies of 6 registers within 60 um put 1,317 gates into the west strip
+  and the global route overflowed by 2,450 units (run 37), so copies now
+  take up to 10 registers within 80 um. Run 39's tree is within the clock
+  limits on placement estimates, but no routed and extracted figure exists
+  yet, and the global router takes the trunk rule off the input net and
+  the arms under congestion (GRT-0273).
 - Clock insertion at ss_100C_1v60 is 0.396 ns over 3.5 ns on run 28's
   routed layout, the clock slew at tt_025C_1v80 is 222 ps against
   sign-off's 150 ps, 3,447 trunk segments lie below met3, and the SRAM
