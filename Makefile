@@ -235,14 +235,15 @@ $(RESULTS_DIR)/6_unrouted.gds: $(RESULTS_DIR)/6_unrouted.odb
 # ----------------------------------------------------------------------------
 
 # One OpenROAD run for each corner and mode. The functional runs extract
-# their corner's SPEF, which the shift run reads, and write the corner's
-# timing model. The slow functional run also writes the LEF abstract.
+# their corner's SPEF, which the shift and model runs read. The slow
+# functional run also writes the LEF abstract.
 VIEWS_DIR      := $(RESULTS_DIR)/views
 SLOW_CORNER    := ss_100C_1v60
 TYPICAL_CORNER := tt_025C_1v80
 FAST_CORNER    := ff_n40C_1v95
 VIEW_CORNERS   := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
-VIEW_STAMPS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/func_$(corner).done $(VIEWS_DIR)/shift_$(corner).done)
+VIEW_STAMPS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/func_$(corner).done \
+                      $(VIEWS_DIR)/shift_$(corner).done $(VIEWS_DIR)/model_$(corner).done)
 
 views: $(VIEW_STAMPS) $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).gds
 
@@ -256,6 +257,14 @@ $(VIEWS_DIR)/func_%.done: $(RESULTS_DIR)/6_final.odb flow/views.tcl constraints/
 $(VIEWS_DIR)/shift_%.done: $(VIEWS_DIR)/func_%.done constraints/shift.sdc
 	$(STAGE_ENV) VIEW_CORNER=$* VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_shift_$*.log 2>&1 \
 	    || (tail -20 $(LOG_DIR)/views_shift_$*.log; exit 1)
+	touch $@
+
+# Early and late timing models of mode func, written from the flat block's
+# derated timing
+$(VIEWS_DIR)/model_%.done: $(VIEWS_DIR)/func_%.done flow/timing_model.tcl
+	$(STAGE_ENV) VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl > $(LOG_DIR)/views_model_$*.log 2>&1 \
+	    || (tail -20 $(LOG_DIR)/views_model_$*.log; exit 1)
+	grep "^model:" $(LOG_DIR)/views_model_$*.log
 	touch $@
 
 $(VIEWS_DIR)/$(DESIGN).v: $(RESULTS_DIR)/6_final.odb
@@ -302,7 +311,7 @@ check-abstract-bad: $(VIEWS_DIR)/func_$(SLOW_CORNER).done scripts/check_abstract
 
 # Each corner's model is timed in a wrapper against the flat block with the
 # same SDC and SPEF. Every corner runs before the target fails.
-compare-timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/func_$(corner).done) scripts/compare_timing_model.tcl
+compare-timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/model_$(corner).done) scripts/compare_timing_model.tcl
 	status=0; for corner in $(VIEW_CORNERS); do \
 	    $(STAGE_ENV) VIEW_CORNER=$$corner COMPARE_ROLE=flat $(OPENROAD) scripts/compare_timing_model.tcl \
 	        > $(LOG_DIR)/compare_flat_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/compare_flat_$$corner.log; exit 1; }; \

@@ -6,8 +6,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
-# Both corners loaded together give the fast view the slow clock-to-output,
-# which hides hold at the top, so each run loads one corner
 set corner $::env(VIEW_CORNER)
 set mode   $::env(VIEW_MODE)
 set views_dir $results_dir/views
@@ -39,8 +37,8 @@ read_spef $spef
 # ----------------------------------------------------------------------------
 
 # The views carry the test pins under the mode's own case analysis. The
-# boundary driving cell is left out, because the timing model would count it
-# into every arc and the top drives the ports itself.
+# boundary driving cell is left out, because the top drives the ports itself
+# and the timing models are written from the same constraints.
 unset ::env(SDC_TEST_PINS_FREE)
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
@@ -60,17 +58,8 @@ report_checks -path_delay max -group_path_count 1
 report_checks -path_delay min -group_path_count 1
 utl::teeFileEnd
 
-# ----------------------------------------------------------------------------
-# Timing model
-# ----------------------------------------------------------------------------
-
-if {$mode eq "func"} {
-    set_clock_latency -source 0 [all_clocks]
-    write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
-        $views_dir/${design_name}_$corner.lib
-}
-
-# Only the slow functional run goes on to the abstract
+# The timing models have a run of their own (timing_model.tcl). Only the
+# slow functional run goes on to the abstract.
 if {$mode ne "func" || $corner ne $slow_corner} {
     exit
 }
