@@ -309,16 +309,24 @@ check-abstract-bad: $(VIEWS_DIR)/func_$(SLOW_CORNER).done scripts/check_abstract
 # Timing model check
 # ----------------------------------------------------------------------------
 
-# Each corner's model is timed in a wrapper against the flat block with the
-# same SDC and SPEF. Every corner runs before the target fails.
+# Each corner's models are timed in a wrapper, read as a top reads them,
+# against the flat block with the same SDC and SPEF. Every corner runs
+# before the target fails. COMPARE_LOAD (pF) loads the outputs with another
+# value than the SDC's on both sides.
+COMPARE_LOAD   ?=
+COMPARE_ENV     = $(STAGE_ENV) COMPARE_LOAD=$(COMPARE_LOAD)
+COMPARE_SUFFIX  = $(if $(COMPARE_LOAD),_$(COMPARE_LOAD))
+
 compare-timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/model_$(corner).done) scripts/compare_timing_model.tcl
 	status=0; for corner in $(VIEW_CORNERS); do \
-	    $(STAGE_ENV) VIEW_CORNER=$$corner COMPARE_ROLE=flat $(OPENROAD) scripts/compare_timing_model.tcl \
-	        > $(LOG_DIR)/compare_flat_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/compare_flat_$$corner.log; exit 1; }; \
-	    $(STAGE_ENV) VIEW_CORNER=$$corner COMPARE_ROLE=model $(STA) scripts/compare_timing_model.tcl \
-	        > $(LOG_DIR)/compare_model_$$corner.log 2>&1 || status=1; \
-	    sed -n '/^timing model /,$$p' $(LOG_DIR)/compare_model_$$corner.log; \
-	    grep -q "^PASS timing model" $(LOG_DIR)/compare_model_$$corner.log || status=1; \
+	    log=$(LOG_DIR)/compare_flat_$$corner$(COMPARE_SUFFIX).log; \
+	    $(COMPARE_ENV) VIEW_CORNER=$$corner COMPARE_ROLE=flat $(OPENROAD) scripts/compare_timing_model.tcl \
+	        > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    log=$(LOG_DIR)/compare_model_$$corner$(COMPARE_SUFFIX).log; \
+	    $(COMPARE_ENV) VIEW_CORNER=$$corner COMPARE_ROLE=model $(STA) scripts/compare_timing_model.tcl \
+	        > $$log 2>&1 || status=1; \
+	    sed -n '/^timing models /,$$p' $$log; \
+	    grep -q "^PASS timing model" $$log || status=1; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------------

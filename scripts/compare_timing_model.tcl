@@ -1,16 +1,20 @@
 # ============================================================================
 # compare_timing_model.tcl
-# Timing model against the flat block at one corner
+# Timing models against the flat block at one corner
 # ============================================================================
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
 
-set corner     $::env(VIEW_CORNER)
-set role       $::env(COMPARE_ROLE)
-set views_dir  $results_dir/views
-set model_lib  $views_dir/${design_name}_$corner.lib
-set flat_table $reports_dir/timing_flat_$corner.txt
+set corner      $::env(VIEW_CORNER)
+set role        $::env(COMPARE_ROLE)
+set views_dir   $results_dir/views
+set max_lib     [setting_from_env COMPARE_MAX_LIB $views_dir/${design_name}_${corner}_max.lib]
+set min_lib     [setting_from_env COMPARE_MIN_LIB $views_dir/${design_name}_${corner}_min.lib]
+set load        [setting_from_env COMPARE_LOAD ""]
+set case        [expr {$load eq "" ? $corner : "${corner}_$load"}]
+set flat_table  $reports_dir/timing_flat_$case.txt
+set report_file $reports_dir/timing_model_[setting_from_env COMPARE_TAG $case].rpt
 
 # A model arc may differ from the flat block by 20 ps, less than half of the
 # 50 ps hold uncertainty that the SDC keeps at every port, so that a model
@@ -22,17 +26,28 @@ set tolerance 0.020
 # ----------------------------------------------------------------------------
 
 # Port -> clocks of its arcs, read from the Liberty text. Both sides time
-# exactly these arcs.
-set arc_clocks {}
-set stream [open $model_lib]
-while {[gets $stream line] >= 0} {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        dict set arc_clocks $pin {}
-    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> clock] && $clock ni [dict get $arc_clocks $pin]} {
-        dict lappend arc_clocks $pin $clock
+# exactly these arcs, and the early and late models must hold the same.
+proc arc_clocks {lib} {
+    set clocks {}
+    set stream [open $lib]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            dict set clocks $pin {}
+        } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> clock] && $clock ni [dict get $clocks $pin]} {
+            dict lappend clocks $pin $clock
+        }
     }
+    close $stream
+    if {[dict size $clocks] == 0} {
+        error "$lib has no pins"
+    }
+    return $clocks
 }
-close $stream
+
+set arc_clocks [arc_clocks $max_lib]
+if {[arc_clocks $min_lib] ne $arc_clocks} {
+    error "$max_lib and $min_lib differ in their pins or arcs"
+}
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -42,7 +57,8 @@ close $stream
 # driving cell and with the test pins held. The trees are not propagated yet
 # when it is read, so every port budget counts from its clock port, where
 # the model's arcs start. The crossings at its end name inner pins and cells,
-# which the model does not have, and touch no port.
+# which the model does not have, and touch no port. The model side keeps
+# the resets' set_max_delay from the ports, as a top must bound them.
 unset ::env(SDC_TEST_PINS_FREE)
 proc set_driving_cell {args} {}
 
@@ -65,15 +81,25 @@ proc read_constraints {inner_objects} {
     read_sdc $sdc
 }
 
+# A load other than the SDC's is set before anything is timed, since
+# OpenSTA keeps the parasitics that it reduced with the first load
+proc set_output_load {} {
+    global load
+    if {$load ne ""} {
+        set_load $load [all_outputs]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Arc slacks
 # ----------------------------------------------------------------------------
 
-# {port clock check edge} -> slack of every arc. With one clock the slack at
-# the port is that of its arc, and a port without arcs is timed too, under
-# the clock "none". A port with arcs to both clocks is timed once for each.
-# The budgets are the same on both sides, so a difference in slack is a
-# difference in the arc.
+# {port clock check edge} -> {slack bounded} of every arc. With one clock
+# the slack at the port is that of its arc, and a port without arcs is timed
+# too, under the clock "none". A port with arcs to both clocks is timed once
+# for each, and its arcs count as bounded where set_max_delay decides them
+# (the resets). The budgets are the same on both sides, so a difference in
+# slack is a difference in the arc.
 proc arc_slacks {} {
     global arc_clocks
     set sources {}
@@ -90,16 +116,18 @@ proc arc_slacks {} {
             foreach edge {rise fall} {
                 if {[llength $clocks] <= 1} {
                     dict set slacks [list $name [expr {$clocks eq "" ? "none" : $clocks}] $check $edge] \
-                        [get_property $port slack_${side}_$edge]
+                        [list [get_property $port slack_${side}_$edge] 0]
                     continue
                 }
                 foreach clock $clocks {
                     set slack INF
+                    set bounded 0
                     foreach end [find_timing_paths -${edge}_from $port -to [get_clocks $clock] \
                             -path_delay $side -group_path_count 1] {
                         set slack [expr {$slack eq "INF" ? [get_property $end slack] : min($slack, [get_property $end slack])}]
+                        set bounded [expr {$bounded || [$end is_path_delay]}]
                     }
-                    dict set slacks [list $name $clock $check $edge] $slack
+                    dict set slacks [list $name $clock $check $edge] [list $slack $bounded]
                 }
             }
         }
@@ -123,11 +151,12 @@ if {$role eq "flat"} {
     }
     read_spef $views_dir/${design_name}_$corner.spef
     read_constraints 1
+    set_output_load
     set_propagated_clock [all_clocks]
 
     set stream [open $flat_table w]
-    dict for {key slack} [arc_slacks] {
-        puts $stream [list {*}$key $slack]
+    dict for {key result} [arc_slacks] {
+        puts $stream [list {*}$key {*}$result]
     }
     close $stream
     puts "flat block timed at $corner"
@@ -161,13 +190,20 @@ puts $stream "  $design_name u_block ([join [lmap name $names {string cat .$name
 puts $stream "endmodule"
 close $stream
 
-read_liberty $model_lib
+# The top reads the late model for setup and the early one for hold, and
+# keeps its own derates off the block, whose arcs carry the block's
+read_liberty -max $max_lib
+read_liberty -min $min_lib
 foreach lib $sram_libs {
     read_liberty $lib
 }
 read_verilog $wrapper
 link_design ${design_name}_top
 read_constraints 0
+set_output_load
+set block_cells [get_lib_cells */$design_name]
+set_timing_derate -early -cell_delay 1.0 $block_cells
+set_timing_derate -late  -cell_delay 1.0 $block_cells
 set_propagated_clock [all_clocks]
 set model_slacks [arc_slacks]
 
@@ -178,17 +214,24 @@ set model_slacks [arc_slacks]
 set stream [open $flat_table]
 set flat_slacks {}
 while {[gets $stream line] >= 0} {
-    dict set flat_slacks [lrange $line 0 3] [lindex $line 4]
+    if {[llength $line] != 6} {
+        error "$flat_table: line not understood: $line"
+    }
+    dict set flat_slacks [lrange $line 0 3] [lrange $line 4 5]
 }
 close $stream
+if {[dict size $flat_slacks] == 0} {
+    error "$flat_table is empty"
+}
 
 # Differences are the model's slack less the flat block's, so a positive
 # one is a model that is optimistic at the top
 set rows {}
 set one_sided {}
-dict for {key flat} $flat_slacks {
+dict for {key result} $flat_slacks {
     lassign $key port clock check edge
-    set model [expr {[dict exists $model_slacks $key] ? [dict get $model_slacks $key] : "INF"}]
+    lassign $result flat bounded
+    set model [expr {[dict exists $model_slacks $key] ? [lindex [dict get $model_slacks $key] 0] : "INF"}]
     if {![timed $flat] && ![timed $model]} {
         continue
     }
@@ -196,17 +239,24 @@ dict for {key flat} $flat_slacks {
         lappend one_sided "$port $clock $check $edge: flat $flat, model $model"
         continue
     }
-    set kind [expr {[get_property [get_ports $port] direction] eq "input" ? $check : "output $check"}]
-    lappend rows [list $port $clock $kind $edge $flat $model [expr {$model - $flat}]]
+    if {$bounded} {
+        set kind "reset $check"
+    } elseif {[get_property [get_ports $port] direction] eq "input"} {
+        set kind "input $check"
+    } else {
+        set kind "output $check"
+    }
+    lappend rows [list $port $clock $kind $edge $flat $model [expr {$model - $flat}] $check]
 }
 
 set worst {}
-set over 0
+set classes {}
+set beyond {}
 foreach row $rows {
-    set kind [lindex $row 2]
-    set difference [lindex $row 6]
+    lassign $row port clock kind edge flat model difference check
+    dict lappend classes $kind $difference
     if {abs($difference) > $tolerance} {
-        incr over
+        lappend beyond $row
     }
     foreach key [list "$kind, model optimistic" "$kind, model pessimistic"] sign {1 -1} {
         if {$sign * $difference > 0 && (![dict exists $worst $key] || $sign * $difference > $sign * [lindex [dict get $worst $key] 6])} {
@@ -215,10 +265,21 @@ foreach row $rows {
     }
 }
 
-set report [open $reports_dir/timing_model_$corner.rpt w]
+set report [open $report_file w]
 foreach channel [list stdout $report] {
-    puts $channel "timing model ${design_name}_$corner.lib against the flat block at $corner"
-    puts $channel [format "%d arcs compared, tolerance %.0f ps" [llength $rows] [expr {$tolerance * 1000}]]
+    puts $channel "timing models [file tail $max_lib] and [file tail $min_lib] against the flat block at $corner"
+    puts $channel [format "%d arcs compared, tolerance %.0f ps%s" [llength $rows] [expr {$tolerance * 1000}] \
+        [expr {$load eq "" ? "" : ", outputs loaded with $load pF"}]]
+    puts $channel ""
+    puts $channel [format "%-14s %6s %12s %12s %8s" class arcs optimistic pessimistic beyond]
+    foreach kind [lsort [dict keys $classes]] {
+        set differences [dict get $classes $kind]
+        set high [tcl::mathfunc::max {*}$differences]
+        set low  [tcl::mathfunc::min {*}$differences]
+        set count [llength [lmap difference $differences {expr {abs($difference) > $tolerance ? 1 : [continue]}}]]
+        puts $channel [format "%-14s %6d %12.1f %12.1f %8d" $kind [llength $differences] \
+            [expr {max($high, 0) * 1000}] [expr {min($low, 0) * 1000}] $count]
+    }
     puts $channel ""
     puts $channel [format "%-36s %-16s %-8s %-4s %8s %8s %8s" worst port clock edge flat_ns model_ns diff_ps]
     foreach key [lsort [dict keys $worst]] {
@@ -226,20 +287,26 @@ foreach channel [list stdout $report] {
         puts $channel [format "%-36s %-16s %-8s %-4s %8.3f %8.3f %8.1f" $key $port $clock $edge $flat $model [expr {$difference * 1000}]]
     }
     puts $channel ""
-    puts $channel "$over arcs beyond the tolerance, [llength $one_sided] timed on one side only"
+    puts $channel "[llength $beyond] arcs beyond the tolerance, [llength $one_sided] timed on one side only"
     foreach line $one_sided {
         puts $channel "  one side only: $line"
     }
 }
+
+# One line for each arc beyond the tolerance, keyed as the flat table is
+foreach row $beyond {
+    lassign $row port clock kind edge flat model difference check
+    puts $report [format "beyond %s %s %s %s %.1f" $port $clock $check $edge [expr {$difference * 1000}]]
+}
 puts $report ""
-puts $report [format "%-18s %-8s %-14s %-4s %8s %8s %8s" port clock check edge flat_ns model_ns diff_ps]
+puts $report [format "%-18s %-8s %-14s %-4s %8s %8s %8s" port clock class edge flat_ns model_ns diff_ps]
 foreach row [lsort -index 0 -dictionary $rows] {
     lassign $row port clock kind edge flat model difference
     puts $report [format "%-18s %-8s %-14s %-4s %8.3f %8.3f %8.1f" $port $clock $kind $edge $flat $model [expr {$difference * 1000}]]
 }
 close $report
 
-if {$over > 0 || [llength $one_sided] > 0 || [llength $rows] == 0} {
+if {[llength $beyond] > 0 || [llength $one_sided] > 0 || [llength $rows] == 0} {
     puts "FAIL timing model at $corner"
     exit 1
 }
