@@ -316,6 +316,9 @@ check-abstract-bad: $(VIEWS_DIR)/func_$(SLOW_CORNER).done scripts/check_abstract
 COMPARE_LOAD   ?=
 COMPARE_ENV     = $(STAGE_ENV) COMPARE_LOAD=$(COMPARE_LOAD)
 COMPARE_SUFFIX  = $(if $(COMPARE_LOAD),_$(COMPARE_LOAD))
+TIMING_SPOILS  := setup_short output_early
+
+.PHONY: compare-timing-bad
 
 compare-timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/model_$(corner).done) scripts/compare_timing_model.tcl
 	status=0; for corner in $(VIEW_CORNERS); do \
@@ -328,6 +331,30 @@ compare-timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/model_$(corner).do
 	    sed -n '/^timing models /,$$p' $$log; \
 	    grep -q "^PASS timing model" $$log || status=1; \
 	done; exit $$status
+
+# The comparison must fail on each spoiled copy of a slow-corner model, on
+# the arc that was shifted by 50 ps, where the real models agree
+compare-timing-bad: $(VIEWS_DIR)/model_$(SLOW_CORNER).done scripts/compare_timing_model.tcl scripts/spoil_timing_model.py
+	mkdir -p $(RESULTS_DIR)/spoiled
+	$(STAGE_ENV) VIEW_CORNER=$(SLOW_CORNER) COMPARE_ROLE=flat $(OPENROAD) scripts/compare_timing_model.tcl \
+	    > $(LOG_DIR)/compare_flat_$(SLOW_CORNER).log 2>&1 || { tail -20 $(LOG_DIR)/compare_flat_$(SLOW_CORNER).log; exit 1; }
+	$(STAGE_ENV) VIEW_CORNER=$(SLOW_CORNER) COMPARE_ROLE=model $(STA) scripts/compare_timing_model.tcl \
+	    > $(LOG_DIR)/compare_model_$(SLOW_CORNER).log 2>&1; \
+	    grep -q "^[A-Z]* timing model at" $(LOG_DIR)/compare_model_$(SLOW_CORNER).log \
+	    || { tail -20 $(LOG_DIR)/compare_model_$(SLOW_CORNER).log; exit 1; }
+	for spoil in $(TIMING_SPOILS); do \
+	    set -- $$(python3 scripts/spoil_timing_model.py $$spoil $(VIEWS_DIR)/$(DESIGN)_$(SLOW_CORNER) \
+	        $(RESULTS_DIR)/spoiled/$(DESIGN)_$(SLOW_CORNER)_$$spoil) && test $$# -eq 6 || exit 1; \
+	    max_lib=$$1; min_lib=$$2; shift 2; arc="$$*"; \
+	    log=$(LOG_DIR)/compare_model_$$spoil.log; \
+	    $(STAGE_ENV) VIEW_CORNER=$(SLOW_CORNER) COMPARE_ROLE=model COMPARE_MAX_LIB=$$max_lib COMPARE_MIN_LIB=$$min_lib \
+	        COMPARE_TAG=$$spoil $(STA) scripts/compare_timing_model.tcl > $$log 2>&1; \
+	    grep -q "^FAIL timing model" $$log || { tail -20 $$log; echo "$$spoil copy: not failed"; exit 1; }; \
+	    grep -F "beyond $$arc " $(REPORTS_DIR)/timing_model_$$spoil.rpt \
+	        || { echo "$$spoil copy: $$arc not beyond the tolerance"; exit 1; }; \
+	    if grep -qF "beyond $$arc " $(REPORTS_DIR)/timing_model_$(SLOW_CORNER).rpt; then \
+	        echo "$$spoil copy: $$arc fails in the real models too"; exit 1; fi; \
+	done
 
 # ----------------------------------------------------------------------------
 # Floorplan check
