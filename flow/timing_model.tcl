@@ -136,14 +136,16 @@ proc input_margin {port clock check edge} {
     return $worst
 }
 
-# {pin clock type table} -> values of the corrected tables, the same in
-# both models except for the clock-to-output tables
-set late  {}
-set early {}
+# {pin clock type table} -> margin with ideal edges at both pins
+set margins {}
+set clocks_of {}
 dict for {key tables} $arcs {
     lassign $key pin clock type
     if {$type eq "rising_edge"} {
         continue
+    }
+    if {![dict exists $clocks_of $pin] || $clock ni [dict get $clocks_of $pin]} {
+        dict lappend clocks_of $pin $clock
     }
     set check [expr {$type eq "setup_rising" ? "setup" : "hold"}]
     foreach table $tables {
@@ -151,10 +153,71 @@ dict for {key tables} $arcs {
             error "$raw_lib: $pin has a $table table in a $type arc"
         }
         set edge [expr {$table eq "rise_constraint" ? "rise" : "fall"}]
-        set margin [format %.5f [input_margin $pin $clock $check $edge]]
-        dict set late  [list {*}$key $table] [list $margin]
-        dict set early [list {*}$key $table] [list $margin]
+        dict set margins [list {*}$key $table] [input_margin $pin $clock $check $edge]
     }
+}
+
+# A slower edge at a data pin slows the block's first gates, and one at a
+# clock pin its clock buffers. Each constraint is tabled against both slews
+# from the change of its arc's slack, taking the two effects as apart,
+# since the data and clock paths share no cell.
+set data_slews  {0.0 0.1 0.2 0.4 0.8 1.6}
+set clock_slews {0.0 0.1 0.2 0.4 0.8}
+set clock_ports [get_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]
+
+proc arc_slacks {} {
+    global margins clocks_of
+    set slacks {}
+    foreach key [dict keys $margins] {
+        lassign $key pin clock type table
+        set side [expr {$type eq "setup_rising" ? "max" : "min"}]
+        set edge [expr {$table eq "rise_constraint" ? "rise" : "fall"}]
+        set port [get_ports $pin]
+        if {[llength [dict get $clocks_of $pin]] == 1} {
+            set slack [get_property $port slack_${side}_$edge]
+        } else {
+            set slack INF
+            foreach end [find_timing_paths -${edge}_from $port -to [get_clocks $clock] -path_delay $side -group_path_count 1] {
+                set slack [expr {$slack eq "INF" ? [get_property $end slack] : min($slack, [get_property $end slack])}]
+            }
+        }
+        if {![string is double -strict $slack] || abs($slack) > 1e20} {
+            error "$pin ($edge) is not timed against $clock in the flat block"
+        }
+        dict set slacks $key $slack
+    }
+    return $slacks
+}
+
+set ideal [arc_slacks]
+set data_shift {}
+foreach slew $data_slews {
+    set_input_transition $slew [all_inputs -no_clocks]
+    dict for {key slack} [arc_slacks] {
+        dict lappend data_shift $key [expr {[dict get $ideal $key] - $slack}]
+    }
+}
+set_input_transition 0 [all_inputs -no_clocks]
+set clock_shift {}
+foreach slew $clock_slews {
+    set_input_transition $slew $clock_ports
+    dict for {key slack} [arc_slacks] {
+        dict lappend clock_shift $key [expr {[dict get $ideal $key] - $slack}]
+    }
+}
+set_input_transition 0 $clock_ports
+
+# {pin clock type table} -> rows of the corrected tables, the same in both
+# models except for the clock-to-output tables
+set late  {}
+set early {}
+dict for {key margin} $margins {
+    set rows {}
+    foreach data [dict get $data_shift $key] {
+        lappend rows [lmap clock [dict get $clock_shift $key] {format %.5f [expr {$margin + $data + $clock}]}]
+    }
+    dict set late  $key $rows
+    dict set early $key $rows
 }
 puts "model: [dict size $late] input constraints from the derated flat block"
 
@@ -162,10 +225,11 @@ puts "model: [dict size $late] input constraints from the derated flat block"
 # Output arcs
 # ============================================================================
 
-# The flat block is timed with each output loaded by every value of its
-# table's load axis in turn. Each table holds the late or early arrival and
-# the slew at the port, so the block's wire and pins sit in the table and
-# the model's output pins carry no capacitance of their own.
+# The flat block is timed at every clock slew with each output loaded by
+# every value of its table's load axis in turn. Each table holds the late or
+# early arrival and the slew at the port, so the block's wire and pins sit
+# in the table and the model's output pins carry no capacitance of their
+# own.
 #
 # OpenSTA keeps the reduced parasitics of a net after set_load changes its
 # port, so the arrival would stay at the first load. The output nets are
@@ -213,56 +277,95 @@ foreach key $output_arcs {
     }
 }
 
-for {set index 0} {$index < $points} {incr index} {
-    foreach key $output_arcs {
-        set pin [lindex $key 0]
-        set_load [lindex [dict get $axes $pin] $index] [get_ports $pin]
-    }
-    read_spef $output_spef
+# One row of each table for every clock slew, with the loads along it
+foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    set row {}
+    for {set index 0} {$index < $points} {incr index} {
+        foreach key $output_arcs {
+            set pin [lindex $key 0]
+            set_load [lindex [dict get $axes $pin] $index] [get_ports $pin]
+        }
+        read_spef $output_spef
 
-    foreach key $output_arcs {
-        lassign $key pin clock
-        set port [get_ports $pin]
-        foreach side {max min} models {late early} {
-            foreach edge {rise fall} delay_table {cell_rise cell_fall} slew_table {rise_transition fall_transition} {
-                set end [lindex [find_timing_paths -${edge}_to $port -path_delay $side] 0]
-                if {$end eq "" || [get_full_name [get_property $end startpoint_clock]] ne $clock} {
-                    error "no $side path from $clock to $pin ($edge) in the flat block"
+        foreach key $output_arcs {
+            lassign $key pin clock
+            set port [get_ports $pin]
+            foreach side {max min} model {late early} {
+                foreach edge {rise fall} delay_table {cell_rise cell_fall} slew_table {rise_transition fall_transition} {
+                    set end [lindex [find_timing_paths -${edge}_to $port -path_delay $side] 0]
+                    if {$end eq "" || [get_full_name [get_property $end startpoint_clock]] ne $clock} {
+                        error "no $side path from $clock to $pin ($edge) in the flat block"
+                    }
+                    dict lappend row [list $model {*}$key $delay_table] [format %.5f [ns [$end data_arrival_time]]]
+                    dict lappend row [list $model {*}$key $slew_table] [format %.5f [get_property $port slew_${side}_$edge]]
                 }
-                dict lappend $models [list {*}$key $delay_table] [format %.5f [ns [$end data_arrival_time]]]
-                dict lappend $models [list {*}$key $slew_table] [format %.5f [get_property $port slew_${side}_$edge]]
             }
         }
     }
+    dict for {entry values} $row {
+        dict lappend [lindex $entry 0] [lrange $entry 1 end] $values
+    }
 }
-puts "model: [llength $output_arcs] outputs timed at $points loads each"
+set_input_transition 0 $clock_ports
+puts "model: [llength $output_arcs] outputs timed at [llength $clock_slews] clock slews and $points loads each"
 
 # ============================================================================
 # Liberty
 # ============================================================================
 
-# Both models are the raw text with the values replaced. Every replaced
-# table is counted, and a table left over stops the step.
+# Both models are the raw text with every table of an arc replaced: the
+# constraints by tables over the data and clock slews, the clock-to-output
+# tables by tables over the clock slew and the load. Every replaced table
+# is counted, and a table left over stops the step.
+proc index_line {indent number values} {
+    return "$indent  index_$number\(\"[join [lmap value $values {format %.5f $value}] {, }]\"\);"
+}
+
 proc write_model {values suffix comment} {
-    global raw_lines raw_contexts views_dir design_name corner outputs
+    global raw_lines raw_contexts views_dir design_name corner outputs axes data_slews clock_slews
     set text {}
     set replaced 0
+    set templates_written 0
     foreach line $raw_lines context $raw_contexts {
         lassign $context pin clock type table
         set key [list $pin $clock $type $table]
+        set arc [dict exists $values $key]
         if {[regexp {^(\s*library\s*\()([^)]+)(\).*)$} $line -> head name tail]} {
             set line "$head${name}_$suffix$tail"
         } elseif {[regexp {^(\s*comment\s*:\s*)""(.*)$} $line -> head tail]} {
             set line "$head\"$comment\"$tail"
+        } elseif {[regexp {^(\s*)lu_table_template\(} $line -> indent] && !$templates_written} {
+            lappend text "${indent}lu_table_template(constraint_slews) \{" \
+                "$indent  variable_1 : constrained_pin_transition;" \
+                "$indent  variable_2 : related_pin_transition;" \
+                [index_line $indent 1 $data_slews] [index_line $indent 2 $clock_slews] "$indent\}" \
+                "${indent}lu_table_template(clock_slew_load) \{" \
+                "$indent  variable_1 : input_net_transition;" \
+                "$indent  variable_2 : total_output_net_capacitance;" \
+                [index_line $indent 1 $clock_slews] [index_line $indent 2 [lindex [dict values $axes] 0]] "$indent\}"
+            set templates_written 1
         } elseif {[regexp {^(\s*capacitance\s*:\s*)[-\d.eE]+\s*;} $line -> head] && $pin in $outputs} {
             set line "${head}0.0000;"
-        } elseif {[regexp {^(\s*values\(")[^"]*("\).*)$} $line -> head tail] && [dict exists $values $key]} {
-            set line "$head[join [dict get $values $key] ,]$tail"
+        } elseif {$arc && [regexp {^(\s*)(\w+)\(\w+\)(\s*\{.*)$} $line -> indent name tail]} {
+            if {$type eq "rising_edge"} {
+                lappend text "$indent$name\(clock_slew_load\)$tail" [index_line $indent 1 $clock_slews] \
+                    [index_line $indent 2 [dict get $axes $pin]]
+            } else {
+                lappend text "$indent$name\(constraint_slews\)$tail" [index_line $indent 1 $data_slews] \
+                    [index_line $indent 2 $clock_slews]
+            }
+            continue
+        } elseif {$arc && [regexp {^\s*index_\d\(} $line]} {
+            continue
+        } elseif {$arc && [regexp {^(\s*values\()[^;]*(\);.*)$} $line -> head tail]} {
+            set rows [lmap row [dict get $values $key] {string cat \" [join $row {, }] \"}]
+            set line "$head[join $rows {, }]$tail"
             incr replaced
         }
         lappend text $line
     }
-    if {$replaced != [dict size $values]} {
+    if {$replaced != [dict size $values] || !$templates_written} {
         error "$suffix model: $replaced tables replaced of [dict size $values]"
     }
     set file $views_dir/${design_name}_${corner}_$suffix.lib
@@ -279,8 +382,8 @@ write_model $early min "early arcs of the flat block at $corner, derates include
 # Corrections
 # ----------------------------------------------------------------------------
 
-# Every replaced table against the raw one, output tables at the point of
-# their axis nearest the SDC's load of 20 fF
+# Every replaced table against the raw one, at ideal edges, and output
+# tables at the point of their axis nearest the SDC's load of 20 fF
 set raw_values {}
 foreach line $raw_lines context $raw_contexts {
     if {[regexp {^\s*values\("([^"]*)"\)} $line -> numbers] && [dict exists $late $context]} {
@@ -290,7 +393,7 @@ foreach line $raw_lines context $raw_contexts {
 
 set stream [open $reports_dir/timing_model_corrections_$corner.txt w]
 puts $stream [format "%-18s %-8s %-12s %-16s %9s %9s %9s" pin clock type table raw_ns late_ns early_ns]
-dict for {key values} $late {
+dict for {key rows} $late {
     lassign $key pin clock type table
     set column 0
     if {$type eq "rising_edge"} {
@@ -298,6 +401,6 @@ dict for {key values} $late {
         set column [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
     }
     puts $stream [format "%-18s %-8s %-12s %-16s %9.4f %9.4f %9.4f" $pin $clock $type $table \
-        [lindex [dict get $raw_values $key] $column] [lindex $values $column] [lindex [dict get $early $key] $column]]
+        [lindex [dict get $raw_values $key] $column] [lindex $rows 0 $column] [lindex [dict get $early $key] 0 $column]]
 }
 close $stream
