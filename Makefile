@@ -311,12 +311,15 @@ check-abstract-bad: $(VIEWS_DIR)/func_$(SLOW_CORNER).done scripts/check_abstract
 
 # Each corner's models are timed in a wrapper, read as a top reads them,
 # against the flat block with the same SDC and SPEF. Every corner runs
-# before the target fails. COMPARE_LOAD (pF) loads the outputs with another
-# value than the SDC's on both sides.
-COMPARE_LOAD   ?=
-COMPARE_ENV     = $(STAGE_ENV) COMPARE_LOAD=$(COMPARE_LOAD)
-COMPARE_SUFFIX  = $(if $(COMPARE_LOAD),_$(COMPARE_LOAD))
-TIMING_SPOILS  := setup_short output_early
+# before the target fails. On both sides, COMPARE_LOAD (pF) loads the
+# outputs with another value than the SDC's, COMPARE_DRIVER (cell/pin)
+# drives the data inputs, and COMPARE_DATA_SLEW and COMPARE_CLOCK_SLEW (ns)
+# give the data and clock inputs a slew.
+COMPARE_ENV         = $(STAGE_ENV) COMPARE_LOAD=$(COMPARE_LOAD) COMPARE_DRIVER=$(COMPARE_DRIVER) \
+                      COMPARE_DATA_SLEW=$(COMPARE_DATA_SLEW) COMPARE_CLOCK_SLEW=$(COMPARE_CLOCK_SLEW)
+COMPARE_DRIVER_CELL = $(firstword $(subst /, ,$(COMPARE_DRIVER)))
+COMPARE_SUFFIX      = $(if $(COMPARE_LOAD),_$(COMPARE_LOAD))$(if $(COMPARE_DRIVER),_$(COMPARE_DRIVER_CELL))$(if $(COMPARE_DATA_SLEW),_data$(COMPARE_DATA_SLEW))$(if $(COMPARE_CLOCK_SLEW),_clock$(COMPARE_CLOCK_SLEW))
+TIMING_SPOILS      := setup_short output_early
 
 .PHONY: compare-timing-bad
 

@@ -12,7 +12,15 @@ set views_dir   $results_dir/views
 set max_lib     [setting_from_env COMPARE_MAX_LIB $views_dir/${design_name}_${corner}_max.lib]
 set min_lib     [setting_from_env COMPARE_MIN_LIB $views_dir/${design_name}_${corner}_min.lib]
 set load        [setting_from_env COMPARE_LOAD ""]
-set case        [expr {$load eq "" ? $corner : "${corner}_$load"}]
+set driver      [setting_from_env COMPARE_DRIVER ""]
+set data_slew   [setting_from_env COMPARE_DATA_SLEW ""]
+set clock_slew  [setting_from_env COMPARE_CLOCK_SLEW ""]
+set case        $corner
+foreach value [list $load [lindex [split $driver /] 0] $data_slew $clock_slew] prefix {"" "" data clock} {
+    if {$value ne ""} {
+        append case _$prefix$value
+    }
+}
 set flat_table  $reports_dir/timing_flat_$case.txt
 set report_file $reports_dir/timing_model_[setting_from_env COMPARE_TAG $case].rpt
 
@@ -60,6 +68,7 @@ if {[arc_clocks $min_lib] ne $arc_clocks} {
 # which the model does not have, and touch no port. The model side keeps
 # the resets' set_max_delay from the ports, as a top must bound them.
 unset ::env(SDC_TEST_PINS_FREE)
+rename set_driving_cell driving_cell
 proc set_driving_cell {args} {}
 
 proc read_constraints {inner_objects} {
@@ -81,12 +90,25 @@ proc read_constraints {inner_objects} {
     read_sdc $sdc
 }
 
-# A load other than the SDC's is set before anything is timed, since
-# OpenSTA keeps the parasitics that it reduced with the first load
-proc set_output_load {} {
-    global load
+# COMPARE_LOAD (pF) replaces the SDC's output load, COMPARE_DRIVER
+# (cell/pin) drives every data input, and COMPARE_DATA_SLEW and
+# COMPARE_CLOCK_SLEW (ns) give the data and clock inputs a slew. They are
+# set before anything is timed, since OpenSTA keeps the parasitics that it
+# reduced with the first load.
+proc set_boundary {} {
+    global load driver data_slew clock_slew
     if {$load ne ""} {
         set_load $load [all_outputs]
+    }
+    if {$driver ne ""} {
+        lassign [split $driver /] cell pin
+        driving_cell -lib_cell $cell -pin $pin [all_inputs -no_clocks]
+    }
+    if {$data_slew ne ""} {
+        set_input_transition $data_slew [all_inputs -no_clocks]
+    }
+    if {$clock_slew ne ""} {
+        set_input_transition $clock_slew [get_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]
     }
 }
 
@@ -151,7 +173,7 @@ if {$role eq "flat"} {
     }
     read_spef $views_dir/${design_name}_$corner.spef
     read_constraints 1
-    set_output_load
+    set_boundary
     set_propagated_clock [all_clocks]
 
     set stream [open $flat_table w]
@@ -197,10 +219,13 @@ read_liberty -min $min_lib
 foreach lib $sram_libs {
     read_liberty $lib
 }
+if {$driver ne ""} {
+    read_liberty $platform_dir/lib/sky130_fd_sc_hd__$corner.lib
+}
 read_verilog $wrapper
 link_design ${design_name}_top
 read_constraints 0
-set_output_load
+set_boundary
 set block_cells [get_lib_cells */$design_name]
 set_timing_derate -early -cell_delay 1.0 $block_cells
 set_timing_derate -late  -cell_delay 1.0 $block_cells
@@ -268,8 +293,14 @@ foreach row $rows {
 set report [open $report_file w]
 foreach channel [list stdout $report] {
     puts $channel "timing models [file tail $max_lib] and [file tail $min_lib] against the flat block at $corner"
-    puts $channel [format "%d arcs compared, tolerance %.0f ps%s" [llength $rows] [expr {$tolerance * 1000}] \
-        [expr {$load eq "" ? "" : ", outputs loaded with $load pF"}]]
+    set conditions ""
+    foreach value [list $load $driver $data_slew $clock_slew] \
+            text {"outputs loaded with %s pF" "data inputs driven by %s" "data input slew %s ns" "clock input slew %s ns"} {
+        if {$value ne ""} {
+            append conditions ", [format $text $value]"
+        }
+    }
+    puts $channel [format "%d arcs compared, tolerance %.0f ps%s" [llength $rows] [expr {$tolerance * 1000}] $conditions]
     puts $channel ""
     puts $channel [format "%-14s %6s %12s %12s %8s" class arcs optimistic pessimistic beyond]
     foreach kind [lsort [dict keys $classes]] {
