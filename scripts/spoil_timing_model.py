@@ -25,11 +25,11 @@ def shift_table(text, pin, timing_type, table, shift):
     end = text.find("\n    pin(", start + 1)
     block = text[start:end]
     within = r"(?:(?!timing\(\)).)*?"
-    group = re.search(rf"timing\(\) \{{{within}timing_type : {timing_type};{within}{table}\(\w+\) \{{{within}values\(\"([^\"]+)\"\)",
+    group = re.search(rf"timing\(\) \{{{within}timing_type : {timing_type};{within}{table}\(\w+\) \{{{within}values\((.*?)\);",
                       block, re.S)
     if not group:
         sys.exit(f"no {timing_type} {table} table on {pin}")
-    values = ",".join(f"{float(value) + shift:.5f}" for value in group.group(1).split(","))
+    values = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group(0)) + shift:.5f}", group.group(1))
     block = block[: group.start(1)] + values + block[group.end(1):]
     return text[:start] + block + text[end:]
 
