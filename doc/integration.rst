@@ -30,7 +30,8 @@ File                             Content
 ``parisol_cmp.lef``              abstract
 ``parisol_cmp_MODE_CORNER.sdc``  constraints, modes ``func`` and ``shift``
 ``parisol_cmp_CORNER.spef``      extracted parasitics
-``parisol_cmp_CORNER.lib``       timing model, mode ``func``
+``parisol_cmp_CORNER_max.lib``   late timing model, mode ``func``
+``parisol_cmp_CORNER_min.lib``   early timing model, mode ``func``
 ===============================  =====================================================
 
 The corners are ss_100C_1v60 with maximum RC, tt_025C_1v80 with nominal RC
@@ -185,33 +186,96 @@ and need nothing from the top.
 Timing model
 ============
 
-Each model holds setup and hold constraints of every input against each
-clock it reaches, a clock-to-output delay of every output against a table
-of load, and the insertion delay of each clock. The models were written
-without the boundary driving cell. They were timed against the flat block
-with the same SDC and SPEF, and every corner differs by more than the 20 ps
-allowed. The following table gives the worst differences, as the model's
-slack less the flat block's (views of run 28).
+Each corner has a late model (``parisol_cmp_CORNER_max.lib``) and an early
+one (``parisol_cmp_CORNER_min.lib``) of the cell ``parisol_cmp`` in mode
+``func``. Both hold the setup and hold constraints of every input against
+each clock it reaches, as tables over the slew at the data pin (0 to
+1.6 ns) and at the clock pin (0 to 0.8 ns), and the delay and slew from
+each clock to its outputs, as tables over the clock pin's slew and the
+output's load. The late model holds the latest arrival at each output and
+the early one the earliest. Every value is the flat block's with its own
+derates (5% on cells and nets, 10% on the SRAMs), so the top must not
+derate the block again. The output pins carry no capacitance of their own,
+and their tables are read at the top's load on the pin.
 
-=====================  ============  ============  ============
-Arcs                   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
-=====================  ============  ============  ============
-input setup            +386          +193          +121
-input hold             +242          +131          +86
-output setup           -217          -136          -101
-output hold            +197          +123          +91
-=====================  ============  ============  ============
+The top reads the models as follows and times the block with propagated
+clocks. The clock insertion arcs are nominal and serve planning only.
 
-Figures are in ps, and a positive one is a model that is optimistic at the
-top. The model's arcs are nominal, because ``write_timing_model`` sets the
-derates aside, and the block's 5% is lost from its setup and hold
-constraints. Its output arcs take the block's long output nets as a lumped
-load at the driver, and it has one clock-to-output value, which the top
-also reads for hold. Until the model is mended, the top must derate the
-model's cell arcs as its own cells and keep the margins of the table on
-the block's input setup, input hold and output hold. The model turns the
-resets' 12.12 ns bound into setup constraints, up to 3.4 ns optimistic at
-ss_100C_1v60, which the top must not take for the resets' timing.
+.. code-block:: tcl
+
+   read_liberty -max parisol_cmp_ss_100C_1v60_max.lib
+   read_liberty -min parisol_cmp_ss_100C_1v60_min.lib
+   set_timing_derate -early -cell_delay 1.0 [get_lib_cells */parisol_cmp]
+   set_timing_derate -late  -cell_delay 1.0 [get_lib_cells */parisol_cmp]
+
+Resets
+------
+
+The block bounds its resets by ``set_max_delay`` without clock latency
+(section 5), which Liberty cannot express. Their setup constraints hold
+the block's share of the bound instead, the delay from the pin to the
+synchronisers and bridges with their check. The top must bound each reset
+in the same way from its own source through the block's pin and cut its
+hold, as in this example for ``rst_n``.
+
+.. code-block:: tcl
+
+   set_max_delay 12.12 -ignore_clock_latency -from $reset_source -through [get_pins $block/rst_n]
+   set_false_path -hold -through [get_pins $block/rst_n]
+
+The top then reads the path to the pin against 12.12 ns less the block's
+share. Without the bound, the reset arcs are ordinary setup checks at the
+top, which count the clock's insertion delay and do not describe the
+reset. The following table gives the block's shares in ns (views of run
+28).
+
+=============  ===========  ============  ============  ============
+Reset          Clock        ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+=============  ===========  ============  ============  ============
+``rst_n``      ``clk``      1.624         0.917         0.575
+``rst_n``      ``pix_clk``  1.582         0.895         0.570
+``pix_rst_n``  ``clk``      2.405         1.345         0.847
+``pix_rst_n``  ``pix_clk``  2.362         1.323         0.842
+=============  ===========  ============  ============  ============
+
+The shares are taken with ideal edges at both pins and grow with their
+slews, as the tables give.
+
+Margins
+-------
+
+With the boundary of the hand-off SDC (ideal inputs, 20 fF on every
+output), the models agree with the flat block within 2.2 ps at every
+corner. At the other input slews and the lighter output loads that were
+tried, they agree within 8.3 ps ("Hand-off views of run 28", section 3.5).
+Two effects remain, and the top must cover them with margin of its own.
+The following table gives the models' largest error in ps, a positive
+figure being a model that is optimistic (views of run 28).
+
+==========================================  ============  ============  ============
+Boundary and arcs                           ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+==========================================  ============  ============  ============
+``msg_in_ready`` at 40 fF, setup            +14.0         +9.3          +6.6
+``msg_in_ready`` at 80 fF, setup            +43.3         +25.9         +21.0
+``buf_4`` on the data inputs, hold          +99.5         +66.3         +43.4
+``buf_16`` on the data inputs, hold         +85.7         +55.6         +35.2
+``buf_4`` on the data inputs, setup         -113.9        -72.8         -48.0
+==========================================  ============  ============  ============
+
+The load figures concern the setup of ``msg_in_data[0]``, ``[8:11]`` and
+``[27]``, ``msg_in_last`` and ``msg_in_valid``, and the driver figures the
+hold of ``msg_in_data`` and ``scan_in[0:6]``. The top must therefore load
+``msg_in_ready`` with no more than 40 fF or keep the table's setup margin
+on those inputs, and keep 100 ps more hold margin on ``msg_in_data`` and
+``scan_in[0:6]`` than the models give (70 ps at tt_025C_1v80, 45 ps at
+ff_n40C_1v95).
+
+Both come from the flat block's wiring, which a Liberty model cannot
+carry. ``msg_in_ready``'s driver also feeds the receive logic, whose slew
+grows with the pin's load, and the model holds the receive logic at
+20 fF. The top's driver sees each input pin's capacitance as one load,
+where the block's long input nets shield part of it by their resistance
+(``msg_in_data[5]`` has 216 fF), so the top reads those inputs late.
 
 Reserved tracks
 ===============
@@ -333,7 +397,9 @@ antenna                        833 nets over their ratio, worst 2,545 against 40
 reserved tracks                269 routed shapes on reserved met4 tracks, 24 of them in
                                corridors the abstract would otherwise leave open
 clock insertion                ``clk`` 0.396 ns over 3.5 ns at ss_100C_1v60
-timing model                   beyond the 20 ps tolerance at every corner (section 6)
+timing model                   within 2.2 ps of the flat block at the SDC's boundary. The load
+                               on ``msg_in_ready`` and the drivers of the east-edge inputs
+                               need margin (section 6).
 =============================  ===============================================================
 
 Every view of run 28 will change when the route is finished, and the pin
