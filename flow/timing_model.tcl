@@ -240,7 +240,7 @@ set source  [open $spef]
 set partial [open $output_spef w]
 set header 1
 set block {}
-set kept 0
+set found {}
 while {[gets $source line] >= 0} {
     if {$header && ![string match {\*D_NET *} $line]} {
         puts $partial $line
@@ -251,19 +251,19 @@ while {[gets $source line] >= 0} {
     if {[string trim $line] ne "*END"} {
         continue
     }
-    foreach entry $block {
-        if {[regexp {^\*P (\S+) O} $entry -> name] && [string map {\\ {}} $name] in $outputs} {
-            puts $partial [join $block "\n"]
-            incr kept
-            break
-        }
+    set ports [lmap entry $block {expr {[regexp {^\*P (\S+) O} $entry -> name] ? [string map {\\ {}} $name] : [continue]}}]
+    set ports [lmap name $ports {expr {$name in $outputs ? $name : [continue]}}]
+    if {[llength $ports] > 0} {
+        puts $partial [join $block "\n"]
+        lappend found {*}$ports
     }
     set block {}
 }
 close $source
 close $partial
-if {$kept == 0} {
-    error "$spef: no output nets found"
+set missing [lmap name $outputs {expr {$name in $found ? [continue] : $name}}]
+if {[llength $missing] > 0} {
+    error "$spef has no net for the outputs $missing"
 }
 
 set output_arcs [lmap key [dict keys $arcs] {expr {[lindex $key 2] eq "rising_edge" ? $key : [continue]}}]
