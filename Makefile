@@ -235,14 +235,15 @@ $(RESULTS_DIR)/6_unrouted.gds: $(RESULTS_DIR)/6_unrouted.odb
 # ----------------------------------------------------------------------------
 
 # One OpenROAD run for each corner and mode. The functional runs extract
-# their corner's SPEF, which the shift run reads, and write the corner's
-# timing model. The slow functional run also writes the LEF abstract.
+# their corner's SPEF, which the shift and model runs read. The slow
+# functional run also writes the LEF abstract.
 VIEWS_DIR      := $(RESULTS_DIR)/views
 SLOW_CORNER    := ss_100C_1v60
 TYPICAL_CORNER := tt_025C_1v80
 FAST_CORNER    := ff_n40C_1v95
 VIEW_CORNERS   := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
-VIEW_STAMPS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/func_$(corner).done $(VIEWS_DIR)/shift_$(corner).done)
+VIEW_STAMPS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/func_$(corner).done \
+                      $(VIEWS_DIR)/shift_$(corner).done $(VIEWS_DIR)/model_$(corner).done)
 
 views: $(VIEW_STAMPS) $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).gds
 
@@ -256,6 +257,14 @@ $(VIEWS_DIR)/func_%.done: $(RESULTS_DIR)/6_final.odb flow/views.tcl constraints/
 $(VIEWS_DIR)/shift_%.done: $(VIEWS_DIR)/func_%.done constraints/shift.sdc
 	$(STAGE_ENV) VIEW_CORNER=$* VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_shift_$*.log 2>&1 \
 	    || (tail -20 $(LOG_DIR)/views_shift_$*.log; exit 1)
+	touch $@
+
+# Early and late timing models of mode func, written from the flat block's
+# derated timing
+$(VIEWS_DIR)/model_%.done: $(VIEWS_DIR)/func_%.done flow/timing_model.tcl
+	$(STAGE_ENV) VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl > $(LOG_DIR)/views_model_$*.log 2>&1 \
+	    || (tail -20 $(LOG_DIR)/views_model_$*.log; exit 1)
+	grep "^model:" $(LOG_DIR)/views_model_$*.log
 	touch $@
 
 $(VIEWS_DIR)/$(DESIGN).v: $(RESULTS_DIR)/6_final.odb
@@ -300,17 +309,55 @@ check-abstract-bad: $(VIEWS_DIR)/func_$(SLOW_CORNER).done scripts/check_abstract
 # Timing model check
 # ----------------------------------------------------------------------------
 
-# Each corner's model is timed in a wrapper against the flat block with the
-# same SDC and SPEF. Every corner runs before the target fails.
-compare-timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/func_$(corner).done) scripts/compare_timing_model.tcl
+# Each corner's models are timed in a wrapper, read as a top reads them,
+# against the flat block with the same SDC and SPEF. Every corner runs
+# before the target fails. On both sides, COMPARE_LOAD (pF) loads the
+# outputs with another value than the SDC's, COMPARE_DRIVER (cell/pin)
+# drives the data inputs, and COMPARE_DATA_SLEW and COMPARE_CLOCK_SLEW (ns)
+# give the data and clock inputs a slew.
+COMPARE_ENV         = $(STAGE_ENV) COMPARE_LOAD=$(COMPARE_LOAD) COMPARE_DRIVER=$(COMPARE_DRIVER) \
+                      COMPARE_DATA_SLEW=$(COMPARE_DATA_SLEW) COMPARE_CLOCK_SLEW=$(COMPARE_CLOCK_SLEW)
+COMPARE_DRIVER_CELL = $(firstword $(subst /, ,$(COMPARE_DRIVER)))
+COMPARE_SUFFIX      = $(if $(COMPARE_LOAD),_$(COMPARE_LOAD))$(if $(COMPARE_DRIVER),_$(COMPARE_DRIVER_CELL))$(if $(COMPARE_DATA_SLEW),_data$(COMPARE_DATA_SLEW))$(if $(COMPARE_CLOCK_SLEW),_clock$(COMPARE_CLOCK_SLEW))
+TIMING_SPOILS      := setup_short output_early
+
+.PHONY: compare-timing-bad
+
+compare-timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/model_$(corner).done) scripts/compare_timing_model.tcl
 	status=0; for corner in $(VIEW_CORNERS); do \
-	    $(STAGE_ENV) VIEW_CORNER=$$corner COMPARE_ROLE=flat $(OPENROAD) scripts/compare_timing_model.tcl \
-	        > $(LOG_DIR)/compare_flat_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/compare_flat_$$corner.log; exit 1; }; \
-	    $(STAGE_ENV) VIEW_CORNER=$$corner COMPARE_ROLE=model $(STA) scripts/compare_timing_model.tcl \
-	        > $(LOG_DIR)/compare_model_$$corner.log 2>&1 || status=1; \
-	    sed -n '/^timing model /,$$p' $(LOG_DIR)/compare_model_$$corner.log; \
-	    grep -q "^PASS timing model" $(LOG_DIR)/compare_model_$$corner.log || status=1; \
+	    log=$(LOG_DIR)/compare_flat_$$corner$(COMPARE_SUFFIX).log; \
+	    $(COMPARE_ENV) VIEW_CORNER=$$corner COMPARE_ROLE=flat $(OPENROAD) scripts/compare_timing_model.tcl \
+	        > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    log=$(LOG_DIR)/compare_model_$$corner$(COMPARE_SUFFIX).log; \
+	    $(COMPARE_ENV) VIEW_CORNER=$$corner COMPARE_ROLE=model $(STA) scripts/compare_timing_model.tcl \
+	        > $$log 2>&1 || status=1; \
+	    sed -n '/^timing models /,$$p' $$log; \
+	    grep -q "^PASS timing model" $$log || status=1; \
 	done; exit $$status
+
+# The comparison must fail on each spoiled copy of a slow-corner model, on
+# the arc that was shifted by 50 ps, where the real models agree
+compare-timing-bad: $(VIEWS_DIR)/model_$(SLOW_CORNER).done scripts/compare_timing_model.tcl scripts/spoil_timing_model.py
+	mkdir -p $(RESULTS_DIR)/spoiled
+	$(STAGE_ENV) VIEW_CORNER=$(SLOW_CORNER) COMPARE_ROLE=flat $(OPENROAD) scripts/compare_timing_model.tcl \
+	    > $(LOG_DIR)/compare_flat_$(SLOW_CORNER).log 2>&1 || { tail -20 $(LOG_DIR)/compare_flat_$(SLOW_CORNER).log; exit 1; }
+	$(STAGE_ENV) VIEW_CORNER=$(SLOW_CORNER) COMPARE_ROLE=model $(STA) scripts/compare_timing_model.tcl \
+	    > $(LOG_DIR)/compare_model_$(SLOW_CORNER).log 2>&1; \
+	    grep -q "^[A-Z]* timing model at" $(LOG_DIR)/compare_model_$(SLOW_CORNER).log \
+	    || { tail -20 $(LOG_DIR)/compare_model_$(SLOW_CORNER).log; exit 1; }
+	for spoil in $(TIMING_SPOILS); do \
+	    set -- $$(python3 scripts/spoil_timing_model.py $$spoil $(VIEWS_DIR)/$(DESIGN)_$(SLOW_CORNER) \
+	        $(RESULTS_DIR)/spoiled/$(DESIGN)_$(SLOW_CORNER)_$$spoil) && test $$# -eq 6 || exit 1; \
+	    max_lib=$$1; min_lib=$$2; shift 2; arc="$$*"; \
+	    log=$(LOG_DIR)/compare_model_$$spoil.log; \
+	    $(STAGE_ENV) VIEW_CORNER=$(SLOW_CORNER) COMPARE_ROLE=model COMPARE_MAX_LIB=$$max_lib COMPARE_MIN_LIB=$$min_lib \
+	        COMPARE_TAG=$$spoil $(STA) scripts/compare_timing_model.tcl > $$log 2>&1; \
+	    grep -q "^FAIL timing model" $$log || { tail -20 $$log; echo "$$spoil copy: not failed"; exit 1; }; \
+	    grep -F "beyond $$arc " $(REPORTS_DIR)/timing_model_$$spoil.rpt \
+	        || { echo "$$spoil copy: $$arc not beyond the tolerance"; exit 1; }; \
+	    if grep -qF "beyond $$arc " $(REPORTS_DIR)/timing_model_$(SLOW_CORNER).rpt; then \
+	        echo "$$spoil copy: $$arc fails in the real models too"; exit 1; fi; \
+	done
 
 # ----------------------------------------------------------------------------
 # Floorplan check
