@@ -443,7 +443,7 @@ signoff: gds views
 # The project's own checks on the final build. Each runs even when an
 # earlier one fails, and the target fails when any did.
 PROJECT_CHECKS := scan-sim scan-sim-bad xsim xsim-bad clock-report check-rules check-rules-bad \
-                  check-floorplan-final check-abstract check-abstract-bad compare-timing
+                  check-floorplan-final check-abstract check-abstract-bad compare-timing compare-timing-bad
 
 project-checks:
 	@status=0; for check in $(PROJECT_CHECKS); do \

@@ -90,7 +90,7 @@ the earlier three beside routing runs); later commits change documents only.
 | control outputs known after reset, four-state | pass | no X or Z in 400 cycles, test-ready synthesized netlist | `make xsim` |
 | rule check: reserved met4, clock trunks, padding | 0, 0, all | 269 shapes, 3,447 segments, all 9,015 padded | run 28, `make check-rules` |
 | hand-off abstract | pins in order, reserved tracks open, nothing above met4 | 14 items pass; 24 stretches of the block's own met4 in reserved corridors | run 28, `make check-abstract` |
-| timing model against the flat block | 20 ps | 386 ps (ss), 193 ps (tt), 121 ps (ff) worst, since the model leaves out the 5% derates | run 28, `make compare-timing` |
+| timing model against the flat block | 20 ps | 2.2 ps (ss), 0.4 ps (tt), 0.3 ps (ff) worst, early and late models at the SDC's boundary; real input drivers leave up to 99.5 ps of hold that the notes ask the top to keep | run 28's views, `make compare-timing` ([runs/handoff_views.rst](runs/handoff_views.rst)) |
 
 ### Closed
 
@@ -109,14 +109,20 @@ the earlier three beside routing runs); later commits change documents only.
   corners on run 28's routed layout.
 - Global route holding back met1 in the dense strips only, with
   slew and timing repaired on its parasitics in two rounds; detailed route,
-  fill, GDS, hand-off views (Liberty and SPEF per corner, SDC per mode, LEF
+  fill, GDS, hand-off views (early and late Liberty models and SPEF per
+  corner, SDC per mode, LEF
   abstract, netlists) and the full sign-off run with the project's checks,
   all from `make`.
 - Hold in both modes at both corners, and setup of the pixel clock, with
   extracted parasitics (run 28).
 - The project's scan shift simulation, four-state simulation, clock-tree
-  report, routed-layout rule check, abstract check and floorplan check, each
-  seen to fail on a spoiled input.
+  report, routed-layout rule check, abstract check, floorplan check and
+  timing-model comparison, each seen to fail on a spoiled input.
+- Early and late timing models per corner, each arc taken from the flat
+  block's derated timing, within 2.2 ps of it on run 28's views.
+- SRAM columns on the global router's cell grid and empty crossings of G1
+  and G3 with the central channel: 238 units of global-route overflow in
+  run 39 against 754 in run 35, 56 of them over the SRAMs.
 
 ### Open
 
@@ -154,8 +160,11 @@ the earlier three beside routing runs); later commits change documents only.
   route is unfinished.
 - 5,045 pins exceed the slew limit and 56 their capacitance limit in run
   28, mostly on test nets without a planned tree.
-- The timing model leaves out the 5% derates and misses output arcs by up
-  to 217 ps; the integration notes give the margins the top must keep.
+- The timing models agree with the flat block within 2.2 ps at the SDC's
+  boundary, but a top's own drivers on the long east-edge inputs see each
+  input net lumped, which leaves up to 99.5 ps (ss) of hold unseen; the
+  integration notes ask for that margin and for the reset bounds a top
+  must set. No model was written for mode `shift`.
 - The bench takes 269 s on the RTL against sign-off's advice of 40 s, and
   the final netlist simulates at about 1,550 core cycles a second, so the
   gate-level runs need sign-off's time-outs tripled (`patience = 3`) and
