@@ -154,11 +154,19 @@ East     selector, aligner, statistics, message unit,    402.50  414,699    0.57
 =======  ==============================================  ======  =========  ===========
 
 Widths are in um and cell areas in um2. The channel width is its length over
-B1 and B2.
+B1 and B2. Lane 0 sits in the channel rather than in G1, and the sequencer
+in the east strip rather than the channel, because global routing showed
+both to be better (section 10). The strips are planned above the starting
+utilization, and at global placement of run 26 they reached 0.605 and 0.602
+against a block average of 0.505, which the floorplan check holds to 1.3 times. An
+empty east end of the channel cleared its mouth at global placement, but it
+left the strips too little room for the clock stage's gate copies, so it
+stays with the east strip.
 
 Where G1 and G3 cross the central channel, the east-west wiring of the
 channel meets the north-south wiring of the data channels, so these two
-crossings hold no cells. Each carries a hard placement blockage, and G1
+crossings hold no cells. Their rows are cut and each carries a hard
+placement blockage, and G1
 and G3 each have a box north and a box south of it. The cells move to the
 rest of G1 and G3, which rise from 0.108 to 0.123 and from 0.361 to 0.411 of
 their free area at global placement. Quick global routes of the global
@@ -172,14 +180,6 @@ Run 34's                                   661      430         156   58
 Columns on the route grid                  257      80          158   9
 Route grid and empty crossings (run 37)    146      56          16    57
 =========================================  =======  ==========  ====  =======
- Lane 0 sits in the channel rather than in G1, and the sequencer
-in the east strip rather than the channel, because global routing showed
-both to be better (section 10). The strips are planned above the starting
-utilization, and at global placement of run 26 they reached 0.605 and 0.602
-against a block average of 0.505, which the floorplan check holds to 1.3 times. An
-empty east end of the channel cleared its mouth at global placement, but it
-left the strips too little room for the clock stage's gate copies, so it
-stays with the east strip.
 
 Central channel
 ===============

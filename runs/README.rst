@@ -14,80 +14,85 @@ did not reach the stage that gives the figure.
 
 The following table lists the runs that decided something.
 
-====  ===============================  =======  ============  ======  ======  ========  ======  =========  ===========================
-No.   Run                              Commit   Stage         WNS     TNS     Hold      OF      DRC        Area
-====  ===============================  =======  ============  ======  ======  ========  ======  =========  ===========================
-1     stock ORFS synthesis             (work)   synthesis     -5.65   -       -         -       -          687,566
-2     no adder map, ``-noabc``         (work)   synthesis     +0.84   0.00    +0.05     -       -          742,198
-3     sizing, P = 3                    4169f8d  synthesis     -       -       -         -       -          695,955
-4     sizing, P = 4                    4169f8d  synthesis     -       -       -         -       -          721,756
-5     sizing, P = 5                    4169f8d  synthesis     -       -       -         -       -          744,797
-6     trial placement, P = 3           4d152d8  placement     +0.115  0.000   +0.051    -       -          859,726 (58.9%)
-7     CI, clean checkout               a14f6a1  global place  -       -       -         -       -          695,955
-8     CI remainder, clean checkout     d643c94  early run     -       -       -         -       -          -
-9     first global route               4d152d8  global route  -       -       -         33,632  -          -
-10    region trials, 11 variants       78073f7  global route  -       -       -         32,924  -          -
+====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
+No.   Run                              Commit   Stage         WNS     TNS     Hold      OF       DRC        Area
+====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
+1     stock ORFS synthesis             (work)   synthesis     -5.65   -       -         -        -          687,566
+2     no adder map, ``-noabc``         (work)   synthesis     +0.84   0.00    +0.05     -        -          742,198
+3     sizing, P = 3                    4169f8d  synthesis     -       -       -         -        -          695,955
+4     sizing, P = 4                    4169f8d  synthesis     -       -       -         -        -          721,756
+5     sizing, P = 5                    4169f8d  synthesis     -       -       -         -        -          744,797
+6     trial placement, P = 3           4d152d8  placement     +0.115  0.000   +0.051    -        -          859,726 (58.9%)
+7     CI, clean checkout               a14f6a1  global place  -       -       -         -        -          695,955
+8     CI remainder, clean checkout     d643c94  early run     -       -       -         -        -          -
+9     first global route               4d152d8  global route  -       -       -         33,632   -          -
+10    region trials, 11 variants       78073f7  global route  -       -       -         32,924   -          -
                                                                                         to
                                                                                         87,438
-11    placement held in regions        78073f7  placement     -0.434  -30.6   +0.050    42,905  -          827,855 (63.0%)
-12    clock tree and repair            4b71d2b  clock tree    -0.373  -16.9   +0.048    -       -          -
-13    sign-off, unrouted database      (work)   sign-off      -       -       -         -       4 (DRC)    -
-14    channel trials, 16 variants      (work)   global route  -       -       -         25,711  -          -
+11    placement held in regions        78073f7  placement     -0.434  -30.6   +0.050    42,905   -          827,855 (63.0%)
+12    clock tree and repair            4b71d2b  clock tree    -0.373  -16.9   +0.048    -        -          -
+13    sign-off, unrouted database      (work)   sign-off      -       -       -         -        4 (DRC)    -
+14    channel trials, 16 variants      (work)   global route  -       -       -         25,711   -          -
                                                                                         to
                                                                                         69,994
-15    bands, spectral order, digit     98df12d  clock tree    -0.726  -82.3   +0.038    47,771  6 (DRC)    875,613 (66.7%)
+15    bands, spectral order, digit     98df12d  clock tree    -0.726  -82.3   +0.038    47,771   6 (DRC)    875,613 (66.7%)
       as gates, votes by net
-16    ``and2_1`` swap, core clock      902a5b2  clock tree    -0.871  -77.1   +0.044    -       -          878,890 (66.9%)
+16    ``and2_1`` swap, core clock      902a5b2  clock tree    -0.871  -77.1   +0.044    -        -          878,890 (66.9%)
       trunk
-17    run 16's tree routed without     ea82b2e  global route  -2.961  -395.3  -0.058    7,620   -          878,943 (66.9%)
+17    run 16's tree routed without     ea82b2e  global route  -2.961  -395.3  -0.058    7,620    -          878,943 (66.9%)
       layer adjustment
-18    G3 for 1.33 times its area,      403cd34  placement     -2.717  -174.9  +0.051    395     -          819,414 (62.4%)
+18    G3 for 1.33 times its area,      403cd34  placement     -2.717  -174.9  +0.051    395      -          819,414 (62.4%)
       channel's east end empty
-19    statistics restructured,         ea82b2e  global route  -0.692  -2.9    +0.030    48,327  -          888,491 (66.9%)
+19    statistics restructured,         ea82b2e  global route  -0.692  -2.9    +0.030    48,327   -          888,491 (66.9%)
       regions of run 18
-20    G3 for 1.33 times its area,      a80dd3f  global route  +0.032  0.000   +0.046    3,581   -          881,050 (66.3%)
+20    G3 for 1.33 times its area,      a80dd3f  global route  +0.032  0.000   +0.046    3,581    -          881,050 (66.3%)
       east end with the east strip
-21    run 20 with G3 for its own area  (work)   global route  +0.043  0.000   +0.042    7,168   -          882,719 (66.5%)
-22    long selects registered in the   0c82811  global route  +0.052  0.000   +0.038    2,093   -          876,264 (66.2%)
+21    run 20 with G3 for its own area  (work)   global route  +0.043  0.000   +0.042    7,168    -          882,719 (66.5%)
+22    long selects registered in the   0c82811  global route  +0.052  0.000   +0.038    2,093    -          876,264 (66.2%)
       lanes
-23    run 22's global route, detailed  0c82811  detail route  -       -       -         2,093   180,527    876,264 (66.2%)
+23    run 22's global route, detailed  0c82811  detail route  -       -       -         2,093    180,527    876,264 (66.2%)
       route bounded at 2 passes
-24    run 22, bounded at 8 passes      0c82811  detail route  -       -       -         2,093   -          876,264 (66.2%)
-25    run 22's netlist, outline sized  (work)   global route  -0.349  -4.8    -0.055    131     -          -
+24    run 22, bounded at 8 passes      0c82811  detail route  -       -       -         2,093    -          876,264 (66.2%)
+25    run 22's netlist, outline sized  (work)   global route  -0.349  -4.8    -0.055    131      -          -
       for the scan flops
-26    test-ready synthesis, repair at  6020e4a  detail route  -0.037  -0.04   +0.037    66      60,673     890,206 (58.2%)
+26    test-ready synthesis, repair at  6020e4a  detail route  -0.037  -0.04   +0.037    66       60,673     890,206 (58.2%)
       global route
-27    run 26 bounded at 4 passes       6020e4a  detail route  -       -       -         66      56,668     890,206 (58.2%)
-28    met1 and met2 held back, full    610656b  sign-off      -0.575  -11.9   +0.038    12,164  30,766     890,491 (58.2%)
+27    run 26 bounded at 4 passes       6020e4a  detail route  -       -       -         66       56,668     890,206 (58.2%)
+28    met1 and met2 held back, full    610656b  sign-off      -0.575  -11.9   +0.038    12,164   30,766     890,491 (58.2%)
       sign-off
-29    run 28 with 0.3 and 0.2 held     (work)   detail route  -       -       -         4,852   37,390     890,206 (58.2%)
+29    run 28 with 0.3 and 0.2 held     (work)   detail route  -       -       -         4,852    37,390     890,206 (58.2%)
       back
-30    run 28's global route, routed    d3eadc4  detail route  -       -       -         12,164  7,502      890,491 (58.2%)
+30    run 28's global route, routed    d3eadc4  detail route  -       -       -         12,164   7,502      890,491 (58.2%)
       on and stopped after 10 passes
-31    channel halves at the column     (work)   placement     -       -       -         -       -          -
+31    channel halves at the column     (work)   placement     -       -       -         -        -          -
       lines, trials e1 to e4
-32    quick global routes of run 28's  (work)   global route  -       -       -         312     -          -
+32    quick global routes of run 28's  (work)   global route  -       -       -         312      -          -
       tree, held back by region
-33    run 28's tree, strips held back  cf783b7  detail route  -0.428  -1.6    -0.037    429     38,898     890,984 (58.3%)
-34    registered backup chain,         610fb7c  detail route  -0.182  -0.9    +0.055    1,722   9,714      905,607 (59.2%)
+33    run 28's tree, strips held back  cf783b7  detail route  -0.428  -1.6    -0.037    429      38,898     890,984 (58.3%)
+34    registered backup chain,         610fb7c  detail route  -0.182  -0.9    +0.055    1,722    9,714      905,607 (59.2%)
       strips held back, two repairs
-35    run 34's tree, met1 alone held   e6925f3  detail route  +0.120  0.000   +0.053    754     59,170     904,813 (59.2%)
+35    run 34's tree, met1 alone held   e6925f3  detail route  +0.120  0.000   +0.053    754      59,170     904,813 (59.2%)
       back in the strips
-36    run 28's floorplan, planned      037ad16  clock tree    +0.052  0.000   +0.072    -       -          957,429 (62.6%)
+36    run 28's floorplan, planned      037ad16  clock tree    +0.052  0.000   +0.072    -        -          957,429 (62.6%)
       test trees, clock tree
       balanced by topology
-37    columns on the route grid,       30c1b9a  global route  +0.006  0.000   +0.054    2,450   -          962,189 (62.9%)
+37    columns on the route grid,       30c1b9a  global route  +0.006  0.000   +0.054    2,450    -          962,189 (62.9%)
       crossings empty, run 36's tree
-38    run 37's placement, gate         ef61e51  detail route  +0.089  0.000   +0.055    412     110,008    942,157 (61.6%)
+38    run 37's placement, gate         ef61e51  detail route  +0.089  0.000   +0.055    412      110,008    942,157 (61.6%)
       copies of 10 within 80 um
-39    clean flow run of commit         ef61e51  detail route  +0.067  0.000   +0.051    238     DRC39      942,018 (61.6%)
+39    clean flow run of commit         ef61e51  detail route  +0.067  0.000   +0.051    238      17,684     942,018 (61.6%)
       ef61e51 from synthesis
-====  ===============================  =======  ============  ======  ======  ========  ======  =========  ===========================
+40    run 39's netlist, averager and   (work)   global route  -       -       -         123,915  -          -
+      sequencer moved into G1 and
+      the channel
+====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
 Runs 37 to 39 are recorded in the same document, section "Route grid and
 empty crossings"; their slack is on global-route estimates and run 37's
 placement was patched as described there. Run 38's detailed route was
-stopped after its first pass, in favour of run 39. Runs 30 to 35 are recorded in "Routing margin: guides off the SRAMs". Run
+stopped after its first pass, in favour of run 39, whose figure is that of
+pass 5 of a route still running when this was written. Run 40 is a
+placement trial whose settings were not committed. Runs 30 to 35 are recorded in "Routing margin: guides off the SRAMs". Run
 32's overflow is that of the strips-only share. Runs 33 to 35 give slack
 and hold with global-route parasitics, and their DRC column the detailed
 router's count after its last pass finished before the records were

@@ -377,6 +377,50 @@ strip (0.713) and column 3's centre line (474 nets, 460 at column 0,
 against 466); G1, the channel and G3 are at 0.237, 0.368 and 0.533, and the
 crossings hold no cell. Run 38's database gives 0.783, 0.712 and 494.
 
+The picture of run 39's global-route database coloured by unit
+(``doc/images/placed_run39.png``, from ``scripts/dump_units.tcl`` and
+``scripts/unit_image.py`` with the same commands as ``make placed-image``)
+shows the two empty crossings, G1 nearly empty, and the statistics unit
+filling the east strip and the channel's east end.
+
+Run 39's detailed route started on 12 threads at 08:57 from its global
+route. The following table gives its passes beside runs 30 and 34.
+
+======  ========  ========  ========
+Pass    Run 30    Run 34    Run 39
+======  ========  ========  ========
+0       66,710    89,010    106,383
+1       30,766    55,413    69,259
+2       28,267    51,809    65,912
+3       13,332    22,272    32,749
+4       10,031    15,036    22,098
+5       8,914     11,573    17,684
+======  ========  ========  ========
+
+Passes 3 and 4 of run 39 ran beside a CI run and a placement trial, and
+took 34 and 26 minutes. The report written at iteration 4 holds 16,296
+markers. Of these, 9,321 lie in the central channel, 7,545 of them in its
+east end over column 3, where the statistics unit and the aligner sit at
+the east strip's density and the east-west wiring to the east strip
+passes. The west strip holds 2,150, the east strip 1,843, G3 1,814, the
+SRAMs 1,034 and G1 124, and the crossings 85. Shorts and spacing on met1
+and met2 make up 13,866. Over the SRAMs the count fell from 7,201 of 7,797
+(run 30, pass 8) to 1,034, so the guides over the macros are no longer the
+main cause. The channel's east end is: it is the next place to lower the
+density, for example by filling the channel's ends at a share of the
+strips' density, as trial e3 of run 31 did.
+
+Run 40 was a placement trial on run 39's netlist that moved cells into the
+two regions with room left, the program front end's averager and writer
+(44,945 um2) into G1 and the sequencer (33,000 um2) into the channel's
+middle. The floorplan then planned the strips at 0.542 instead of 0.594,
+G1 at 0.359 and the channel at 0.474. The clock stage gave clk skew
+1.497 ns at ss_100C_1v60, and the first global route overflowed by
+123,915 units, 44,722 of them over the SRAMs, 6,099 in the channel and
+4,153 in G1. G1 carries the data nets of four macros and the channel the
+east-west wiring, and neither can take more cells. The trial's settings
+were not committed.
+
 Not run
 =======
 
