@@ -14,7 +14,11 @@ of 74.25 MHz.
 Routed layout of run 28 (met1 to met4): the eight SRAMs in two rows, the
 front ends in the west strip, bank ports and lanes in the data channels and
 the central channel, and the statistics, selector, aligner, message unit and
-sequencer in the east strip.
+sequencer in the east strip. The present floorplan, with the SRAM columns
+on the router's grid and the data channels' crossings with the central
+channel kept empty, is shown coloured by unit in
+[doc/images/placed_run39.png](doc/images/placed_run39.png) (run 39's global
+route).
 
 ## Status
 
