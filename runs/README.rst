@@ -80,7 +80,7 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       crossings empty, run 36's tree
 38    run 37's placement, gate         ef61e51  detail route  +0.089  0.000   +0.055    412      110,008    942,157 (61.6%)
       copies of 10 within 80 um
-39    clean flow run of commit         ef61e51  detail route  +0.067  0.000   +0.051    238      17,684     942,018 (61.6%)
+39    clean flow run of commit         ef61e51  detail route  +0.067  0.000   +0.051    238      15,343     942,018 (61.6%)
       ef61e51 from synthesis
 40    run 39's netlist, averager and   (work)   global route  -       -       -         123,915  -          -
       sequencer moved into G1 and
@@ -91,7 +91,7 @@ Runs 37 to 39 are recorded in the same document, section "Route grid and
 empty crossings"; their slack is on global-route estimates and run 37's
 placement was patched as described there. Run 38's detailed route was
 stopped after its first pass, in favour of run 39, whose figure is that of
-pass 5 of a route still running when this was written. Run 40 is a
+pass 6 of a route still running when this was written. Run 40 is a
 placement trial whose settings were not committed. Runs 30 to 35 are recorded in "Routing margin: guides off the SRAMs". Run
 32's overflow is that of the strips-only share. Runs 33 to 35 give slack
 and hold with global-route parasitics, and their DRC column the detailed

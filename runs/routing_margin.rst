@@ -384,7 +384,7 @@ shows the two empty crossings, G1 nearly empty, and the statistics unit
 filling the east strip and the channel's east end.
 
 Run 39's detailed route started on 12 threads at 08:57 from its global
-route. The following table gives its passes beside runs 30 and 34.
+route, and was still running in pass 7 when this was written. The following table gives its passes beside runs 30 and 34.
 
 ======  ========  ========  ========
 Pass    Run 30    Run 34    Run 39
@@ -395,6 +395,7 @@ Pass    Run 30    Run 34    Run 39
 3       13,332    22,272    32,749
 4       10,031    15,036    22,098
 5       8,914     11,573    17,684
+6       8,422     9,714     15,343
 ======  ========  ========  ========
 
 Passes 3 and 4 of run 39 ran beside a CI run and a placement trial, and

@@ -50,7 +50,7 @@ commit ef61e51, reached global route with 238 units of overflow (run 35:
 754), setup +0.067 ns and hold +0.051 ns on global-route estimates, clk
 insertion 2.583 to 3.215 ns (skew 0.632 ns) at ss_100C_1v60 and clock slew
 of 128 ps at tt_025C_1v80 on placement estimates. Its detailed route fell
-from 106,383 to 17,684 violations in six passes and was still running when
+from 106,383 to 15,343 violations in seven passes and was still running when
 this was written; most markers now lie in the central channel's east end,
 where the statistics unit sits at the east strip's density, and only 1,034
 of 16,296 over the SRAMs.
@@ -64,8 +64,9 @@ and sign-off figures come from run 28 of [runs/](runs/README.rst)
 through the flow of commit 610656b. Figures of run 39 (RTL of commit
 6b0a5f5, flow of commit ef61e51) are marked, with the estimates of their
 stage ([runs/routing_margin.rst](runs/routing_margin.rst)). CI on a clean
-clone with an empty HOME passed on commits 82a90ab (15 minutes) and fab03e1
-(34 minutes, beside a routing run); later commits change documents only.
+clone with an empty HOME passed on commits 82a90ab (15 minutes), fab03e1
+(34 minutes, beside a routing run) and 87dea6d (15 minutes); later commits
+change documents only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -76,7 +77,7 @@ clone with an empty HOME passed on commits 82a90ab (15 minutes) and fab03e1
 | core clock insertion delay | 3.5 ns | 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss; 2.583 to 3.215 ns (ss) on placement estimates of the tree without padding | run 28, `make clock-report`; run 39 |
 | clock slew at tt_025C_1v80 | 150 ps | 222 ps on 1,958 clock pins, routed; 128 ps (clk) and 104 ps (pix_clk) on placement estimates | run 28, sign-off; run 39, `make clock-report` |
 | global-route overflow | 0 | 238 (97 in the central channel, 56 over the SRAMs); 754 in run 35, 12,164 in run 28 | run 39 |
-| detailed-route violations | 0 | 7,502 after ten passes of run 28's global route, 7,201 of pass 8's markers over the SRAMs; 17,684 after six passes of run 39 (still running), 1,034 of 16,296 over the SRAMs at iteration 4 | runs 30 and 39 |
+| detailed-route violations | 0 | 7,502 after ten passes of run 28's global route, 7,201 of pass 8's markers over the SRAMs; 15,343 after seven passes of run 39 (still running), 1,034 of 16,296 over the SRAMs at iteration 4 | runs 30 and 39 |
 | DRC | clean | 15 rules, 15,333 markers | run 28, sign-off |
 | LVS | clean | 1,693 shorts, 10,798 wires touching SRAM met1 | run 28, sign-off |
 | antenna | clean | 833 nets over their ratio; the route stage's antenna round was left out | run 28, sign-off |
@@ -135,8 +136,8 @@ clone with an empty HOME passed on commits 82a90ab (15 minutes) and fab03e1
 ### Open
 
 - Routing does not close. Run 39's detailed route (12 threads) ended passes
-  0 to 5 at 106,383, 69,259, 65,912, 32,749, 22,098 and 17,684
-  violations, behind run 34 (11,573 at pass 5) and run 30 (8,914), and was
+  0 to 6 at 106,383, 69,259, 65,912, 32,749, 22,098, 17,684 and 15,343
+  violations, behind run 34 (9,714 at pass 6) and run 30 (8,422), and was
   still running when this was written. Of the 16,296 markers reported at
   iteration 4, 7,545 lie in the central channel's east end, 1,689 in its
   west end, 2,150 in the west strip, 1,843 in the east strip, 1,814 in G3
