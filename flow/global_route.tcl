@@ -40,6 +40,11 @@ set_routing_layers -signal met1-$max_routing_layer -clock [join $clock_trunk_lay
 # adjustment the guides put 3.4 m of the 4.3 m of wire on met1 and met2, and
 # the detailed router's first two passes ended at 94,888 and 60,673
 # violations (run 26).
+if {[llength $grt_layer_adjustment] > 0} {
+    foreach {layer adjustment} $grt_layer_adjustment {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
 source $flow_dir/regions.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -54,6 +59,21 @@ foreach region $grt_dense_regions {
     set region_um [list [expr {$x0 + $gcell_size}] [expr {$y0 + $gcell_size}] \
         [expr {$x1 - $gcell_size}] [expr {$y1 - $gcell_size}]]
     foreach {layer adjustment} $grt_dense_adjustment {
+        set_global_routing_region_adjustment $region_um -layer $layer -adjustment $adjustment
+    }
+}
+
+# The channel's ends can be held back as well (a trial setting, off unless
+# named)
+foreach region $channel_end_regions {
+    set region_boxes [dict get $boxes $region]
+    if {[llength $grt_end_adjustment] == 0 || [llength $region_boxes] < 2} {
+        continue
+    }
+    lassign [lmap value [lindex $region_boxes 1] {expr {double($value) / $dbu}}] x0 y0 x1 y1
+    set region_um [list [expr {$x0 + $gcell_size}] [expr {$y0 + $gcell_size}] \
+        [expr {$x1 - $gcell_size}] [expr {$y1 - $gcell_size}]]
+    foreach {layer adjustment} $grt_end_adjustment {
         set_global_routing_region_adjustment $region_um -layer $layer -adjustment $adjustment
     }
 }

@@ -163,12 +163,46 @@ proc box_overlap {a b} {
     return [expr {double($dx) * $dy}]
 }
 
+# A region box may carry a fifth element, the share of its area that
+# counts, so that a part of a region is filled more thinly than the rest
 proc region_capacity {box boxes} {
     set area 0.0
     foreach region_box $boxes {
-        set area [expr {$area + [box_overlap $box $region_box]}]
+        set weight [expr {[llength $region_box] > 4 ? [lindex $region_box 4] : 1.0}]
+        set area [expr {$area + $weight * [box_overlap $box $region_box]}]
     }
     return $area
+}
+
+# The parts of a region's box as the spreading counts them. A strip's mouth,
+# the part beside the channel's end over the channel's height and some
+# reach either side, is filled at a share of the strip's density, since the
+# east-west wiring of the channel turns there (settings: strip_mouth).
+proc region_parts {region index boxes} {
+    global channel_end_regions strip_mouth
+    set box [lindex [dict get $boxes $region] $index]
+    set end [lsearch -exact $channel_end_regions $region]
+    lassign $strip_mouth depth reach weight
+    if {$end < 0 || $index != 0 || [llength [dict get $boxes $region]] < 2 || $weight >= 1.0} {
+        return [list $box]
+    }
+    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+    set depth [expr {round($depth * $dbu)}]
+    set reach [expr {round($reach * $dbu)}]
+    lassign $box x1 y1 x2 y2
+    lassign [lindex [dict get $boxes $region] 1] ex1 ey1 ex2 ey2
+    set my1 [expr {max($y1, $ey1 - $reach)}]
+    set my2 [expr {min($y2, $ey2 + $reach)}]
+    if {$end == 0} {
+        set mx1 [expr {$x2 - $depth}]
+        set mouth [list $mx1 $my1 $x2 $my2 $weight]
+        set side  [list $x1 $my1 $mx1 $my2]
+    } else {
+        set mx2 [expr {$x1 + $depth}]
+        set mouth [list $x1 $my1 $mx2 $my2 $weight]
+        set side  [list $mx2 $my1 $x2 $my2]
+    }
+    return [list [list $x1 $y1 $x2 $my1] [list $x1 $my2 $x2 $y2] $side $mouth]
 }
 
 # Cells are {inst x y area}. The box is cut at its middle across its longer
@@ -396,7 +430,7 @@ proc box_distance {x y box} {
 # a cut across both boxes never carries cells from one end of the strip into
 # the channel.
 proc region_place {block boxes assigned leaf_cells} {
-    global region_max_utilization region_bands
+    global region_max_utilization region_bands channel_end_regions channel_end_weights channel_end_units
     dict for {inst region} $assigned {
         lassign [box_centre [$inst getBBox]] x y
         set master [$inst getMaster]
@@ -423,20 +457,41 @@ proc region_place {block boxes assigned leaf_cells} {
             continue
         }
         lassign $region_boxes first second
+        # A channel end takes its units first, and the rest of its share at
+        # its weight times the strip's density
+        set end [lsearch -exact $channel_end_regions $region]
+        set weight 1.0
+        set end_units {}
+        if {$end >= 0} {
+            set weight [lindex $channel_end_weights $end]
+            set end_units [lindex $channel_end_units $end]
+        }
         set keyed {}
         set total 0.0
-        foreach cell $members($region) {
-            lassign $cell inst x y area
-            set key [expr {[box_distance $x $y $second] - [box_distance $x $y $first]}]
-            lappend keyed [list $key $cell]
-            set total [expr {$total + $area}]
-        }
-        set first_free  [region_capacity $first [list $first]]
-        set second_free [region_capacity $second [list $second]]
-        set share [expr {$total * $second_free / ($first_free + $second_free)}]
         set sum 0.0
         set cells($region,0) {}
         set cells($region,1) {}
+        foreach cell $members($region) {
+            lassign $cell inst x y area
+            set total [expr {$total + $area}]
+            set name [string map {\\ {}} [$inst getName]]
+            set pinned 0
+            foreach pattern $end_units {
+                if {[string match $pattern $name]} {
+                    set pinned 1
+                }
+            }
+            if {$pinned} {
+                lappend cells($region,1) $cell
+                set sum [expr {$sum + $area}]
+                continue
+            }
+            set key [expr {[box_distance $x $y $second] - [box_distance $x $y $first]}]
+            lappend keyed [list $key $cell]
+        }
+        set first_free  [region_capacity $first [region_parts $region 0 $boxes]]
+        set second_free [expr {$weight * [region_capacity $second [list $second]]}]
+        set share [expr {$total * $second_free / ($first_free + $second_free)}]
         foreach entry [lsort -real -index 0 $keyed] {
             set cell [lindex $entry 1]
             if {$sum < $share} {
@@ -464,7 +519,7 @@ proc region_place {block boxes assigned leaf_cells} {
             if {$area > $region_max_utilization * $free} {
                 error "region $region box $index would be [format %.2f [expr {$area / $free}]] full"
             }
-            region_spread $cells($region,$index) $box [list $box] $leaf_cells
+            region_spread $cells($region,$index) $box [region_parts $region $index $boxes] $leaf_cells
             incr index
         }
     }

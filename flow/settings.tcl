@@ -100,6 +100,16 @@ set channel_track_share 0.5
 # then had no room for the clock stage's gate copies (runs 18 and 19).
 set channel_end_regions {west east}
 
+# Density of each channel end, west and east, as a share of its strip's,
+# and units that go to an end ahead of the rest of its share
+set channel_end_weights [setting_from_env CHANNEL_END_WEIGHTS {1.0 1.0}]
+set channel_end_units   [setting_from_env CHANNEL_END_UNITS {{} {}}]
+
+# Mouth of each strip beside a channel end: depth into the strip, reach
+# beyond the channel's height either side (um), and its density as a share
+# of the strip's
+set strip_mouth [setting_from_env STRIP_MOUTH {60 40 1.0}]
+
 # Where G1 and G3 cross the central channel, the east-west wiring meets
 # the data channels' own. Those two crossings carry no cells.
 set channel_crossings_empty [setting_from_env CHANNEL_CROSSINGS_EMPTY 1]
@@ -324,3 +334,5 @@ set clock_wire_cap       0.000215
 # 0.3 of met2 held back, 705 without).
 set grt_dense_regions    {west east}
 set grt_dense_adjustment {met1 0.5}
+set grt_end_adjustment   [setting_from_env GRT_END_ADJUSTMENT {}]
+set grt_layer_adjustment [setting_from_env GRT_LAYER_ADJUSTMENT {}]
