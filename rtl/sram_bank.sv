@@ -16,7 +16,11 @@ module sram_bank (
 
     logic [31:0] unused_port1;
 
-    // Test mode keeps the macro deselected, so scan capture never writes it
+    // Test mode keeps the macro deselected, so scan capture never writes it.
+    // Port 1 is unused and every input is held high. The macro enables its
+    // word lines and sense amplifiers only while the clock is low, so a high
+    // clock keeps the port idle whatever its select flop holds at power-up,
+    // and one tie net can serve all eleven pins.
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
         .clk0   (clk),
         .csb0   (~select | test_mode),
@@ -25,9 +29,9 @@ module sram_bank (
         .addr0  (address),
         .din0   (write_data),
         .dout0  (read_data),
-        .clk1   (1'b0),
+        .clk1   (1'b1),
         .csb1   (1'b1),
-        .addr1  (9'd0),
+        .addr1  ({9{1'b1}}),
         .dout1  (unused_port1)
     );
 
