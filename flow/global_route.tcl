@@ -113,11 +113,11 @@ foreach round {1 2} {
 # Antennas
 # ----------------------------------------------------------------------------
 
-# The SRAMs' port-1 inputs are tied on the macros' outer edges, which only
-# the margin outside the core reaches, some 400 um from the nearest row. The
-# repair put eleven diodes on one such pin, all over the macro, and stopped
-# (DPL-0036). Those pins leave their nets during the repair, and
-# check_antennas lists them.
+# Each SRAM's port-1 inputs share one tie net, whose diode beside the tie
+# protects the wire round the macro (global placement). A repair with diodes
+# once put eleven of them on one such pin, all over the macro, and stopped
+# (DPL-0036), so those pins still leave their nets during the repair, and
+# check_antennas judges them.
 set block [ord::get_db_block]
 set tie_pins {}
 foreach inst [$block getInsts] {

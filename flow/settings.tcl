@@ -269,6 +269,12 @@ foreach {barred replacement} $spacing_swaps {
     lappend dont_use_cells $barred
 }
 set tap_distance       14
+
+# SRAM port-1 inputs, which share one tie net per macro, and the diode
+# master and count beside that net's tie
+set port1_pins         {clk1 csb1 addr1*}
+set port1_diodes       {sky130_fd_sc_hd__diode_2 1}
+
 set place_density      0.60
 set region_leaf_cells  16
 set region_max_utilization 0.75
