@@ -57,13 +57,13 @@ foreach port {LO HI} {
 # SRAM port-1 ties
 # ----------------------------------------------------------------------------
 
-# The port-1 inputs lie on the macros' die-facing and back edges, which no
-# row reaches, and a net to one 0.06 um2 gate breaks the side-area ratio
-# after about 14 um of met3. The eleven inputs of each macro therefore share
-# one net, with its tie and a diode in the row nearest the macro's
-# die-facing corner on the data side, so that the gates and the diode carry
-# the whole wire. The cells are fixed through global placement and region
-# spreading, and legalised with the rest.
+# The port-1 inputs lie near the macros' outer corners, most of them on the
+# die-facing edge, which no row reaches, and a net to one 0.06 um2 gate
+# breaks the side-area ratio after about 15 um of met3. The eleven inputs
+# of each macro therefore share one net, with its tie and a diode in the row
+# nearest the macro's die-facing corner on the data side, so that the gates
+# and the diode carry the whole wire. The cells are fixed through global
+# placement and region spreading, and legalised with the rest.
 lassign $port1_diodes diode_name diode_count
 set diode_master [[ord::get_db] findMaster $diode_name]
 set tie_cell     [[ord::get_db] findMaster $tie_master]
