@@ -40,7 +40,7 @@ freeze by this rule from the test-ready synthesis of 733,978 um2, and it is
 set as the frozen core in the flow's settings, so that a later netlist keeps
 the die of the table below while the region widths follow its cell area. A core-to-die margin of four rows
 (10.88 um) at the north and south edges gives the router access to the port-1
-tie pins, which lie on the macros' outer short edges. The east and west margins
+pins on the macros' outer short edges (section 2). The east and west margins
 are 22 sites (10.12 um).
 
 The following table gives the outline of the present netlist.
@@ -74,8 +74,22 @@ Each macro is turned so that its port-0 data pins (``din0``, ``dout0``,
 ``wmask0``, met4) face its data channel and its port-0 control pins (``csb0``,
 ``web0``, ``clk0``, ``addr0[8:2]``, met3) sit on the short edge next to the
 central channel. The top row uses R90 and MXR90, the bottom row MYR90 and
-R270. The port-1 tie pins are then on the outer short edge and on the back
-edge.
+R270. The unused port-1 inputs then lie within 100 um of the outer corners,
+most of them on the outer short edge, which faces the core-to-die margin
+and no row.
+
+The following table gives the port-1 inputs after the turn, with the
+distance of each pin's centre from the macro's outer corner on its edge.
+
+================  =====  ================  ============================
+Pins              Layer  Edge              From the outer corner (um)
+================  =====  ================  ============================
+``addr1[6:2]``    met3   outer short edge  68.2 to 96.8, data side
+``csb1``          met3   outer short edge  20.6, back side
+``clk1``          met4   back              28.8
+``addr1[1:0]``    met4   back              90.6 and 84.5
+``addr1[8:7]``    met4   data side         66.2 and 66.8
+================  =====  ================  ============================
 
 Every fourth met4 track is reserved for the chip (offset 0.46 um, pitch
 3.68 um). A reserved track outside the macro closer than 2 um to a data-pin
@@ -402,8 +416,9 @@ Placement
 =========
 
 ``flow/global_place.tcl`` places the taps (14 um apart), checks both supply
-nets, gives every tie-cell load its own tie and applies one site of padding
-to each master in the kit rules' list and to the tie cell. The masters that
+nets, gives every tie-cell load its own tie, joins the SRAM port-1 inputs
+of each macro on one tie net and applies one site of padding to each master
+in the kit rules' list and to the tie cell. The masters that
 the platform bars (probe and low-power cells) are set dont-use in every stage.
 
 Global placement in this OpenROAD cannot hold a unit in a fence, because it
@@ -439,10 +454,30 @@ overlapping another, or a supply pin without its net. ``flow/place.tcl``
 repeats the padding, runs ``repair_design``, legalises, runs setup and hold
 repair at both corners (hold margin 0.05 ns) and legalises again.
 
-The tie repair added 170 ties. Both repair stages end with a further
-``repair_design`` with 10% slew and capacitance margins, because timing
-repair and legalisation had left 98 pins up to 6% over the 1.0 ns slew
-limit after the tree (run 28).
+The kit's antenna rule limits the side area of the wire on each metal layer
+that reaches a gate to 400 times the gate area, or 2,774 times with a
+``diode_2`` (0.4347 um2 of diffusion) on that wire, and has no cumulative
+rule. The platform copy gives every SRAM input a gate area of 0.06 um2. A
+met3 or met4 wire (0.8 um thick) has 1.6 um2 of side area per um, so a
+port-1 input on a net of its own allows 15 um of met3, far less than the way
+round the macro to a row (section 2). The eleven port-1 inputs of each macro
+are therefore joined on one net, driven by one ``conb_1`` (HI) with one
+``diode_2`` a site beyond it, both in the row nearest the macro's outer
+corner on its data side (in G1 or G3, about 11 um from the corner). They
+are fixed through global placement and the region spreading, and then
+legalised with the rest. All eleven gates (0.66 um2) share the met4 wire,
+which with the diode may reach 1,144 um. On met3 the wire reaches only the
+six met3 inputs (0.36 um2), because the met4 inputs join it through met4,
+which is not yet there when met3 is etched, so the diode allows about
+620 um of met3. The diode counts only where the met3 wire reaches the tie
+through met1 or met2, as the global route has it, and
+``scripts/check_sram_ties.tcl`` fails a port-1 net whose met3 loses it.
+
+The tie repair adds 171 ties, and the 88 of them on port-1 inputs give way
+to eight ties and eight diodes (commit fb3060e). Both repair stages end
+with a further ``repair_design`` with 10% slew and capacitance margins,
+because timing repair and legalisation had left 98 pins up to 6% over the
+1.0 ns slew limit after the tree (run 28).
 
 The following table gives the placed results of the present netlist (run
 15), with ideal clocks, the 5% derates and the 3% setup uncertainty.
@@ -582,10 +617,12 @@ rounds, each followed by a legalisation and an incremental route.
 
 Antenna repair at this stage inserts jumpers only, since its diodes moved
 cells and the incremental route after them ran for over 45 minutes. The
-SRAMs' port-1 inputs are tied on the macros' outer edges, which only the
-core-to-die margin reaches, about 400 um from the nearest row. Their pins
-leave their nets during each antenna repair, because the repair put their
-diodes over the macros and stopped (DPL-0036).
+SRAMs' port-1 pins leave their nets during each antenna repair, because a
+repair with diodes once put them over the macros and stopped (DPL-0036).
+Their nets are protected by the diode beside each tie (section 8). In the
+global route of commit fb3060e each is 676 to 690 um long, 469 to 476 um of
+it on met3 along the outer edge, with met3 ratios of 1,887 to 1,962 against
+2,774.
 
 The global router takes a non-default rule off a net in congested gcells
 (GRT-0273) and then runs another round of ten overflow iterations. On run
