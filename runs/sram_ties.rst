@@ -139,7 +139,7 @@ each net's length by layer and ratio to ``reports/sram_ties.rpt``:
 
 ``CHECK_DB`` and ``REPORT`` name another database and report. Since
 ``check_antennas`` prints ratios only where they fail, the script divides
-the SRAM inputs' gate area by 1000 in its own session, reads every ratio
+the SRAM inputs' gate area by 1000 in memory only, reads every ratio
 1000 times too high and divides it back. The verdict stays that of the
 unscaled check. The check passed on this run's database in 56 s. On run
 39's global-route database it failed, as it must, with 88 nets, 55 of them

@@ -125,7 +125,7 @@ foreach row $rows {
 }
 
 # check_antennas prints a net's ratios only where they break the rule. Every
-# SRAM input's gate area is therefore divided by 1000 in this session, so
+# SRAM input's gate area is therefore divided by 1000 in memory only, so
 # that each port-1 net is printed with every ratio 1000 times too high, and
 # the ratio is divided back. Port-1 nets have no other gates, so the figure
 # is exact. The database is not written.
