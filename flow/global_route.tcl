@@ -63,8 +63,10 @@ foreach region $grt_dense_regions {
     }
 }
 
-# The channel's ends can be held back as well (a trial setting, off unless
-# named)
+# The channel's ends are held back as well, since their cells use met1 as
+# the strips' do. On run 39's tree that raised the first global route's
+# overflow from 238 to 1,327 units, in the ends where its detailed route
+# left most markers, and with the thinner east end it is 186 (run 41).
 foreach region $channel_end_regions {
     set region_boxes [dict get $boxes $region]
     if {[llength $grt_end_adjustment] == 0 || [llength $region_boxes] < 2} {

@@ -101,8 +101,11 @@ set channel_track_share 0.5
 set channel_end_regions {west east}
 
 # Density of each channel end, west and east, as a share of its strip's,
-# and units that go to an end ahead of the rest of its share
-set channel_end_weights [setting_from_env CHANNEL_END_WEIGHTS {1.0 1.0}]
+# and units that go to an end ahead of the rest of its share. The east end
+# at the east strip's density held 3,672 and its mouth 4,262 of run 39's
+# 14,610 router markers after pass 6, and half that density cut them to
+# 516 and 558 of 20,161 by pass 2 (run 41).
+set channel_end_weights [setting_from_env CHANNEL_END_WEIGHTS {1.0 0.5}]
 set channel_end_units   [setting_from_env CHANNEL_END_UNITS {{} {}}]
 
 # Mouth of each strip beside a channel end: depth into the strip, reach
@@ -340,5 +343,5 @@ set clock_wire_cap       0.000215
 # 0.3 of met2 held back, 705 without).
 set grt_dense_regions    {west east}
 set grt_dense_adjustment {met1 0.5}
-set grt_end_adjustment   [setting_from_env GRT_END_ADJUSTMENT {}]
+set grt_end_adjustment   [setting_from_env GRT_END_ADJUSTMENT {met1 0.5}]
 set grt_layer_adjustment [setting_from_env GRT_LAYER_ADJUSTMENT {}]
