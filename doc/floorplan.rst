@@ -653,8 +653,8 @@ rules of this document. It fails on any of the following:
   nets need, the channel planned above 0.48, or any region placed above 1.3
   times the block's placed utilization or above 0.65 of its area, counted
   without filler and decap cells,
-* a central channel whose capacity is below the planned 120 nets or below the
-  nets that cross it,
+* a central channel whose capacity is below the planned 120 nets, or more
+  nets across a column's centre line than 80% of that capacity,
 * a pin off its edge, out of order, on another layer than met2 or met3, on a
   reserved track, or a port that no edge lists,
 * a reserved track without its obstruction, a supply shape on a reserved track,
@@ -674,11 +674,18 @@ final database, is printed as open and does not fail the check.
 edge, and fails unless the check fails on both.
 
 The following table gives the check's results on the placements of runs 20,
-26, 28, 34 and 39.
+26, 28, 34, 39, 41 and 42. The first row is with the 80% limit on the
+channel's nets, the others with the full capacity, as the check then stood.
 
 ==============================  ========  =============================================
 Database                        Verdict   Failing items
 ==============================  ========  =============================================
+Global placement                open      central channel nets, 426 across column 3
+                                          against 373 (run 42)
+Global placement                pass      none at full capacity (414 nets across
+                                          column 3 against 466, run 41)
+Global route                    fail      west strip 0.777, east strip 0.713; 454
+                                          nets across column 0 (run 41)
 Global placement                pass      none (444 nets across column 3 against
                                           466, run 39)
 Global route                    fail      west strip 0.777, east strip 0.713, 474

@@ -95,6 +95,10 @@ set sram_master        sky130_sram_2kbyte_1rw1r_32x512_8
 set channel_nets       120
 set channel_track_share 0.5
 
+# Nets across any line of a column are held to this share of what the
+# channel holds, since a channel planned full does not route (run 28)
+set channel_crossing_share 0.8
+
 # Owners of the central channel's ends, over column 0 and over column 3.
 # An empty east end cleared its mouth at global placement, but the strips
 # then had no room for the clock stage's gate copies (runs 18 and 19).

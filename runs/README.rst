@@ -85,9 +85,30 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
 40    run 39's netlist, averager and   (work)   global route  -       -       -         123,915  -          -
       sequencer moved into G1 and
       the channel
+41    east channel end at half         66a7228  detail route  -0.990  -2.375  +0.062    186      23,287     942,233 (61.6%)
+      density, ends held back; run
+      39's netlist
+42    clean flow run of commit         66a7228  global route  -0.381  -0.447  +0.059    406      -          939,454 (61.4%)
+      66a7228 (port-1 ties)
+43    aligner and selector alone in    (work)   global route  -0.527  -0.844  +0.057    357      -          -
+      the east end
+44    run 39's tree, ends held back    (work)   global route  +0.066  0.000   +0.051    1,327    -          -
+45    run 41's tree, met2 and met3     (work)   global route  -       -       -         6,723    -          -
+      held back everywhere
+46    run 41 with both mouths at       (work)   global route  -1.199  -4.092  +0.050    177      -          -
+      half density
+47    one port-1 tie net per SRAM      fb3060e  global route  -0.156  -       +0.059    343      -          942,126 (61.6%)
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
-Runs 37 to 39 are recorded in the same document, section "Route grid and
+Runs 41 and 43 to 46 are recorded in "Routing margin: guides off the
+SRAMs", section "Thinner east end of the channel". They start from run 39's
+power-grid database with settings that commit 66a7228 made the defaults
+(run 41) or that were set for the trial only, and their slack is on
+global-route estimates. Run 41's DRC figure is the router's count after
+pass 3 of a route still running when this was written. Run 42 is the flow
+of commit 66a7228 from synthesis to global route, with the port-1 ties of
+"SRAM port-1 ties" (run 47, commit fb3060e, recorded there). Run 45 was
+stopped after its first global route. Runs 37 to 39 are recorded in the same document, section "Route grid and
 empty crossings"; their slack is on global-route estimates and run 37's
 placement was patched as described there. Run 38's detailed route was
 stopped after its first pass, in favour of run 39, whose figure is that of

@@ -422,6 +422,112 @@ G1 at 0.359 and the channel at 0.474. The clock stage gave clk skew
 east-west wiring, and neither can take more cells. The trial's settings
 were not committed.
 
+Thinner east end of the channel
+===============================
+
+The report of run 39's route after pass 6 was read by floorplan area with
+``scripts/markers_by_area.py``, which also counts each strip's mouth, its
+first 60 um beside a channel end within 40 um of the channel's height.
+
+==================  ========  ========
+Area                Pass 4    Pass 6
+==================  ========  ========
+East mouth          4,540     4,262
+Channel east end    4,210     3,672
+West strip          2,227     1,460
+Channel west end    1,150     1,774
+G3                  1,814     1,568
+Over the SRAMs      1,034     1,078
+West mouth          462       360
+East strip          574       155
+Other               285       281
+Total               16,296    14,610
+==================  ========  ========
+
+Away from the mouth the east strip was nearly clean after pass 6, at 0.713
+of its area, while the east end and the mouth held 7,934 markers, 2,065
+met1 and 1,729 met2 shorts among them in the 80 um around the strip's west
+edge. The nets named are mostly the statistics unit's own (its banks'
+``active`` vectors, the downsampling stages) and ``scan_en`` leaves. The
+east end held 49,095 um2 of the statistics unit at the strip's density, and
+every net between those cells and the rest of the unit turns through the
+mouth together with the east-west traffic of the channel.
+
+The region spreading now takes a weight for each channel end and for each
+mouth (``channel_end_weights``, ``strip_mouth``), and may put named units
+into an end ahead of the rest, and the global route can hold back met1 in
+the ends as in the strips (``grt_end_adjustment``). The trials below start
+from run 39's power-grid database (run 39's netlist) and run on 4 or 5
+threads to global route.
+
+=====  =============================================  ========  =======  ========
+Run    Change from run 39                             Overflow  Setup    clk skew
+=====  =============================================  ========  =======  ========
+44     run 39's tree, ends held back (met1 0.5)       1,327     +0.066   1.388
+41     east end at half density, ends held back       186       -0.990   0.577
+43     aligner and selector alone in the east end,    357       -0.527   0.956
+       ends held back
+46     as run 41, both mouths at half density         177       -1.199   0.600
+45     run 41's tree, met2 0.2 and met3 0.1 held      6,723     -        -
+       back everywhere
+=====  =============================================  ========  =======  ========
+
+Overflow is that of the first global route, setup the worst at
+ss_100C_1v60 and skew the clk skew at ss, both from the stage's report on
+global-route estimates. Held back like the strips, run 39's own tree
+overflowed by 1,327 units, most of it in the channel and over the SRAMs,
+which is where its detailed route failed, and the detours took its clk
+skew from 0.790 to 1.388 ns. Run 41 thins the east end to
+0.312 of its area (26,073 um2) and the east strip takes the rest at 0.624,
+and its first route overflows by 186 units. Run 43's aligner and selector
+keep the east end at 0.221 but change the tree (skew 0.956 ns), and run 45
+puts 4,385 units over the SRAMs, since G1 and G3 have no met2 to spare.
+Run 46 thins both mouths as well and gains nothing at global route, so it
+was not routed. The setup misses of runs 41 and 46 are four and five
+statistics paths whose nets the last incremental route sent round a full
+gcell column at the core's east edge (the flop ``stage5_negative`` drives
+866 um of guide to pins within 100 um); the repair rounds had ended at
++0.047 ns.
+
+Run 41's global-route database was routed on 10 threads from 12:33, with
+up to 64 passes and the antenna round. The following table gives its
+passes beside run 39's.
+
+======  ========  ========
+Pass    Run 39    Run 41
+======  ========  ========
+0       106,383   99,723
+1       69,259    59,759
+2       65,912    56,368
+3       32,749    23,287
+======  ========  ========
+
+The router's report after pass 2 holds 20,161 markers against run 39's
+20,213, but the east end and its mouth hold 516 and 558 against 3,405 and
+1,256, while the east strip holds 6,978 against 4,641.
+
+==================  ========  ========
+Area                Run 39    Run 41
+==================  ========  ========
+East strip          4,641     6,978
+G3                  4,070     4,469
+West strip          2,529     3,396
+Channel west end    1,684     1,225
+Channel middle      1,080     1,201
+Over the SRAMs      847       839
+G1                  465       572
+East mouth          1,256     558
+Channel east end    3,405     516
+West mouth          143       279
+Other               93        128
+Total               20,213    20,161
+==================  ========  ========
+
+The floorplan check gives run 41's global placement 414 nets across column
+3 (run 39: 444) and its global-route database 443 (474) and 454 at column
+0 (460). The strips stay at 0.777 and 0.713 of their area at global route,
+since the ends count with them.
+
 Not run
 =======
 

@@ -491,9 +491,11 @@ foreach column {0 1 2 3} {
 }
 result [expr {$capacity >= $channel_nets}] "central channel planned" \
     [format "%.1f um holds %.0f nets (%d planned)" $channel_h $capacity $channel_nets]
-result [expr {$capacity >= $worst}] "central channel nets" \
-    [format "%d nets cross (columns %d %d %d %d), %.0f fit" $worst \
-        $crossing(0) $crossing(1) $crossing(2) $crossing(3) $capacity]
+set allowed [expr {floor($channel_crossing_share * $capacity)}]
+result [expr {$worst <= $allowed}] "central channel nets" \
+    [format "%d nets cross (columns %d %d %d %d), at most %.0f (%.0f%% of %.0f)" $worst \
+        $crossing(0) $crossing(1) $crossing(2) $crossing(3) $allowed \
+        [expr {100 * $channel_crossing_share}] $capacity]
 
 # ============================================================================
 # Pins
