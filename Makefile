@@ -29,7 +29,7 @@ STA          := sta -no_init -exit
 .PHONY: all platform synth cells synth-timing floorplan pdn global-place place check-floorplan \
         check-floorplan-bad crossing-table crossing-table-bad ci-flow clean \
         sizing signoff-function signoff-early ci \
-        cts grt route final gds views signoff project-checks check-floorplan-final
+        cts grt route eco final gds views signoff project-checks check-floorplan-final
 
 all: cells synth-timing
 
@@ -172,6 +172,13 @@ route: $(RESULTS_DIR)/5_route.odb
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/route.tcl $(STAGE_INPUTS)
 	$(call stage,flow/route.tcl,5_route)
 	head -1 $(REPORTS_DIR)/route.rpt
+
+# Repair on extracted parasitics, with the changed nets routed again
+eco: $(RESULTS_DIR)/5_3_eco.odb
+
+$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_route.odb flow/eco.tcl flow/reports.tcl $(STAGE_INPUTS)
+	$(call stage,flow/eco.tcl,5_3_eco)
+	sed -n '/^After the last round/,$$p' $(REPORTS_DIR)/eco.rpt | head -12
 
 final: $(RESULTS_DIR)/6_final.odb
 

@@ -98,6 +98,8 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
 46    run 41 with both mouths at       (work)   global route  -1.199  -4.092  +0.050    177      -          -
       half density
 47    one port-1 tie net per SRAM      fb3060e  global route  -0.156  -       +0.059    343      -          942,126 (61.6%)
+48    repair stage on run 28's         (work)   repair        -6.188  -80.3   -0.021    -        20,102     -
+      routed database, one round
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
 Runs 41 and 43 to 46 are recorded in "Routing margin: guides off the
@@ -108,7 +110,9 @@ global-route estimates. Run 41's DRC figure is the router's count after
 pass 3 of a route still running when this was written. Run 42 is the flow
 of commit 66a7228 from synthesis to global route, with the port-1 ties of
 "SRAM port-1 ties" (run 47, commit fb3060e, recorded there). Run 45 was
-stopped after its first global route. Runs 37 to 39 are recorded in the same document, section "Route grid and
+stopped after its first global route. Run 48 is recorded in "Repair stage
+on the routed block"; its slack is extracted after the round, on a route
+bounded at two passes. Runs 37 to 39 are recorded in the same document, section "Route grid and
 empty crossings"; their slack is on global-route estimates and run 37's
 placement was patched as described there. Run 38's detailed route was
 stopped after its first pass, in favour of run 39, whose figure is that of

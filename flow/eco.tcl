@@ -1,0 +1,143 @@
+# ============================================================================
+# eco.tcl
+# Timing and electrical repair on the routed block
+# ============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/reports.tcl
+
+read_db $results_dir/5_route.odb
+source $flow_dir/corners.tcl
+source $rc_file
+set ::clock_tree_built 1
+foreach sdc $sdc_files {
+    read_sdc $sdc
+}
+
+set padded [split [string trim [read [open $padding_cells]]] "\n"]
+set_placement_padding -masters $padded -left 1 -right 1
+set_placement_padding -masters $spacing_masters -left 1 -right 1
+
+# The detailed router repeats exactly only at one thread count, so the
+# stage takes the route stage's
+set_thread_count [setting_from_env ROUTE_THREADS 8]
+set eco_rounds [setting_from_env ECO_ROUNDS 2]
+set block [ord::get_db_block]
+
+# An instance named like a net makes the SPEF reader take that net's nodes
+# for the instance's pins, so such instances get a suffix first
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        $inst rename "[$inst getName]_cell"
+    }
+}
+set report [open $reports_dir/eco.rpt w]
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# Extraction rewrites the wires in the order that it walks them, and the
+# detailed router then rejects them (DRT-1010, non-orthogonal wire), so the
+# block is extracted from a saved copy in a run of its own
+proc extract_corners {} {
+    global flow_dir results_dir slow_corner fast_corner
+    set copy $results_dir/eco_extract.odb
+    write_db $copy
+    exec env EXTRACT_DB=$copy EXTRACT_DIR=$results_dir \
+        openroad -no_init -no_splash -exit -threads [ord::thread_count] $flow_dir/extract.tcl \
+        >& $results_dir/logs/eco_extract.log
+    foreach corner [list $slow_corner $fast_corner] {
+        read_spef -corner $corner $results_dir/eco_$corner.spef
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+
+# Only new and resized cells may move, so every other cell is held FIRM
+# through legalisation. Pin swaps and buffer removal are left out, because
+# they change a net's pins without touching a cell that the round can see.
+# Each net on a new or resized cell loses its wires and is routed again.
+set route_options [list \
+    -output_drc $reports_dir/eco_drc.rpt \
+    -droute_end_iter [setting_from_env ROUTE_END_ITERATION 20] \
+    -verbose 1]
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    extract_corners
+    puts $report "Round $round, extracted before repair"
+    write_slack_table $report
+    flush $report
+
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getId] [[$inst getMaster] getName]
+    }
+
+    global_route -start_incremental
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal
+
+    set changed {}
+    set held {}
+    foreach inst [$block getInsts] {
+        set id [$inst getId]
+        if {![dict exists $masters $id] || [dict get $masters $id] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getId] $net
+            }
+        }
+    }
+    dict for {id net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts $report [format "%-28s %8d" "cells new or resized" [llength $changed]]
+    puts $report [format "%-28s %8d" "nets routed again" [dict size $nets]]
+    puts $report ""
+    flush $report
+
+    global_route -end_incremental -allow_congestion
+    detailed_route {*}$route_options
+}
+global_connect
+write_db $results_dir/5_3_eco.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+extract_corners
+puts $report "After the last round, extracted"
+write_slack_table $report
+set markers "no report"
+if {[file exists $reports_dir/eco_drc.rpt]} {
+    set markers [regexp -all -line {^\s*violation type} [read [open $reports_dir/eco_drc.rpt]]]
+}
+puts $report [format "%-28s %8s" "router violations" $markers]
+close $report
+
+utl::teeFileAppendBegin $reports_dir/eco.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd
