@@ -29,12 +29,13 @@ The RTL was frozen at commit 24ec9de, and the outline with it: test-ready
 synthesis (every flop as its scan twin) gave 733,977.7 um2 of standard
 cells, and the starting-utilization rule a die of 2,524.02 x 1,599.36 um
 (4,036,899 um2) around a core of 2,503.78 x 1,577.60 um, which the flow's
-settings now hold. Since then one RTL change has landed, for a cause that
+settings now hold. Since then two RTL changes have landed. The first, for a cause that
 a report gave: run 28 missed setup by 0.575 ns on the backup word chain,
 which ran in one cycle through all five lanes, so the chain is now
 registered in every lane and the aligner times its reads by lane (commit
 6b0a5f5, review cases W12 and W13). It adds 244 flops and 9,324 um2, and
-the frozen outline holds it at a starting utilization of 0.486.
+the frozen outline holds it at a starting utilization of 0.486. The second
+is given below.
 
 Run 28 took the frozen RTL through every stage to GDS and a full sign-off
 run in modes `func` and `shift`, recorded in `runs/signoff.csv`, with
@@ -46,14 +47,23 @@ router's cell grid, the crossings of the data channels G1 and G3 with the
 central channel hold no cells, the router's region boxes no longer wrap
 edge capacities round, and the clock stage copies gates in groups of up
 to 10 registers (commits 30c1b9a to ef61e51). Run 39, a clean run of
-commit ef61e51, reached global route with 238 units of overflow (run 35:
-754), setup +0.067 ns and hold +0.051 ns on global-route estimates, clk
-insertion 2.583 to 3.215 ns (skew 0.632 ns) at ss_100C_1v60 and clock slew
-of 128 ps at tt_025C_1v80 on placement estimates. Its detailed route fell
-from 106,383 to 15,343 violations in seven passes and was still running when
-this was written; most markers now lie in the central channel's east end,
-where the statistics unit sits at the east strip's density, and only 1,034
-of 16,296 over the SRAMs.
+commit ef61e51, fell from 106,383 to 15,343 router violations in seven
+passes, and after pass 6 the central channel's east end and the east
+strip's mouth beside it held 7,934 of its 14,610 markers: the statistics
+unit filled the end at the strip's density while the channel's east-west
+wiring turned through it. The east end is now filled at half the strip's
+density and its met1 held back at global route as in the strips (commit
+66a7228). Run 41, run 39's netlist through the new placement, fell from
+99,723 to 13,961 violations in five passes, with 173 markers left in the
+east end and 913 in its mouth after pass 4 (run 39: 4,210 and 4,540); the
+denser east strip and G3 now hold most of them. Its route was still
+running when this was written.
+
+A second RTL change gives each SRAM's unused port 1 one tie net: every
+port-1 input is held high (commit 60d14a3), and the flow drives the eleven
+pins of each macro from one tie cell with a diode at the macro's corner, so
+that no tie net breaks the antenna rule (worst ratio 1,962 against 2,774 at
+global route, run 47, where run 39 had 55 of 88 tie nets over).
 The SRAM has typical-only timing views and no power model beyond
 the specification's 6 mW, so timing through the SRAMs, power and IR drop
 are estimates.
@@ -62,8 +72,11 @@ The following table gives the targets against the measured figures. Routed
 and sign-off figures come from run 28 of [runs/](runs/README.rst)
 ([runs/full_signoff.rst](runs/full_signoff.rst)): the RTL of commit 24ec9de
 through the flow of commit 610656b. Figures of run 39 (RTL of commit
-6b0a5f5, flow of commit ef61e51) are marked, with the estimates of their
-stage ([runs/routing_margin.rst](runs/routing_margin.rst)). CI on a clean
+6b0a5f5, flow of commit ef61e51), run 41 (run 39's netlist, flow of commit
+66a7228), run 42 (commit 66a7228 from synthesis) and run 47 (commit
+fb3060e) are marked, with the estimates of their stage
+([runs/routing_margin.rst](runs/routing_margin.rst),
+[runs/sram_ties.rst](runs/sram_ties.rst)). CI on a clean
 clone with an empty HOME passed on commits 82a90ab (15 minutes), fab03e1
 (34 minutes, beside a routing run) and 87dea6d (15 minutes); later commits
 change documents only.
@@ -76,11 +89,11 @@ change documents only.
 | core clock skew | 0.7 ns | 0.623 ns (ss), 0.212 ns (ff), routed, extracted; 0.632 ns (ss) on placement estimates of the tree without padding | run 28, `make clock-report`; run 39 |
 | core clock insertion delay | 3.5 ns | 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss; 2.583 to 3.215 ns (ss) on placement estimates of the tree without padding | run 28, `make clock-report`; run 39 |
 | clock slew at tt_025C_1v80 | 150 ps | 222 ps on 1,958 clock pins, routed; 128 ps (clk) and 104 ps (pix_clk) on placement estimates | run 28, sign-off; run 39, `make clock-report` |
-| global-route overflow | 0 | 238 (97 in the central channel, 56 over the SRAMs); 754 in run 35, 12,164 in run 28 | run 39 |
-| detailed-route violations | 0 | 7,502 after ten passes of run 28's global route, 7,201 of pass 8's markers over the SRAMs; 15,343 after seven passes of run 39 (still running), 1,034 of 16,296 over the SRAMs at iteration 4 | runs 30 and 39 |
+| global-route overflow | 0 | 186 in the first route of run 41 with the channel's ends held back (64 in the channel, 34 over the SRAMs); 406 in run 42 with the port-1 ties; 238 in run 39 without the ends held back | runs 41, 42 and 39 |
+| detailed-route violations | 0 | 13,961 after five passes of run 41 (still running), 173 in the channel's east end; 15,343 after seven passes of run 39; 7,502 after ten passes of run 28's global route | runs 41, 39 and 30 |
 | DRC | clean | 15 rules, 15,333 markers | run 28, sign-off |
 | LVS | clean | 1,693 shorts, 10,798 wires touching SRAM met1 | run 28, sign-off |
-| antenna | clean | 833 nets over their ratio; the route stage's antenna round was left out | run 28, sign-off |
+| antenna | clean | 833 nets over their ratio; the route stage's antenna round was left out. Port-1 tie nets at global route: 0 of 8 over (worst 1,962 against 2,774) | run 28, sign-off; run 47, `scripts/check_sram_ties.tcl` |
 | static IR drop per rail, SRAMs at 6 mW | 3% | 0.019% on VDD, 0.023% on VSS (0.41 mV), with every met5 pin shape an ideal source | run 28, sign-off |
 | power of the sustained workload | | 104.2 mW at tt_025C_1v80: SRAMs 66.4 mW, clock network 27.4 mW | run 28, sign-off |
 | result latency at 3840x2160 | 8,000 cycles | 7,034 cycles (7,030 before the chain was registered) | bench `test=uhd`, RTL 6b0a5f5 |
@@ -88,8 +101,8 @@ change documents only.
 | planned cells | 50,800, at most 1.5 times | 51,175 synthesized at P = 3 (50,787 frozen) | run 34 |
 | die area | 4,032,800 to 4,036,900 um2 | 4,036,899 um2 (2,524.02 x 1,599.36 um) | floorplan, run 34 |
 | die aspect ratio | 1.55 to 1.65 | 1.578 | floorplan, run 34 |
-| utilization by region, no region above 0.65 | | global placement west 0.633, G1 0.147, channel 0.305, G3 0.440, east 0.621; global route west 0.777, G1 0.237, channel 0.368, G3 0.533, east 0.713 | run 39, floorplan check |
-| nets across the central channel, 80% of the 466 it holds | 373 | 378, 328, 370 and 444 across columns 0 to 3 at global placement; 460, 359, 393 and 474 at global route | run 39, floorplan check |
+| utilization by region, no region above 0.65 | | global placement west 0.633, G1 0.147, channel 0.305, G3 0.440, east 0.621 (east end 0.312, east strip 0.624 of their own areas); global route west 0.777, G1 0.237, channel 0.368, G3 0.533, east 0.713 | run 41, floorplan check |
+| nets across the central channel, 80% of the 466 it holds | 373 | 380, 328, 369 and 414 across columns 0 to 3 at global placement, 454, 360, 394 and 443 at global route (run 41); 426 across column 3 at run 42's placement, listed open | runs 41 and 42, floorplan check |
 | line and branch coverage | 90% | 100% and 100% | RTL 6b0a5f5, sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor is review case W7 | RTL 6b0a5f5, sign-off mutants |
 | bench time | 40 s | 269 s for the seven runs | run 28's netlists, `--only bench,gatesim`, commit f3d229b |
@@ -135,25 +148,35 @@ change documents only.
 
 ### Open
 
-- Routing does not close. Run 39's detailed route (12 threads) ended passes
-  0 to 6 at 106,383, 69,259, 65,912, 32,749, 22,098, 17,684 and 15,343
-  violations, behind run 34 (9,714 at pass 6) and run 30 (8,422), and was
-  still running when this was written. Of the 16,296 markers reported at
-  iteration 4, 7,545 lie in the central channel's east end, 1,689 in its
-  west end, 2,150 in the west strip, 1,843 in the east strip, 1,814 in G3
-  and 1,034 over the SRAMs (run 30: 7,201 of 7,797 over the SRAMs). The
-  channel's ends hold the front ends and the statistics unit at the
-  strips' density while the east-west wiring passes through them; they are
-  the next place to thin out. Moving cells into G1 and the channel's
-  middle instead overflowed the global route by 123,915 units (run 40).
+- Routing does not close. Run 41's detailed route (10 threads) ended passes
+  0 to 4 at 99,723, 59,759, 56,368, 23,287 and 13,961 violations, ahead of
+  run 39 (22,098 at pass 4) and behind run 30 (10,031), and was still
+  running when this was written. After pass 4 the east strip holds 3,952
+  markers, G3 3,799, the west strip 1,738, the channel's west end 1,387 and
+  the SRAMs 1,127; the east strip is at about 0.75 of its area at global
+  route, and its worst spot (near the east edge at y 1,200 to 1,320 um)
+  holds statistics cells at 0.85 to 0.94 of 40 um squares. The next step is less cell area
+  in the strips (gate copies, test-tree leaves, repair buffers) rather than
+  moving units: G1 and the channel's middle cannot take cells (run 40).
+- Timing after routing has no repair stage in the flow yet. `make eco`
+  (flow/eco.tcl) extracts the routed block in a run of its own, repairs
+  slew, capacitance, setup and hold with every unchanged cell held, and
+  routes the changed nets again; it has run on run 28's routed database
+  but not on a converged route, so `make final` still takes the route
+  stage's database. Run 41's global route misses setup by 0.990 ns on four
+  statistics paths whose nets the last incremental route sent round the
+  core's east edge.
 - DRC, LVS and antennas fail on run 28's unfinished route.
 - The west and east strips fill 0.777 and 0.713 of their area at run 39's
   global route against 0.65, while G1, the channel and G3 stay at 0.237,
   0.368 and 0.533; at global placement they are 0.633 and 0.621. The clock
   stage and repair add 0.14 to the west strip, where the front ends' clock
-  gates are copied. Column 3's centre line carries 474 nets at global route
-  (444 at placement) against the 466 the channel holds and the 373 of the
-  target, mostly the nets of units placed in the channel's ends
+  gates are copied. Run 41's thinner east end leaves these totals as they
+  were, since the end counts with the east strip. Column 3's centre line
+  carries 443 nets at run 41's global route (414 at placement, 474 and 444
+  in run 39) and column 0 454, against the 466 the channel holds and the
+  373 that the floorplan check now holds them to, mostly the nets of units
+  placed in the channel's ends
   ([runs/channel_crossings.rst](runs/channel_crossings.rst)). Channel
   halves brought the centre lines within 373 but raised the strips and the
   overflow (run 31), and unturned macros stacked three high would put at
@@ -191,8 +214,8 @@ change documents only.
 - The IR drop check feeds each rail at every met5 pin shape as an ideal
   source, so it gives the block's own drop only; the chip's share of the
   3% is not agreed.
-- The SRAM port-1 tie nets run round the macros to pins that no row
-  reaches, and run 28's worst antenna ratio was on one of them.
+- The SRAM port-1 tie nets pass the antenna rule at global route (run 47),
+  but no detailed route of them exists yet.
 - Run 28's stage databases up to global route were overwritten on the
   build machine by a later make target; its routed database, GDS, views and
   reports are intact.
