@@ -500,7 +500,13 @@ Pass    Run 39    Run 41
 1       69,259    59,759
 2       65,912    56,368
 3       32,749    23,287
+4       22,098    13,961
+5       17,684    10,217
+6       15,343    8,320
 ======  ========  ========
+
+Pass 0 took 27 minutes and the later passes 20 to 30, beside a CI run, two
+helper runs and the trials above.
 
 The router's report after pass 2 holds 20,161 markers against run 39's
 20,213, but the east end and its mouth hold 516 and 558 against 3,405 and
@@ -522,6 +528,37 @@ West mouth          143       279
 Other               93        128
 Total               20,213    20,161
 ==================  ========  ========
+
+The router's reports after passes 4 and 6 give the following by area.
+
+==================  ========  ========  ========
+Area                Run 39,   Run 41,   Run 41,
+                    pass 6    pass 4    pass 6
+==================  ========  ========  ========
+G3                  1,568     3,799     2,549
+East strip          155       3,952     1,940
+Over the SRAMs      1,078     1,127     1,090
+Channel west end    1,774     1,387     733
+East mouth          4,262     913       664
+West strip          1,460     1,738     475
+West mouth          360       411       324
+Channel east end    3,672     173       177
+Other               281       461       368
+Total               14,610    13,961    8,320
+==================  ========  ========  ========
+
+Two spots hold most of what is left. In G3, 2,640 of the markers that name
+a lane after pass 6 name lane 3, against 175 for the other lanes. Lane 3
+reads one bank north of the channel and one south, so its band of G3
+spans the empty crossing, and its cells sit on both sides with their own
+nets across it, at 0.5 to 0.7 of the area in 36 um squares within 250 um
+of the crossing against 0.4 to 0.6 further away. In the east strip, about
+1,400 markers lie within 60 um of the core's east edge at y 1,180 to 1,300
+um, on the statistics unit's third bank (``u_bank2``) and its stage-5 and
+stage-6 logic, where the cells fill 0.85 to 1.0 of 20 um squares at global
+route (0.65 at global placement): the clock stage and repair add their
+cells beside the edge, and legalisation can push them only one way. Both
+are placement causes; neither is fixed yet.
 
 The floorplan check gives run 41's global placement 414 nets across column
 3 (run 39: 444) and its global-route database 443 (474) and 454 at column
