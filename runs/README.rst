@@ -85,7 +85,7 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
 40    run 39's netlist, averager and   (work)   global route  -       -       -         123,915  -          -
       sequencer moved into G1 and
       the channel
-41    east channel end at half         66a7228  detail route  -0.990  -2.375  +0.062    186      23,287     942,233 (61.6%)
+41    east channel end at half         66a7228  detail route  -0.990  -2.375  +0.062    186      8,320      942,233 (61.6%)
       density, ends held back; run
       39's netlist
 42    clean flow run of commit         66a7228  global route  -0.381  -0.447  +0.059    406      -          939,454 (61.4%)
@@ -107,7 +107,7 @@ SRAMs", section "Thinner east end of the channel". They start from run 39's
 power-grid database with settings that commit 66a7228 made the defaults
 (run 41) or that were set for the trial only, and their slack is on
 global-route estimates. Run 41's DRC figure is the router's count after
-pass 3 of a route still running when this was written. Run 42 is the flow
+pass 6 of a route still running when this was written. Run 42 is the flow
 of commit 66a7228 from synthesis to global route, with the port-1 ties of
 "SRAM port-1 ties" (run 47, commit fb3060e, recorded there). Run 45 was
 stopped after its first global route. Run 48 is recorded in "Repair stage

@@ -54,9 +54,9 @@ unit filled the end at the strip's density while the channel's east-west
 wiring turned through it. The east end is now filled at half the strip's
 density and its met1 held back at global route as in the strips (commit
 66a7228). Run 41, run 39's netlist through the new placement, fell from
-99,723 to 13,961 violations in five passes, with 173 markers left in the
-east end and 913 in its mouth after pass 4 (run 39: 4,210 and 4,540); the
-denser east strip and G3 now hold most of them. Its route was still
+99,723 to 8,320 violations in seven passes, with 177 markers left in the
+east end and 664 in its mouth after pass 6 (run 39: 3,672 and 4,262); G3
+and the denser east strip now hold most of them. Its route was still
 running when this was written.
 
 A second RTL change gives each SRAM's unused port 1 one tie net: every
@@ -90,7 +90,7 @@ change documents only.
 | core clock insertion delay | 3.5 ns | 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss; 2.583 to 3.215 ns (ss) on placement estimates of the tree without padding | run 28, `make clock-report`; run 39 |
 | clock slew at tt_025C_1v80 | 150 ps | 222 ps on 1,958 clock pins, routed; 128 ps (clk) and 104 ps (pix_clk) on placement estimates | run 28, sign-off; run 39, `make clock-report` |
 | global-route overflow | 0 | 186 in the first route of run 41 with the channel's ends held back (64 in the channel, 34 over the SRAMs); 406 in run 42 with the port-1 ties; 238 in run 39 without the ends held back | runs 41, 42 and 39 |
-| detailed-route violations | 0 | 13,961 after five passes of run 41 (still running), 173 in the channel's east end; 15,343 after seven passes of run 39; 7,502 after ten passes of run 28's global route | runs 41, 39 and 30 |
+| detailed-route violations | 0 | 8,320 after seven passes of run 41 (still running), 177 in the channel's east end; 15,343 after seven passes of run 39; 7,502 after ten passes of run 28's global route | runs 41, 39 and 30 |
 | DRC | clean | 15 rules, 15,333 markers | run 28, sign-off |
 | LVS | clean | 1,693 shorts, 10,798 wires touching SRAM met1 | run 28, sign-off |
 | antenna | clean | 833 nets over their ratio; the route stage's antenna round was left out. Port-1 tie nets at global route: 0 of 8 over (worst 1,962 against 2,774) | run 28, sign-off; run 47, `scripts/check_sram_ties.tcl` |
@@ -149,15 +149,18 @@ change documents only.
 ### Open
 
 - Routing does not close. Run 41's detailed route (10 threads) ended passes
-  0 to 4 at 99,723, 59,759, 56,368, 23,287 and 13,961 violations, ahead of
-  run 39 (22,098 at pass 4) and behind run 30 (10,031), and was still
-  running when this was written. After pass 4 the east strip holds 3,952
-  markers, G3 3,799, the west strip 1,738, the channel's west end 1,387 and
-  the SRAMs 1,127; the east strip is at about 0.75 of its area at global
-  route, and its worst spot (near the east edge at y 1,200 to 1,320 um)
-  holds statistics cells at 0.85 to 0.94 of 40 um squares. The next step is less cell area
-  in the strips (gate copies, test-tree leaves, repair buffers) rather than
-  moving units: G1 and the channel's middle cannot take cells (run 40).
+  0 to 6 at 99,723, 59,759, 56,368, 23,287, 13,961, 10,217 and 8,320
+  violations, ahead of run 39 (15,343 at pass 6) and run 30 (8,422), and
+  was still running when this was written. After pass 6, G3 holds 2,549
+  markers, nearly all on lane 3, whose band spans the empty crossing so
+  that its cells sit on both sides of it; the east strip holds 1,940, most
+  of them within 60 um of the core's east edge at y 1,180 to 1,300 um,
+  where the statistics unit's cells fill 0.85 to 1.0 of the area after the
+  clock stage and repair; the SRAMs 1,090 and the channel's west end 733.
+  The east strip is at about 0.75 of its area at global route. Less cell
+  area in the strips (enable flops behind clock gates, test-tree leaves)
+  and lane 3 kept to one side of the crossing are the next steps; moving
+  units into G1 or the channel's middle is not (run 40).
 - Timing after routing has no repair stage in the flow yet. `make eco`
   (flow/eco.tcl) extracts the routed block in a run of its own, repairs
   slew, capacitance, setup and hold with every unchanged cell held, and
