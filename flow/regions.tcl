@@ -431,6 +431,7 @@ proc box_distance {x y box} {
 # the channel.
 proc region_place {block boxes assigned leaf_cells} {
     global region_max_utilization region_bands channel_end_regions channel_end_weights channel_end_units
+    global region_second_box_units
     dict for {inst region} $assigned {
         lassign [box_centre [$inst getBBox]] x y
         set master [$inst getMaster]
@@ -466,6 +467,12 @@ proc region_place {block boxes assigned leaf_cells} {
             set weight [lindex $channel_end_weights $end]
             set end_units [lindex $channel_end_units $end]
         }
+        # Units named for a region's second box go there whole, on top of
+        # its share of the rest
+        set whole_units {}
+        if {[dict exists $region_second_box_units $region]} {
+            set whole_units [dict get $region_second_box_units $region]
+        }
         set keyed {}
         set total 0.0
         set sum 0.0
@@ -473,8 +480,18 @@ proc region_place {block boxes assigned leaf_cells} {
         set cells($region,1) {}
         foreach cell $members($region) {
             lassign $cell inst x y area
-            set total [expr {$total + $area}]
             set name [string map {\\ {}} [$inst getName]]
+            set whole 0
+            foreach pattern $whole_units {
+                if {[string match $pattern $name]} {
+                    set whole 1
+                }
+            }
+            if {$whole} {
+                lappend cells($region,1) $cell
+                continue
+            }
+            set total [expr {$total + $area}]
             set pinned 0
             foreach pattern $end_units {
                 if {[string match $pattern $name]} {

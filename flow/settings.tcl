@@ -188,6 +188,10 @@ set region_default east
 # south pair and lane 3 one of each. The lanes in the channel take the
 # spectral order of their own nets, which cut the channel's overflow by a
 # tenth. In G3 the same order made it worse, so G3 keeps the placed order.
+# Units that go whole to the second box (north of the central channel) of
+# a region split by the channel's crossing
+set region_second_box_units [setting_from_env REGION_SECOND_BOX_UNITS {}]
+
 set region_bands {
     channel {x spectral {g_lane?0?*} {g_lane?1?*}}
     g3      {y placed {g_lane?4?*} {g_lane?3?*} {g_lane?2?*}}
