@@ -100,6 +100,8 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
 47    one port-1 tie net per SRAM      fb3060e  global route  -0.156  -       +0.059    343      -          942,126 (61.6%)
 48    repair stage on run 28's         (work)   repair        -6.188  -80.3   -0.021    -        20,102     -
       routed database, one round
+49    run 42 with lane 3 whole north   810c7ff  global route  -0.352  -0.868  +0.059    467      -          -
+      of G3's crossing
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
 Runs 41 and 43 to 46 are recorded in "Routing margin: guides off the
@@ -110,7 +112,9 @@ global-route estimates. Run 41's DRC figure is the router's count after
 pass 6 of a route still running when this was written. Run 42 is the flow
 of commit 66a7228 from synthesis to global route, with the port-1 ties of
 "SRAM port-1 ties" (run 47, commit fb3060e, recorded there). Run 45 was
-stopped after its first global route. Run 48 is recorded in "Repair stage
+stopped after its first global route. Run 49 starts from run 42's power-grid
+database with ``REGION_SECOND_BOX_UNITS="g3 {g_lane?3?*}"`` and is recorded
+beside run 41. Run 48 is recorded in "Repair stage
 on the routed block"; its slack is extracted after the round, on a route
 bounded at two passes. Runs 37 to 39 are recorded in the same document, section "Route grid and
 empty crossings"; their slack is on global-route estimates and run 37's

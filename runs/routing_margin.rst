@@ -560,6 +560,15 @@ route (0.65 at global placement): the clock stage and repair add their
 cells beside the edge, and legalisation can push them only one way. Both
 are placement causes; neither is fixed yet.
 
+Run 49 repeats run 42 from its power-grid database with lane 3 placed whole
+in G3's north box (``region_second_box_units``), which leaves G3's north
+box at 0.524 and its south box at 0.296 of their area at global
+placement. Its first global route overflows by 467 units (run 42: 406),
+87 of them in G3 (79), with setup -0.352 ns and clk skew 0.601 ns at
+ss_100C_1v60. The global route does not show the lane's nets across the
+crossing as overflow, so only a detailed route can judge the change; none
+was run, and the setting stays off.
+
 The floorplan check gives run 41's global placement 414 nets across column
 3 (run 39: 444) and its global-route database 443 (474) and 454 at column
 0 (460). The strips stay at 0.777 and 0.713 of their area at global route,
