@@ -52,7 +52,7 @@ synth: $(RESULTS_DIR)/1_synth.v
 # ORFS keeps its own work files under orfs/ and writes the netlist, database
 # and SDC beside the later stages
 $(RESULTS_DIR)/1_synth.v: $(PLATFORM_DIR)/config.mk $(RTL_FILES) design.json flow/config.mk \
-        flow/scan_flops.v flow/scan_flops.tcl constraints/func.sdc
+        flow/scan_flops.v flow/scan_flops.tcl flow/enable_flops.v flow/fold_gate_enables.py constraints/func.sdc
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	rm -f $(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.sdc
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
@@ -66,7 +66,8 @@ $(RESULTS_DIR)/1_synth.v: $(PLATFORM_DIR)/config.mk $(RTL_FILES) design.json flo
 	    NUM_CORES=$(THREADS) \
 	    synth > $(LOG_DIR)/synth.log 2>&1 || (tail -20 $(LOG_DIR)/synth.log; exit 1)
 	LIBERTY_FILES="$(PLATFORM_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(wildcard $(PLATFORM_DIR)/sram/*.lib)" \
-	    NETLIST_IN=$(RESULTS_DIR)/1_2_yosys.v NETLIST_OUT=$@.tmp FLOP_MAP=flow/scan_flops.v DESIGN=$(DESIGN) \
+	    NETLIST_IN=$(RESULTS_DIR)/1_2_yosys.v NETLIST_OUT=$@.tmp DESIGN=$(DESIGN) \
+	    ENABLE_MAP=flow/enable_flops.v FOLD_SCRIPT=flow/fold_gate_enables.py FLOP_MAP=flow/scan_flops.v \
 	    yosys -q -l $(LOG_DIR)/scan_flops.log -c flow/scan_flops.tcl > /dev/null \
 	    || (tail -20 $(LOG_DIR)/scan_flops.log; exit 1)
 	mv $@.tmp $@

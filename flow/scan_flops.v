@@ -1,5 +1,11 @@
-// Scan twins of the flops that synthesis maps to. SCD and SCE are tied low
-// until global placement, where the chains are stitched by location.
+// ============================================================================
+// scan_flops.v
+// Scan twins of the mapped and gated flops
+// ============================================================================
+
+// SCD and SCE are tied low until global placement, where the chains are
+// stitched by location. Enable flops arrive as generic cells, those that
+// clock gating took without their enable.
 
 module sky130_fd_sc_hd__dfxtp_1 (input CLK, input D, output Q);
     sky130_fd_sc_hd__sdfxtp_1 _TECHMAP_REPLACE_ (
@@ -11,11 +17,21 @@ module sky130_fd_sc_hd__dfxtp_1 (input CLK, input D, output Q);
     );
 endmodule
 
-module sky130_fd_sc_hd__edfxtp_1 (input CLK, input D, input DE, output Q);
-    sky130_fd_sc_hd__sedfxtp_1 _TECHMAP_REPLACE_ (
-        .CLK(CLK),
+module \$_DFF_P_ (input C, input D, output Q);
+    sky130_fd_sc_hd__sdfxtp_1 _TECHMAP_REPLACE_ (
+        .CLK(C),
         .D(D),
-        .DE(DE),
+        .SCD(1'b0),
+        .SCE(1'b0),
+        .Q(Q)
+    );
+endmodule
+
+module \$_DFFE_PP_ (input C, input D, input E, output Q);
+    sky130_fd_sc_hd__sedfxtp_1 _TECHMAP_REPLACE_ (
+        .CLK(C),
+        .D(D),
+        .DE(E),
         .SCD(1'b0),
         .SCE(1'b0),
         .Q(Q)
