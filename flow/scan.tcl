@@ -12,14 +12,25 @@
 # Synthesis maps every flop to its scan twin with SCD and SCE tied low. Both
 # stay open from here until stitching, because timing-driven placement
 # rebuilds the Steiner tree of a 15,000-pin scan_en net at every repair step
-# and stalls. Tie cells left without loads go too.
+# and stalls. The clock gates that synthesis adds have SCE tied low as well
+# and are opened with the flops. Tie cells left without loads go too.
 proc scan_open_flops {} {
     set block [ord::get_db_block]
     set count 0
+    set gates 0
     foreach inst [$block getInsts] {
         set master_name [[$inst getMaster] getName]
         if {[regexp {__e?df\w+$} $master_name]} {
             error "$master_name on [$inst getName] is not a scan flop"
+        }
+        if {[string match *__sdlclkp_* $master_name]} {
+            set scan_enable [$inst findITerm SCE]
+            set net [$scan_enable getNet]
+            if {$net ne "NULL" && [scan_tied $net]} {
+                $scan_enable disconnect
+                incr gates
+            }
+            continue
         }
         set scan_data [$inst findITerm SCD]
         if {$scan_data eq "NULL"} {
@@ -53,7 +64,17 @@ proc scan_open_flops {} {
             incr removed
         }
     }
-    puts "scan: $count flops opened, $removed tie cells removed"
+    puts "scan: $count flops and $gates synthesized clock gates opened, $removed tie cells removed"
+}
+
+# Net driven by a tie cell
+proc scan_tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::tie_master} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # ----------------------------------------------------------------------------
@@ -168,6 +189,23 @@ proc scan_stitch_chains {} {
     set die [$block getDieArea]
     set span [expr {max([$die dx], [$die dy])}]
     set enable [[$block findBTerm scan_en] getNet]
+
+    # Every clock gate's SCE on scan_en, as the RTL connects its own gates,
+    # so that the scan_en tree below takes the synthesized gates too
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set scan_enable [$inst findITerm SCE]
+        if {[$scan_enable getNet] eq "NULL"} {
+            $scan_enable connect $enable
+            incr joined
+        } elseif {[$scan_enable getNet] ne $enable} {
+            error "clock gate [$inst getName] has SCE on [[$scan_enable getNet] getName], not scan_en"
+        }
+    }
+    puts "scan: $joined clock gates joined scan_en"
 
     # Flops by clock, in Hilbert order of their placed centres
     foreach inst [$block getInsts] {
