@@ -52,7 +52,8 @@ synth: $(RESULTS_DIR)/1_synth.v
 # ORFS keeps its own work files under orfs/ and writes the netlist, database
 # and SDC beside the later stages
 $(RESULTS_DIR)/1_synth.v: $(PLATFORM_DIR)/config.mk $(RTL_FILES) design.json flow/config.mk \
-        flow/scan_flops.v flow/scan_flops.tcl flow/enable_flops.v flow/fold_gate_enables.py constraints/func.sdc
+        flow/scan_flops.v flow/scan_flops.tcl flow/enable_flops.v flow/fold_gate_enables.py flow/settings.tcl \
+        constraints/func.sdc
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	rm -f $(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.sdc
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory \

@@ -15,11 +15,20 @@ hierarchy -check -top $::env(DESIGN)
 # Enable flops behind RTL gates
 # ----------------------------------------------------------------------------
 
-# A group of this many enable flops or more, on one clock and one enable,
-# gets its own gate. A group saves 10.01 um2 a flop (sedfxtp_1 to sdfxtp_1)
-# against 22.52 um2 of sdlclkp_4 and, behind an RTL gate, 6.26 um2 of
-# and2_1, so three is the break-even and four leaves a margin.
-set gate_min_flops 4
+# A group of enable flops on one clock and one enable gets its own gate
+# when it holds more registers than the clock stage gives a gate
+# (clock_gate_sinks), so that the stage always copies the gate and places
+# every copy at its registers. A gate it does not copy stays where global
+# placement put it: with groups of 4 or more, 12 of 32 such gates lay over
+# 40 um from their registers, and one at 141 um gave 158 ps of clock slew at
+# tt_025C_1v80 (run 48). Each flop saves 10.01 um2, against 22.52 um2 for
+# the gate and 6.26 um2 for an and2_1 behind an RTL gate.
+set settings [open [file join [file dirname [file normalize [info script]]] settings.tcl]]
+if {![regexp -line {^set clock_gate_sinks\s+(\d+)} [read $settings] -> gate_sinks]} {
+    error "clock_gate_sinks not found in settings.tcl"
+}
+close $settings
+set gate_min_flops [expr {$gate_sinks + 1}]
 
 # A new gate behind an RTL gate would put its registers two cells below the
 # trunk, against one for every other register. Such a group moves to the
