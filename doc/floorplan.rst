@@ -504,7 +504,41 @@ Clock trees
 ===========
 
 ``flow/cts.tcl`` builds both trees by hand, so that every register is the
-same number of cells from its pin. Each clock pin drives a ``buf_16`` at
+same number of cells from its pin.
+
+Registers are gated by the RTL's own gates and by gates that test-ready
+synthesis adds. Every group of enable flops on one clock and one enable
+that holds more registers than the clock stage gives a gate (more than 10)
+gets a ``sdlclkp_4`` (``enable_gate_N`` in its unit) whose GATE is the
+enable, and its flops become ``sdfxtp_1`` instead of ``sedfxtp_1``, which
+saves 10.0 um2 a flop. The clock stage then always copies such a gate and
+places each copy at its registers. A group behind an RTL gate is moved to
+that gate's clock, with the two enables joined in an ``and2_1``, so that its
+registers are not two gates below the trunk. The SCE of every added gate is
+joined to ``scan_en`` with the flops' at chain stitching, and the
+``scan_en`` tree then serves it as it serves the RTL's gates. Smaller groups
+keep ``sedfxtp_1`` (402 flops), and flops without an enable stay where the
+RTL clocks them.
+
+The following table gives the registers by the cell that clocks them in
+run 49's netlist.
+
+=============================  ========  ===============  ==========
+Unit                           RTL gate  Synthesis gate   Free clock
+=============================  ========  ===============  ==========
+Statistics                     1,645     4,397            1
+Sequencer                      0         315              293
+Bank ports, each               32        23               21
+Aligner                        175       118              0
+Lanes, each                    416       0                0
+Selector                       35        0                0
+Front ends, each               2,288     0                164
+Message unit                   1,331     0                56
+Reset synchronisers            0         0                6
+All                            10,098    5,014            852
+=============================  ========  ===============  ==========
+
+Each clock pin drives a ``buf_16`` at
 the core edge beside it, on a net marked as a clock net, because the
 port's own driver took 1.1 ns over the millimetre to the tree's root at the
 slow corner.
