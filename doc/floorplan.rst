@@ -521,7 +521,7 @@ keep ``sedfxtp_1`` (402 flops), and flops without an enable stay where the
 RTL clocks them.
 
 The following table gives the registers by the cell that clocks them in
-run 49's netlist.
+run 51's netlist.
 
 =============================  ========  ===============  ==========
 Unit                           RTL gate  Synthesis gate   Free clock

@@ -21,7 +21,7 @@ hierarchy -check -top $::env(DESIGN)
 # every copy at its registers. A gate it does not copy stays where global
 # placement put it: with groups of 4 or more, 12 of 32 such gates lay over
 # 40 um from their registers, and one at 141 um gave 158 ps of clock slew at
-# tt_025C_1v80 (run 48). Each flop saves 10.01 um2, against 22.52 um2 for
+# tt_025C_1v80 (run 50). Each flop saves 10.01 um2, against 22.52 um2 for
 # the gate and 6.26 um2 for an and2_1 behind an RTL gate.
 set settings [open [file join [file dirname [file normalize [info script]]] settings.tcl]]
 if {![regexp -line {^set clock_gate_sinks\s+(\d+)} [read $settings] -> gate_sinks]} {

@@ -102,6 +102,10 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       routed database, one round
 49    run 42 with lane 3 whole north   810c7ff  global route  -0.352  -0.868  +0.059    467      -          -
       of G3's crossing
+50    enable flops in groups of 4      ffd594c  global route  +0.021  0.000   -0.010    92       -          903,093 (59.0%)
+      or more behind clock gates
+51    enable flops in groups of 11     fab3258  global route  -0.082  -0.131  +0.065    90       -          909,244 (59.4%)
+      or more behind clock gates
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
 Runs 41 and 43 to 46 are recorded in "Routing margin: guides off the
@@ -112,7 +116,9 @@ global-route estimates. Run 41's DRC figure is the router's count after
 pass 6 of a route still running when this was written. Run 42 is the flow
 of commit 66a7228 from synthesis to global route, with the port-1 ties of
 "SRAM port-1 ties" (run 47, commit fb3060e, recorded there). Run 45 was
-stopped after its first global route. Run 49 starts from run 42's power-grid
+stopped after its first global route. Runs 50 and 51 are recorded in "Clock gates in place of enable flops";
+they run from synthesis with the RTL of commit 60d14a3 (port-1 ties).
+Run 49 starts from run 42's power-grid
 database with ``REGION_SECOND_BOX_UNITS="g3 {g_lane?3?*}"`` and is recorded
 beside run 41. Run 48 is recorded in "Repair stage
 on the routed block"; its slack is extracted after the round, on a route

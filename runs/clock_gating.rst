@@ -4,11 +4,11 @@ Clock gates in place of enable flops
 
 .. sectnum::
 
-Runs 48 and 49 take the RTL of commit 6b0a5f5 from synthesis to global
-route on 4 threads (``make grt``), with the flow of commit ffd594c (run 48,
-groups of 4 flops or more gated) and of commit fab3258 (run 49, groups of
-11 or more). Run 48's databases and reports are kept in
-``build/run48_min4`` and run 49's in ``build/parisol_cmp``. They are
+Runs 50 and 51 take the RTL of commit 60d14a3 (port-1 ties) from synthesis to global
+route on 4 threads (``make grt``), with the flow of commit ffd594c (run 50,
+groups of 4 flops or more gated) and of commit fab3258 (run 51, groups of
+11 or more). Run 50's databases and reports are kept in
+``build/run48_min4`` and run 51's in ``build/parisol_cmp``. They are
 compared with run 41 (run 39's netlist, commit 66a7228's placement) and run
 42 (commit 66a7228 from synthesis), whose databases in the build cache were
 read but not changed.
@@ -66,7 +66,7 @@ The minimum is one more than the clock stage's registers per gate
 (``clock_gate_sinks``, 10), which the synthesis step reads from
 ``flow/settings.tcl``. Each flop gated saves 10.01 um2, and a gate costs
 22.52 um2 (``sdlclkp_4``, sized by load later) and, behind an RTL gate,
-6.26 um2 of ``and2_1``, so three flops would pay for a gate. Run 48 gated
+6.26 um2 of ``and2_1``, so three flops would pay for a gate. Run 50 gated
 groups of 4 or more, and 32 of its gates held 10 registers or fewer within
 80 um, so the clock stage never copied them and they stayed where global
 placement had put them. Twelve lay more than 40 um from their registers'
@@ -85,7 +85,7 @@ The following table gives the test-ready netlist of each run
 (``make cells`` and a count of the masters in ``1_synth.v``).
 
 ===========================  ==========  ==========  ==========  ==========
-Figure                       Run 41      Run 42      Run 48      Run 49
+Figure                       Run 41      Run 42      Run 50      Run 51
 ===========================  ==========  ==========  ==========  ==========
 Standard-cell area (um2)     743,302     743,272     696,682     699,233
 Statistics unit (um2)        313,847     313,847     274,844     275,274
@@ -97,8 +97,8 @@ Logic cells                  48,492      48,492      48,982      48,903
 ===========================  ==========  ==========  ==========  ==========
 
 The fold moved 4,515 flops in 191 groups onto their RTL gates' clock in
-run 49 (4,679 in 216 in run 48). The ORFS netlist is that of run 42, apart
-from source paths. Run 49's registers by the cell that clocks them are
+run 51 (4,679 in 216 in run 50). The ORFS netlist is that of run 42, apart
+from source paths. Run 51's registers by the cell that clocks them are
 given in the floorplan datasheet, section "Clock trees".
 
 Floorplan and regions
@@ -129,16 +129,16 @@ Nets        414     426     441     427     454     487     470     452
 ==========  ======  ======  ======  ======  ======  ======  ======  ======
 
 Every global placement passes with the channel's nets open, as listed, and
-every global route fails on both strips above 0.65. Run 49's east strip at
+every global route fails on both strips above 0.65. Run 51's east strip at
 global route is 0.011 lower than run 41's and its west strip 0.055 lower.
 
 The following table gives the standard cells in the east strip at global
 route by master, from ``scripts/strip_area.tcl`` (x from the strip's own
-edge, 2,116 um in run 41 and 2,136.52 um in run 49, to the die edge), in
+edge, 2,116 um in run 41 and 2,136.52 um in run 51, to the die edge), in
 um2. Gates include their copies.
 
 ==============================  ==========  ==========
-Cells                           Run 41      Run 49
+Cells                           Run 41      Run 51
 ==============================  ==========  ==========
 ``sedfxtp``                     167,954     6,877
 ``sdfxtp``                      67,808      181,239
@@ -151,11 +151,11 @@ All                             470,123     437,039
 
 The flops take 47,646 um2 less, but the gates take 17,235 um2 more. Each
 enable group is copied on its own, and a group's registers are spread over
-the unit, so run 49 has 3,682 gate copies against run 41's 2,754, and only
+the unit, so run 51 has 3,682 gate copies against run 41's 2,754, and only
 1,285 of the 4,205 gates are sized below ``sdlclkp_4``. The whole block has
 909,244 um2 of standard cells at global route against 942,245 um2 (run 41)
-and 942,810 um2 (run 42), and run 48 903,093 um2. Counted from x = 2,116 um
-as in run 41, run 49's east holds 439,036 um2.
+and 942,810 um2 (run 42), and run 50 903,093 um2. Counted from x = 2,116 um
+as in run 41, run 51's east holds 439,036 um2.
 
 Clock tree
 ----------
@@ -165,7 +165,7 @@ database (placement estimates, nominal delays, sinks at every register and
 SRAM clock pin of ``clk``).
 
 ================  ====================  ====================  ====================  ====================
-Figure            Run 41                Run 42                Run 48                Run 49
+Figure            Run 41                Run 42                Run 50                Run 51
 ================  ====================  ====================  ====================  ====================
 clk insertion ss  2.609 to 3.149 ns     2.632 to 3.193 ns     2.579 to 3.301 ns     2.652 to 3.386 ns
 clk skew ss       0.540 ns              0.561 ns              0.722 ns              0.734 ns
@@ -177,13 +177,13 @@ Verdict           pass                  pass                  fail              
 ================  ====================  ====================  ====================  ====================
 
 Insertion stays within 3.5 ns, but both new trees miss the 0.7 ns skew at
-ss_100C_1v60. In run 48 the earliest register hangs on a copy of one
+ss_100C_1v60. In run 50 the earliest register hangs on a copy of one
 register (``enable_gate_169_9``, ``sdlclkp_1``) under a trunk leaf of two
-sinks, at 2.579 ns. In run 49 the whole spread moves later: the core
-clock's trunk has 400 buffers against 324 in run 48, and the latest
+sinks, at 2.579 ns. In run 51 the whole spread moves later: the core
+clock's trunk has 400 buffers against 324 in run 50, and the latest
 register (3.386 ns) hangs on a rib that drives 12 leaves
 (``clk_trunk_rib_32``). The stage's own table on global-route parasitics
-gives run 49 1.074 ns of clk skew at ss, where a rib net in G3
+gives run 51 1.074 ns of clk skew at ss, where a rib net in G3
 (``clk_trunk_rib_10``, 0.555 pF) reaches its leaves at 0.842 ns of slew.
 These paths are from ``report_checks -format full_clock_expanded`` on the
 global-route databases. The trunk's clustering in ``flow/clock_gates.tcl``
@@ -196,7 +196,7 @@ The following table gives the global-route stage's figures
 (``reports/global_route.rpt``, global-route parasitics, both corners).
 
 ======================================  ===========  ===========  ===========  ===========
-Figure                                  Run 41       Run 42       Run 48       Run 49
+Figure                                  Run 41       Run 42       Run 50       Run 51
 ======================================  ===========  ===========  ===========  ===========
 First global route, overflow            186          406          92           90
 Wire length of the first route          5.95 m       5.98 m       5.54 m       5.60 m
@@ -207,7 +207,7 @@ clk skew at ss, stage's table (ns)      0.577        0.584        0.805        1
 Pins listed over slew or capacitance    86           43           0            0
 ======================================  ===========  ===========  ===========  ===========
 
-Run 49's first route ends with:
+Run 51's first route ends with:
 
 .. code-block:: text
 
@@ -217,8 +217,8 @@ Run 49's first route ends with:
    met4            163589         43873           26.82%             0 /  1 / 30
    Total          1448243        589645           40.71%             2 /  2 / 90
 
-Run 48's hold miss is a shift path (``u_statistics/u_downsample2/upper_y[46]``,
-SCD) that the repair left at -0.010 ns (RSZ-0064). Run 49's setup misses
+Run 50's hold miss is a shift path (``u_statistics/u_downsample2/upper_y[46]``,
+SCD) that the repair left at -0.010 ns (RSZ-0064). Run 51's setup misses
 were not traced.
 
 Checks
@@ -240,16 +240,16 @@ must then fail. The following table gives its results.
 ==================================  ========  =============================================
 Database                            Verdict   Detail
 ==================================  ========  =============================================
-Run 49, global placement            pass      220 added gates, 523 gates in all
-Run 49, global route                pass      1,818 added gates and copies, 4,205 in all
-Run 49, global route, spoiled       fail      ``g_backup_bank[0].u_bank/enable_gate_0``
+Run 51, global placement            pass      220 added gates, 523 gates in all
+Run 51, global route                pass      1,818 added gates and copies, 4,205 in all
+Run 51, global route, spoiled       fail      ``g_backup_bank[0].u_bank/enable_gate_0``
                                               SCE open
-Run 48, global placement            pass      274 added gates, 577 gates in all
-Run 48, global placement, spoiled   fail      the same gate
+Run 50, global placement            pass      274 added gates, 577 gates in all
+Run 50, global placement, spoiled   fail      the same gate
 Run 42, global placement            fail      no added gates (303 RTL gates)
 ==================================  ========  =============================================
 
-The other checks of run 49 gave the following results.
+The other checks of run 51 gave the following results.
 
 ===========================================  ========  ==========================================
 Check                                        Verdict   Detail
@@ -286,8 +286,8 @@ and a full sign-off run were not run, so every figure is an estimate of
 placement or global route. The RTL did not change, so the bench, coverage
 and mutants were not run. Sign-off's gate-level simulation of the bench on
 the netlists, which took 2 h 11 min in run 28, was not run either, so the
-gated netlist's function rests on the ``rtl`` and ``equiv`` checks above. Run 48 was not checked beyond its floorplan
+gated netlist's function rests on the ``rtl`` and ``equiv`` checks above. Run 50 was not checked beyond its floorplan
 check, the gate check and the clock report. The skew misses of both runs
-and the setup misses of run 49 were not repaired, and whether the trunk's
-leaf count or run-to-run variation causes run 49's heavier ribs was not
-checked. Runs 48 and 49 are not yet in the table of runs.
+and the setup misses of run 51 were not repaired, and whether the trunk's
+leaf count or run-to-run variation causes run 51's heavier ribs was not
+checked.

@@ -64,6 +64,16 @@ port-1 input is held high (commit 60d14a3), and the flow drives the eleven
 pins of each macro from one tie cell with a diode at the macro's corner, so
 that no tie net breaks the antenna rule (worst ratio 1,962 against 2,774 at
 global route, run 47, where run 39 had 55 of 88 tie nets over).
+
+The test-ready synthesis now puts enable flops in groups of 11 or more on
+one clock and enable behind a clock gate of their own, as plain scan flops,
+in place of the scan flop with a data enable (commit fab3258). The
+synthesized area falls from 743,272 to 699,233 um2, and at global route the
+strips fill 0.722 and 0.702 of their area (0.778 and 0.712 in run 42),
+with 90 units of overflow in the first route (run 51). The gates' copies
+raise the clock stage's cell count, and the core clock's skew at
+ss_100C_1v60 on placement estimates is 0.734 ns against 0.7 (run 42:
+0.561 ns); no detailed route of this netlist exists yet.
 The SRAM has typical-only timing views and no power model beyond
 the specification's 6 mW, so timing through the SRAMs, power and IR drop
 are estimates.
@@ -89,7 +99,7 @@ change documents only.
 | core clock skew | 0.7 ns | 0.623 ns (ss), 0.212 ns (ff), routed, extracted; 0.632 ns (ss) on placement estimates of the tree without padding | run 28, `make clock-report`; run 39 |
 | core clock insertion delay | 3.5 ns | 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss; 2.583 to 3.215 ns (ss) on placement estimates of the tree without padding | run 28, `make clock-report`; run 39 |
 | clock slew at tt_025C_1v80 | 150 ps | 222 ps on 1,958 clock pins, routed; 128 ps (clk) and 104 ps (pix_clk) on placement estimates | run 28, sign-off; run 39, `make clock-report` |
-| global-route overflow | 0 | 186 in the first route of run 41 with the channel's ends held back (64 in the channel, 34 over the SRAMs); 406 in run 42 with the port-1 ties; 238 in run 39 without the ends held back | runs 41, 42 and 39 |
+| global-route overflow | 0 | 90 in the first route of run 51 (enable flops behind gates); 186 in run 41 with the channel's ends held back (64 in the channel, 34 over the SRAMs); 406 in run 42 with the port-1 ties; 238 in run 39 | runs 51, 41, 42 and 39 |
 | detailed-route violations | 0 | 8,320 after seven passes of run 41 (still running), 177 in the channel's east end; 15,343 after seven passes of run 39; 7,502 after ten passes of run 28's global route | runs 41, 39 and 30 |
 | DRC | clean | 15 rules, 15,333 markers | run 28, sign-off |
 | LVS | clean | 1,693 shorts, 10,798 wires touching SRAM met1 | run 28, sign-off |
@@ -101,7 +111,7 @@ change documents only.
 | planned cells | 50,800, at most 1.5 times | 51,175 synthesized at P = 3 (50,787 frozen) | run 34 |
 | die area | 4,032,800 to 4,036,900 um2 | 4,036,899 um2 (2,524.02 x 1,599.36 um) | floorplan, run 34 |
 | die aspect ratio | 1.55 to 1.65 | 1.578 | floorplan, run 34 |
-| utilization by region, no region above 0.65 | | global placement west 0.633, G1 0.147, channel 0.305, G3 0.440, east 0.621 (east end 0.312, east strip 0.624 of their own areas); global route west 0.777, G1 0.237, channel 0.368, G3 0.533, east 0.713 | run 41, floorplan check |
+| utilization by region, no region above 0.65 | | global route west 0.722, east 0.702 (run 51); global placement west 0.633, G1 0.147, channel 0.305, G3 0.440, east 0.621 (east end 0.312, east strip 0.624 of their own areas), global route west 0.777, G1 0.237, channel 0.368, G3 0.533, east 0.713 (run 41) | runs 51 and 41, floorplan check |
 | nets across the central channel, 80% of the 466 it holds | 373 | 380, 328, 369 and 414 across columns 0 to 3 at global placement, 454, 360, 394 and 443 at global route (run 41); 426 across column 3 at run 42's placement, listed open | runs 41 and 42, floorplan check |
 | line and branch coverage | 90% | 100% and 100% | RTL 6b0a5f5, sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor is review case W7 | RTL 6b0a5f5, sign-off mutants |
@@ -157,10 +167,15 @@ change documents only.
   of them within 60 um of the core's east edge at y 1,180 to 1,300 um,
   where the statistics unit's cells fill 0.85 to 1.0 of the area after the
   clock stage and repair; the SRAMs 1,090 and the channel's west end 733.
-  The east strip is at about 0.75 of its area at global route. Less cell
-  area in the strips (enable flops behind clock gates, test-tree leaves)
-  and lane 3 kept to one side of the crossing are the next steps; moving
+  The east strip is at about 0.75 of its area at global route. Enable
+  flops behind clock gates take the strips to 0.722 and 0.702 (run 51) but
+  miss clock skew on estimates; test-tree leaves and lane 3 kept to one
+  side of the crossing (run 49, not yet routed) are the next steps; moving
   units into G1 or the channel's middle is not (run 40).
+- The core clock's skew at ss_100C_1v60 is 0.734 ns against 0.7 on run
+  51's placement estimates, since the synthesized gates' copies add 928
+  leaf drivers and the trunk's ribs grow heavier
+  ([runs/clock_gating.rst](runs/clock_gating.rst)).
 - Timing after routing has no repair stage in the flow yet. `make eco`
   (flow/eco.tcl) extracts the routed block in a run of its own, repairs
   slew, capacitance, setup and hold with every unchanged cell held, and
