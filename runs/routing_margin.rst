@@ -503,6 +503,7 @@ Pass    Run 39    Run 41
 4       22,098    13,961
 5       17,684    10,217
 6       15,343    8,320
+7       -         7,206
 ======  ========  ========
 
 Pass 0 took 27 minutes and the later passes 20 to 30, beside a CI run, two

@@ -88,8 +88,9 @@ fb3060e) are marked, with the estimates of their stage
 ([runs/routing_margin.rst](runs/routing_margin.rst),
 [runs/sram_ties.rst](runs/sram_ties.rst)). CI on a clean
 clone with an empty HOME passed on commits 82a90ab (15 minutes), fab03e1
-(34 minutes, beside a routing run) and 87dea6d (15 minutes); later commits
-change documents only.
+(34 minutes, beside a routing run), 87dea6d (15 minutes), 2a92945 (22
+minutes, beside a routing run) and bf0af41 (20 minutes, beside a routing
+run); later commits change documents and the pending list only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -159,9 +160,9 @@ change documents only.
 ### Open
 
 - Routing does not close. Run 41's detailed route (10 threads) ended passes
-  0 to 6 at 99,723, 59,759, 56,368, 23,287, 13,961, 10,217 and 8,320
-  violations, ahead of run 39 (15,343 at pass 6) and run 30 (8,422), and
-  was still running when this was written. After pass 6, G3 holds 2,549
+  0 to 7 at 99,723, 59,759, 56,368, 23,287, 13,961, 10,217, 8,320 and
+  7,206 violations, ahead of run 39 (15,343 at pass 6) and run 30 (8,422),
+  about 28 minutes a pass, and was still running when this was written. After pass 6, G3 holds 2,549
   markers, nearly all on lane 3, whose band spans the empty crossing so
   that its cells sit on both sides of it; the east strip holds 1,940, most
   of them within 60 um of the core's east edge at y 1,180 to 1,300 um,
