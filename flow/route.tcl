@@ -30,6 +30,13 @@ set route_options [list \
     -drc_report_iter_step 2 \
     -droute_end_iter $route_end_iteration \
     -verbose 1]
+# A long route may keep the database after each pass, so that its state
+# can be read, or routed on, after the run has stopped
+set route_snapshot_dir [setting_from_env ROUTE_SNAPSHOT_DIR {}]
+if {$route_snapshot_dir ne ""} {
+    file mkdir $route_snapshot_dir
+    detailed_route_debug -snapshot_dir $route_snapshot_dir
+}
 if {!$route_resume} {
     detailed_route {*}$route_options
     write_db $results_dir/5_2_route.odb
