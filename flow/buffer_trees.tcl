@@ -30,6 +30,87 @@ proc split_sink_cluster {sinks max_sinks max_span} {
         [split_sink_cluster [lrange $ordered $half end] $max_sinks $max_span]]
 }
 
+# Load of a cluster of clock sinks in pF: their input pins and a Steiner
+# estimate of the wire, as clock_net_load gives for a built net
+proc cluster_load {sinks wire_cap_per_um} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set pins 0.0
+    foreach sink $sinks {
+        set pins [expr {$pins + [input_pin_cap [lindex $sink 0]]}]
+    }
+    set steiner [expr {$span * (1.0 + 0.2 * (sqrt([llength $sinks] + 1) - 1.0))}]
+    return [expr {$pins + $steiner * $wire_cap_per_um}]
+}
+
+# Clusters of clock sinks: halved as split_sink_cluster does, then every
+# cluster below half of max_sinks joins the nearest cluster with which it
+# stays within the load of max_sinks pins across max_span, and within half
+# as many pins again, since a driver's slew follows its load.
+# Halving by span alone left 514 gate copies of one register and 773 of
+# two in run 51 (of 4,205), each a clock cell of its own, and the single
+# registers were the tree's earliest sinks.
+proc cluster_clock_sinks {sinks max_sinks max_span} {
+    global clock_wire_cap
+    set clusters [split_sink_cluster $sinks $max_sinks $max_span]
+    if {[llength $clusters] < 2} {
+        return $clusters
+    }
+    set pins 0.0
+    foreach sink $sinks {
+        set pins [expr {$pins + [input_pin_cap [lindex $sink 0]]}]
+    }
+    set limit [expr {$max_sinks * $pins / [llength $sinks] +
+                     $max_span * (1.0 + 0.2 * (sqrt($max_sinks + 1) - 1.0)) * $clock_wire_cap}]
+    set small [expr {max(2, $max_sinks / 2)}]
+    set done {}
+    while {1} {
+        # Smallest cluster not yet tried
+        set pick -1
+        set index 0
+        foreach cluster $clusters {
+            if {[llength $cluster] < $small && $index ni $done &&
+                ($pick < 0 || [llength $cluster] < [llength [lindex $clusters $pick]])} {
+                set pick $index
+            }
+            incr index
+        }
+        if {$pick < 0} {
+            break
+        }
+        set cluster [lindex $clusters $pick]
+        lassign [sink_centre $cluster] x y
+        set best -1
+        set best_distance {}
+        set index 0
+        foreach other $clusters {
+            if {$index != $pick && 2 * ([llength $other] + [llength $cluster]) <= 3 * $max_sinks} {
+                lassign [sink_centre $other] ox oy
+                set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+                if {($best < 0 || $distance < $best_distance) &&
+                    [cluster_load [concat $other $cluster] $clock_wire_cap] <= $limit} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            incr index
+        }
+        if {$best < 0} {
+            lappend done $pick
+            continue
+        }
+        set merged [concat [lindex $clusters $best] $cluster]
+        set clusters [lreplace $clusters $best $best $merged]
+        set clusters [lreplace $clusters $pick $pick]
+        # Indices above the removed cluster move down by one
+        set done [lmap item $done {expr {$item > $pick ? $item - 1 : $item}}]
+    }
+    return $clusters
+}
+
 # Macro outlines as {x0 y0 x1 y1}, read once
 proc macro_boxes {} {
     global buffer_tree_macros

@@ -32,7 +32,7 @@ proc split_clock_gates {max_sinks max_span} {
         if {[llength $sinks] < 2} {
             continue
         }
-        set clusters [split_sink_cluster $sinks $max_sinks $max_span]
+        set clusters [cluster_clock_sinks $sinks $max_sinks $max_span]
         if {[llength $clusters] == 1} {
             continue
         }
@@ -111,7 +111,7 @@ proc cluster_ungated_registers {net_name master_name max_sinks max_span prefix} 
         return 0
     }
     set index 0
-    foreach cluster [split_sink_cluster $registers $max_sinks $max_span] {
+    foreach cluster [cluster_clock_sinks $registers $max_sinks $max_span] {
         lassign [sink_centre $cluster] x y
         move_sinks $cluster [insert_net_buffer $master ${prefix}_$index $net $x $y CLOCK]
         incr index
@@ -241,7 +241,7 @@ proc build_clock_trunk {net_name levels root_master prefix} {
             }
             set clusters [split_sink_count $sinks $parts]
         } else {
-            set clusters [split_sink_cluster $sinks $max_sinks $max_span]
+            set clusters [cluster_clock_sinks $sinks $max_sinks $max_span]
         }
         set index 0
         foreach cluster $clusters {

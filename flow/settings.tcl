@@ -190,7 +190,12 @@ set region_default east
 # tenth. In G3 the same order made it worse, so G3 keeps the placed order.
 # Units that go whole to the second box (north of the central channel) of
 # a region split by the channel's crossing
-set region_second_box_units [setting_from_env REGION_SECOND_BOX_UNITS {}]
+# Lane 3 reads B3, north of the channel, and B4, south of it: split
+# between G3's two boxes, its cells sat on both sides of the empty crossing
+# with their own nets across it, and after pass 6 of run 41's detailed
+# route 2,640 markers named lane 3 against 175 for the other lanes. Whole
+# in the north box, only its nets to B4 cross (run 49).
+set region_second_box_units [setting_from_env REGION_SECOND_BOX_UNITS {g3 {g_lane?3?*}}]
 
 set region_bands {
     channel {x spectral {g_lane?0?*} {g_lane?1?*}}
@@ -318,17 +323,23 @@ set macro_clock_buffer   sky130_fd_sc_hd__clkbuf_4
 
 # Trunk levels from the leaves up: name, buffer, sinks, span in um and
 # placement. A trunk without arms ends in a root buffer.
-set clock_trunk_levels {
+# Leaves on one rib. With enable flops behind synthesized gates the trunk
+# has about 365 leaves, and ribs of up to 12 carried 0.16 to 0.44 pF; the
+# heaviest took the latest registers to 3.36 ns and clk skew to 0.736 ns
+# at ss_100C_1v60, on placement estimates. Ribs of up to 9 gave 0.721 ns
+# (trials t53a to t53c from run 51's placement).
+set clock_rib_sinks [setting_from_env CLOCK_RIB_SINKS 9]
+set clock_trunk_levels [subst -nocommands {
     clk {
         {leaf sky130_fd_sc_hd__clkbuf_16 16 250  centre}
-        {rib  sky130_fd_sc_hd__clkbuf_16 12 1200 spine}
+        {rib  sky130_fd_sc_hd__clkbuf_16 $clock_rib_sinks 1200 spine}
         {arm  sky130_fd_sc_hd__buf_16    0  0    arms}
     }
     pix_clk {
         {leaf sky130_fd_sc_hd__clkbuf_16 16 120  centre}
         {tap  sky130_fd_sc_hd__clkbuf_16 8  300  centre}
     }
-}
+}]
 set clock_root_buffer    sky130_fd_sc_hd__buf_16
 
 # Sizes that each level's cells are chosen from by load, and the clock
