@@ -451,7 +451,7 @@ signoff: gds views
 
 # The project's own checks on the final build. Each runs even when an
 # earlier one fails, and the target fails when any did.
-PROJECT_CHECKS := scan-sim scan-sim-bad xsim xsim-bad clock-report check-rules check-rules-bad \
+PROJECT_CHECKS := scan-sim scan-sim-bad xsim xsim-bad clock-report sram-paths sram-paths-bad check-rules check-rules-bad \
                   check-floorplan-final check-abstract check-abstract-bad compare-timing compare-timing-bad
 
 project-checks:

@@ -3,7 +3,7 @@
 # Scan, four-state, clock-tree and layout-rule checks
 # ============================================================================
 
-.PHONY: scan-sim scan-sim-bad xsim xsim-bad clock-report check-rules check-rules-bad \
+.PHONY: scan-sim scan-sim-bad xsim xsim-bad clock-report sram-paths sram-paths-bad check-rules check-rules-bad \
         check-test-nets check-test-nets-bad
 
 CHECKS_DIR   := $(RESULTS_DIR)/checks
@@ -120,6 +120,33 @@ clock-report: $(CLOCK_DB) scripts/report_clock_tree.tcl
 	    cat $(REPORTS_DIR)/clock_tree_$$corner.txt 2>/dev/null; echo; \
 	done; \
 	exit $$status
+
+# SRAM port 0 against its clock offset: write and read slack of every macro,
+# setup at the slow corner and hold at the fast one. The spoiled run scales
+# the macros' delays twentyfold and must fail.
+# On the final database the views' SPEF of each corner is read.
+SRAM_PATH_SPEF = $(if $(findstring 6_final,$(CLOCK_DB)),$(VIEWS_DIR)/$(DESIGN)_$(1).spef)
+
+sram-paths: $(CLOCK_DB) scripts/report_sram_paths.tcl
+	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	status=0; \
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    $(STAGE_ENV) CHECK_DB=$(CLOCK_DB) CORNER=$$corner REPORT=$(REPORTS_DIR)/sram_paths_$$corner.txt \
+	        SPEF_SLOW=$${SPEF_SLOW:-$(call SRAM_PATH_SPEF,ss_100C_1v60)} SPEF_FAST=$${SPEF_FAST:-$(call SRAM_PATH_SPEF,ff_n40C_1v95)} \
+	        $(OPENROAD) scripts/report_sram_paths.tcl > $(LOG_DIR)/sram_paths_$$corner.log 2>&1 || status=1; \
+	    grep -q "^sram paths:" $(LOG_DIR)/sram_paths_$$corner.log || tail -5 $(LOG_DIR)/sram_paths_$$corner.log; \
+	    cat $(REPORTS_DIR)/sram_paths_$$corner.txt 2>/dev/null; echo; \
+	done; \
+	exit $$status
+
+sram-paths-bad: $(CLOCK_DB) scripts/report_sram_paths.tcl
+	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	$(STAGE_ENV) CHECK_DB=$(CLOCK_DB) CORNER=ss_100C_1v60 SPOIL_SRAM_DELAY=20 \
+	    SPEF_SLOW=$${SPEF_SLOW:-$(call SRAM_PATH_SPEF,ss_100C_1v60)} \
+	    REPORT=$(REPORTS_DIR)/sram_paths_spoiled.txt \
+	    $(OPENROAD) scripts/report_sram_paths.tcl > $(LOG_DIR)/sram_paths_spoiled.log 2>&1; \
+	    status=$$?; grep "^sram paths:" $(LOG_DIR)/sram_paths_spoiled.log || tail -5 $(LOG_DIR)/sram_paths_spoiled.log; \
+	    if [ $$status -eq 0 ]; then echo "sram-paths passed with the macros' delays scaled twentyfold"; exit 1; fi
 
 # ============================================================================
 # Test and reset trees
