@@ -86,9 +86,20 @@ foreach region $channel_end_regions {
 
 # The stage goes on past overflow, so that the block reaches GDS and a full
 # sign-off run lists the routing misses. congestion.rpt shows where.
+# A region adjustment on an edge that blockages have already taken to zero
+# wraps it round to 65,5xx tracks (GRT-0113), and the router then sends
+# wires through it as if it were free. Runs 41, 42, 49 and 51 had one to
+# four such met1 edges, which also raised the layer's reported capacity
+# above its original; the stage's report counts them.
+set grt_first_log $reports_dir/global_route_first.log
+utl::teeFileBegin $grt_first_log
 set grt_congestion_iterations 10
 global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congestion \
     -congestion_iterations $grt_congestion_iterations -verbose
+utl::teeFileEnd
+set stream [open $grt_first_log]
+set wrapped_edges [regexp -all -line {GRT-0113} [read $stream]]
+close $stream
 
 # ----------------------------------------------------------------------------
 # Timing repair on global-route parasitics
@@ -193,6 +204,7 @@ foreach net [$block getNets] {
         dict incr guide_length $layer [expr {max([$box dx], [$box dy])}]
     }
 }
+puts $report [format "%-24s %8d" "edges wrapped (GRT-0113)" $wrapped_edges]
 puts $report [format "%-24s %8d" "clock trunk nets" $trunk_nets]
 dict for {layer length} $guide_length {
     puts $report [format "%-24s %8s %12.1f um of guide" "" $layer [expr {$length / double([$block getDbUnitsPerMicron])}]]
