@@ -128,7 +128,7 @@ set data_channel_share 0.6
 
 # G1 and G3 hold the lanes and bank ports, whose wiring overflowed G3 at the
 # strips' utilization, so they are sized for a third more cell area
-set data_region_allowance 1.33
+set data_region_allowance [setting_from_env DATA_REGION_ALLOWANCE 1.33]
 
 # Clearance kept from every SRAM data-pin edge to a reserved met4 track
 set reserved_layer     met4

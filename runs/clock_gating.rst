@@ -278,6 +278,79 @@ signal wires (``make build/parisol_cmp/6_unrouted.odb``). On the
 global-route database it cannot read the netlist, because the input buffer
 ``clk_input`` and its net share a name until the finishing stage.
 
+Gate copies of few registers
+============================
+
+Cause
+-----
+
+Run 51's skew miss was read register by register: the clock arrival of
+every sink of ``clk`` at ss_100C_1v60 on placement estimates, with the gate,
+leaf and rib above it. The earliest sinks hang on gate copies of one
+register (``sdlclkp_1``, 0.26 ns against 0.47 ns for an ``sdlclkp_4`` with
+nine) under leaves of one or two sinks, and the latest on full leaves of 16
+under the heaviest ribs. Halving a gate's registers by span alone had left
+514 copies of one register, 773 of two and 1,024 of three among the 4,205
+gates, each a clock cell of about 21 um2 in the strips. The ribs of up to
+12 leaves carried 0.16 to 0.44 pF (run 51's tree: 365 leaves on 33 ribs).
+
+Change
+------
+
+``cluster_clock_sinks`` in ``flow/buffer_trees.tcl`` halves the sinks as
+before and then joins every cluster of fewer than half the level's sinks to
+its nearest neighbour, as long as the two stay within the load of a full
+cluster across the level's span (pins and a Steiner estimate of the wire)
+and within one and a half times its sink count. Gate copies, the buffers
+of ungated registers and the trunk's leaves and ribs are all clustered so.
+Ribs now take up to 9 leaves (``clock_rib_sinks``).
+
+Trials t53a to t53c ran the clock-tree stage on run 51's placement (4 and
+3 threads); run 53 is the flow of commit 7647aef from the floorplan on run
+51's synthesis, with lane 3 whole in G3's north box as well
+(``runs/routing_margin.rst``). Skew is the stage's own table at the end of
+the clock-tree stage (placement estimates, SDC derates).
+
+======  ==================================  ======  =======  ========  ========  ========
+Run     Change                              Gate    Trunk    clk skew  clk skew  pix_clk
+                                            copies  buffers  ss (ns)   ff (ns)   skew ss
+======  ==================================  ======  =======  ========  ========  ========
+51      none                                3,682   400      0.736     0.297     0.410
+t53a    ribs of up to 9 leaves              3,682   431      0.721     0.303     0.410
+t53b    and small clusters joined, within   2,332   295      0.706     0.282     0.255
+        the level's sink count
+t53c    and joined up to 1.5 times the      2,330   291      0.693     0.286     0.305
+        count, within a full load
+53      t53c's settings, new placement      2,337   292      0.654     0.266     0.305
+======  ==================================  ======  =======  ========  ========  ========
+
+``make clock-report`` on run 53's global-route database (placement
+estimates, nominal delays) gives:
+
+.. code-block:: text
+
+   clock    corner          sinks     min_ns     max_ns  skew_ns  slew_ps  result
+   clk      ss_100C_1v60    14462      2.605      3.263    0.658    228.2  PASS (skew 0.7, insertion 3.5)
+   clk      tt_025C_1v80    14462      1.501      1.877    0.376    142.0  PASS (skew 0.7, insertion 3.5, slew 150)
+   clk      ff_n40C_1v95    14462      1.034      1.295    0.260    106.2  PASS (skew 0.7, insertion 3.5)
+   pix_clk  tt_025C_1v80     1510      1.182      1.357    0.175    130.0  PASS (slew 150)
+
+The standard cells at global route fall from 909,245 um2 (run 51) to
+877,553 um2, of which the clock gates from 90,866 to 63,530 um2. The
+merged clusters stay within the load of a full one, and the clock slew at
+tt_025C_1v80 is 142.0 ps against 138.2 ps in run 51, 8 ps inside the
+limit. In 30 um squares of run 53's global-route database, 104 of the
+east strip's 689 squares are above 0.8 of their area and 10 above 0.9,
+against 187 and 30 in run 51.
+
+Of the growth from global placement to global route that is left, the
+gate copies are the largest part: in run 53, 600 more clock gates
+(13,338 um2) in the west strip's full-height part and 1,025 more (22,664
+um2) in the east strip. A gate that drives clock buffers at its clusters,
+in place of copies, would save most of that and shorten the enable nets,
+but adds a clock level (about 0.2 ns at ss, against 0.24 ns of insertion
+left below 3.5 ns); it was not tried.
+
 Not run
 =======
 
