@@ -504,10 +504,13 @@ Pass    Run 39    Run 41
 5       17,684    10,217
 6       15,343    8,320
 7       -         7,206
+8       -         6,414
 ======  ========  ========
 
 Pass 0 took 27 minutes and the later passes 20 to 30, beside a CI run, two
-helper runs and the trials above.
+helper runs and the trials above. Pass 9 had reached 6,048 violations at
+40% when the working session, and the run with it, ended; the stage
+writes its database only at its end, so nothing of the route was kept.
 
 The router's report after pass 2 holds 20,161 markers against run 39's
 20,213, but the east end and its mouth hold 516 and 558 against 3,405 and
@@ -574,6 +577,116 @@ The floorplan check gives run 41's global placement 414 nets across column
 3 (run 39: 444) and its global-route database 443 (474) and 454 at column
 0 (460). The strips stay at 0.777 and 0.713 of their area at global route,
 since the ends count with them.
+
+Fewer gate copies, routed in parts
+==================================
+
+Runs 52 and 53 route the enable-flop netlist of run 51 (commit fab3258's
+synthesis). Run 52 is run 51's own global route. Run 53 is the flow of
+commit 7647aef from the floorplan on run 51's synthesis, whose clock stage
+joins small clusters of clock sinks, so that it places 2,337 gate copies
+against 3,682, and whose lane 3 stands whole in G3's north box
+(``runs/clock_gating.rst``; the synthesis scripts and the RTL are those
+of commit 7647aef, so a clean run synthesizes the same netlist, but that
+was not run).
+
+Route in parts
+--------------
+
+The route stage writes its database only at its end, and a route of this
+block takes longer than a working session, so run 41's nine passes were
+lost with the session. The stage now runs in parts (``ROUTE_CONTINUE``,
+``ROUTE_DETAILED_ONLY``): each part writes ``5_2_route.odb`` and the next
+reads its wires and routes on. On the kit's small example block (ORFS
+``gcd``), a first part of two passes ended at 112 violations; a second part
+started from its database kept the wires (its first pass took 4 s against
+27 s from the global route), held 112 through its first three passes and
+reached 1 in its fourth, as the first run's schedule would. The router's
+own snapshot option (``detailed_route_debug -snapshot_dir``) wrote no file
+there. Runs 52 and 53 route in parts of passes 0 to 3, then 0 to 7 from the
+saved wires, on a pinned thread count.
+
+Global route
+------------
+
+======================================  ===========  ===========  ===========
+Figure                                  Run 51 (52)  Run 53       t54a
+======================================  ===========  ===========  ===========
+First global route, overflow            90           48           750
+met1 edges wrapped round (GRT-0113)     2            0            0
+clk setup at ss_100C_1v60 (ns)          -0.082       +0.024       +0.002
+clk hold at ff_n40C_1v95 (ns)           +0.065       +0.053       +0.055
+West strip, placed and at global route  0.592/0.722  0.592/0.692  -/0.666
+East strip, placed and at global route  0.589/0.702  0.591/0.675  -/0.644
+G3 at global route                      0.507        0.501        0.640
+Nets across column 3 at global route    -            463          392
+Standard cells at global route (um2)    909,245      877,553      -
+======================================  ===========  ===========  ===========
+
+A region adjustment on a global-route edge that blockages have already
+taken to zero wraps the edge round to 65,534 tracks (GRT-0113), and the
+router then treats it as free. Runs 41, 42, 49 and 51 had one to three
+such edges on met1, and in runs 42, 49 and 51 the layer's derated capacity
+reads above its original by about that many times 65,534. Which
+edges wrap follows the placement, not only the region boxes: trials t53a and
+t53b, on the same placement, had two and none. The stage's report now
+counts them, and run 53 has none.
+
+In 30 um squares of the global-route database, the east strip's cells fill
+more than 0.8 of 104 of its 689 squares in run 53 (run 51: 187) and more
+than 0.9 of 10 (30); in the west strip's full-height part, 19 of 346 (51)
+are above 0.8.
+
+Trial t54a sized G1 and G3 for their own cell area (data-region allowance
+1.0 in place of 1.33) to give the strips the width: G3 narrowed from 150 to
+115.4 um, the strips widened by 7 and 21 um, and at global route the west
+strip fell to 0.666 and the east strip to 0.644, with 392 nets across
+column 3. But G3 rose to 0.640 and the first global route overflowed by
+750 units, 562 of them over the SRAMs and 339 in G3 (lanes 2 and 3 and the
+bank ports B2 and B3), so G3 cannot give the strips its width, as run 28's
+overflow in G3 had shown. The allowance stays at 1.33.
+
+Detailed route
+--------------
+
+Run 52 routed run 51's global route on 10 threads: pass 0 ended at 75,641
+violations in about 20 minutes, and the run was stopped in pass 1 for run
+53. Run 53 routes on 11 threads from 18:10.
+
+======  ========  ========  ========
+Pass    Run 41    Run 52    Run 53
+======  ========  ========  ========
+0       99,723    75,641    69,494
+1       59,759    -         37,894
+2       56,368    -         36,899
+======  ========  ========  ========
+
+Run 53's passes take about 13 minutes against run 41's 20 to 30. The
+router's report after pass 2 gives the following by area
+(``scripts/markers_by_area.py``).
+
+==================  ========  ========
+Area                Run 41    Run 53
+==================  ========  ========
+East strip          6,978     5,712
+G3                  4,469     5,376
+Channel middle      1,201     2,124
+West strip          3,396     1,433
+Channel west end    1,225     1,205
+Over the SRAMs      839       1,096
+Channel east end    516       986
+East mouth          558       661
+G1                  572       315
+West mouth          279       183
+Other               128       165
+Total               20,161    19,256
+==================  ========  ========
+
+The west strip lost most, with its gate copies. G3 gained: with lane 3
+whole in the north box, G3's markers name lane 3's nets 3,299 times and
+lane 2's 1,675 times, and 4,525 of them lie north of the channel, 1,613
+within y 1,150 to 1,250 um, where the north box holds lanes 2 and 3 and the ports of B2 and
+B3 (run 41: 2,327 and 507 times, spread over both boxes).
 
 Not run
 =======
