@@ -29,7 +29,7 @@ STA          := sta -no_init -exit
 .PHONY: all platform synth cells synth-timing floorplan pdn global-place place check-floorplan \
         check-floorplan-bad crossing-table crossing-table-bad ci-flow clean \
         sizing signoff-function signoff-early ci \
-        cts grt route eco final gds views signoff project-checks check-floorplan-final
+        cts grt route route-part eco final gds views signoff project-checks check-floorplan-final
 
 all: cells synth-timing
 
@@ -171,9 +171,29 @@ $(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb flow/global_route.tcl flow/
 
 route: $(RESULTS_DIR)/5_route.odb
 
+# A route that a part has begun (make route-part) goes on from the wires
+# that the part saved, when they are newer than the global route.
+ROUTE_FROM_PART = $(shell [ $(RESULTS_DIR)/5_2_route.odb -nt $(RESULTS_DIR)/5_1_grt.odb ] 2>/dev/null && echo 1 || echo 0)
+
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/route.tcl $(STAGE_INPUTS)
-	$(call stage,flow/route.tcl,5_route)
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	ROUTE_CONTINUE=$(ROUTE_FROM_PART) $(STAGE_ENV) $(OPENROAD) flow/route.tcl > $(LOG_DIR)/5_route.log 2>&1 \
+	    || (tail -20 $(LOG_DIR)/5_route.log; exit 1)
 	head -1 $(REPORTS_DIR)/route.rpt
+
+# One part of a long detailed route, up to pass ROUTE_PART_END: it routes
+# on from the last part's wires and saves them in 5_2_route.odb, so that a
+# route longer than a working session keeps its state. Each part repeats
+# the router's first three passes on the saved wires (a few minutes), and
+# a part's passes after that follow the router's schedule from pass 3.
+ROUTE_PART_END ?= 16
+route-part: $(RESULTS_DIR)/5_1_grt.odb
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	part=$$(ls $(LOG_DIR)/5_route_part*.log 2>/dev/null | wc -l); part=$$((part + 1)); \
+	ROUTE_CONTINUE=$(ROUTE_FROM_PART) ROUTE_DETAILED_ONLY=1 ROUTE_END_ITERATION=$(ROUTE_PART_END) \
+	    ROUTE_DRC_REPORT=route_drc_part$$part.rpt $(STAGE_ENV) $(OPENROAD) flow/route.tcl \
+	    > $(LOG_DIR)/5_route_part$$part.log 2>&1 || (tail -20 $(LOG_DIR)/5_route_part$$part.log; exit 1); \
+	grep "Number of violations" $(LOG_DIR)/5_route_part$$part.log | tail -1
 
 # Repair on extracted parasitics, with the changed nets routed again
 eco: $(RESULTS_DIR)/5_3_eco.odb
