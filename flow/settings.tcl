@@ -328,11 +328,18 @@ set macro_clock_buffer   sky130_fd_sc_hd__clkbuf_4
 # heaviest took the latest registers to 3.36 ns and clk skew to 0.736 ns
 # at ss_100C_1v60, on placement estimates. Ribs of up to 9 gave 0.721 ns
 # (trials t53a to t53c from run 51's placement).
+# A rib stands on the channel's centre line and reaches its leaves up to
+# 750 um north or south of it. Ribs of 1,200 um of span carried up to 0.43
+# pF on placement estimates and up to 0.58 pF extracted from run 53's
+# route after pass 3, where the heaviest switched in 1.02 ns at ss and clk
+# skew was 0.852 ns; a span of 600 um took the heaviest estimate to 0.35
+# pF and the skew on estimates from 0.654 to 0.579 ns (trial t55a).
 set clock_rib_sinks [setting_from_env CLOCK_RIB_SINKS 9]
+set clock_rib_span  [setting_from_env CLOCK_RIB_SPAN 600]
 set clock_trunk_levels [subst -nocommands {
     clk {
         {leaf sky130_fd_sc_hd__clkbuf_16 16 250  centre}
-        {rib  sky130_fd_sc_hd__clkbuf_16 $clock_rib_sinks 1200 spine}
+        {rib  sky130_fd_sc_hd__clkbuf_16 $clock_rib_sinks $clock_rib_span spine}
         {arm  sky130_fd_sc_hd__buf_16    0  0    arms}
     }
     pix_clk {
