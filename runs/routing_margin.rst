@@ -688,6 +688,35 @@ lane 2's 1,675 times, and 4,525 of them lie north of the channel, 1,613
 within y 1,150 to 1,250 um, where the north box holds lanes 2 and 3 and the ports of B2 and
 B3 (run 41: 2,327 and 507 times, spread over both boxes).
 
+Timing of the route after pass 3
+--------------------------------
+
+The database of run 53's first part (pass 3, 11,192 violations) was
+extracted in a run of its own (``flow/extract.tcl``, after the instances
+that share a net's name had been renamed, as the repair stage does) and
+timed with both corners loaded and the SDC's derates: setup +0.363 ns at
+ss_100C_1v60 (lane 3's ``difference`` registers), hold +0.021 ns at
+ff_n40C_1v95, against +0.024 and +0.053 ns on the global-route estimates.
+Without the renaming, the SPEF reader dropped the parasitics of every
+such net (STA-1652) and gave +0.617 ns and a clock insertion of 1.4 to 1.8
+ns, so those figures were discarded. The clock report on the extracted
+route gives:
+
+.. code-block:: text
+
+   clk      ss_100C_1v60    14462      2.556      3.408    0.852    277.1  FAIL (skew 0.7, insertion 3.5)
+   clk      ff_n40C_1v95    14462      0.931      1.224    0.293    108.2  PASS (skew 0.7, insertion 3.5)
+
+The latest register hangs on rib ``clk_trunk_rib_13``, whose net carries
+0.584 pF extracted (0.431 pF on the placement estimate) across 533 by 688
+um and switches in 1.021 ns at 0.879 ns of slew. The route is unfinished,
+so some of that wire may be detour. Trial t55a rebuilt the tree on run
+53's placement with ribs of at most 600 um of span: 39 ribs in place of 33,
+the heaviest at 0.350 pF on the estimate, and clk skew 0.579 ns at ss
+(0.654 ns in run 53) with insertion up to 3.216 ns; setup after the stage's
+repair was +0.026 ns. Commit 13a7878 makes 600 um the default; run 53's
+route keeps its own tree.
+
 Not run
 =======
 
