@@ -5,7 +5,7 @@
 
 # Each sdlclkp whose output reaches more than max_sinks pins, or spreads
 # wider than max_span, is copied once for every further cluster of its
-# sinks. A copy shares CLK and GATE with the original and is placed at its
+# sinks, clustered by cluster_clock_sinks. A copy shares CLK and GATE with the original and is placed at its
 # cluster's centroid. Its SCE is taken from the scan-enable net of a
 # register in the cluster, because the original's net is one leaf of the
 # scan_en tree and would otherwise stretch across the whole unit.

@@ -67,7 +67,9 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # Every register is driven by a clock gate, a gate copy or a buffer of
-# ungated registers, each driving at most 10 registers within 80 um. Copies
+# ungated registers, each driving at most 10 registers within 80 um, or up
+# to 15 within the load of those 10 where a small cluster was joined to its
+# neighbour (cluster_clock_sinks). Copies
 # of up to 16 registers within 120 um gave up to 222 ps of clock slew at
 # tt_025C_1v80 on the routed block (run 28), where 150 ps is allowed, and
 # their placement estimate was within 5% of the extracted figure.
