@@ -549,7 +549,12 @@ height) is copied once for each further cluster of its registers, and each
 copy is placed at its cluster's centre. With 6 registers within 60 um, the
 copies put 1,317 gates into the west strip and its first global route
 overflowed by 2,450 units (run 37), against 412 units with 10 within 80 um,
-whose clock slew at tt_025C_1v80 is 135 ps on placement estimates. Ungated registers are clustered
+whose clock slew at tt_025C_1v80 is 135 ps on placement estimates. A
+cluster of fewer than half that many then joins its nearest neighbour, as
+long as the two stay within the load of 10 registers across 80 um and
+within 15 registers: halving by span alone left hundreds of copies of one
+or two registers, the tree's earliest sinks (run 51: 3,682 copies; run 53:
+2,337). Ungated registers are clustered
 the same way, at most 3 within 40 um, behind a ``clkdlybuf4s15_2``, whose
 delay at the slow corner is close to a gate's, so that ungated and gated
 registers arrive together. Each SRAM's ``clk0`` gets a ``clkbuf_4`` beside
@@ -564,10 +569,15 @@ Level    Cell             Drives
 =======  ===============  ================================================
 leaf     ``clkbuf_16``    up to 16 gates, ungated or SRAM buffers within
                           250 um, sized down to ``clkbuf_2`` by load
-rib      ``clkbuf_16``    up to 12 leaves within 1,200 um, placed on the
+rib      ``clkbuf_16``    up to 9 leaves within 600 um, placed on the
                           central channel's centre line
 arm      ``buf_16``       the ribs west or east of the root
 =======  ===============  ================================================
+
+Leaves and ribs join small clusters to a neighbour in the same way. Ribs
+of up to 12 leaves within 1,200 um carried up to 0.43 pF on placement
+estimates and 0.58 pF extracted from run 53's unfinished route; those of
+9 within 600 um carry up to 0.35 pF on the estimate (trial t55a).
 
 The two arm buffers stand together on the channel's centre line, at the
 point where the west and the east arm carry equal loads (wire to the far

@@ -73,7 +73,27 @@ strips fill 0.722 and 0.702 of their area (0.778 and 0.712 in run 42),
 with 90 units of overflow in the first route (run 51). The gates' copies
 raise the clock stage's cell count, and the core clock's skew at
 ss_100C_1v60 on placement estimates is 0.734 ns against 0.7 (run 42:
-0.561 ns); no detailed route of this netlist exists yet.
+0.561 ns).
+
+The clock stage now joins every small cluster of clock sinks to its
+nearest neighbour within the load of a full one, so that run 51's 514
+gate copies of one register and 773 of two are gone: run 53 (flow of
+commit 7647aef on run 51's synthesis, with lane 3 whole in G3's north box)
+has 2,337 gate copies against 3,682, 877,553 um2 of standard cells at
+global route against 909,245, the strips at 0.692 and 0.675 of their area,
+48 units of overflow in the first global route, and clk skew 0.658 ns at
+ss on placement estimates. Its detailed route runs in parts that each
+save the wires (`make route-part`), since a route outlasts a working
+session, and fell from 69,494 violations after pass 0 to DRC_LATEST
+(ROUTE_STATE), against 7,206 for run 41 after pass 7. The markers that stay
+are in G3, where lane 3's cells stand north of the crossing, at the east
+strip's mouth, and over the SRAMs: about 130 at every macro's data edge,
+where the router reaches the SRAMs' met4 pins across met4's preferred
+direction (the macros are turned by 90 degrees), a count that has not
+fallen since pass 2 in this run or in runs 39 and 41. Extracted after
+pass 3, the route gives +0.363 ns of setup at ss and +0.021 ns of hold at
+ff, and clk skew 0.852 ns at ss, where a rib net carries 0.58 pF; ribs now
+span at most 600 um (commit 13a7878, not yet routed).
 The SRAM has typical-only timing views and no power model beyond
 the specification's 6 mW, so timing through the SRAMs, power and IR drop
 are estimates.
@@ -84,24 +104,29 @@ and sign-off figures come from run 28 of [runs/](runs/README.rst)
 through the flow of commit 610656b. Figures of run 39 (RTL of commit
 6b0a5f5, flow of commit ef61e51), run 41 (run 39's netlist, flow of commit
 66a7228), run 42 (commit 66a7228 from synthesis) and run 47 (commit
-fb3060e) are marked, with the estimates of their stage
+fb3060e) are marked, with the estimates of their stage, and so are run 53
+(run 51's synthesis, the RTL of commit fab3258, through the flow of commit
+7647aef, routed with the route stage of commit c97dcd1) and run 54 (the
+same synthesis through the flow of commit 13a7878 with lane 3 split across
+G3's crossing)
 ([runs/routing_margin.rst](runs/routing_margin.rst),
+[runs/clock_gating.rst](runs/clock_gating.rst),
 [runs/sram_ties.rst](runs/sram_ties.rst)). CI on a clean
 clone with an empty HOME passed on commits 82a90ab (15 minutes), fab03e1
 (34 minutes, beside a routing run), 87dea6d (15 minutes), 2a92945 (22
 minutes, beside a routing run) and bf0af41 (20 minutes, beside a routing
-run); later commits change documents and the pending list only.
+run), and CI_LANDING.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.575 ns on 53 endpoints (TNS -11.9 ns), extracted; +0.067 ns at global route after the chain was registered | run 28, sign-off; run 39 |
+| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.575 ns on 53 endpoints (TNS -11.9 ns), extracted; +0.363 ns extracted from run 53's unfinished route after pass 3, +0.024 ns at its global route | run 28, sign-off; run 53 |
 | pixel clock, setup at ss_100C_1v60 | 13.47 ns | +4.452 ns | run 28, sign-off |
-| hold, both modes, ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.038 ns (clk), +0.068 ns (pix_clk); +0.051 ns at global route | run 28, sign-off; run 39 |
-| core clock skew | 0.7 ns | 0.623 ns (ss), 0.212 ns (ff), routed, extracted; 0.632 ns (ss) on placement estimates of the tree without padding | run 28, `make clock-report`; run 39 |
-| core clock insertion delay | 3.5 ns | 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss; 2.583 to 3.215 ns (ss) on placement estimates of the tree without padding | run 28, `make clock-report`; run 39 |
-| clock slew at tt_025C_1v80 | 150 ps | 222 ps on 1,958 clock pins, routed; 128 ps (clk) and 104 ps (pix_clk) on placement estimates | run 28, sign-off; run 39, `make clock-report` |
-| global-route overflow | 0 | 90 in the first route of run 51 (enable flops behind gates); 186 in run 41 with the channel's ends held back (64 in the channel, 34 over the SRAMs); 406 in run 42 with the port-1 ties; 238 in run 39 | runs 51, 41, 42 and 39 |
-| detailed-route violations | 0 | 8,320 after seven passes of run 41 (still running), 177 in the channel's east end; 15,343 after seven passes of run 39; 7,502 after ten passes of run 28's global route | runs 41, 39 and 30 |
+| hold, both modes, ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.038 ns (clk), +0.068 ns (pix_clk); +0.021 ns (mode func) extracted from run 53's route after pass 3 | run 28, sign-off; run 53 |
+| core clock skew | 0.7 ns | 0.623 ns (ss), 0.212 ns (ff), routed, extracted (run 28); 0.852 ns (ss) and 0.293 ns (ff) extracted from run 53's unfinished route after pass 3; 0.658 ns (ss) on placement estimates of run 53's global route, 0.524 ns in run 54 (ribs of 600 um) | runs 28, 53 and 54, `make clock-report` |
+| core clock insertion delay | 3.5 ns | 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss (run 28); 2.556 to 3.408 ns (ss) extracted from run 53's route after pass 3; 2.605 to 3.263 ns on its placement estimates | runs 28 and 53, `make clock-report` |
+| clock slew at tt_025C_1v80 | 150 ps | 222 ps on 1,958 clock pins, routed (run 28); 142.0 ps (clk) and 130.0 ps (pix_clk) on placement estimates of run 53 | run 28, sign-off; run 53, `make clock-report` |
+| global-route overflow | 0 | 48 in the first route of run 53, 120 in run 54; 90 in run 51 and 186 in run 41, each with one to three met1 edges that a region adjustment had wrapped round (GRT-0113), none in runs 53 and 54 | runs 53, 54, 51 and 41 |
+| detailed-route violations | 0 | DRC_LATEST after ROUTE_STATE of run 53 (still running), about 1,040 of them at the SRAMs' data edges, where the count has not fallen since pass 2; 6,414 after pass 8 of run 41 | runs 53 and 41 |
 | DRC | clean | 15 rules, 15,333 markers | run 28, sign-off |
 | LVS | clean | 1,693 shorts, 10,798 wires touching SRAM met1 | run 28, sign-off |
 | antenna | clean | 833 nets over their ratio; the route stage's antenna round was left out. Port-1 tie nets at global route: 0 of 8 over (worst 1,962 against 2,774) | run 28, sign-off; run 47, `scripts/check_sram_ties.tcl` |
@@ -112,8 +137,8 @@ run); later commits change documents and the pending list only.
 | planned cells | 50,800, at most 1.5 times | 51,175 synthesized at P = 3 (50,787 frozen) | run 34 |
 | die area | 4,032,800 to 4,036,900 um2 | 4,036,899 um2 (2,524.02 x 1,599.36 um) | floorplan, run 34 |
 | die aspect ratio | 1.55 to 1.65 | 1.578 | floorplan, run 34 |
-| utilization by region, no region above 0.65 | | global route west 0.722, east 0.702 (run 51); global placement west 0.633, G1 0.147, channel 0.305, G3 0.440, east 0.621 (east end 0.312, east strip 0.624 of their own areas), global route west 0.777, G1 0.237, channel 0.368, G3 0.533, east 0.713 (run 41) | runs 51 and 41, floorplan check |
-| nets across the central channel, 80% of the 466 it holds | 373 | 380, 328, 369 and 414 across columns 0 to 3 at global placement, 454, 360, 394 and 443 at global route (run 41); 426 across column 3 at run 42's placement, listed open | runs 41 and 42, floorplan check |
+| utilization by region, no region above 0.65 | | global route west 0.692, G1 0.210, channel 0.368, G3 0.501, east 0.675; global placement west 0.592, east 0.591 (run 53) | run 53, floorplan check |
+| nets across the central channel, 80% of the 466 it holds | 373 | 343, 331, 359 and 430 across columns 0 to 3 at global placement, 388, 351, 378 and 463 at global route (run 53), listed open | run 53, floorplan check |
 | line and branch coverage | 90% | 100% and 100% | RTL 6b0a5f5, sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor is review case W7 | RTL 6b0a5f5, sign-off mutants |
 | bench time | 40 s | 269 s for the seven runs | run 28's netlists, `--only bench,gatesim`, commit f3d229b |
@@ -159,23 +184,30 @@ run); later commits change documents and the pending list only.
 
 ### Open
 
-- Routing does not close. Run 41's detailed route (10 threads) ended passes
-  0 to 7 at 99,723, 59,759, 56,368, 23,287, 13,961, 10,217, 8,320 and
-  7,206 violations, ahead of run 39 (15,343 at pass 6) and run 30 (8,422),
-  about 28 minutes a pass, and was still running when this was written. After pass 6, G3 holds 2,549
-  markers, nearly all on lane 3, whose band spans the empty crossing so
-  that its cells sit on both sides of it; the east strip holds 1,940, most
-  of them within 60 um of the core's east edge at y 1,180 to 1,300 um,
-  where the statistics unit's cells fill 0.85 to 1.0 of the area after the
-  clock stage and repair; the SRAMs 1,090 and the channel's west end 733.
-  The east strip is at about 0.75 of its area at global route. Enable
-  flops behind clock gates take the strips to 0.722 and 0.702 (run 51) but
-  miss clock skew on estimates; test-tree leaves and lane 3 kept to one
-  side of the crossing (run 49, not yet routed) are the next steps; moving
-  units into G1 or the channel's middle is not (run 40).
-- The core clock's skew at ss_100C_1v60 is 0.734 ns against 0.7 on run
-  51's placement estimates, since the synthesized gates' copies add 928
-  leaf drivers and the trunk's ribs grow heavier
+- Routing does not close. Run 53's detailed route (11 threads, in parts)
+  ended passes 0 to 7 at 69,494, 37,894, 36,899, 11,192, 8,419, 5,030,
+  3,924, 3,446 and 3,286 violations, about 13 minutes a pass, and was
+  still running when this was written (DRC_LATEST after ROUTE_STATE). After pass 7, G3 holds
+  1,076 markers, the SRAMs 1,043, the east strip's mouth 799, the east
+  strip 138, the channel's west end 137 and the west strip 1. G3's are
+  mostly lane 3's own nets just north of the crossing, where lane 3 now
+  stands whole; run 54 (lane 3 split, ribs of 600 um, 4 threads) routes
+  beside it to compare. The SRAM markers are met4 and met3 spacing and
+  shorts within 5 um of each macro's data edge, about 130 a macro, where
+  the router reaches the 0.38 um met4 pins of the turned macros against
+  met4's preferred direction and beside the macro's obstructions; their
+  count has stayed near 1,050 since pass 2, in runs 39 and 41 as well, so
+  the router alone will not clear them. Pin access at the turned SRAMs is
+  the next cause to work on.
+- A route part may lose a net whose saved wires it rips up: run 53's third
+  part stopped in its fourth pass with DRT-0206 on the four trunk nets
+  under the clock_trunk rule, and ran again with those nets' wires cleared
+  (`ROUTE_CLEAR_NETS`).
+- The core clock's skew at ss_100C_1v60 is within 0.7 ns on placement
+  estimates (0.658 ns, run 53) but 0.852 ns extracted from run 53's
+  unfinished route, where rib nets that the router sent round congestion
+  carry up to 0.58 pF; run 54's global-route parasitics give 0.968 ns on a
+  rib of four leaves at 0.52 pF in lane 3's area
   ([runs/clock_gating.rst](runs/clock_gating.rst)).
 - Timing after routing has no repair stage in the flow yet. `make eco`
   (flow/eco.tcl) extracts the routed block in a run of its own, repairs
@@ -186,14 +218,15 @@ run); later commits change documents and the pending list only.
   statistics paths whose nets the last incremental route sent round the
   core's east edge.
 - DRC, LVS and antennas fail on run 28's unfinished route.
-- The west and east strips fill 0.777 and 0.713 of their area at run 39's
-  global route against 0.65, while G1, the channel and G3 stay at 0.237,
-  0.368 and 0.533; at global placement they are 0.633 and 0.621. The clock
-  stage and repair add 0.14 to the west strip, where the front ends' clock
-  gates are copied. Run 41's thinner east end leaves these totals as they
-  were, since the end counts with the east strip. Column 3's centre line
-  carries 443 nets at run 41's global route (414 at placement, 474 and 444
-  in run 39) and column 0 454, against the 466 the channel holds and the
+- The west and east strips fill 0.692 and 0.675 of their area at run 53's
+  global route against 0.65 (0.777 and 0.713 in run 39), while G1, the
+  channel and G3 stay at 0.210, 0.368 and 0.501; at global placement they
+  are 0.592 and 0.591. The clock stage's gate copies are most of the rest
+  (600 more gates in the west strip, 1,025 in the east). Giving the strips
+  G3's allowance (trial t54a) took them to 0.666 and 0.644 but overflowed
+  G3 and the SRAMs by 750 units. Column 3's centre line
+  carries 463 nets at run 53's global route (430 at placement; 443 in run
+  41) and column 0 388, against the 466 the channel holds and the
   373 that the floorplan check now holds them to, mostly the nets of units
   placed in the channel's ends
   ([runs/channel_crossings.rst](runs/channel_crossings.rst)). Channel
@@ -201,8 +234,9 @@ run); later commits change documents and the pending list only.
   overflow (run 31), and unturned macros stacked three high would put at
   least 14 data pins of every macro under the reserved met4 tracks, so
   neither was taken.
-- Setup and hold are met only on global-route estimates (run 39); run
-  28's extracted figures are the last sign-off ones.
+- Setup and hold are met on global-route estimates and on run 53's
+  unfinished route extracted after pass 3 (+0.363 and +0.021 ns); run 28's
+  extracted figures are the last sign-off ones.
 - The flow builds planned buffer trees for `scan_en`, `test_mode` and the
   resets, and clock trees balanced by topology without padding buffers,
   with their trunks under a double width and spacing rule on met3 and met4
@@ -269,10 +303,11 @@ the placement's spectral ordering) come from Debian.
 | `make sizing` | synthesis at P = 3, 4 and 5 |
 | `make place` | floorplan, power grid, scan, placement |
 | `make cts grt route final gds views` | clock tree, global and detailed routing, fill, GDS and hand-off views |
+| `make route-part ROUTE_PART_END=16` | one part of a long detailed route, up to that pass, routing on from the last part's saved wires (`build/.../5_2_route.odb`); `make route` then goes on from them |
 | `make signoff` | every stage, the full sign-off run and the project's own checks (`make project-checks`) |
 | `make signoff-unrouted` | the sign-off run on the clock-tree database without signal wires |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make scan-sim xsim clock-report check-rules` | the project's own checks, each with a `-bad` twin that must fail |
+| `make scan-sim xsim clock-report sram-paths check-rules` | the project's own checks, each with a `-bad` twin that must fail (`clock-report` excepted: it fails on its limits) |
 | `make check-abstract compare-timing` | the abstract's rules (with `check-abstract-bad`) and the timing model against the flat block |
 | `make crossing-table CHECK_DB=...` | nets across each column line by bundle |
 | `make layout-image` | the picture above, from the GDS |
