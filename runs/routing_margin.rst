@@ -688,6 +688,25 @@ lane 2's 1,675 times, and 4,525 of them lie north of the channel, 1,613
 within y 1,150 to 1,250 um, where the north box holds lanes 2 and 3 and the ports of B2 and
 B3 (run 41: 2,327 and 507 times, spread over both boxes).
 
+Markers at the SRAMs' pin edges
+-------------------------------
+
+After pass 7 the router's report puts 1,043 markers over the SRAMs, 120 to
+153 at each, and every one within 5 um of a macro's edge: met4 spacing
+(640), met3 spacing (213), met4 shorts (132) and a few others. The count
+was 1,096 after pass 2 and 1,106 after pass 3, and runs 39 (1,078 after
+pass 6) and 41 (1,090) had as many, so the router does not clear them. At
+B3, whose data pins face west, they lie 0.0 to 0.7 um inside the macro's
+west edge: of the 142 within 5 um of that edge, 100 are between our nets
+and the macro's obstructions, 33 between shapes of one net and 9 between
+two nets. The SRAM's port pins are met4 rectangles
+of 0.38 by 1.06 um at the macro's edge, in notches of its met4 obstruction,
+and its met3 obstruction begins 0.62 um inside the edge. With the macro
+turned by 90 degrees, met4 reaches the pins against its preferred
+direction, and the router lands a via3 about 0.3 um inside the edge (net
+``macro_data[9]`` of B3: met3 from 0.07 to 0.30 um inside), whose met3 pad
+then stands within 0.2 um of that obstruction.
+
 Timing of the route after pass 3
 --------------------------------
 
