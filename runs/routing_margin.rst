@@ -707,6 +707,19 @@ direction, and the router lands a via3 about 0.3 um inside the edge (net
 ``macro_data[9]`` of B3: met3 from 0.07 to 0.30 um inside), whose met3 pad
 then stands within 0.2 um of that obstruction.
 
+Trial t56 started from run 53's part-2 database with met3 obstructions of
+our own over each SRAM's outer 0.62 um along its pin edges, so that no
+via3 could land inside the macro's met3 clearance, and with the wires of
+the 389 nets on those pins cleared, and routed one part on 4 threads.
+After its pass 2 the SRAMs held 1,060 markers: met3 spacing fell from 213
+to 16, but met4 spacing rose from 640 to 844. At B3 the met4 markers lie
+between our met4 at 0.15 to 0.45 um inside the edge and the macro's met4
+obstruction at 0.62 um: the strip outside that obstruction is open on
+met4 between the pins' notches, and the router runs met4 along it, in
+met4's preferred direction, 0.17 um from the obstruction. Trial t57 fills
+that strip between the notches with met4 obstructions of our own, 0.6 um
+from each pin, as the macro's own obstruction stands further in.
+
 Timing of the route after pass 3
 --------------------------------
 
