@@ -718,7 +718,14 @@ obstruction at 0.62 um: the strip outside that obstruction is open on
 met4 between the pins' notches, and the router runs met4 along it, in
 met4's preferred direction, 0.17 um from the obstruction. Trial t57 fills
 that strip between the notches with met4 obstructions of our own, 0.6 um
-from each pin, as the macro's own obstruction stands further in.
+from each pin, as the macro's own obstruction stands further in, and
+clears the wires of all 469 nets on the SRAMs. After its pass 2 the SRAMs
+held 1,808 markers: met3 spacing rose to 781 and met3 shorts to 215, since
+the router now lands via3 inside the pins, 0.4 to 0.6 um in, against the
+macro's met3 obstruction, and 69 of B3's met4 markers lie between shapes
+of one net, or between a net and the new obstructions, at the pins' own
+via pads. Trial t58 takes both sets of obstructions together; its result
+is given below if it came in time.
 
 Timing of the route after pass 3
 --------------------------------
