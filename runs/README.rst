@@ -107,9 +107,9 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
 51    enable flops in groups of 11     fab3258  global route  -0.082  -0.131  +0.065    90       -          909,244 (59.4%)
       or more behind clock gates
 52    run 51's global route, routed    fab3258  detail route  -0.082  -0.131  +0.065    90       75,641     909,244 (59.4%)
-53    small clock clusters joined,     7647aef  detail route  +0.024  0.000   +0.053    48       DRC_LATEST     877,553 (57.3%)
+53    small clock clusters joined,     7647aef  detail route  +0.024  0.000   +0.053    48       2,511      877,553 (57.3%)
       lane 3 whole north; in parts
-54    run 53 with ribs of 600 um and   13a7878  detail route  +0.022  0.000   +0.044    120      R54_LATEST     -
+54    run 53 with ribs of 600 um and   13a7878  detail route  +0.022  0.000   +0.044    120      -          -
       lane 3 split
 55    t54a: data regions at their      (work)   global route  +0.002  0.000   +0.055    750      -          -
       own cell area (allowance 1.0)
@@ -122,9 +122,11 @@ place of enable flops", section "Gate copies of few registers". Runs 53 to
 55 start from run 51's synthesis (commit fab3258's RTL and synthesis
 scripts) at the floorplan. Their slack is that of the global-route stage's
 report; run 53's route extracted after pass 3 gives +0.363 ns and +0.021
-ns. Run 52 was stopped in pass 1; the DRC column of runs 53 and 54 is the
-router's count after the last pass finished before this was written, and
-both were still running. Run 55 was trial t54a.
+ns. Run 52 was stopped in pass 1; the DRC column of run 53 is the
+router's count after pass 15, the last that had finished when this was
+written, with the route still running. Run 54 routes on 4 threads; it was
+held (SIGSTOP) in its pass 0 for trials t56 to t58 on its threads and had
+finished no pass when this was written. Run 55 was trial t54a.
 
 Runs 41 and 43 to 46 are recorded in "Routing margin: guides off the
 SRAMs", section "Thinner east end of the channel". They start from run 39's

@@ -651,7 +651,14 @@ Detailed route
 
 Run 52 routed run 51's global route on 10 threads: pass 0 ended at 75,641
 violations in about 20 minutes, and the run was stopped in pass 1 for run
-53. Run 53 routes on 11 threads from 18:10.
+53. Run 53 routes on 11 threads from 18:10, in parts.
+
+Passes are counted here as the router's passes that route; a later part's
+first three passes on its saved wires, which change nothing (run 53: 11,383
+to 11,387 from 11,192, 3,348 to 3,278 from 3,286) and took about 5
+minutes with 3 minutes of pin access, are left out. Run 53's part 1 ran
+passes 0 to 3, part 2 passes 4 to 8 (the router's passes 3 to 7) and part
+3 passes 9 on (the router's 3 on, its schedule's rising costs included).
 
 ======  ========  ========  ========
 Pass    Run 41    Run 52    Run 53
@@ -659,9 +666,25 @@ Pass    Run 41    Run 52    Run 53
 0       99,723    75,641    69,494
 1       59,759    -         37,894
 2       56,368    -         36,899
+3       23,287    -         11,192
+4       13,961    -         8,419
+5       10,217    -         5,030
+6       8,320     -         3,924
+7       7,206     -         3,446
+8       6,414     -         3,286
+9       -         -         3,053
+10      -         -         2,969
+11      -         -         2,836
+12      -         -         2,782
+13      -         -         2,709
+14      -         -         2,568
+15      -         -         2,511
 ======  ========  ========  ========
 
-Run 53's passes take about 13 minutes against run 41's 20 to 30. The
+Run 53's passes take about 13 minutes against run 41's 20 to 30, and 7
+to 22 minutes after pass 8, beside the 4-thread trials below. From pass 9
+on the count falls by 2 to 8% a pass, and about 1,040 of what is left lie
+at the SRAMs' pin edges. The
 router's report after pass 2 gives the following by area
 (``scripts/markers_by_area.py``).
 
@@ -691,7 +714,7 @@ B3 (run 41: 2,327 and 507 times, spread over both boxes).
 Markers at the SRAMs' pin edges
 -------------------------------
 
-After pass 7 the router's report puts 1,043 markers over the SRAMs, 120 to
+After pass 8 the router's report puts 1,043 markers over the SRAMs, 120 to
 153 at each, and every one within 5 um of a macro's edge: met4 spacing
 (640), met3 spacing (213), met4 shorts (132) and a few others. The count
 was 1,096 after pass 2 and 1,106 after pass 3, and runs 39 (1,078 after

@@ -84,8 +84,8 @@ global route against 909,245, the strips at 0.692 and 0.675 of their area,
 48 units of overflow in the first global route, and clk skew 0.658 ns at
 ss on placement estimates. Its detailed route runs in parts that each
 save the wires (`make route-part`), since a route outlasts a working
-session, and fell from 69,494 violations after pass 0 to DRC_LATEST
-(ROUTE_STATE), against 7,206 for run 41 after pass 7. The markers that stay
+session, and fell from 69,494 violations after pass 0 to 2,511
+after pass 15, against 6,414 for run 41 after pass 8. The markers that stay
 are in G3, where lane 3's cells stand north of the crossing, at the east
 strip's mouth, and over the SRAMs: about 130 at every macro's data edge,
 where the router reaches the SRAMs' met4 pins across met4's preferred
@@ -115,7 +115,7 @@ G3's crossing)
 clone with an empty HOME passed on commits 82a90ab (15 minutes), fab03e1
 (34 minutes, beside a routing run), 87dea6d (15 minutes), 2a92945 (22
 minutes, beside a routing run) and bf0af41 (20 minutes, beside a routing
-run), and CI_LANDING.
+run), and CI on commit CI_COMMIT is recorded in the closing record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -126,7 +126,7 @@ run), and CI_LANDING.
 | core clock insertion delay | 3.5 ns | 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss (run 28); 2.556 to 3.408 ns (ss) extracted from run 53's route after pass 3; 2.605 to 3.263 ns on its placement estimates | runs 28 and 53, `make clock-report` |
 | clock slew at tt_025C_1v80 | 150 ps | 222 ps on 1,958 clock pins, routed (run 28); 142.0 ps (clk) and 130.0 ps (pix_clk) on placement estimates of run 53 | run 28, sign-off; run 53, `make clock-report` |
 | global-route overflow | 0 | 48 in the first route of run 53, 120 in run 54; 90 in run 51 and 186 in run 41, each with one to three met1 edges that a region adjustment had wrapped round (GRT-0113), none in runs 53 and 54 | runs 53, 54, 51 and 41 |
-| detailed-route violations | 0 | DRC_LATEST after ROUTE_STATE of run 53 (still running), about 1,040 of them at the SRAMs' data edges, where the count has not fallen since pass 2; 6,414 after pass 8 of run 41 | runs 53 and 41 |
+| detailed-route violations | 0 | 2,511 after pass 15 of run 53 (still running), about 1,040 of them at the SRAMs' data edges, where the count has not fallen since pass 2; 6,414 after pass 8 of run 41 | runs 53 and 41 |
 | DRC | clean | 15 rules, 15,333 markers | run 28, sign-off |
 | LVS | clean | 1,693 shorts, 10,798 wires touching SRAM met1 | run 28, sign-off |
 | antenna | clean | 833 nets over their ratio; the route stage's antenna round was left out. Port-1 tie nets at global route: 0 of 8 over (worst 1,962 against 2,774) | run 28, sign-off; run 47, `scripts/check_sram_ties.tcl` |
@@ -185,9 +185,10 @@ run), and CI_LANDING.
 ### Open
 
 - Routing does not close. Run 53's detailed route (11 threads, in parts)
-  ended passes 0 to 7 at 69,494, 37,894, 36,899, 11,192, 8,419, 5,030,
-  3,924, 3,446 and 3,286 violations, about 13 minutes a pass, and was
-  still running when this was written (DRC_LATEST after ROUTE_STATE). After pass 7, G3 holds
+  ended passes 0 to 8 at 69,494, 37,894, 36,899, 11,192, 8,419, 5,030,
+  3,924, 3,446 and 3,286 violations, about 13 minutes a pass, and
+  reached 2,511 after pass 15; it was still running when this was
+  written. After pass 8, G3 holds
   1,076 markers, the SRAMs 1,043, the east strip's mouth 799, the east
   strip 138, the channel's west end 137 and the west strip 1. G3's are
   mostly lane 3's own nets just north of the crossing, where lane 3 now
