@@ -747,8 +747,27 @@ held 1,808 markers: met3 spacing rose to 781 and met3 shorts to 215, since
 the router now lands via3 inside the pins, 0.4 to 0.6 um in, against the
 macro's met3 obstruction, and 69 of B3's met4 markers lie between shapes
 of one net, or between a net and the new obstructions, at the pins' own
-via pads. Trial t58 takes both sets of obstructions together; its result
-is given below if it came in time.
+via pads. Trial t58 took both sets of obstructions together, so that a pin
+could be reached only by met4 across the edge from a via3 outside the
+macro: its pass 0 ended at 10,327 violations (t56: 5,109, t57: 5,562) and
+its report after pass 2 put 5,556 markers at the SRAMs, 2,002 of them met3
+shorts, so the router does not find that access either.
+
+=====  ===========================================  ==========  ==========
+Trial  Obstructions of our own at the SRAM pin       SRAM        All, after
+       edges (run 53's part-2 database)              markers     pass 2
+=====  ===========================================  ==========  ==========
+53     none (run 53's own report after pass 8)      1,043       3,286
+t56    met3 over the outer 0.62 um                  1,060       3,918
+t57    met4 between the pins' notches               1,808       4,584
+t58    both                                         5,556       8,988
+=====  ===========================================  ==========  ==========
+
+None of the three is kept. The markers come from where the router's pin
+access puts its via3 and met4 shapes at these notched pins, and the next
+step is to read the access points that it generates for one macro
+(``detailed_route_debug -pa`` on a small block holding one turned SRAM)
+rather than to close more of the edge.
 
 Timing of the route after pass 3
 --------------------------------
