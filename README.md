@@ -198,7 +198,9 @@ run), and CI on commit CI_COMMIT is recorded in the closing record.
   the router reaches the 0.38 um met4 pins of the turned macros against
   met4's preferred direction and beside the macro's obstructions; their
   count has stayed near 1,050 since pass 2, in runs 39 and 41 as well, so
-  the router alone will not clear them. Pin access at the turned SRAMs is
+  the router alone will not clear them. Obstructions of our own on met3,
+  on met4 or on both along the pin edges raised them to 1,060, 1,808 and
+  5,556 (trials t56 to t58, not kept). Pin access at the turned SRAMs is
   the next cause to work on.
 - A route part may lose a net whose saved wires it rips up: run 53's third
   part stopped in its fourth pass with DRT-0206 on the four trunk nets
