@@ -711,6 +711,22 @@ lane 2's 1,675 times, and 4,525 of them lie north of the channel, 1,613
 within y 1,150 to 1,250 um, where the north box holds lanes 2 and 3 and the ports of B2 and
 B3 (run 41: 2,327 and 507 times, spread over both boxes).
 
+Run 54
+------
+
+Run 54 is the flow of commit 13a7878 (ribs of up to 600 um) with lane 3
+split across G3's crossing again (``REGION_SECOND_BOX_UNITS=""``), from the
+floorplan on run 51's synthesis, on 4 threads. Its first global route
+overflows by 120 units (42 in G3, 19 over the SRAMs), with setup +0.022 ns
+and hold +0.044 ns. ``make clock-report`` on placement estimates gives clk
+skew 0.524 ns at ss (insertion 2.607 to 3.131 ns), but the same report on
+global-route parasitics gives 0.968 ns (run 53: 0.725 ns): the latest
+register, in lane 3, hangs on rib ``clk_trunk_rib_20``, whose net of four
+leaves carries 0.520 pF on its global route in lane 3's part of G3 and
+switches in 0.954 ns. Its detailed route runs beside run 53's to compare
+G3; it was held in pass 0 for trials t56 to t58 and had finished no pass
+when this was written.
+
 Markers at the SRAMs' pin edges
 -------------------------------
 

@@ -211,7 +211,8 @@ run), and CI on commit CI_COMMIT is recorded in the closing record.
   unfinished route, where rib nets that the router sent round congestion
   carry up to 0.58 pF; run 54's global-route parasitics give 0.968 ns on a
   rib of four leaves at 0.52 pF in lane 3's area
-  ([runs/clock_gating.rst](runs/clock_gating.rst)).
+  ([runs/routing_margin.rst](runs/routing_margin.rst),
+  [runs/clock_gating.rst](runs/clock_gating.rst)).
 - Timing after routing has no repair stage in the flow yet. `make eco`
   (flow/eco.tcl) extracts the routed block in a run of its own, repairs
   slew, capacitance, setup and hold with every unchanged cell held, and
