@@ -115,7 +115,8 @@ G3's crossing)
 clone with an empty HOME passed on commits 82a90ab (15 minutes), fab03e1
 (34 minutes, beside a routing run), 87dea6d (15 minutes), 2a92945 (22
 minutes, beside a routing run) and bf0af41 (20 minutes, beside a routing
-run), and CI on commit CI_COMMIT is recorded in the closing record.
+run) and d08c792 (21 minutes, beside two routing runs); later commits
+change documents and the pending list only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
