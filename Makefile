@@ -39,7 +39,7 @@ all: cells synth-timing
 
 platform: $(PLATFORM_DIR)/config.mk
 
-$(PLATFORM_DIR)/config.mk: scripts/make_platform.tcl
+$(PLATFORM_DIR)/config.mk: scripts/make_platform.tcl scripts/sram_abstract.py
 	mkdir -p $(BUILD_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) scripts/make_platform.tcl
 
@@ -471,7 +471,7 @@ signoff: gds views
 
 # The project's own checks on the final build. Each runs even when an
 # earlier one fails, and the target fails when any did.
-PROJECT_CHECKS := scan-sim scan-sim-bad xsim xsim-bad clock-report sram-paths sram-paths-bad check-rules check-rules-bad \
+PROJECT_CHECKS := sram-abstract sram-abstract-bad scan-sim scan-sim-bad xsim xsim-bad clock-report sram-paths sram-paths-bad check-rules check-rules-bad \
                   check-floorplan-final check-abstract check-abstract-bad compare-timing compare-timing-bad
 
 project-checks:

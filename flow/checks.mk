@@ -3,7 +3,7 @@
 # Scan, four-state, clock-tree and layout-rule checks
 # ============================================================================
 
-.PHONY: scan-sim scan-sim-bad xsim xsim-bad clock-report sram-paths sram-paths-bad check-rules check-rules-bad \
+.PHONY: sram-abstract sram-abstract-bad scan-sim scan-sim-bad xsim xsim-bad clock-report sram-paths sram-paths-bad check-rules check-rules-bad \
         check-test-nets check-test-nets-bad
 
 CHECKS_DIR   := $(RESULTS_DIR)/checks
@@ -147,6 +147,28 @@ sram-paths-bad: $(CLOCK_DB) scripts/report_sram_paths.tcl
 	    $(OPENROAD) scripts/report_sram_paths.tcl > $(LOG_DIR)/sram_paths_spoiled.log 2>&1; \
 	    status=$$?; grep "^sram paths:" $(LOG_DIR)/sram_paths_spoiled.log || tail -5 $(LOG_DIR)/sram_paths_spoiled.log; \
 	    if [ $$status -eq 0 ]; then echo "sram-paths passed with the macros' delays scaled twentyfold"; exit 1; fi
+
+# ============================================================================
+# SRAM abstract
+# ============================================================================
+
+# The run-time SRAM LEF, whose met3 and met4 obstructions along the edges are
+# rebuilt from the macro's layout, still covers every met1 to met4 shape of
+# that layout; the spoiled copy drops one rebuilt obstruction and must fail.
+SRAM_KIT_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+SRAM_ABSTRACT_PYTHON = $(or $(PYTHON_EXE),python3)
+
+sram-abstract: $(PLATFORM_DIR)/config.mk scripts/sram_abstract.py
+	mkdir -p $(LOG_DIR)
+	$(SRAM_ABSTRACT_PYTHON) scripts/sram_abstract.py check $(PLATFORM_DIR)/sram/$(SRAM).lef $(SRAM_KIT_GDS) \
+	    > $(LOG_DIR)/sram_abstract.log 2>&1; status=$$?; cat $(LOG_DIR)/sram_abstract.log; exit $$status
+
+sram-abstract-bad: $(PLATFORM_DIR)/config.mk scripts/sram_abstract.py
+	mkdir -p $(LOG_DIR) $(RESULTS_DIR)/spoiled
+	$(SRAM_ABSTRACT_PYTHON) scripts/sram_abstract.py spoil $(PLATFORM_DIR)/sram/$(SRAM).lef $(RESULTS_DIR)/spoiled/$(SRAM).lef
+	$(SRAM_ABSTRACT_PYTHON) scripts/sram_abstract.py check $(RESULTS_DIR)/spoiled/$(SRAM).lef $(SRAM_KIT_GDS) \
+	    > $(LOG_DIR)/sram_abstract_spoiled.log 2>&1; status=$$?; tail -2 $(LOG_DIR)/sram_abstract_spoiled.log; \
+	    if [ $$status -eq 0 ]; then echo "sram-abstract passed on an abstract missing an obstruction"; exit 1; fi
 
 # ============================================================================
 # Test and reset trees

@@ -60,7 +60,19 @@ set marked [regsub -all -line {^(\s*)(DIRECTION\s+INPUT\s*;)} $text \
 if {$inputs == 0 || $marked != $inputs} {
     error "antenna gate area placed on $marked of $inputs SRAM inputs"
 }
-write_text $copy_dir/sram/$sram_name.lef $text
+write_text $copy_dir/sram/$sram_name.lef.antenna $text
+
+# The kit's LEF obstructs met3 and met4 from 0.62 um inside each edge, where
+# the layout has no metal but the pins' own lines; with the macro turned, the
+# router's met4 in that strip stood 0.17 um from an obstruction that stands
+# for nothing. Within 2 um of the edges, met3 and met4 are obstructed where
+# the layout has metal, and the script fails unless the abstract still
+# covers every met1 to met4 shape of the layout.
+set python [expr {[info exists ::env(PYTHON_EXE)] && $::env(PYTHON_EXE) ne "" ? $::env(PYTHON_EXE) : "python3"}]
+puts [exec $python [file dirname [info script]]/sram_abstract.py build \
+    $copy_dir/sram/$sram_name.lef.antenna $sram_dir/gds/$sram_name.gds \
+    $copy_dir/sram/$sram_name.lef 2.0 2>@1]
+file delete $copy_dir/sram/$sram_name.lef.antenna
 
 file copy $sram_dir/gds/$sram_name.gds $copy_dir/sram
 

@@ -40,8 +40,13 @@ sdc  = ["constraints/shift.sdc"]
 # Memories
 # -----------------------------------------------------------------------------
 
+# The layout is made with the run-time copy of the kit's LEF: antenna gate
+# area on each input, and met3 and met4 obstructions within 2 um of the
+# edges rebuilt from the macro's layout (scripts/sram_abstract.py, checked by
+# make sram-abstract)
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/platform/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # -----------------------------------------------------------------------------
 # Scan
