@@ -785,6 +785,121 @@ step is to read the access points that it generates for one macro
 (``detailed_route_debug -pa`` on a small block holding one turned SRAM)
 rather than to close more of the edge.
 
+The SRAM abstract at its edges
+------------------------------
+
+The trials above added obstructions; the layout says the opposite. The
+macro's GDS, read with KLayout, holds no met4 within 1.36 um of its pin
+edges other than the pins' own lines, which run on into the macro past
+the pin rectangles, and its first met3 there is the supply ring, a pin of
+``vccd1`` and ``vssd1`` in the LEF, from 1.36 um in. The kit's LEF
+obstructs met3 and met4 from 0.62 um in, with notches of 0.6 um either
+side of each met4 pin: within 2 um of the four edges it obstructs 1,295.7
+um2 of met3 and 1,811.2 um2 of met4 where the layout has 5.7 and 38.2 um2
+of metal that is not a pin. The markers of the section above lie between
+the router's shapes and obstructions that stand for no metal.
+
+``scripts/sram_abstract.py`` now writes the run-time copy of the SRAM's LEF
+(``make_platform.tcl``) with the met3 and met4 obstructions within 2 um of
+the edges taken from the layout: metal that is not a pin shape of the LEF,
+which is the pins' lines beyond their rectangles. Further in, and on met1,
+met2 and the cuts, the kit's obstructions stand. The script then checks that
+every met1 to met4 shape of the layout lies inside an obstruction or a pin
+of its layer, and fails otherwise: ``make sram-abstract`` passes on the
+copy, and ``make sram-abstract-bad``, which drops one rebuilt obstruction,
+fails (met3: one shape of 0.357 um2 left open). The kit's own LEF does not
+pass this check: it leaves 107 met4 and 16 met3 shapes open, the pins'
+lines between the pin rectangles and the notches' ends. The sign-off
+configuration names the run-time LEF under the macro, and sign-off's
+design-rule check reads the macro's own GDS.
+
+Run 57 (trial t59) took run 53's part-2 database (pass 8, 3,286 markers),
+replaced the SRAMs' master by one read from the rebuilt LEF under another
+name (``dbInst::swapMaster``, same pins), and routed one part on 11
+threads from 22:39 with the wires kept. Its first pass, which changes
+little on saved wires, left 2,552 markers against 3,348 in run 53's own
+third part from the same database; the router's passes 3 and 4 then gave
+2,009 and 1,825, against 3,053 and 2,969 for run 53's passes 9 and 10. By
+area, from the router's reports:
+
+==================  ========  ========  ========  ==============
+Area                Run 53,   Run 57,   Run 57,   Run 57, second
+                    pass 8    pass 1    pass 4    part, pass 8
+==================  ========  ========  ========  ==============
+G3                  1,076     1,076     865       530
+Over the SRAMs      1,043     237       45        44
+East mouth          799       799       630       536
+East strip          138       139       105       67
+Channel west end    137       137       111       70
+Channel east end    74        75        68        64
+G1 and others       19        19        1         1
+Total               3,286     2,482     1,825     1,312
+==================  ========  ========  ========  ==============
+
+A second part on 7 threads (from 23:04, beside two 4-thread routes)
+continued from the first part's saved wires: 1,747, 1,677 and 1,677 after
+its three light passes, then 1,574, 1,548, 1,547, 1,451, 1,436, 1,312 and
+1,299 after the router's passes 3 to 9, which took 7 to 26 minutes each.
+It was stopped at 00:34 in its pass 10, before it saved its wires, since
+the count had flattened and its threads were wanted for trial t62 below;
+the first part's database (1,825) is kept.
+
+Of the 45 markers left over the SRAMs, 41 lie within 10 um of the
+north-east corner of B4, at the east mouth. The pin-edge markers are gone, and what is left lies in two places:
+G3 north of the crossing (801 of G3's 865 markers within y 1,140 to 1,260
+um, on the lanes' program and bank words, ``backup_current``,
+``difference`` and the selection chain) and the east strip's mouth beside
+the corners of B3 and B4 (the statistics unit's nets, met1 and met2
+shorts, in 30-um windows filled to 0.66 to 0.87 of their area at run 53's
+placement).
+
+Routes from the global route with the rebuilt abstract
+--------------------------------------------------------
+
+Run 56 is the flow of commit cee9b2c (ribs of up to 600 um, lane 3 whole
+north of G3's crossing, the rebuilt abstract) from the floorplan on run
+51's synthesis, on 4 threads to global route: 38 units of overflow, setup
++0.028 ns and hold +0.060 ns on the stage's estimates, and clk skew 0.708
+ns at ss on its global-route parasitics. The floorplan check gives the
+strips 0.689 and 0.674 of their area, G1 0.210, the channel 0.368 and G3
+0.500. Its detailed route was stopped in pin access, for trial t61 (run
+59) on its threads.
+
+Run 58 (trial t60) routes run 54's global route (lane 3 split) from the
+start on 4 threads with the SRAMs' master swapped to the rebuilt abstract
+as in run 57. Run 59 (trial t61) is run 56 with the strip's mouth filled
+at 0.6 of the strip's density (``STRIP_MOUTH="60 40 0.6"``), from the
+floorplan: at global route, 29 units of overflow, setup +0.009 ns, hold
++0.067 ns and clk skew 0.466 ns at ss; the mouth's 30-um windows fill 0.50
+of their area on average and 0.865 at most, against 0.62 and 0.918 in run
+56, while the east strip stays at 0.676. Both route on 4 threads beside
+each other. After pass 2 the router's reports give:
+
+==================  ========  ========  ========
+Area                Run 53    Run 58    Run 59
+==================  ========  ========  ========
+East strip          5,712     5,866     6,189
+G3                  5,376     5,273     4,932
+Channel middle      2,124     1,956     2,151
+West strip          1,433     1,406     1,544
+Channel west end    1,205     1,058     1,248
+Over the SRAMs      1,096     71        99
+Channel east end    986       935       1,249
+East mouth          661       633       355
+G1                  315       288       313
+West mouth          183       241       158
+G3 crossing         89        321       116
+G1 crossing         52        42        65
+Total               19,256    18,090    18,419
+==================  ========  ========  ========
+
+From the global route the rebuilt abstract leaves 71 and 99 markers over
+the SRAMs against 1,096. Split across the crossing, lane 3 moves G3's
+markers south (2,525 below the channel against 801, 2,949 above it against
+4,617) and adds 232 in the crossing, but G3's sum stays near run 53's.
+The thinner mouth halves its markers, and the east strip and the channel's
+east end gain about as many.
+
 Timing of the route after pass 3
 --------------------------------
 

@@ -187,22 +187,27 @@ change documents and the pending list only.
 
 - Routing does not close. Run 53's detailed route (11 threads, in parts)
   ended passes 0 to 8 at 69,494, 37,894, 36,899, 11,192, 8,419, 5,030,
-  3,924, 3,446 and 3,286 violations, about 13 minutes a pass, and
-  reached 2,511 after pass 15; it was still running when this was
-  written. After pass 8, G3 holds
-  1,076 markers, the SRAMs 1,043, the east strip's mouth 799, the east
-  strip 138, the channel's west end 137 and the west strip 1. G3's are
-  mostly lane 3's own nets just north of the crossing, where lane 3 now
-  stands whole; run 54 (lane 3 split, ribs of 600 um, 4 threads) routes
-  beside it to compare. The SRAM markers are met4 and met3 spacing and
-  shorts within 5 um of each macro's data edge, about 130 a macro, where
-  the router reaches the 0.38 um met4 pins of the turned macros against
-  met4's preferred direction and beside the macro's obstructions; their
-  count has stayed near 1,050 since pass 2, in runs 39 and 41 as well, so
-  the router alone will not clear them. Obstructions of our own on met3,
-  on met4 or on both along the pin edges raised them to 1,060, 1,808 and
-  5,556 (trials t56 to t58, not kept). Pin access at the turned SRAMs is
-  the next cause to work on.
+  3,924, 3,446 and 3,286 violations and reached 2,511 after pass 15,
+  about 1,040 of them within 5 um of the SRAMs' data edges, where the count
+  had not fallen since pass 2 (runs 39 and 41 alike). Those markers stood
+  against obstructions of the kit's LEF that the macro's layout does not
+  hold: the run-time LEF now takes its met3 and met4 obstructions within
+  2 um of the edges from the layout (commit cee9b2c, `make sram-abstract`).
+  Run 57 continued run 53's pass-8 wires under the rebuilt abstract: the
+  SRAMs' markers fell from 1,043 to 45 in four passes, and the count from
+  3,286 to 1,825, then to 1,299 after nine more passes, flattening at 1 to
+  9% a pass. What is left lies in G3 north of the crossing (530 after the
+  second part's pass 8, on the lanes' program and bank words) and at the
+  east strip's mouth beside the corners of B3 and B4 (536, met1 and met2
+  shorts between the statistics unit's and aligner's nets). From the global
+  route, the rebuilt abstract leaves 71 markers over the SRAMs after pass 2
+  (run 58) against 1,096 in run 53. Splitting lane 3 across G3's crossing
+  moves G3's markers south but leaves their sum (5,273 after pass 2 against
+  5,376, run 58), and a mouth filled at 0.6 of the strip's density halves
+  the mouth's markers (355 against 661) while the east strip gains as many
+  (run 59); which of these converges further is still being routed
+  ([runs/routing_margin.rst](runs/routing_margin.rst), section "The SRAM
+  abstract at its edges").
 - A route part may lose a net whose saved wires it rips up: run 53's third
   part stopped in its fourth pass with DRT-0206 on the four trunk nets
   under the clock_trunk rule, and ran again with those nets' wires cleared
