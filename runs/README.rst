@@ -113,6 +113,15 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       lane 3 split
 55    t54a: data regions at their      (work)   global route  +0.002  0.000   +0.055    750      -          -
       own cell area (allowance 1.0)
+56    rebuilt SRAM abstract, from the  cee9b2c  global route  +0.028  0.000   +0.060    38       -          -
+      floorplan on run 51's synthesis
+57    t59: run 53's pass-8 wires       cee9b2c  detail route  -       -       -         -        1,299      -
+      under the rebuilt abstract
+58    t60: run 54's global route       cee9b2c  detail route  +0.022  0.000   +0.044    120      4,365      -
+      under the rebuilt abstract
+59    t61: run 56 with the mouth at    cee9b2c  detail route  +0.009  0.000   +0.067    29       4,595      -
+      0.6 of the strip's density
+60    t62: run 59 with lane 3 split    cee9b2c  detail route  +0.059  0.000   +0.051    63       4,657      -
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
 Runs 52 to 55 are recorded in "Routing margin: guides off the SRAMs",
@@ -127,6 +136,16 @@ router's count after pass 15, the last that had finished when this was
 written, with the route still running. Run 54 routes on 4 threads; it was
 held (SIGSTOP) in its pass 0 for trials t56 to t58 on its threads and had
 finished no pass when this was written. Run 55 was trial t54a.
+
+Runs 56 to 60 are recorded in "Routing margin: guides off the SRAMs",
+sections "The SRAM abstract at its edges" and "Routes from the global route
+with the rebuilt abstract". They start from run 51's synthesis; runs 57
+and 58 take the databases of runs 53 and 54 with the SRAMs' master swapped
+for one read from the rebuilt LEF. Their DRC column is the router's count
+after the last pass that had finished when this was written (run 57 after
+the ninth pass of its second part, runs 58 to 60 after pass 4), with the
+routes of runs 58 to 60 still running; their slack is that of
+the global-route stage's report. Run 56's route was stopped in pin access.
 
 Runs 41 and 43 to 46 are recorded in "Routing margin: guides off the
 SRAMs", section "Thinner east end of the channel". They start from run 39's

@@ -127,7 +127,7 @@ change documents and the pending list only.
 | core clock insertion delay | 3.5 ns | 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss (run 28); 2.556 to 3.408 ns (ss) extracted from run 53's route after pass 3; 2.605 to 3.263 ns on its placement estimates | runs 28 and 53, `make clock-report` |
 | clock slew at tt_025C_1v80 | 150 ps | 222 ps on 1,958 clock pins, routed (run 28); 142.0 ps (clk) and 130.0 ps (pix_clk) on placement estimates of run 53 | run 28, sign-off; run 53, `make clock-report` |
 | global-route overflow | 0 | 48 in the first route of run 53, 120 in run 54; 90 in run 51 and 186 in run 41, each with one to three met1 edges that a region adjustment had wrapped round (GRT-0113), none in runs 53 and 54 | runs 53, 54, 51 and 41 |
-| detailed-route violations | 0 | 2,511 after pass 15 of run 53 (still running), about 1,040 of them at the SRAMs' data edges, where the count has not fallen since pass 2; 6,414 after pass 8 of run 41 | runs 53 and 41 |
+| detailed-route violations | 0 | 1,299 after nine further passes of run 53's route under the rebuilt SRAM abstract (run 57, 45 over the SRAMs); from the global route 4,365 to 4,657 after pass 4 (runs 58 to 60, still routing); 2,511 after pass 15 of run 53, about 1,040 of them at the SRAMs' data edges | runs 53 and 57 to 60 |
 | DRC | clean | 15 rules, 15,333 markers | run 28, sign-off |
 | LVS | clean | 1,693 shorts, 10,798 wires touching SRAM met1 | run 28, sign-off |
 | antenna | clean | 833 nets over their ratio; the route stage's antenna round was left out. Port-1 tie nets at global route: 0 of 8 over (worst 1,962 against 2,774) | run 28, sign-off; run 47, `scripts/check_sram_ties.tcl` |
@@ -205,9 +205,13 @@ change documents and the pending list only.
   moves G3's markers south but leaves their sum (5,273 after pass 2 against
   5,376, run 58), and a mouth filled at 0.6 of the strip's density halves
   the mouth's markers (355 against 661) while the east strip gains as many
-  (run 59); which of these converges further is still being routed
-  ([runs/routing_margin.rst](runs/routing_margin.rst), section "The SRAM
-  abstract at its edges").
+  (run 59). After pass 4 runs 58 to 60 (both changes together in run 60)
+  stand at 4,365, 4,595 and 4,657, G3 at about 2,100 in each; they are
+  routed on in second parts
+  ([runs/routing_margin.rst](runs/routing_margin.rst), sections "The SRAM
+  abstract at its edges" and "Routes from the global route with the
+  rebuilt abstract"). G3 holds three lanes and four bank ports at 0.50 of
+  its area, G1 four bank ports at 0.21.
 - A route part may lose a net whose saved wires it rips up: run 53's third
   part stopped in its fourth pass with DRT-0206 on the four trunk nets
   under the clock_trunk rule, and ran again with those nets' wires cleared
