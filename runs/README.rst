@@ -117,11 +117,11 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       floorplan on run 51's synthesis
 57    t59: run 53's pass-8 wires       cee9b2c  detail route  -       -       -         -        1,299      -
       under the rebuilt abstract
-58    t60: run 54's global route       cee9b2c  detail route  +0.022  0.000   +0.044    120      4,365      -
+58    t60: run 54's global route       cee9b2c  detail route  +0.022  0.000   +0.044    120      2,358      -
       under the rebuilt abstract
-59    t61: run 56 with the mouth at    cee9b2c  detail route  +0.009  0.000   +0.067    29       4,595      -
+59    t61: run 56 with the mouth at    cee9b2c  detail route  +0.009  0.000   +0.067    29       1,518      -
       0.6 of the strip's density
-60    t62: run 59 with lane 3 split    cee9b2c  detail route  +0.059  0.000   +0.051    63       4,657      -
+60    t62: run 59 with lane 3 split    cee9b2c  detail route  +0.059  0.000   +0.051    63       1,484      -
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
 Runs 52 to 55 are recorded in "Routing margin: guides off the SRAMs",
@@ -143,8 +143,9 @@ with the rebuilt abstract". They start from run 51's synthesis; runs 57
 and 58 take the databases of runs 53 and 54 with the SRAMs' master swapped
 for one read from the rebuilt LEF. Their DRC column is the router's count
 after the last pass that had finished when this was written (run 57 after
-the ninth pass of its second part, runs 58 to 60 after pass 4), with the
-routes of runs 58 to 60 still running; their slack is that of
+the ninth pass of its second part, runs 58 to 60 after the last pass of
+their second parts at 03:52), with the routes of runs 58 to 60 still
+running; their slack is that of
 the global-route stage's report. Run 56's route was stopped in pin access.
 
 Runs 41 and 43 to 46 are recorded in "Routing margin: guides off the

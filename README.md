@@ -115,8 +115,12 @@ G3's crossing)
 clone with an empty HOME passed on commits 82a90ab (15 minutes), fab03e1
 (34 minutes, beside a routing run), 87dea6d (15 minutes), 2a92945 (22
 minutes, beside a routing run) and bf0af41 (20 minutes, beside a routing
-run) and d08c792 (21 minutes, beside two routing runs); later commits
-change documents and the pending list only.
+run), d08c792 (21 minutes, beside two routing runs) and cee9b2c (30
+minutes, beside three routing runs), the commit that rebuilds the SRAM
+abstract; later commits change documents and the pending list only.
+Runs 56 to 60 (flow of commit cee9b2c on run 51's synthesis; runs 57 and
+58 on the databases of runs 53 and 54 with the SRAMs' master swapped for
+the rebuilt abstract) give the routing figures of the open list.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -127,7 +131,7 @@ change documents and the pending list only.
 | core clock insertion delay | 3.5 ns | 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss (run 28); 2.556 to 3.408 ns (ss) extracted from run 53's route after pass 3; 2.605 to 3.263 ns on its placement estimates | runs 28 and 53, `make clock-report` |
 | clock slew at tt_025C_1v80 | 150 ps | 222 ps on 1,958 clock pins, routed (run 28); 142.0 ps (clk) and 130.0 ps (pix_clk) on placement estimates of run 53 | run 28, sign-off; run 53, `make clock-report` |
 | global-route overflow | 0 | 48 in the first route of run 53, 120 in run 54; 90 in run 51 and 186 in run 41, each with one to three met1 edges that a region adjustment had wrapped round (GRT-0113), none in runs 53 and 54 | runs 53, 54, 51 and 41 |
-| detailed-route violations | 0 | 1,299 after nine further passes of run 53's route under the rebuilt SRAM abstract (run 57, 45 over the SRAMs); from the global route 4,365 to 4,657 after pass 4 (runs 58 to 60, still routing); 2,511 after pass 15 of run 53, about 1,040 of them at the SRAMs' data edges | runs 53 and 57 to 60 |
+| detailed-route violations | 0 | 1,484 and 1,518 in the second parts of runs 60 and 59 (still routing, 10 to 20% a pass); 1,299 after nine further passes of run 53's route under the rebuilt SRAM abstract (run 57, 45 over the SRAMs); 2,511 after pass 15 of run 53, about 1,040 of them at the SRAMs' data edges | runs 53 and 57 to 60 |
 | DRC | clean | 15 rules, 15,333 markers | run 28, sign-off |
 | LVS | clean | 1,693 shorts, 10,798 wires touching SRAM met1 | run 28, sign-off |
 | antenna | clean | 833 nets over their ratio; the route stage's antenna round was left out. Port-1 tie nets at global route: 0 of 8 over (worst 1,962 against 2,774) | run 28, sign-off; run 47, `scripts/check_sram_ties.tcl` |
@@ -179,6 +183,11 @@ change documents and the pending list only.
   timing-model comparison, each seen to fail on a spoiled input.
 - Early and late timing models per corner, each arc taken from the flat
   block's derated timing, within 2.2 ps of it on run 28's views.
+- The SRAM abstract: the run-time LEF takes its met3 and met4
+  obstructions within 2 um of the macro's edges from the macro's layout,
+  and `make sram-abstract` shows that it still covers every met1 to met4
+  shape (and fails on a copy missing one obstruction). The router's
+  markers at the SRAMs' data edges fell from about 1,040 to 45 (run 57).
 - SRAM columns on the global router's cell grid and empty crossings of G1
   and G3 with the central channel: 238 units of global-route overflow in
   run 39 against 754 in run 35, 56 of them over the SRAMs.
@@ -206,8 +215,10 @@ change documents and the pending list only.
   5,376, run 58), and a mouth filled at 0.6 of the strip's density halves
   the mouth's markers (355 against 661) while the east strip gains as many
   (run 59). After pass 4 runs 58 to 60 (both changes together in run 60)
-  stand at 4,365, 4,595 and 4,657, G3 at about 2,100 in each; they are
-  routed on in second parts
+  stood at 4,365, 4,595 and 4,657, G3 at about 2,100 in each; in their
+  second parts runs 59 and 60 reached 1,518 and 1,484 by 03:52 and were
+  still falling by 10 to 20% a pass, with the mouth's markers (met1 and
+  met2 shorts at the corners of B3 and B4) holding at 260 to 480
   ([runs/routing_margin.rst](runs/routing_margin.rst), sections "The SRAM
   abstract at its edges" and "Routes from the global route with the
   rebuilt abstract"). G3 holds three lanes and four bank ports at 0.50 of
@@ -215,7 +226,10 @@ change documents and the pending list only.
 - A route part may lose a net whose saved wires it rips up: run 53's third
   part stopped in its fourth pass with DRT-0206 on the four trunk nets
   under the clock_trunk rule, and ran again with those nets' wires cleared
-  (`ROUTE_CLEAR_NETS`).
+  (`ROUTE_CLEAR_NETS`). Run 58's second part stopped in its fourth pass
+  with DRT-1231 (no access point) on `din0[6]` of B2 under the rebuilt
+  abstract, and ran again with that net's wires cleared too; runs 57, 59
+  and 60 have not met it.
 - The core clock's skew at ss_100C_1v60 is within 0.7 ns on placement
   estimates (0.658 ns, run 53) but 0.852 ns extracted from run 53's
   unfinished route, where rib nets that the router sent round congestion
