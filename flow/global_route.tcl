@@ -63,6 +63,19 @@ foreach region $grt_dense_regions {
     }
 }
 
+# G3 may be held back in both its boxes (grt_data_adjustment), since its
+# north box holds lanes 2 and 3 and the ports of B2 and B3 at about half of
+# its area, like the strips. From run 59's tree, met1 at 0.5 there cut G3's
+# router markers after pass 2 from 4,932 to 3,774 (run 63, trial t65).
+foreach {layer adjustment} $grt_data_adjustment {
+    foreach box [dict get $boxes g3] {
+        lassign [lmap value $box {expr {double($value) / $dbu}}] x0 y0 x1 y1
+        set region_um [list [expr {$x0 + $gcell_size}] [expr {$y0 + $gcell_size}] \
+            [expr {$x1 - $gcell_size}] [expr {$y1 - $gcell_size}]]
+        set_global_routing_region_adjustment $region_um -layer $layer -adjustment $adjustment
+    }
+}
+
 # The channel's ends are held back as well, since their cells use met1 as
 # the strips' do. On run 39's tree that raised the first global route's
 # overflow from 238 to 1,327 units, in the ends where its detailed route

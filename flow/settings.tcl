@@ -114,8 +114,12 @@ set channel_end_units   [setting_from_env CHANNEL_END_UNITS {{} {}}]
 
 # Mouth of each strip beside a channel end: depth into the strip, reach
 # beyond the channel's height either side (um), and its density as a share
-# of the strip's
-set strip_mouth [setting_from_env STRIP_MOUTH {60 40 1.0}]
+# of the strip's. At 0.6 the first global route's overflow fell from 38 to
+# 29 units and clk skew at ss on its estimates from 0.708 to 0.466 ns, and
+# the east mouth held 355 router markers after pass 2 against 661 at full
+# density (runs 56, 59 and 53); run 59's route fell to 613 violations by
+# pass 12.
+set strip_mouth [setting_from_env STRIP_MOUTH {60 40 0.6}]
 
 # Where G1 and G3 cross the central channel, the east-west wiring meets
 # the data channels' own. Those two crossings carry no cells.
@@ -370,4 +374,7 @@ set clock_wire_cap       0.000215
 set grt_dense_regions    {west east}
 set grt_dense_adjustment {met1 0.5}
 set grt_end_adjustment   [setting_from_env GRT_END_ADJUSTMENT {met1 0.5}]
+# Layers held back in G3's boxes, as layer and share pairs (empty: none;
+# GRT_DATA_ADJUSTMENT="met1 0.5" was trial t65, run 63)
+set grt_data_adjustment  [setting_from_env GRT_DATA_ADJUSTMENT {}]
 set grt_layer_adjustment [setting_from_env GRT_LAYER_ADJUSTMENT {}]
