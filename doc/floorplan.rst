@@ -175,7 +175,11 @@ utilization, and at global placement of run 26 they reached 0.605 and 0.602
 against a block average of 0.505, which the floorplan check holds to 1.3 times. An
 empty east end of the channel cleared its mouth at global placement, but it
 left the strips too little room for the clock stage's gate copies, so it
-stays with the east strip.
+stays with the east strip. It is filled at half the east strip's density,
+and each strip's mouth, its first 60 um beside a channel end within 40 um
+of the channel's height, at 0.6 of the strip's, since the channel's
+east-west wiring turns there (settings ``channel_end_weights`` and
+``strip_mouth``; runs 41 and 59 of the runs table).
 
 Where G1 and G3 cross the central channel, the east-west wiring of the
 channel meets the north-south wiring of the data channels, so these two

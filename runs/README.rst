@@ -119,9 +119,21 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       under the rebuilt abstract
 58    t60: run 54's global route       cee9b2c  detail route  +0.022  0.000   +0.044    120      2,358      -
       under the rebuilt abstract
-59    t61: run 56 with the mouth at    cee9b2c  detail route  +0.009  0.000   +0.067    29       1,518      -
+59    t61: run 56 with the mouth at    cee9b2c  detail route  +0.009  0.000   +0.067    29       220        -
       0.6 of the strip's density
 60    t62: run 59 with lane 3 split    cee9b2c  detail route  +0.059  0.000   +0.051    63       1,484      -
+61    t63: run 59 with the aligner     0e29351  detail route  +0.012  0.000   +0.067    28       36,514     -
+      whole in the channel's east end
+62    t64: lane 2 in the channel, G3   (work)   global route  +0.134  0.000   +0.052    3,949    -          -
+      narrowed to 115 um
+63    t65: run 59's tree, met1 held    0e29351  detail route  +0.009  0.000   +0.071    33       2,308      -
+      back in G3 at global route
+64    t66: lane 2 in the channel, G3   (work)   global route  +0.073  0.000   +0.075    707      -          -
+      held at 157 um
+65    t67: run 59's tree, met1 and     (work)   global route  -       -       -         67       -          -
+      met2 held back at mouth corners
+66    t68: no cells within 30 um of    (work)   detail route  +0.055  0.000   +0.051    25       -          -
+      the mouths' SRAM corners
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
 Runs 52 to 55 are recorded in "Routing margin: guides off the SRAMs",
@@ -142,11 +154,30 @@ sections "The SRAM abstract at its edges" and "Routes from the global route
 with the rebuilt abstract". They start from run 51's synthesis; runs 57
 and 58 take the databases of runs 53 and 54 with the SRAMs' master swapped
 for one read from the rebuilt LEF. Their DRC column is the router's count
-after the last pass that had finished when this was written (run 57 after
-the ninth pass of its second part, runs 58 to 60 after the last pass of
-their second parts at 03:52), with the routes of runs 58 to 60 still
-running; their slack is that of
-the global-route stage's report. Run 56's route was stopped in pin access.
+after the last pass that had finished (run 57 after the ninth pass of its
+second part, runs 58 and 60 after the last pass of their second parts at
+03:52, when they stopped unsaved with the working session; run 59 as
+below); their slack is that of the global-route stage's report. Run 56's route was stopped in pin access.
+
+Runs 61 to 66 are recorded in "Routing margin: guides off the SRAMs",
+section "Run 59 routed on, and trials at the mouth and in G3", and so is
+run 59's second part, which ran again from its first part's wires after
+the parts of runs 58 to 60 had been stopped unsaved with the working
+session; run 59's DRC column is the router's count after pass 15 of its second
+part. They
+start from run 51's synthesis. Run 61 sets ``STRIP_MOUTH="60 40 0.6"`` and
+``CHANNEL_END_UNITS="{} {u_aligner*}"`` on the flow of commit 0e29351 and
+was stopped in pass 3 (its DRC column is after pass 2). Runs 62 and 64 ran
+from a copy of that flow with lane 2 moved into the channel, run 64 also
+with G3's width held by a larger allowance for G3 alone; neither was
+routed. Run 63 starts from run 59's clock-tree database with met1 held
+back at 0.5 in both of G3's boxes, the setting that ``GRT_DATA_ADJUSTMENT``
+now gives (trial t65b repeated its first global route's figures with it);
+its DRC column is the router's count after pass 6 of its second part. Run 65
+ran a copy of the flow with the corners' hold-back from run 59's clock-tree
+database and was stopped in the global-route stage's repair. Run 66 ran a
+copy of the flow of commit 00d0861 with the corner blockages from the
+floorplan and was in its first route part when this was written.
 
 Runs 41 and 43 to 46 are recorded in "Routing margin: guides off the
 SRAMs", section "Thinner east end of the channel". They start from run 39's

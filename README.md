@@ -94,6 +94,12 @@ fallen since pass 2 in this run or in runs 39 and 41. Extracted after
 pass 3, the route gives +0.363 ns of setup at ss and +0.021 ns of hold at
 ff, and clk skew 0.852 ns at ss, where a rib net carries 0.58 pF; ribs now
 span at most 600 um (commit 13a7878, not yet routed).
+With the SRAM abstract rebuilt at its edges (commit cee9b2c) and the
+strip's mouth filled at 0.6 of the strip's density (now the default), run
+59 routed from its global route to 220 router violations in 21 passes over
+two parts (the second part's first three repeat the saved wires), where run 53 stood at 2,511 after 15; what is left lies at one
+SRAM corner beside the east strip's mouth and in G3's north box (see the
+open list).
 The SRAM has typical-only timing views and no power model beyond
 the specification's 6 mW, so timing through the SRAMs, power and IR drop
 are estimates.
@@ -106,21 +112,26 @@ through the flow of commit 610656b. Figures of run 39 (RTL of commit
 66a7228), run 42 (commit 66a7228 from synthesis) and run 47 (commit
 fb3060e) are marked, with the estimates of their stage, and so are run 53
 (run 51's synthesis, the RTL of commit fab3258, through the flow of commit
-7647aef, routed with the route stage of commit c97dcd1) and run 54 (the
+7647aef, routed with the route stage of commit c97dcd1), run 54 (the
 same synthesis through the flow of commit 13a7878 with lane 3 split across
-G3's crossing)
+G3's crossing) and run 59 (the same synthesis through the flow of commit
+cee9b2c with `STRIP_MOUTH="60 40 0.6"`, the setting that is now the
+default, routed with the route stage of commit 0e29351)
 ([runs/routing_margin.rst](runs/routing_margin.rst),
 [runs/clock_gating.rst](runs/clock_gating.rst),
 [runs/sram_ties.rst](runs/sram_ties.rst)). CI on a clean
 clone with an empty HOME passed on commits 82a90ab (15 minutes), fab03e1
 (34 minutes, beside a routing run), 87dea6d (15 minutes), 2a92945 (22
-minutes, beside a routing run) and bf0af41 (20 minutes, beside a routing
-run), d08c792 (21 minutes, beside two routing runs) and cee9b2c (30
+minutes, beside a routing run), bf0af41 (20 minutes, beside a routing
+run), d08c792 (21 minutes, beside two routing runs), cee9b2c (30
 minutes, beside three routing runs), the commit that rebuilds the SRAM
-abstract; later commits change documents and the pending list only.
-Runs 56 to 60 (flow of commit cee9b2c on run 51's synthesis; runs 57 and
-58 on the databases of runs 53 and 54 with the SRAMs' master swapped for
-the rebuilt abstract) give the routing figures of the open list.
+abstract, and 00d0861 (17 minutes, beside a routing run), which makes the
+thinner strip mouth the default; later commits change documents and the
+pending list only.
+Runs 56 to 66 (flow of commits cee9b2c to 00d0861 on run 51's synthesis;
+runs 57 and 58 on the databases of runs 53 and 54 with the SRAMs' master
+swapped for the rebuilt abstract) give the routing figures of the open
+list.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -131,7 +142,7 @@ the rebuilt abstract) give the routing figures of the open list.
 | core clock insertion delay | 3.5 ns | 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss (run 28); 2.556 to 3.408 ns (ss) extracted from run 53's route after pass 3; 2.605 to 3.263 ns on its placement estimates | runs 28 and 53, `make clock-report` |
 | clock slew at tt_025C_1v80 | 150 ps | 222 ps on 1,958 clock pins, routed (run 28); 142.0 ps (clk) and 130.0 ps (pix_clk) on placement estimates of run 53 | run 28, sign-off; run 53, `make clock-report` |
 | global-route overflow | 0 | 48 in the first route of run 53, 120 in run 54; 90 in run 51 and 186 in run 41, each with one to three met1 edges that a region adjustment had wrapped round (GRT-0113), none in runs 53 and 54 | runs 53, 54, 51 and 41 |
-| detailed-route violations | 0 | 1,484 and 1,518 in the second parts of runs 60 and 59 (still routing, 10 to 20% a pass); 1,299 after nine further passes of run 53's route under the rebuilt SRAM abstract (run 57, 45 over the SRAMs); 2,511 after pass 15 of run 53, about 1,040 of them at the SRAMs' data edges | runs 53 and 57 to 60 |
+| detailed-route violations | 0 | 220 after pass 15 of run 59's second part (231 after pass 14, 104 of them at B4's north-east corner), falling 5 to 17% a pass at the end; 1,299 after nine further passes of run 53's route under the rebuilt SRAM abstract (run 57); 2,511 after pass 15 of run 53 | runs 59, 57 and 53 |
 | DRC | clean | 15 rules, 15,333 markers | run 28, sign-off |
 | LVS | clean | 1,693 shorts, 10,798 wires touching SRAM met1 | run 28, sign-off |
 | antenna | clean | 833 nets over their ratio; the route stage's antenna round was left out. Port-1 tie nets at global route: 0 of 8 over (worst 1,962 against 2,774) | run 28, sign-off; run 47, `scripts/check_sram_ties.tcl` |
@@ -194,35 +205,33 @@ the rebuilt abstract) give the routing figures of the open list.
 
 ### Open
 
-- Routing does not close. Run 53's detailed route (11 threads, in parts)
-  ended passes 0 to 8 at 69,494, 37,894, 36,899, 11,192, 8,419, 5,030,
-  3,924, 3,446 and 3,286 violations and reached 2,511 after pass 15,
-  about 1,040 of them within 5 um of the SRAMs' data edges, where the count
-  had not fallen since pass 2 (runs 39 and 41 alike). Those markers stood
-  against obstructions of the kit's LEF that the macro's layout does not
-  hold: the run-time LEF now takes its met3 and met4 obstructions within
-  2 um of the edges from the layout (commit cee9b2c, `make sram-abstract`).
-  Run 57 continued run 53's pass-8 wires under the rebuilt abstract: the
-  SRAMs' markers fell from 1,043 to 45 in four passes, and the count from
-  3,286 to 1,825, then to 1,299 after nine more passes, flattening at 1 to
-  9% a pass. What is left lies in G3 north of the crossing (530 after the
-  second part's pass 8, on the lanes' program and bank words) and at the
-  east strip's mouth beside the corners of B3 and B4 (536, met1 and met2
-  shorts between the statistics unit's and aligner's nets). From the global
-  route, the rebuilt abstract leaves 71 markers over the SRAMs after pass 2
-  (run 58) against 1,096 in run 53. Splitting lane 3 across G3's crossing
-  moves G3's markers south but leaves their sum (5,273 after pass 2 against
-  5,376, run 58), and a mouth filled at 0.6 of the strip's density halves
-  the mouth's markers (355 against 661) while the east strip gains as many
-  (run 59). After pass 4 runs 58 to 60 (both changes together in run 60)
-  stood at 4,365, 4,595 and 4,657, G3 at about 2,100 in each; in their
-  second parts runs 59 and 60 reached 1,518 and 1,484 by 03:52 and were
-  still falling by 10 to 20% a pass, with the mouth's markers (met1 and
-  met2 shorts at the corners of B3 and B4) holding at 260 to 480
-  ([runs/routing_margin.rst](runs/routing_margin.rst), sections "The SRAM
-  abstract at its edges" and "Routes from the global route with the
-  rebuilt abstract"). G3 holds three lanes and four bank ports at 0.50 of
-  its area, G1 four bank ports at 0.21.
+- Routing does not close. Run 59 (the flow of commit cee9b2c with the
+  strip's mouth at 0.6 of its density, now the default, on run 51's
+  synthesis) routes from a global route with 29 units of overflow: its
+  first part ended passes 0 to 4 at 67,666 to 4,595 violations, and its
+  second part passes 0 to 15 at 4,659 to 1,459, 1,009, 613, 481, 278, 231
+  and 220, with a pass taking up to 51 minutes at the end on 7 threads.
+  After pass 14, 104 of the 231 markers lay within about 10 um of B4's
+  north-east corner, where the nets between the east strip's south half
+  and the channel's east end, G3 and the lanes turn (met1 and met2 shorts
+  between aligner, statistics and sequencer nets), and 82 in G3's north
+  box, where lanes 2 and 3 meet the ports of B2 and B3. That part was
+  stopped unsaved at pass 16, because it would not have ended within the
+  working session, and it runs again from the first part's saved wires to
+  pass 14 (`ROUTE_END_ITERATION=15`). Trials with the aligner whole in the
+  channel's east end (run 61), lane 2 moved into the channel (runs 62 and
+  64: 3,949 and 707 units of overflow) and met1 held back in G3 at global
+  route (run 63, `GRT_DATA_ADJUSTMENT`, 6% fewer markers after pass 4, none
+  after the second part's pass 6) did not beat run 59; holding back met1
+  and met2 beside the four SRAM corners at the strips' mouths at global
+  route (run 65) wrapped two edges round (GRT-0113) and overflowed by 67
+  units in those boxes, and was not routed; run 66, with no cells within
+  30 um of those corners, was in its first route part when this was
+  written
+  ([runs/routing_margin.rst](runs/routing_margin.rst), section "Run 59
+  routed on, and trials at the mouth and in G3"). Earlier, the rebuilt
+  SRAM abstract (commit cee9b2c) took the markers at the SRAMs' data edges
+  from about 1,040 to 45 (runs 53 and 57).
 - A route part may lose a net whose saved wires it rips up: run 53's third
   part stopped in its fourth pass with DRT-0206 on the four trunk nets
   under the clock_trunk rule, and ran again with those nets' wires cleared
