@@ -132,7 +132,7 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       held at 157 um
 65    t67: run 59's tree, met1 and     (work)   global route  -       -       -         67       -          -
       met2 held back at mouth corners
-66    t68: no cells within 30 um of    (work)   detail route  +0.055  0.000   +0.051    25       -          -
+66    t68: no cells within 30 um of    (work)   detail route  +0.055  0.000   +0.051    25       4,790      -
       the mouths' SRAM corners
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
@@ -177,7 +177,8 @@ its DRC column is the router's count after pass 6 of its second part. Run 65
 ran a copy of the flow with the corners' hold-back from run 59's clock-tree
 database and was stopped in the global-route stage's repair. Run 66 ran a
 copy of the flow of commit 00d0861 with the corner blockages from the
-floorplan and was in its first route part when this was written.
+floorplan; its DRC column is the router's count after pass 4, the end of
+its first part.
 
 Runs 41 and 43 to 46 are recorded in "Routing margin: guides off the
 SRAMs", section "Thinner east end of the channel". They start from run 39's

@@ -217,8 +217,10 @@ list.
   between aligner, statistics and sequencer nets), and 82 in G3's north
   box, where lanes 2 and 3 meet the ports of B2 and B3. That part was
   stopped unsaved at pass 16, because it would not have ended within the
-  working session, and it runs again from the first part's saved wires to
-  pass 14 (`ROUTE_END_ITERATION=15`). Trials with the aligner whole in the
+  working session; run again from the first part's saved wires with
+  `ROUTE_END_ITERATION=15` (passes 0 to 15), it repeated the counts
+  exactly to 231 after pass 14 and was in pass 15 when this was written,
+  with its wires saved only at that pass's end. Trials with the aligner whole in the
   channel's east end (run 61), lane 2 moved into the channel (runs 62 and
   64: 3,949 and 707 units of overflow) and met1 held back in G3 at global
   route (run 63, `GRT_DATA_ADJUSTMENT`, 6% fewer markers after pass 4, none
@@ -226,8 +228,9 @@ list.
   and met2 beside the four SRAM corners at the strips' mouths at global
   route (run 65) wrapped two edges round (GRT-0113) and overflowed by 67
   units in those boxes, and was not routed; run 66, with no cells within
-  30 um of those corners, was in its first route part when this was
-  written
+  30 um of those corners, halved the mouth's markers after pass 4 (249
+  against 528) but G3 gained 815 on its new placement, and its count
+  stood 4% above run 59's
   ([runs/routing_margin.rst](runs/routing_margin.rst), section "Run 59
   routed on, and trials at the mouth and in G3"). Earlier, the rebuilt
   SRAM abstract (commit cee9b2c) took the markers at the SRAMs' data edges
