@@ -29,7 +29,7 @@ STA          := sta -no_init -exit
 .PHONY: all platform synth cells synth-timing floorplan pdn global-place place check-floorplan \
         check-floorplan-bad crossing-table crossing-table-bad ci-flow clean \
         sizing signoff-function signoff-early ci \
-        cts grt route route-part eco final gds views signoff project-checks check-floorplan-final
+        cts grt route route-part route-hotspots eco final gds views signoff project-checks check-floorplan-final
 
 all: cells synth-timing
 
@@ -165,7 +165,7 @@ $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_place.odb flow/cts.tcl flow/buffer_tr
 # Overflow stops this stage with an error
 grt: $(RESULTS_DIR)/5_1_grt.odb
 
-$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb flow/global_route.tcl flow/regions.tcl flow/reports.tcl $(STAGE_INPUTS)
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb flow/global_route.tcl flow/grt_adjustments.tcl flow/regions.tcl flow/reports.tcl $(STAGE_INPUTS)
 	$(call stage,flow/global_route.tcl,5_1_grt)
 	head -12 $(REPORTS_DIR)/global_route.rpt
 
@@ -195,10 +195,23 @@ route-part: $(RESULTS_DIR)/5_1_grt.odb
 	    > $(LOG_DIR)/5_route_part$$part.log 2>&1 || (tail -20 $(LOG_DIR)/5_route_part$$part.log; exit 1); \
 	grep "Number of violations" $(LOG_DIR)/5_route_part$$part.log | tail -1
 
+# A hot-spot round as the next part (flow/route_hotspots.tcl): the cells in
+# and beside each cluster of the last part's markers move out, their nets
+# and the nets that those markers name lose their wires, and the router
+# goes on up to pass ROUTE_PART_END
+route-hotspots: $(RESULTS_DIR)/5_1_grt.odb
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	part=$$(ls $(LOG_DIR)/5_route_part*.log 2>/dev/null | wc -l); \
+	[ -f $(REPORTS_DIR)/route_drc_part$$part.rpt ] || { echo "route-hotspots: no marker report of a last part"; exit 1; }; \
+	HOTSPOT_DRC_REPORT=$(REPORTS_DIR)/route_drc_part$$part.rpt ROUTE_END_ITERATION=$(ROUTE_PART_END) \
+	    ROUTE_DRC_REPORT=route_drc_part$$((part + 1)).rpt $(STAGE_ENV) $(OPENROAD) flow/route_hotspots.tcl \
+	    > $(LOG_DIR)/5_route_part$$((part + 1)).log 2>&1 || (tail -20 $(LOG_DIR)/5_route_part$$((part + 1)).log; exit 1); \
+	sed -n '/^hot-spot windows/p; /^cells moved/p; /^nets routed/p; /^router violations/p' $(REPORTS_DIR)/route_hotspots.rpt
+
 # Repair on extracted parasitics, with the changed nets routed again
 eco: $(RESULTS_DIR)/5_3_eco.odb
 
-$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_route.odb flow/eco.tcl flow/reports.tcl $(STAGE_INPUTS)
+$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_route.odb flow/eco.tcl flow/grt_adjustments.tcl flow/reports.tcl $(STAGE_INPUTS)
 	$(call stage,flow/eco.tcl,5_3_eco)
 	sed -n '/^After the last round/,$$p' $(REPORTS_DIR)/eco.rpt | head -12
 

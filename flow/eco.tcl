@@ -22,6 +22,10 @@ set_placement_padding -masters $spacing_masters -left 1 -right 1
 # The detailed router repeats exactly only at one thread count, so the
 # stage takes the route stage's
 set_thread_count [setting_from_env ROUTE_THREADS 8]
+# The route stage's layers, and the global route's shares for the new
+# guides of the changed nets
+set_routing_layers -signal met1-$max_routing_layer -clock [join $clock_trunk_layers -]
+source $flow_dir/grt_adjustments.tcl
 set eco_rounds [setting_from_env ECO_ROUNDS 2]
 set block [ord::get_db_block]
 
