@@ -35,6 +35,9 @@ set margin      [setting_from_env HOTSPOT_MARGIN 6.0]
 set max_moved   [setting_from_env HOTSPOT_MAX_MOVED 400]
 set end_iter    [setting_from_env ROUTE_END_ITERATION 20]
 set place_only  [setting_from_env HOTSPOT_PLACE_ONLY 0]
+# Whether the nets that the markers name lose their wires too, or only
+# the nets of moved cells
+set marker_nets [setting_from_env HOTSPOT_MARKER_NETS 1]
 
 if {$drc_report eq "" || ![file readable $drc_report]} {
     error "route_hotspots: HOTSPOT_DRC_REPORT names no readable marker report ('$drc_report')"
@@ -203,7 +206,7 @@ foreach inst $moved {
     }
 }
 set named 0
-foreach key $hot {
+foreach key [expr {$marker_nets ? $hot : {}}] {
     if {![dict exists $bin_nets $key]} {
         continue
     }
