@@ -119,7 +119,7 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       under the rebuilt abstract
 58    t60: run 54's global route       cee9b2c  detail route  +0.022  0.000   +0.044    120      2,358      -
       under the rebuilt abstract
-59    t61: run 56 with the mouth at    cee9b2c  detail route  +0.009  0.000   +0.067    29       220        -
+59    t61: run 56 with the mouth at    cee9b2c  detail route  +0.009  0.000   +0.067    29       225        -
       0.6 of the strip's density
 60    t62: run 59 with lane 3 split    cee9b2c  detail route  +0.059  0.000   +0.051    63       1,484      -
 61    t63: run 59 with the aligner     0e29351  detail route  +0.012  0.000   +0.067    28       36,514     -
@@ -132,8 +132,20 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       held at 157 um
 65    t67: run 59's tree, met1 and     (work)   global route  -       -       -         67       -          -
       met2 held back at mouth corners
-66    t68: no cells within 30 um of    (work)   detail route  +0.055  0.000   +0.051    25       4,790      -
+66    t68: no cells within 30 um of    (work)   detail route  +0.055  0.000   +0.051    25       1,140      -
       the mouths' SRAM corners
+67    t61h4: hot-spot round from run   (work)   detail route  -       -       -         -        9,690      -
+      59's pass 4, windows of 40
+68    t61h4b: run 67 with the global   (work)   detail route  -       -       -         -        35,327     -
+      route's shares
+69    t61g: run 59's tree, shares in   8646be8  global route  +0.009  0.000   +0.067    29       -          -
+      a file of their own
+70    t61c: round at B4's corner from  14f44c5  detail route  -       -       -         -        438        -
+      pass 13, 17 cells
+71    t61d: run 70 with a margin of    14f44c5  detail route  -       -       -         -        407        -
+      15 um, 57 cells
+72    t61r: one repair round on run    8646be8  repair        -8.255  -410.5  +0.095    -        2,092      -
+      59's third part
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
 Runs 52 to 55 are recorded in "Routing margin: guides off the SRAMs",
@@ -159,6 +171,23 @@ second part, runs 58 and 60 after the last pass of their second parts at
 03:52, when they stopped unsaved with the working session; run 59 as
 below); their slack is that of the global-route stage's report. Run 56's route was stopped in pin access.
 
+Runs 67 to 72 are recorded in "Routing margin: guides off the SRAMs",
+section "Run 59 to 225, and hot-spot rounds on the saved wires", and so
+are run 59's third and fourth parts, after which its DRC column is the
+router's count after the third part's pass 7 (saved). Runs 67, 68, 70 and
+71 are hot-spot rounds (``flow/route_hotspots.tcl``) on run 59's saved
+wires; run 67 ran a copy of the stage without the global route's shares,
+and run 68 the copy with them, before the stage counted guides inside
+macros. Their DRC column is the router's count after the last pass that
+had ended when they were stopped or when this was written: run 67 after
+pass 4, run 68 after pass 0, runs 70 and 71 after pass 7, where they
+ended and saved their wires. Run 69 repeated run
+59's global route from its clock-tree database with the shares moved into
+``flow/grt_adjustments.tcl``; its report equals run 59's. Run 72 is one
+round of the repair stage (``flow/eco.tcl``, ``ECO_ROUNDS=1``,
+``ROUTE_END_ITERATION=3``) on run 59's third part's wires; its slack is
+extracted after the round.
+
 Runs 61 to 66 are recorded in "Routing margin: guides off the SRAMs",
 section "Run 59 routed on, and trials at the mouth and in G3", and so is
 run 59's second part, which ran again from its first part's wires after
@@ -177,8 +206,9 @@ its DRC column is the router's count after pass 6 of its second part. Run 65
 ran a copy of the flow with the corners' hold-back from run 59's clock-tree
 database and was stopped in the global-route stage's repair. Run 66 ran a
 copy of the flow of commit 00d0861 with the corner blockages from the
-floorplan; its DRC column is the router's count after pass 4, the end of
-its first part.
+floorplan; its DRC column is the router's count after pass 9, the end of
+its second part (section "Run 59 to 225, and hot-spot rounds on the saved
+wires").
 
 Runs 41 and 43 to 46 are recorded in "Routing margin: guides off the
 SRAMs", section "Thinner east end of the channel". They start from run 39's

@@ -96,10 +96,17 @@ ff, and clk skew 0.852 ns at ss, where a rib net carries 0.58 pF; ribs now
 span at most 600 um (commit 13a7878, not yet routed).
 With the SRAM abstract rebuilt at its edges (commit cee9b2c) and the
 strip's mouth filled at 0.6 of the strip's density (now the default), run
-59 routed from its global route to 220 router violations in 21 passes over
-two parts (the second part's first three repeat the saved wires), where run 53 stood at 2,511 after 15; what is left lies at one
-SRAM corner beside the east strip's mouth and in G3's north box (see the
-open list).
+59 routed from its global route to 225 router violations, saved after
+three parts (passes 0 to 4, 0 to 13 and 0 to 7; each part's first three
+passes repeat the saved wires), where run 53 stood at 2,511 after 15; a
+fourth part stayed at 225 for three passes. What is left lies at one SRAM
+corner beside the east strip's mouth (105 markers, unchanged since the
+second part's pass 13) and in G3's north box (see the open list).
+Extracted after that pass 13, the route keeps the core clock's skew and
+insertion within their limits at both corners (0.595 ns and 3.130 ns at
+ss) but misses setup at ss by 0.957 ns on 43 endpoints, where its global
+route had +0.009 ns; one round of the repair stage on the unfinished
+route made it worse (run 72, see the open list).
 The SRAM has typical-only timing views and no power model beyond
 the specification's 6 mW, so timing through the SRAMs, power and IR drop
 are estimates.
@@ -116,7 +123,8 @@ fb3060e) are marked, with the estimates of their stage, and so are run 53
 same synthesis through the flow of commit 13a7878 with lane 3 split across
 G3's crossing) and run 59 (the same synthesis through the flow of commit
 cee9b2c with `STRIP_MOUTH="60 40 0.6"`, the setting that is now the
-default, routed with the route stage of commit 0e29351)
+default, routed with the route stage of commit 0e29351, which commit
+9e22c00 leaves unchanged)
 ([runs/routing_margin.rst](runs/routing_margin.rst),
 [runs/clock_gating.rst](runs/clock_gating.rst),
 [runs/sram_ties.rst](runs/sram_ties.rst)). CI on a clean
@@ -125,24 +133,26 @@ clone with an empty HOME passed on commits 82a90ab (15 minutes), fab03e1
 minutes, beside a routing run), bf0af41 (20 minutes, beside a routing
 run), d08c792 (21 minutes, beside two routing runs), cee9b2c (30
 minutes, beside three routing runs), the commit that rebuilds the SRAM
-abstract, and 00d0861 (17 minutes, beside a routing run), which makes the
-thinner strip mouth the default; later commits change documents and the
+abstract, 00d0861 (17 minutes, beside a routing run), which makes the
+thinner strip mouth the default, and 14f44c5 (28 minutes, beside four
+routing runs), which adds the hot-spot round and moves the global route's
+shares into a file of their own; later commits change documents and the
 pending list only.
-Runs 56 to 66 (flow of commits cee9b2c to 00d0861 on run 51's synthesis;
+Runs 56 to 72 (flow of commits cee9b2c to 14f44c5 on run 51's synthesis;
 runs 57 and 58 on the databases of runs 53 and 54 with the SRAMs' master
 swapped for the rebuilt abstract) give the routing figures of the open
 list.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.575 ns on 53 endpoints (TNS -11.9 ns), extracted; +0.363 ns extracted from run 53's unfinished route after pass 3, +0.024 ns at its global route | run 28, sign-off; run 53 |
+| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.575 ns on 53 endpoints (TNS -11.9 ns), extracted; -0.957 ns on 43 endpoints (TNS -9.653 ns) extracted from run 59's unfinished route after pass 13 of its second part, +0.009 ns at its global route; +0.363 ns extracted from run 53's unfinished route after pass 3 | run 28, sign-off; runs 59 and 53 |
 | pixel clock, setup at ss_100C_1v60 | 13.47 ns | +4.452 ns | run 28, sign-off |
-| hold, both modes, ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.038 ns (clk), +0.068 ns (pix_clk); +0.021 ns (mode func) extracted from run 53's route after pass 3 | run 28, sign-off; run 53 |
-| core clock skew | 0.7 ns | 0.623 ns (ss), 0.212 ns (ff), routed, extracted (run 28); 0.852 ns (ss) and 0.293 ns (ff) extracted from run 53's unfinished route after pass 3; 0.658 ns (ss) on placement estimates of run 53's global route, 0.524 ns in run 54 (ribs of 600 um) | runs 28, 53 and 54, `make clock-report` |
-| core clock insertion delay | 3.5 ns | 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss (run 28); 2.556 to 3.408 ns (ss) extracted from run 53's route after pass 3; 2.605 to 3.263 ns on its placement estimates | runs 28 and 53, `make clock-report` |
+| hold, both modes, ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.038 ns (clk), +0.068 ns (pix_clk); +0.037 ns (clk) and +0.123 ns (pix_clk), mode func, extracted from run 59's route after pass 13 of its second part; +0.021 ns extracted from run 53's route after pass 3 | run 28, sign-off; runs 59 and 53 |
+| core clock skew | 0.7 ns | 0.623 ns (ss), 0.212 ns (ff), routed, extracted (run 28); 0.595 ns (ss) and 0.224 ns (ff) extracted from run 59's route after pass 13 of its second part; 0.852 ns (ss) and 0.293 ns (ff) extracted from run 53's unfinished route after pass 3; 0.658 ns (ss) on placement estimates of run 53's global route, 0.524 ns in run 54 (ribs of 600 um) | runs 28, 59, 53 and 54, `make clock-report` |
+| core clock insertion delay | 3.5 ns | 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss (run 28); 2.535 to 3.130 ns (ss) and 0.929 to 1.153 ns (ff) extracted from run 59's route after pass 13 of its second part; 2.556 to 3.408 ns (ss) extracted from run 53's route after pass 3; 2.605 to 3.263 ns on its placement estimates | runs 28, 59 and 53, `make clock-report` |
 | clock slew at tt_025C_1v80 | 150 ps | 222 ps on 1,958 clock pins, routed (run 28); 142.0 ps (clk) and 130.0 ps (pix_clk) on placement estimates of run 53 | run 28, sign-off; run 53, `make clock-report` |
 | global-route overflow | 0 | 48 in the first route of run 53, 120 in run 54; 90 in run 51 and 186 in run 41, each with one to three met1 edges that a region adjustment had wrapped round (GRT-0113), none in runs 53 and 54 | runs 53, 54, 51 and 41 |
-| detailed-route violations | 0 | 220 after pass 15 of run 59's second part (231 after pass 14, 104 of them at B4's north-east corner), falling 5 to 17% a pass at the end; 1,299 after nine further passes of run 53's route under the rebuilt SRAM abstract (run 57); 2,511 after pass 15 of run 53 | runs 59, 57 and 53 |
+| detailed-route violations | 0 | 225 after pass 7 of run 59's third part, saved, 105 of them at B4's north-east corner (as after pass 13 of the second part), and 225 through passes 3 to 5 of a fourth part; 220 after pass 15 of a second part that stopped unsaved; 1,299 after nine further passes of run 53's route under the rebuilt SRAM abstract (run 57); 2,511 after pass 15 of run 53 | runs 59, 57 and 53 |
 | DRC | clean | 15 rules, 15,333 markers | run 28, sign-off |
 | LVS | clean | 1,693 shorts, 10,798 wires touching SRAM met1 | run 28, sign-off |
 | antenna | clean | 833 nets over their ratio; the route stage's antenna round was left out. Port-1 tie nets at global route: 0 of 8 over (worst 1,962 against 2,774) | run 28, sign-off; run 47, `scripts/check_sram_ties.tcl` |
@@ -208,33 +218,38 @@ list.
 - Routing does not close. Run 59 (the flow of commit cee9b2c with the
   strip's mouth at 0.6 of its density, now the default, on run 51's
   synthesis) routes from a global route with 29 units of overflow: its
-  first part ended passes 0 to 4 at 67,666 to 4,595 violations, and its
-  second part passes 0 to 15 at 4,659 to 1,459, 1,009, 613, 481, 278, 231
-  and 220, with a pass taking up to 51 minutes at the end on 7 threads.
-  After pass 14, 104 of the 231 markers lay within about 10 um of B4's
-  north-east corner, where the nets between the east strip's south half
-  and the channel's east end, G3 and the lanes turn (met1 and met2 shorts
-  between aligner, statistics and sequencer nets), and 82 in G3's north
-  box, where lanes 2 and 3 meet the ports of B2 and B3. That part was
-  stopped unsaved at pass 16, because it would not have ended within the
-  working session; run again from the first part's saved wires with
-  `ROUTE_END_ITERATION=15` (passes 0 to 15), it repeated the counts
-  exactly to 231 after pass 14 and was in pass 15 when this was written,
-  with its wires saved only at that pass's end. Trials with the aligner whole in the
-  channel's east end (run 61), lane 2 moved into the channel (runs 62 and
-  64: 3,949 and 707 units of overflow) and met1 held back in G3 at global
-  route (run 63, `GRT_DATA_ADJUSTMENT`, 6% fewer markers after pass 4, none
-  after the second part's pass 6) did not beat run 59; holding back met1
-  and met2 beside the four SRAM corners at the strips' mouths at global
-  route (run 65) wrapped two edges round (GRT-0113) and overflowed by 67
-  units in those boxes, and was not routed; run 66, with no cells within
-  30 um of those corners, halved the mouth's markers after pass 4 (249
-  against 528) but G3 gained 815 on its new placement, and its count
-  stood 4% above run 59's
-  ([runs/routing_margin.rst](runs/routing_margin.rst), section "Run 59
-  routed on, and trials at the mouth and in G3"). Earlier, the rebuilt
-  SRAM abstract (commit cee9b2c) took the markers at the SRAMs' data edges
-  from about 1,040 to 45 (runs 53 and 57).
+  first part ended passes 0 to 4 at 67,666 to 4,595 violations, its second
+  part passes 0 to 13 at 4,659 to 1,459, 1,009, 613, 481 and 278, and its
+  third part passes 0 to 7 at 344, 279, 279, 260, 244, 234, 231 and 225,
+  at 2 to 6 minutes a pass, with the wires saved after each part. A fourth
+  part stayed at 225 through passes 3 to 5 and was stopped. Of the 225
+  markers, 105 lie within about 20 um of B4's north-east corner, the same
+  number as after the second part's pass 13: met1 and met2 shorts and
+  spacing between aligner, statistics and sequencer nets that turn round
+  the corner between the east strip's south half and the channel's east
+  end, on the corner point and along the strip's first site column beside
+  a VSS strap, next to cells at 0.76 of their area. 91 lie in G3's north
+  box, where lanes 2 and 3 meet the ports of B2 and B3. A hot-spot round
+  (`make route-hotspots`, `flow/route_hotspots.tcl`) moves the cells out
+  of such clusters and routes their nets again; from pass 4 it set the
+  route back (the next pass at 35,327 to 37,289 violations against 4,659,
+  runs 67 and 68), because the incremental global route on routed wires
+  gives about one cleared net in eight guides inside a macro, and rounds
+  at B4's corner alone from pass 13 (17 and 57 cells, runs 70 and
+  71) ended their pass 7 at 438 and 407 against 225 without a round: the
+  first crowded the corner further (207 markers there), the second left 73
+  there but 186 in the strip and 45 over the macros. Earlier trials with the aligner whole in the channel's east
+  end (run 61), lane 2 moved into the channel (runs 62 and 64) and met1
+  held back in G3 at global route (run 63) did not beat run 59; holding
+  back met1 and met2 beside the mouths' SRAM corners at global route (run
+  65) wrapped edges round; no cells within 30 um of those corners (run 66)
+  halved the mouth's markers after pass 4 but raised G3's, and its second
+  part ended its pass 9 at 1,140 against run 59's 1,459 (73 markers at the
+  corner against 127, 762 in G3's north box against 674 after pass 8), so
+  its saved wires are the next to route on
+  ([runs/routing_margin.rst](runs/routing_margin.rst), sections "Run 59
+  routed on, and trials at the mouth and in G3" and "Run 59 to 225, and
+  hot-spot rounds on the saved wires").
 - A route part may lose a net whose saved wires it rips up: run 53's third
   part stopped in its fourth pass with DRT-0206 on the four trunk nets
   under the clock_trunk rule, and ran again with those nets' wires cleared
@@ -242,9 +257,12 @@ list.
   with DRT-1231 (no access point) on `din0[6]` of B2 under the rebuilt
   abstract, and ran again with that net's wires cleared too; runs 57, 59
   and 60 have not met it.
-- The core clock's skew at ss_100C_1v60 is within 0.7 ns on placement
-  estimates (0.658 ns, run 53) but 0.852 ns extracted from run 53's
-  unfinished route, where rib nets that the router sent round congestion
+- The core clock's skew at ss_100C_1v60 is 0.595 ns, and its insertion
+  at most 3.130 ns, extracted from run 59's unfinished route after pass 13
+  of its second part (0.224 and 1.153 ns at ff), but no finished route
+  has been extracted, and the clock slew at tt_025C_1v80 was not measured
+  on it (267.6 ps at ss). On run 53's unfinished route the skew was 0.852
+  ns, where rib nets that the router sent round congestion
   carry up to 0.58 pF; run 54's global-route parasitics give 0.968 ns on a
   rib of four leaves at 0.52 pF in lane 3's area
   ([runs/routing_margin.rst](runs/routing_margin.rst),
@@ -253,8 +271,13 @@ list.
   (flow/eco.tcl) extracts the routed block in a run of its own, repairs
   slew, capacitance, setup and hold with every unchanged cell held, and
   routes the changed nets again; it has run on run 28's routed database
-  but not on a converged route, so `make final` still takes the route
-  stage's database. Run 41's global route misses setup by 0.990 ns on four
+  and, for one round, on run 59's third part (run 72: 787 cells changed and 2,297 nets routed again, after which
+  the router stood at 2,092 violations after its pass 3 and setup at ss at
+  -8.255 ns, with slews up to 16 ns on rerouted nets, against -0.956 ns
+  before the round), but not
+  on a converged route, so `make final` still takes the route stage's
+  database. It now sets the route stage's layers and the global route's
+  shares before its incremental route, which it did not before. Run 41's global route misses setup by 0.990 ns on four
   statistics paths whose nets the last incremental route sent round the
   core's east edge.
 - DRC, LVS and antennas fail on run 28's unfinished route.
@@ -274,9 +297,14 @@ list.
   overflow (run 31), and unturned macros stacked three high would put at
   least 14 data pins of every macro under the reserved met4 tracks, so
   neither was taken.
-- Setup and hold are met on global-route estimates and on run 53's
-  unfinished route extracted after pass 3 (+0.363 and +0.021 ns); run 28's
-  extracted figures are the last sign-off ones.
+- Setup at ss_100C_1v60 is missed by 0.957 ns on 43 endpoints (TNS
+  -9.653 ns) extracted from run 59's unfinished route after pass 13 of its
+  second part, where its global route had +0.009 ns: the aligner's
+  `issue_position` and enable-gate inputs, the lanes' `difference`,
+  `best_dx`, `best_dy` and `best_sad`, and the statistics unit's
+  `stage2_y1`, whose worst path runs through 16 cells in 12.18 ns. Hold is
+  met there (+0.037 ns at ff). Run 28's extracted figures are the last
+  sign-off ones.
 - The flow builds planned buffer trees for `scan_en`, `test_mode` and the
   resets, and clock trees balanced by topology without padding buffers,
   with their trunks under a double width and spacing rule on met3 and met4
@@ -344,6 +372,7 @@ the placement's spectral ordering) come from Debian.
 | `make place` | floorplan, power grid, scan, placement |
 | `make cts grt route final gds views` | clock tree, global and detailed routing, fill, GDS and hand-off views |
 | `make route-part ROUTE_PART_END=16` | one part of a long detailed route, up to that pass, routing on from the last part's saved wires (`build/.../5_2_route.odb`); `make route` then goes on from them |
+| `make route-hotspots ROUTE_PART_END=7` | a hot-spot round as the next part: cells in clusters of the last part's markers move out, their nets are routed again (`HOTSPOT_MIN_MARKERS`, `HOTSPOT_MARGIN`, `HOTSPOT_MARKER_NETS`); a trial stage that has not helped so far (see the open list) |
 | `make signoff` | every stage, the full sign-off run and the project's own checks (`make project-checks`) |
 | `make signoff-unrouted` | the sign-off run on the clock-tree database without signal wires |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
