@@ -132,7 +132,7 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       held at 157 um
 65    t67: run 59's tree, met1 and     (work)   global route  -       -       -         67       -          -
       met2 held back at mouth corners
-66    t68: no cells within 30 um of    (work)   detail route  +0.055  0.000   +0.051    25       1,140      -
+66    t68: no cells within 30 um of    (work)   detail route  +0.055  0.000   +0.051    25       993        -
       the mouths' SRAM corners
 67    t61h4: hot-spot round from run   (work)   detail route  -       -       -         -        9,690      -
       59's pass 4, windows of 40
@@ -206,8 +206,8 @@ its DRC column is the router's count after pass 6 of its second part. Run 65
 ran a copy of the flow with the corners' hold-back from run 59's clock-tree
 database and was stopped in the global-route stage's repair. Run 66 ran a
 copy of the flow of commit 00d0861 with the corner blockages from the
-floorplan; its DRC column is the router's count after pass 9, the end of
-its second part (section "Run 59 to 225, and hot-spot rounds on the saved
+floorplan; its DRC column is the router's count after pass 3, the end of
+its third part (section "Run 59 to 225, and hot-spot rounds on the saved
 wires").
 
 Runs 41 and 43 to 46 are recorded in "Routing margin: guides off the

@@ -245,8 +245,9 @@ list.
   65) wrapped edges round; no cells within 30 um of those corners (run 66)
   halved the mouth's markers after pass 4 but raised G3's, and its second
   part ended its pass 9 at 1,140 against run 59's 1,459 (73 markers at the
-  corner against 127, 762 in G3's north box against 674 after pass 8), so
-  its saved wires are the next to route on
+  corner against 127, 762 in G3's north box against 674 after pass 8), and
+  a third part took it to 993 after its pass 3, so its saved wires are the
+  next to route on
   ([runs/routing_margin.rst](runs/routing_margin.rst), sections "Run 59
   routed on, and trials at the mouth and in G3" and "Run 59 to 225, and
   hot-spot rounds on the saved wires").
