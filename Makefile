@@ -29,7 +29,7 @@ STA          := sta -no_init -exit
 .PHONY: all platform synth cells synth-timing floorplan pdn global-place place check-floorplan \
         check-floorplan-bad crossing-table crossing-table-bad ci-flow clean \
         sizing signoff-function signoff-early ci \
-        cts grt route route-part route-hotspots eco final gds views signoff project-checks check-floorplan-final
+        cts grt route route-part route-hotspots route-escalate eco final gds views signoff project-checks check-floorplan-final
 
 all: cells synth-timing
 
@@ -208,10 +208,27 @@ route-hotspots: $(RESULTS_DIR)/5_1_grt.odb
 	    > $(LOG_DIR)/5_route_part$$((part + 1)).log 2>&1 || (tail -20 $(LOG_DIR)/5_route_part$$((part + 1)).log; exit 1); \
 	sed -n '/^hot-spot windows/p; /^cells moved/p; /^nets routed/p; /^router violations/p' $(REPORTS_DIR)/route_hotspots.rpt
 
+# The router's later rows as the next part (flow/route_escalate.tcl): a
+# part started again begins the router's schedule at its first row, so
+# parts that each stop by pass 16 never reach the rows that weigh fixed
+# shapes at 10 to 100 times and raise the marker cost. This part runs rows
+# ROUTE_ESCALATE_FIRST to ROUTE_ESCALATE_LAST, one pass each, on the last
+# part's wires, after one incremental pass that checks them.
+ROUTE_ESCALATE_FIRST ?= 18
+ROUTE_ESCALATE_LAST ?= 40
+route-escalate: $(RESULTS_DIR)/5_1_grt.odb
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	[ -f $(RESULTS_DIR)/5_2_route.odb ] || { echo "route-escalate: no wires saved by a route part"; exit 1; }
+	part=$$(ls $(LOG_DIR)/5_route_part*.log 2>/dev/null | wc -l); part=$$((part + 1)); \
+	ROUTE_ESCALATE_FIRST=$(ROUTE_ESCALATE_FIRST) ROUTE_ESCALATE_LAST=$(ROUTE_ESCALATE_LAST) \
+	    ROUTE_DRC_REPORT=route_drc_part$$part.rpt $(STAGE_ENV) $(OPENROAD) flow/route_escalate.tcl \
+	    > $(LOG_DIR)/5_route_part$$part.log 2>&1 || (tail -20 $(LOG_DIR)/5_route_part$$part.log; exit 1); \
+	grep "^route_escalate: .* violations after the last row" $(LOG_DIR)/5_route_part$$part.log
+
 # Repair on extracted parasitics, with the changed nets routed again
 eco: $(RESULTS_DIR)/5_3_eco.odb
 
-$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_route.odb flow/eco.tcl flow/grt_adjustments.tcl flow/reports.tcl $(STAGE_INPUTS)
+$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_route.odb flow/eco.tcl flow/route_schedule.tcl flow/grt_adjustments.tcl flow/reports.tcl $(STAGE_INPUTS)
 	$(call stage,flow/eco.tcl,5_3_eco)
 	sed -n '/^After the last round/,$$p' $(REPORTS_DIR)/eco.rpt | head -12
 

@@ -6,6 +6,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/route_schedule.tcl
 
 read_db $results_dir/5_route.odb
 source $flow_dir/corners.tcl
@@ -65,9 +66,16 @@ proc extract_corners {} {
 # through legalisation. Pin swaps and buffer removal are left out, because
 # they change a net's pins without touching a cell that the round can see.
 # Each net on a new or resized cell loses its wires and is routed again.
+# The changed nets are routed by the router's schedule row by row
+# (route_schedule.tcl): an incremental pass routes them and checks the
+# block, then rows ECO_ROUTE_FIRST to ECO_ROUTE_LAST clear the markers
+# left, up to the later rows that a run started again on saved wires
+# would not reach.
+set eco_route_first [setting_from_env ECO_ROUTE_FIRST 3]
+set eco_route_last  [setting_from_env ECO_ROUTE_LAST 40]
 set route_options [list \
     -output_drc $reports_dir/eco_drc.rpt \
-    -droute_end_iter [setting_from_env ROUTE_END_ITERATION 20] \
+    -droute_end_iter $eco_route_last \
     -verbose 1]
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -123,7 +131,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     flush $report
 
     global_route -end_incremental -allow_congestion
-    detailed_route {*}$route_options
+    route_rows $route_options $eco_route_first $eco_route_last
 }
 global_connect
 write_db $results_dir/5_3_eco.odb

@@ -1,0 +1,124 @@
+# ============================================================================
+# route_schedule.tcl
+# The detailed router's schedule, run row by row on saved wires
+# ============================================================================
+#
+# A detailed route started on saved wires (a part of a long route, or the
+# repair stage's reroute) begins the router's schedule again at its first
+# row. The first three rows become incremental passes, and rows 3 to 16
+# weigh a fixed shape (a macro's obstruction, a power strap, a pin) at only
+# two to four times a routed one, so a run that stops before row 17 never
+# reaches the rows that weigh fixed shapes at 10 to 100 times, raise the
+# marker cost and slow its decay. Those rows clear the shorts and spacing
+# against straps and macro edges that a stalled part leaves.
+#
+# route_rows sets the router up once on the loaded wires, makes one
+# incremental pass that routes any net without wires and checks the whole
+# block, then runs rows FIRST to LAST of the schedule one pass each, as the
+# router's own schedule gives them (the table below is that schedule, with
+# the route shape cost 8 and marker cost 32 that it uses by default). It
+# stops early at zero violations and gives the count that it leaves. The
+# router's own growth of the clip size after a congested pass is not
+# applied: each row runs at its table size.
+
+# The router's schedule: clip size, offset, maze iterations, DRC cost,
+# marker cost, fixed shape cost, marker decay, rip-up mode (0 marked nets,
+# 1 all nets, 2 nets near a marker), follow the guides
+set s 8
+set m 32
+set schedule [list \
+    [list 7  0  3 $s 0 $s 0.950 1 1] \
+    [list 7 -2  3 $s $s $s 0.950 1 1] \
+    [list 7 -5  3 $s $s $s 0.950 1 1] \
+    [list 7  0  8 $s $m [expr {2*$s}] 0.950 0 0] \
+    [list 7 -1  8 $s $m [expr {2*$s}] 0.950 0 0] \
+    [list 7 -2  8 $s $m [expr {2*$s}] 0.950 0 0] \
+    [list 7 -3  8 $s $m [expr {2*$s}] 0.950 0 0] \
+    [list 7 -4  8 $s $m [expr {2*$s}] 0.950 0 0] \
+    [list 7 -5  8 $s $m [expr {2*$s}] 0.950 0 0] \
+    [list 7 -6  8 $s $m [expr {2*$s}] 0.950 0 0] \
+    [list 7  0  8 [expr {2*$s}] $m [expr {3*$s}] 0.950 0 0] \
+    [list 7 -1  8 [expr {2*$s}] $m [expr {3*$s}] 0.950 0 0] \
+    [list 7 -2  8 [expr {2*$s}] $m [expr {3*$s}] 0.950 0 0] \
+    [list 7 -3  8 [expr {2*$s}] $m [expr {3*$s}] 0.950 0 0] \
+    [list 7 -4  8 [expr {2*$s}] $m [expr {3*$s}] 0.950 0 0] \
+    [list 7 -5  8 [expr {2*$s}] $m [expr {4*$s}] 0.950 0 0] \
+    [list 7 -6  8 [expr {2*$s}] $m [expr {4*$s}] 0.950 0 0] \
+    [list 7 -3  8 $s $m [expr {4*$s}] 0.950 1 0] \
+    [list 7  0  8 [expr {4*$s}] $m [expr {4*$s}] 0.950 0 0] \
+    [list 7 -1  8 [expr {4*$s}] $m [expr {4*$s}] 0.950 0 0] \
+    [list 7 -2  8 [expr {4*$s}] $m [expr {10*$s}] 0.950 0 0] \
+    [list 7 -3  8 [expr {4*$s}] $m [expr {10*$s}] 0.950 0 0] \
+    [list 7 -4  8 [expr {4*$s}] $m [expr {10*$s}] 0.950 0 0] \
+    [list 7 -5  8 $s $m [expr {10*$s}] 0.950 2 0] \
+    [list 7 -6  8 [expr {4*$s}] $m [expr {10*$s}] 0.950 0 0] \
+    [list 5 -2  8 $s $m [expr {10*$s}] 0.950 1 0] \
+    [list 7  0  8 [expr {8*$s}] [expr {2*$m}] [expr {10*$s}] 0.950 0 0] \
+    [list 7 -1  8 [expr {8*$s}] [expr {2*$m}] [expr {10*$s}] 0.950 0 0] \
+    [list 7 -2  8 [expr {8*$s}] [expr {2*$m}] [expr {10*$s}] 0.950 0 0] \
+    [list 7 -3  8 [expr {8*$s}] [expr {2*$m}] [expr {10*$s}] 0.950 0 0] \
+    [list 7 -4  8 $s $m [expr {50*$s}] 0.950 2 0] \
+    [list 7 -5  8 [expr {8*$s}] [expr {2*$m}] [expr {50*$s}] 0.950 0 0] \
+    [list 7 -6  8 [expr {8*$s}] [expr {2*$m}] [expr {50*$s}] 0.950 0 0] \
+    [list 3 -1  8 $s $m [expr {50*$s}] 0.950 1 0] \
+    [list 7  0  8 [expr {16*$s}] [expr {4*$m}] [expr {50*$s}] 0.950 0 0] \
+    [list 7 -1  8 [expr {16*$s}] [expr {4*$m}] [expr {50*$s}] 0.950 0 0] \
+    [list 7 -2  8 [expr {16*$s}] [expr {4*$m}] [expr {50*$s}] 0.950 0 0] \
+    [list 7 -3  8 $s $m [expr {50*$s}] 0.950 2 0] \
+    [list 7 -4  8 [expr {16*$s}] [expr {4*$m}] [expr {50*$s}] 0.950 0 0] \
+    [list 7 -5  8 [expr {16*$s}] [expr {4*$m}] [expr {50*$s}] 0.950 0 0] \
+    [list 7 -6  8 [expr {16*$s}] [expr {4*$m}] [expr {100*$s}] 0.990 0 0] \
+    [list 3 -2  8 $s $m [expr {100*$s}] 0.990 1 0] \
+    [list 7  0 16 [expr {16*$s}] [expr {4*$m}] [expr {100*$s}] 0.990 0 0] \
+    [list 7 -1 16 [expr {16*$s}] [expr {4*$m}] [expr {100*$s}] 0.990 0 0] \
+    [list 7 -2 16 $s $m [expr {100*$s}] 0.990 2 0] \
+    [list 7 -3 16 [expr {16*$s}] [expr {4*$m}] [expr {100*$s}] 0.990 0 0] \
+    [list 7 -4 16 [expr {16*$s}] [expr {4*$m}] [expr {100*$s}] 0.990 0 0] \
+    [list 7 -5 16 [expr {16*$s}] [expr {4*$m}] [expr {100*$s}] 0.990 0 0] \
+    [list 7 -6 16 [expr {16*$s}] [expr {4*$m}] [expr {100*$s}] 0.990 0 0] \
+    [list 3  0  8 $s $m [expr {100*$s}] 0.990 1 0] \
+    [list 7  0 32 [expr {32*$s}] [expr {8*$m}] [expr {100*$s}] 0.999 0 0] \
+    [list 7 -1 32 $s $m [expr {100*$s}] 0.999 2 0] \
+    [list 7 -2 32 [expr {32*$s}] [expr {8*$m}] [expr {100*$s}] 0.999 0 0] \
+    [list 7 -3 32 [expr {32*$s}] [expr {8*$m}] [expr {100*$s}] 0.999 0 0] \
+    [list 7 -4 32 [expr {32*$s}] [expr {8*$m}] [expr {100*$s}] 0.999 0 0] \
+    [list 7 -5 32 [expr {32*$s}] [expr {8*$m}] [expr {100*$s}] 0.999 0 0] \
+    [list 7 -6 32 [expr {32*$s}] [expr {8*$m}] [expr {100*$s}] 0.999 0 0] \
+    [list 3 -1  8 $s $m [expr {100*$s}] 0.999 1 0] \
+    [list 7  0 64 $s $m [expr {100*$s}] 0.999 2 0] \
+    [list 7 -1 64 [expr {64*$s}] [expr {16*$m}] [expr {100*$s}] 0.999 0 0] \
+    [list 7 -2 64 [expr {64*$s}] [expr {16*$m}] [expr {100*$s}] 0.999 0 0] \
+    [list 7 -3 64 [expr {64*$s}] [expr {16*$m}] [expr {100*$s}] 0.999 0 0] \
+    [list 7 -4 64 [expr {64*$s}] [expr {16*$m}] [expr {100*$s}] 0.999 0 0] \
+    [list 7 -5 64 [expr {64*$s}] [expr {16*$m}] [expr {100*$s}] 0.999 0 0] \
+    [list 7 -6 64 [expr {64*$s}] [expr {16*$m}] [expr {100*$s}] 0.999 0 0]]
+if {[llength $schedule] != 65} {
+    error "route_schedule: the schedule has [llength $schedule] rows, not 65"
+}
+
+proc route_rows {route_options first last} {
+    global schedule
+    if {$first < 3 || $last > 64 || $first > $last} {
+        error "route_rows: rows $first to $last are outside 3 to 64"
+    }
+    # Pin access and the router's set-up, without its own passes
+    detailed_route -single_step_dr {*}$route_options
+    # The router knows no markers of saved wires until a pass has checked
+    # them: the first row made incremental (rip-up mode 3), as the router
+    # makes it on saved wires, routes nets without wires and checks the
+    # whole block. Without it a row that works on markers finds none and
+    # does nothing.
+    drt::step_dr {*}[lreplace [lindex $schedule 0] 7 7 3]
+    set count [detailed_route_num_drvs]
+    puts "route_rows: incremental pass left $count violations"
+    for {set row $first} {$row <= $last && $count > 0} {incr row} {
+        puts "route_rows: row $row: [lindex $schedule $row]"
+        drt::step_dr {*}[lindex $schedule $row]
+        set count [detailed_route_num_drvs]
+        puts "route_rows: row $row left $count violations"
+    }
+    drt::step_end
+    set count [detailed_route_num_drvs]
+    puts "route_rows: $count violations after the last row"
+    return $count
+}
