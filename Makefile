@@ -234,8 +234,11 @@ $(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_route.odb flow/eco.tcl flow/route_s
 
 final: $(RESULTS_DIR)/6_final.odb
 
-$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/finish.tcl flow/reports.tcl $(STAGE_INPUTS)
-	$(call stage,flow/finish.tcl,6_final)
+# The final database is finished from the repair stage's
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_3_eco.odb flow/finish.tcl flow/reports.tcl $(STAGE_INPUTS)
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(STAGE_ENV) FINISH_INPUT=5_3_eco $(OPENROAD) flow/finish.tcl > $(LOG_DIR)/6_final.log 2>&1 \
+	    || (tail -20 $(LOG_DIR)/6_final.log; exit 1)
 	head -12 $(REPORTS_DIR)/6_final.rpt
 
 # ----------------------------------------------------------------------------
