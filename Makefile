@@ -175,7 +175,7 @@ route: $(RESULTS_DIR)/5_route.odb
 # that the part saved, when they are newer than the global route.
 ROUTE_FROM_PART = $(shell [ $(RESULTS_DIR)/5_2_route.odb -nt $(RESULTS_DIR)/5_1_grt.odb ] 2>/dev/null && echo 1 || echo 0)
 
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/route.tcl $(STAGE_INPUTS)
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/route.tcl flow/route_schedule.tcl flow/antenna_diodes.tcl $(STAGE_INPUTS)
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	ROUTE_CONTINUE=$(ROUTE_FROM_PART) $(STAGE_ENV) $(OPENROAD) flow/route.tcl > $(LOG_DIR)/5_route.log 2>&1 \
 	    || (tail -20 $(LOG_DIR)/5_route.log; exit 1)

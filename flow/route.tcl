@@ -5,6 +5,8 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/route_schedule.tcl
+source $flow_dir/antenna_diodes.tcl
 
 # A bounded trial may resume from the database saved after detailed routing
 # and leave the antenna round out, whose reroute costs as much again
@@ -71,35 +73,24 @@ if {$route_detailed_only} {
 # ----------------------------------------------------------------------------
 
 # A violation left after routing gets one round of diodes and a reroute.
-# The SRAMs' port-1 tie pins stay out of the repair, as at global routing,
-# because their diodes would land over the macros.
+# The diodes go only into free sites beside the gates, inside their nets'
+# guides, and move no cell (antenna_diodes.tcl); the router then connects
+# them on the saved wires by rows 3 to ROUTE_ANTENNA_LAST of its schedule
+# (route_schedule.tcl). The router's own repair (repair_antennas), which
+# legalises its diodes among the routed cells, put 3,240 diodes into run
+# 59's routed wires and left 25,086 router violations after its next pass.
 if {[check_antennas -report_file $reports_dir/route_antennas.rpt] > 0 && $route_antenna_round} {
-    set block [ord::get_db_block]
-    set tie_pins {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $tie_master} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
-                continue
-            }
-            foreach sink [$net getITerms] {
-                if {[[[$sink getInst] getMaster] isBlock]} {
-                    lappend tie_pins [list $sink $net]
-                }
-            }
-        }
+    set padded [concat [split [string trim [read [open $padding_cells]]] "\n"] $spacing_masters]
+    set counts [place_antenna_diodes $reports_dir/route_antennas.rpt $padded]
+    puts "antenna diodes: $counts"
+    set report [open $reports_dir/route_antenna_diodes.rpt w]
+    dict for {key value} $counts {
+        puts $report [format "%-28s %8d" $key $value]
     }
-    foreach pin $tie_pins {
-        [lindex $pin 0] disconnect
-    }
-    repair_antennas -ratio_margin 30
-    foreach pin $tie_pins {
-        [lindex $pin 0] connect [lindex $pin 1]
-    }
-    detailed_route {*}$route_options
+    close $report
+    file copy -force $reports_dir/route_antennas.rpt $reports_dir/route_antennas_before.rpt
+    global_connect
+    route_rows $route_options 3 [setting_from_env ROUTE_ANTENNA_LAST 40]
     check_antennas -report_file $reports_dir/route_antennas.rpt
 }
 global_connect
