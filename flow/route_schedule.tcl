@@ -19,7 +19,9 @@
 # the route shape cost 8 and marker cost 32 that it uses by default). It
 # stops early at zero violations and gives the count that it leaves. The
 # router's own growth of the clip size after a congested pass is not
-# applied: each row runs at its table size.
+# applied: each row runs at its table size. A few markers that outlast
+# several rows have their nets routed again (see route_rows): run 73's last
+# short stayed through rows 35 to 45, at 3 to 5 minutes a row.
 
 # The router's schedule: clip size, offset, maze iterations, DRC cost,
 # marker cost, fixed shape cost, marker decay, rip-up mode (0 marked nets,
@@ -96,29 +98,89 @@ if {[llength $schedule] != 65} {
     error "route_schedule: the schedule has [llength $schedule] rows, not 65"
 }
 
+# Nets named by the markers of a router report, but for supply nets
+proc route_marker_nets {drc_report} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set f [open $drc_report]
+    while {[gets $f line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        foreach source [regexp -all -inline {net:\S+} $sources] {
+            set net [$block findNet [string range $source 4 end]]
+            if {$net eq "NULL"} {
+                error "route_marker_nets: no net [string range $source 4 end] in $drc_report"
+            }
+            if {![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    close $f
+    return [dict values $nets]
+}
+
 proc route_rows {route_options first last} {
     global schedule
     if {$first < 3 || $last > 64 || $first > $last} {
         error "route_rows: rows $first to $last are outside 3 to 64"
     }
-    # Pin access and the router's set-up, without its own passes
-    detailed_route -single_step_dr {*}$route_options
-    # The router knows no markers of saved wires until a pass has checked
-    # them: the first row made incremental (rip-up mode 3), as the router
-    # makes it on saved wires, routes nets without wires and checks the
-    # whole block. Without it a row that works on markers finds none and
-    # does nothing.
-    drt::step_dr {*}[lreplace [lindex $schedule 0] 7 7 3]
-    set count [detailed_route_num_drvs]
-    puts "route_rows: incremental pass left $count violations"
-    for {set row $first} {$row <= $last && $count > 0} {incr row} {
-        puts "route_rows: row $row: [lindex $schedule $row]"
-        drt::step_dr {*}[lindex $schedule $row]
+    # A row that leaves no fewer violations than the best so far counts as
+    # stalled. After ROUTE_STALL_ROWS such rows in a run, markers that are
+    # few (at most ROUTE_CLEAR_MARKERS) have their nets' wires cleared, and
+    # the router is set up again and goes on from the next row with those
+    # nets routed again from their guides, at most ROUTE_CLEAR_ROUNDS times;
+    # otherwise the rows stop there.
+    set stall_limit  [setting_from_env ROUTE_STALL_ROWS 4]
+    set clear_limit  [setting_from_env ROUTE_CLEAR_MARKERS 20]
+    set clear_rounds [setting_from_env ROUTE_CLEAR_ROUNDS 2]
+    set drc_report   [lindex $route_options [expr {[lsearch -exact $route_options -output_drc] + 1}]]
+    set row $first
+    set round 0
+    while {1} {
+        # Pin access and the router's set-up, without its own passes
+        detailed_route -single_step_dr {*}$route_options
+        # The router knows no markers of saved wires until a pass has
+        # checked them: the first row made incremental (rip-up mode 3), as
+        # the router makes it on saved wires, routes nets without wires and
+        # checks the whole block. Without it a row that works on markers
+        # finds none and does nothing.
+        drt::step_dr {*}[lreplace [lindex $schedule 0] 7 7 3]
         set count [detailed_route_num_drvs]
-        puts "route_rows: row $row left $count violations"
+        puts "route_rows: incremental pass left $count violations"
+        set best $count
+        set stalled 0
+        while {$row <= $last && $count > 0 && $stalled < $stall_limit} {
+            puts "route_rows: row $row: [lindex $schedule $row]"
+            drt::step_dr {*}[lindex $schedule $row]
+            set count [detailed_route_num_drvs]
+            puts "route_rows: row $row left $count violations"
+            if {$count < $best} {
+                set best $count
+                set stalled 0
+            } else {
+                incr stalled
+            }
+            incr row
+        }
+        drt::step_end
+        set count [detailed_route_num_drvs]
+        if {$count == 0 || $row > $last || $round >= $clear_rounds || $count > $clear_limit} {
+            break
+        }
+        incr round
+        set nets [route_marker_nets $drc_report]
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "route_rows: $count violations stalled for $stall_limit rows; wires of [llength $nets] nets cleared: [lmap net $nets {$net getName}]"
     }
-    drt::step_end
-    set count [detailed_route_num_drvs]
+    if {$count > 0 && $stalled >= $stall_limit} {
+        puts "route_rows: stopped after row [expr {$row - 1}], stalled for $stall_limit rows"
+    }
     puts "route_rows: $count violations after the last row"
     return $count
 }
