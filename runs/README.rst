@@ -146,6 +146,12 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       15 um, 57 cells
 72    t61r: one repair round on run    8646be8  repair        -8.255  -410.5  +0.095    -        2,092      -
       59's third part
+73    t61e: rows 18 to 40 on run 59's  9909644  detail route  -0.916  -9.671  +0.032    -        1          -
+      third part
+74    t68e: rows 18 to 33 on run 66's  9909644  detail route  -       -       -         -        99         -
+      third part, stopped
+75    t61q: run 73's wires finished,   8370630  sign-off      -       -       -         -        1          853,110
+      layout and deck checks
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
 Runs 52 to 55 are recorded in "Routing margin: guides off the SRAMs",
@@ -187,6 +193,17 @@ ended and saved their wires. Run 69 repeated run
 round of the repair stage (``flow/eco.tcl``, ``ECO_ROUNDS=1``,
 ``ROUTE_END_ITERATION=3``) on run 59's third part's wires; its slack is
 extracted after the round.
+
+Runs 73 and 74 are recorded in "Routing margin: guides off the SRAMs",
+section "The router's later rows on saved wires". They ran a copy of the
+escalation stage that commit 9909644 splits into ``flow/route_schedule.tcl``
+and ``flow/route_escalate.tcl`` with the same rows and calls. Run 73's DRC
+column is the router's count after row 40, and its slack is extracted
+(trial t61t, ``flow/eco.tcl`` with ``ECO_ROUNDS=0``); run 74's is after
+row 33, where it was stopped unsaved. Run 75 finished run 73's wires as
+they stand and ran sign-off's layout and deck checks on them (section
+"Sign-off's layout checks on run 73's wires"); its DRC column is the
+routing check's count, and its area the sign-off run's cell area.
 
 Runs 61 to 66 are recorded in "Routing margin: guides off the SRAMs",
 section "Run 59 routed on, and trials at the mouth and in G3", and so is

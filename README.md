@@ -9,21 +9,24 @@ monitoring processor on a 32-bit message link. It is one flat block in
 sky130hd with eight 512x32 SRAMs, a core clock of 82.5 MHz and a pixel clock
 of 74.25 MHz.
 
-![Routed layout of run 28](doc/images/layout.png)
+![Routed layout of run 75](doc/images/layout.png)
 
-Routed layout of run 28 (met1 to met4): the eight SRAMs in two rows, the
-front ends in the west strip, bank ports and lanes in the data channels and
-the central channel, and the statistics, selector, aligner, message unit and
-sequencer in the east strip. The present floorplan, with the SRAM columns
-on the router's grid and the data channels' crossings with the central
-channel kept empty, is shown coloured by unit in
+Routed layout of run 75 (met1 to met4): run 59's wires after the router's
+later schedule rows (run 73, one router violation left), finished as they
+stand, before the antenna round and the repair stage. The eight SRAMs sit
+in two rows; the front ends fill the west strip, bank ports and lanes the
+data channels and the central channel, and the statistics, selector,
+aligner, message unit and sequencer the east strip. The floorplan coloured
+by unit is in
 [doc/images/placed_run39.png](doc/images/placed_run39.png) (run 39's global
 route).
 
 ## Status
 
-The design is **not signed off**. Routing does not close, and every miss
-stands in `signoff/pending` with its figure.
+The design is **not signed off**. The route has converged to one router
+violation, but the antenna round, the repair of setup and slew after
+routing and a full sign-off run on the final layout are still to run, and
+every miss stands in `signoff/pending` with its figure.
 
 The RTL was frozen at commit 24ec9de, and the outline with it: test-ready
 synthesis (every flop as its scan twin) gave 733,977.7 um2 of standard
@@ -107,6 +110,29 @@ insertion within their limits at both corners (0.595 ns and 3.130 ns at
 ss) but misses setup at ss by 0.957 ns on 43 endpoints, where its global
 route had +0.009 ns; one round of the repair stage on the unfinished
 route made it worse (run 72, see the open list).
+
+Each part of a route started again on saved wires begins the router's
+schedule at its first row, so no part had reached the later rows that
+weigh fixed shapes (straps, macro edges) at 10 to 100 times a routed wire.
+`make route-escalate` (`flow/route_escalate.tcl`, `flow/route_schedule.tcl`,
+commits 9909644 and 4e6b94d) runs those rows on the saved wires: from run
+59's 225 violations, rows 18 to 40 left 1 (run 73), a met1 short at B4's
+north-east corner. Sign-off's layout and deck checks on those wires
+finished as they stand (run 75) pass grid, placement and macros; the
+kit's DRC deck finds nothing in the GDS, LVS and the routing check find
+only that short, and 691 nets break an antenna rule before the antenna
+round. Extracted, the route misses setup at ss by 0.916 ns on 43
+endpoints, holds +0.032 ns at ff, and has 1,223 pins over the 1.0 ns slew
+limit, so the final stage now finishes the repair stage's database (commit
+8370630). The antenna round now puts its diodes only into free sites
+beside the gates and moves no cell (`flow/antenna_diodes.tcl`, commit
+bb25da2): on run 73's wires it placed 658 diodes and the router left 197
+violations after its incremental pass and 1, the old short, after row 4
+(trial t61a), where the router's own repair had put in 3,240 diodes by
+legalisation and left 25,086 after its next pass
+([runs/routing_margin.rst](runs/routing_margin.rst), sections "The
+router's later rows on saved wires" and "Sign-off's layout checks on run
+73's wires").
 The SRAM has typical-only timing views and no power model beyond
 the specification's 6 mW, so timing through the SRAMs, power and IR drop
 are estimates.
@@ -124,7 +150,10 @@ same synthesis through the flow of commit 13a7878 with lane 3 split across
 G3's crossing) and run 59 (the same synthesis through the flow of commit
 cee9b2c with `STRIP_MOUTH="60 40 0.6"`, the setting that is now the
 default, routed with the route stage of commit 0e29351, which commit
-9e22c00 leaves unchanged)
+9e22c00 leaves unchanged), and runs 73 and 75 (run 59's saved wires
+through the router's later rows, by a copy of the escalation stage of
+commit 9909644 with the same rows, then finished as they stand by the flow
+of commit 8370630 and checked by sign-off's layout and deck checks)
 ([runs/routing_margin.rst](runs/routing_margin.rst),
 [runs/clock_gating.rst](runs/clock_gating.rst),
 [runs/sram_ties.rst](runs/sram_ties.rst)). CI on a clean
@@ -145,17 +174,17 @@ list.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.575 ns on 53 endpoints (TNS -11.9 ns), extracted; -0.957 ns on 43 endpoints (TNS -9.653 ns) extracted from run 59's unfinished route after pass 13 of its second part, +0.009 ns at its global route; +0.363 ns extracted from run 53's unfinished route after pass 3 | run 28, sign-off; runs 59 and 53 |
+| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.916 ns on 43 endpoints (TNS -9.671 ns) extracted from run 73's route (one router violation, before the antenna round and the repair stage); -0.575 ns on 53 endpoints (TNS -11.9 ns), extracted; -0.957 ns on 43 endpoints (TNS -9.653 ns) extracted from run 59's unfinished route after pass 13 of its second part, +0.009 ns at its global route; +0.363 ns extracted from run 53's unfinished route after pass 3 | run 73 (trial t61t); run 28, sign-off; runs 59 and 53 |
 | pixel clock, setup at ss_100C_1v60 | 13.47 ns | +4.452 ns | run 28, sign-off |
-| hold, both modes, ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.038 ns (clk), +0.068 ns (pix_clk); +0.037 ns (clk) and +0.123 ns (pix_clk), mode func, extracted from run 59's route after pass 13 of its second part; +0.021 ns extracted from run 53's route after pass 3 | run 28, sign-off; runs 59 and 53 |
+| hold, both modes, ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.032 ns (clk) and +0.123 ns (pix_clk), mode func, extracted from run 73's route; +0.038 ns (clk), +0.068 ns (pix_clk); +0.037 ns (clk) and +0.123 ns (pix_clk), mode func, extracted from run 59's route after pass 13 of its second part; +0.021 ns extracted from run 53's route after pass 3 | run 73 (trial t61t); run 28, sign-off; runs 59 and 53 |
 | core clock skew | 0.7 ns | 0.623 ns (ss), 0.212 ns (ff), routed, extracted (run 28); 0.595 ns (ss) and 0.224 ns (ff) extracted from run 59's route after pass 13 of its second part; 0.852 ns (ss) and 0.293 ns (ff) extracted from run 53's unfinished route after pass 3; 0.658 ns (ss) on placement estimates of run 53's global route, 0.524 ns in run 54 (ribs of 600 um) | runs 28, 59, 53 and 54, `make clock-report` |
 | core clock insertion delay | 3.5 ns | 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss (run 28); 2.535 to 3.130 ns (ss) and 0.929 to 1.153 ns (ff) extracted from run 59's route after pass 13 of its second part; 2.556 to 3.408 ns (ss) extracted from run 53's route after pass 3; 2.605 to 3.263 ns on its placement estimates | runs 28, 59 and 53, `make clock-report` |
 | clock slew at tt_025C_1v80 | 150 ps | 222 ps on 1,958 clock pins, routed (run 28); 142.0 ps (clk) and 130.0 ps (pix_clk) on placement estimates of run 53 | run 28, sign-off; run 53, `make clock-report` |
 | global-route overflow | 0 | 48 in the first route of run 53, 120 in run 54; 90 in run 51 and 186 in run 41, each with one to three met1 edges that a region adjustment had wrapped round (GRT-0113), none in runs 53 and 54 | runs 53, 54, 51 and 41 |
-| detailed-route violations | 0 | 225 after pass 7 of run 59's third part, saved, 105 of them at B4's north-east corner (as after pass 13 of the second part), and 225 through passes 3 to 5 of a fourth part; 220 after pass 15 of a second part that stopped unsaved; 1,299 after nine further passes of run 53's route under the rebuilt SRAM abstract (run 57); 2,511 after pass 15 of run 53 | runs 59, 57 and 53 |
-| DRC | clean | 15 rules, 15,333 markers | run 28, sign-off |
-| LVS | clean | 1,693 shorts, 10,798 wires touching SRAM met1 | run 28, sign-off |
-| antenna | clean | 833 nets over their ratio; the route stage's antenna round was left out. Port-1 tie nets at global route: 0 of 8 over (worst 1,962 against 2,774) | run 28, sign-off; run 47, `scripts/check_sram_ties.tcl` |
+| detailed-route violations | 0 | 1 after row 40 of the router's schedule on run 59's saved wires (run 73), a met1 short at B4's north-east corner; 225 after pass 7 of run 59's third part, saved, 105 of them at B4's north-east corner (as after pass 13 of the second part), and 225 through passes 3 to 5 of a fourth part; 220 after pass 15 of a second part that stopped unsaved; 1,299 after nine further passes of run 53's route under the rebuilt SRAM abstract (run 57); 2,511 after pass 15 of run 53 | run 73, `make route-escalate`; runs 59, 57 and 53 |
+| DRC | clean | nothing found by the kit's deck in run 75's GDS (run 73's wires as they stand; SRAMs are black boxes, density not checked); 15 rules, 15,333 markers in run 28 | run 75, sign-off `--only`; run 28, sign-off |
+| LVS | clean | 1 short, the router's last (run 75); 1,693 shorts, 10,798 wires touching SRAM met1 in run 28 | run 75, sign-off `--only`; run 28, sign-off |
+| antenna | clean | 691 nets over their ratio on run 73's wires before the antenna round (run 75); the round with diodes in free sites placed 658 and left 294 pins short of their diodes (trial t61a), not yet checked after routing; 833 nets over their ratio; the route stage's antenna round was left out. Port-1 tie nets at global route: 0 of 8 over (worst 1,962 against 2,774) | run 75, sign-off `--only`; trial t61a; run 28, sign-off; run 47, `scripts/check_sram_ties.tcl` |
 | static IR drop per rail, SRAMs at 6 mW | 3% | 0.019% on VDD, 0.023% on VSS (0.41 mV), with every met5 pin shape an ideal source | run 28, sign-off |
 | power of the sustained workload | | 104.2 mW at tt_025C_1v80: SRAMs 66.4 mW, clock network 27.4 mW | run 28, sign-off |
 | result latency at 3840x2160 | 8,000 cycles | 7,034 cycles (7,030 before the chain was registered) | bench `test=uhd`, RTL 6b0a5f5 |
@@ -215,42 +244,27 @@ list.
 
 ### Open
 
-- Routing does not close. Run 59 (the flow of commit cee9b2c with the
-  strip's mouth at 0.6 of its density, now the default, on run 51's
-  synthesis) routes from a global route with 29 units of overflow: its
-  first part ended passes 0 to 4 at 67,666 to 4,595 violations, its second
-  part passes 0 to 13 at 4,659 to 1,459, 1,009, 613, 481 and 278, and its
-  third part passes 0 to 7 at 344, 279, 279, 260, 244, 234, 231 and 225,
-  at 2 to 6 minutes a pass, with the wires saved after each part. A fourth
-  part stayed at 225 through passes 3 to 5 and was stopped. Of the 225
-  markers, 105 lie within about 20 um of B4's north-east corner, the same
-  number as after the second part's pass 13: met1 and met2 shorts and
-  spacing between aligner, statistics and sequencer nets that turn round
-  the corner between the east strip's south half and the channel's east
-  end, on the corner point and along the strip's first site column beside
-  a VSS strap, next to cells at 0.76 of their area. 91 lie in G3's north
-  box, where lanes 2 and 3 meet the ports of B2 and B3. A hot-spot round
-  (`make route-hotspots`, `flow/route_hotspots.tcl`) moves the cells out
-  of such clusters and routes their nets again; from pass 4 it set the
-  route back (the next pass at 35,327 to 37,289 violations against 4,659,
-  runs 67 and 68), because the incremental global route on routed wires
-  gives about one cleared net in eight guides inside a macro, and rounds
-  at B4's corner alone from pass 13 (17 and 57 cells, runs 70 and
-  71) ended their pass 7 at 438 and 407 against 225 without a round: the
-  first crowded the corner further (207 markers there), the second left 73
-  there but 186 in the strip and 45 over the macros. Earlier trials with the aligner whole in the channel's east
-  end (run 61), lane 2 moved into the channel (runs 62 and 64) and met1
-  held back in G3 at global route (run 63) did not beat run 59; holding
-  back met1 and met2 beside the mouths' SRAM corners at global route (run
-  65) wrapped edges round; no cells within 30 um of those corners (run 66)
-  halved the mouth's markers after pass 4 but raised G3's, and its second
-  part ended its pass 9 at 1,140 against run 59's 1,459 (73 markers at the
-  corner against 127, 762 in G3's north box against 674 after pass 8), and
-  a third part took it to 993 after its pass 3, so its saved wires are the
-  next to route on
+- Routing has one violation left. Run 59 (the flow of commit cee9b2c,
+  with the strip's mouth at 0.6 of its density, on run 51's synthesis)
+  routed in three parts from a global route with 29 units of overflow to
+  225 violations (passes 0 to 4, 0 to 13 and 0 to 7), and a fourth part
+  stayed at 225: each part starts the router's schedule again, so none
+  reached the rows that weigh fixed shapes at 10 to 100 times. Rows 18 to
+  40 of that schedule on the saved wires (`make route-escalate`, run 73)
+  left 1: a met1 short between `net1863` and `u_aligner/window_current[16]`
+  at (2133.25, 697.51), beside B4's north-east corner, where 105 of the
+  225 markers had been; rows 41 to 45 did not clear it either, and clearing
+  its two nets with the clock nets raised the count to 162 before the rows
+  (stopped). `route_rows` now routes the nets of a few markers that
+  outlast four rows again (commit 4e6b94d); that has not yet run to its
+  end. Run 66 (cells kept 30 um from the mouths' SRAM corners), through the
+  same rows, stood at 99 after row 33 and was stopped. The hot-spot round
+  (`make route-hotspots`) set the route back on unfinished wires (runs 67,
+  68, 70 and 71), because the incremental global route on routed wires
+  gives about one cleared net in eight guides inside a macro
   ([runs/routing_margin.rst](runs/routing_margin.rst), sections "Run 59
-  routed on, and trials at the mouth and in G3" and "Run 59 to 225, and
-  hot-spot rounds on the saved wires").
+  to 225, and hot-spot rounds on the saved wires" and "The router's later
+  rows on saved wires").
 - A route part may lose a net whose saved wires it rips up: run 53's third
   part stopped in its fourth pass with DRT-0206 on the four trunk nets
   under the clock_trunk rule, and ran again with those nets' wires cleared
@@ -268,20 +282,26 @@ list.
   rib of four leaves at 0.52 pF in lane 3's area
   ([runs/routing_margin.rst](runs/routing_margin.rst),
   [runs/clock_gating.rst](runs/clock_gating.rst)).
-- Timing after routing has no repair stage in the flow yet. `make eco`
-  (flow/eco.tcl) extracts the routed block in a run of its own, repairs
-  slew, capacitance, setup and hold with every unchanged cell held, and
-  routes the changed nets again; it has run on run 28's routed database
-  and, for one round, on run 59's third part (run 72: 787 cells changed and 2,297 nets routed again, after which
-  the router stood at 2,092 violations after its pass 3 and setup at ss at
-  -8.255 ns, with slews up to 16 ns on rerouted nets, against -0.956 ns
-  before the round), but not
-  on a converged route, so `make final` still takes the route stage's
-  database. It now sets the route stage's layers and the global route's
-  shares before its incremental route, which it did not before. Run 41's global route misses setup by 0.990 ns on four
-  statistics paths whose nets the last incremental route sent round the
-  core's east edge.
-- DRC, LVS and antennas fail on run 28's unfinished route.
+- Timing after routing is not yet repaired. Extracted, run 73's route
+  misses setup at ss by 0.916 ns on 43 endpoints (the statistics unit's
+  `stage2_y1`, the aligner's `issue_position` and enable gates from the
+  sequencer's `thumb_height`, the lanes' `difference` and `best_*`), with
+  1,223 pins over the 1.0 ns slew limit and 6 over their capacitance. `make
+  final` now finishes the repair stage's database (`make eco`,
+  `flow/eco.tcl`: extraction in a run of its own, repair with every
+  unchanged cell held, and the changed nets routed by the router's rows 3
+  to 40); one round on run 59's unfinished third part (run 72) changed 787
+  cells and left 2,092 violations and -8.255 ns, and the stage has not yet
+  run on a converged route.
+- Antennas: 691 nets (894 gate pins) break the rule on run 73's wires
+  before the antenna round (run 75). The round puts diodes into free sites
+  beside the gates (`flow/antenna_diodes.tcl`): 658 placed, 294 pins short
+  of their diodes for want of a free site inside the net's guides within
+  reach, or needing more than 12 (the SRAMs' port-1 tie pins at up to 21.9
+  times the limit among them; trial t61a). What is left after the round
+  has not been checked. DRC (the kit's deck: nothing found) and LVS (the
+  one short) were run on run 73's wires as they stand, not on a layout
+  with the diodes and the repair stage's changes.
 - The west and east strips fill 0.692 and 0.675 of their area at run 53's
   global route against 0.65 (0.777 and 0.713 in run 39), while G1, the
   channel and G3 stay at 0.210, 0.368 and 0.501; at global placement they
@@ -371,8 +391,9 @@ the placement's spectral ordering) come from Debian.
 | `make synth cells` | ORFS synthesis and the cell count per unit |
 | `make sizing` | synthesis at P = 3, 4 and 5 |
 | `make place` | floorplan, power grid, scan, placement |
-| `make cts grt route final gds views` | clock tree, global and detailed routing, fill, GDS and hand-off views |
+| `make cts grt route eco final gds views` | clock tree, global and detailed routing with the antenna round, repair on extracted parasitics, fill, GDS and hand-off views |
 | `make route-part ROUTE_PART_END=16` | one part of a long detailed route, up to that pass, routing on from the last part's saved wires (`build/.../5_2_route.odb`); `make route` then goes on from them |
+| `make route-escalate` | the router's later schedule rows (`ROUTE_ESCALATE_FIRST` to `ROUTE_ESCALATE_LAST`, 18 to 40) as the next part, on the last part's saved wires; a part started again never reaches them on its own |
 | `make route-hotspots ROUTE_PART_END=7` | a hot-spot round as the next part: cells in clusters of the last part's markers move out, their nets are routed again (`HOTSPOT_MIN_MARKERS`, `HOTSPOT_MARGIN`, `HOTSPOT_MARKER_NETS`); a trial stage that has not helped so far (see the open list) |
 | `make signoff` | every stage, the full sign-off run and the project's own checks (`make project-checks`) |
 | `make signoff-unrouted` | the sign-off run on the clock-tree database without signal wires |
