@@ -8,6 +8,10 @@
 proc write_slack_table {channel} {
     global slow_corner fast_corner
     puts $channel [format "%-10s %-6s %-14s %10s %12s %10s" clock check corner wns_ns tns_ns failing]
+    # Paths that end on no clock (a path delay exception that ends at a
+    # pin with no check) are counted apart; run 76's antenna diodes on
+    # input-port nets gave such paths, and the table stopped on them
+    set unclocked 0
     foreach check {max min} {
         foreach corner [list $slow_corner $fast_corner] {
             foreach clock {clk pix_clk} {
@@ -17,7 +21,12 @@ proc write_slack_table {channel} {
             }
             foreach path [find_timing_paths -path_delay $check -corner $corner \
                               -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1000] {
-                set clock [get_name [get_property $path endpoint_clock]]
+                set endpoint_clock [get_property $path endpoint_clock]
+                if {$endpoint_clock eq "NULL" || $endpoint_clock eq ""} {
+                    incr unclocked
+                    continue
+                }
+                set clock [get_name $endpoint_clock]
                 if {![info exists worst($clock)]} {
                     continue
                 }
@@ -37,6 +46,9 @@ proc write_slack_table {channel} {
                     $total($clock) $failing($clock)]
             }
         }
+    }
+    if {$unclocked > 0} {
+        puts $channel "paths that end on no clock: $unclocked"
     }
     puts $channel ""
 }
