@@ -152,6 +152,8 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       third part, stopped
 75    t61q: run 73's wires finished,   8370630  sign-off      -       -       -         -        1          853,110
       layout and deck checks
+76    t61p: antenna round on run 73's  4e6b94d  detail route  -0.972  -12.69  -0.043    -        4          -
+      wires, diodes in free sites
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
 Runs 52 to 55 are recorded in "Routing margin: guides off the SRAMs",
@@ -203,7 +205,10 @@ column is the router's count after row 40, and its slack is extracted
 row 33, where it was stopped unsaved. Run 75 finished run 73's wires as
 they stand and ran sign-off's layout and deck checks on them (section
 "Sign-off's layout checks on run 73's wires"); its DRC column is the
-routing check's count, and its area the sign-off run's cell area.
+routing check's count, and its area the sign-off run's cell area. Run 76
+is the antenna round of the route stage on run 73's wires (section "The
+antenna round on run 73's wires"); its DRC column is the router's count at
+the round's end, and its slack is extracted after the round.
 
 Runs 61 to 66 are recorded in "Routing margin: guides off the SRAMs",
 section "Run 59 routed on, and trials at the mouth and in G3", and so is

@@ -24,9 +24,10 @@ route).
 ## Status
 
 The design is **not signed off**. The route has converged to one router
-violation, but the antenna round, the repair of setup and slew after
-routing and a full sign-off run on the final layout are still to run, and
-every miss stands in `signoff/pending` with its figure.
+violation, but antennas are not closed, setup and slew are not yet
+repaired after routing, and no full sign-off run has judged a final
+layout since run 28; every miss stands in `signoff/pending` with its
+figure.
 
 The RTL was frozen at commit 24ec9de, and the outline with it: test-ready
 synthesis (every flop as its scan twin) gave 733,977.7 um2 of standard
@@ -129,10 +130,14 @@ beside the gates and moves no cell (`flow/antenna_diodes.tcl`, commit
 bb25da2): on run 73's wires it placed 658 diodes and the router left 197
 violations after its incremental pass and 1, the old short, after row 4
 (trial t61a), where the router's own repair had put in 3,240 diodes by
-legalisation and left 25,086 after its next pass
+legalisation and left 25,086 after its next pass. But the diodes do not
+take effect: the router joins each to its net at whatever layer is
+nearest, often met4, so the check after the round (run 76) still finds
+691 nets and 893 pins over the rule with their ratios unchanged, and the
+route ends at 4 violations beside B4's corner
 ([runs/routing_margin.rst](runs/routing_margin.rst), sections "The
-router's later rows on saved wires" and "Sign-off's layout checks on run
-73's wires").
+router's later rows on saved wires", "Sign-off's layout checks on run
+73's wires" and "The antenna round on run 73's wires").
 The SRAM has typical-only timing views and no power model beyond
 the specification's 6 mW, so timing through the SRAMs, power and IR drop
 are estimates.
@@ -163,10 +168,12 @@ minutes, beside a routing run), bf0af41 (20 minutes, beside a routing
 run), d08c792 (21 minutes, beside two routing runs), cee9b2c (30
 minutes, beside three routing runs), the commit that rebuilds the SRAM
 abstract, 00d0861 (17 minutes, beside a routing run), which makes the
-thinner strip mouth the default, and 14f44c5 (28 minutes, beside four
+thinner strip mouth the default, 14f44c5 (28 minutes, beside four
 routing runs), which adds the hot-spot round and moves the global route's
-shares into a file of their own; later commits change documents and the
-pending list only.
+shares into a file of their own, and d6f7a97 (26 minutes, beside a
+routing run), which adds the escalation stage, the row-by-row reroute of
+the repair stage and the antenna round by diodes in free sites; later
+commits change documents and the pending list only.
 Runs 56 to 72 (flow of commits cee9b2c to 14f44c5 on run 51's synthesis;
 runs 57 and 58 on the databases of runs 53 and 54 with the SRAMs' master
 swapped for the rebuilt abstract) give the routing figures of the open
@@ -174,9 +181,9 @@ list.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.916 ns on 43 endpoints (TNS -9.671 ns) extracted from run 73's route (one router violation, before the antenna round and the repair stage); -0.575 ns on 53 endpoints (TNS -11.9 ns), extracted; -0.957 ns on 43 endpoints (TNS -9.653 ns) extracted from run 59's unfinished route after pass 13 of its second part, +0.009 ns at its global route; +0.363 ns extracted from run 53's unfinished route after pass 3 | run 73 (trial t61t); run 28, sign-off; runs 59 and 53 |
+| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.916 ns on 43 endpoints (TNS -9.671 ns) extracted from run 73's route (one router violation, before the antenna round and the repair stage), -0.972 ns on 48 endpoints after run 76's antenna round; -0.575 ns on 53 endpoints (TNS -11.9 ns), extracted; -0.957 ns on 43 endpoints (TNS -9.653 ns) extracted from run 59's unfinished route after pass 13 of its second part, +0.009 ns at its global route; +0.363 ns extracted from run 53's unfinished route after pass 3 | run 73 (trial t61t), run 76; run 28, sign-off; runs 59 and 53 |
 | pixel clock, setup at ss_100C_1v60 | 13.47 ns | +4.452 ns | run 28, sign-off |
-| hold, both modes, ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.032 ns (clk) and +0.123 ns (pix_clk), mode func, extracted from run 73's route; +0.038 ns (clk), +0.068 ns (pix_clk); +0.037 ns (clk) and +0.123 ns (pix_clk), mode func, extracted from run 59's route after pass 13 of its second part; +0.021 ns extracted from run 53's route after pass 3 | run 73 (trial t61t); run 28, sign-off; runs 59 and 53 |
+| hold, both modes, ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.032 ns (clk) and +0.123 ns (pix_clk), mode func, extracted from run 73's route, and -0.043 ns (clk) on 38 endpoints after run 76's antenna round; +0.038 ns (clk), +0.068 ns (pix_clk); +0.037 ns (clk) and +0.123 ns (pix_clk), mode func, extracted from run 59's route after pass 13 of its second part; +0.021 ns extracted from run 53's route after pass 3 | run 73 (trial t61t), run 76; run 28, sign-off; runs 59 and 53 |
 | core clock skew | 0.7 ns | 0.623 ns (ss), 0.212 ns (ff), routed, extracted (run 28); 0.595 ns (ss) and 0.224 ns (ff) extracted from run 59's route after pass 13 of its second part; 0.852 ns (ss) and 0.293 ns (ff) extracted from run 53's unfinished route after pass 3; 0.658 ns (ss) on placement estimates of run 53's global route, 0.524 ns in run 54 (ribs of 600 um) | runs 28, 59, 53 and 54, `make clock-report` |
 | core clock insertion delay | 3.5 ns | 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss (run 28); 2.535 to 3.130 ns (ss) and 0.929 to 1.153 ns (ff) extracted from run 59's route after pass 13 of its second part; 2.556 to 3.408 ns (ss) extracted from run 53's route after pass 3; 2.605 to 3.263 ns on its placement estimates | runs 28, 59 and 53, `make clock-report` |
 | clock slew at tt_025C_1v80 | 150 ps | 222 ps on 1,958 clock pins, routed (run 28); 142.0 ps (clk) and 130.0 ps (pix_clk) on placement estimates of run 53 | run 28, sign-off; run 53, `make clock-report` |
@@ -184,7 +191,7 @@ list.
 | detailed-route violations | 0 | 1 after row 40 of the router's schedule on run 59's saved wires (run 73), a met1 short at B4's north-east corner; 225 after pass 7 of run 59's third part, saved, 105 of them at B4's north-east corner (as after pass 13 of the second part), and 225 through passes 3 to 5 of a fourth part; 220 after pass 15 of a second part that stopped unsaved; 1,299 after nine further passes of run 53's route under the rebuilt SRAM abstract (run 57); 2,511 after pass 15 of run 53 | run 73, `make route-escalate`; runs 59, 57 and 53 |
 | DRC | clean | nothing found by the kit's deck in run 75's GDS (run 73's wires as they stand; SRAMs are black boxes, density not checked); 15 rules, 15,333 markers in run 28 | run 75, sign-off `--only`; run 28, sign-off |
 | LVS | clean | 1 short, the router's last (run 75); 1,693 shorts, 10,798 wires touching SRAM met1 in run 28 | run 75, sign-off `--only`; run 28, sign-off |
-| antenna | clean | 691 nets over their ratio on run 73's wires before the antenna round (run 75); the round with diodes in free sites placed 658 and left 294 pins short of their diodes (trial t61a), not yet checked after routing; 833 nets over their ratio; the route stage's antenna round was left out. Port-1 tie nets at global route: 0 of 8 over (worst 1,962 against 2,774) | run 75, sign-off `--only`; trial t61a; run 28, sign-off; run 47, `scripts/check_sram_ties.tcl` |
+| antenna | clean | 691 nets over their ratio on run 73's wires before the antenna round (run 75); the same 691 after the round with 658 diodes in free sites, which the router joined through upper layers (run 76); 833 nets over their ratio; the route stage's antenna round was left out. Port-1 tie nets at global route: 0 of 8 over (worst 1,962 against 2,774) | run 75, sign-off `--only`; run 76; run 28, sign-off; run 47, `scripts/check_sram_ties.tcl` |
 | static IR drop per rail, SRAMs at 6 mW | 3% | 0.019% on VDD, 0.023% on VSS (0.41 mV), with every met5 pin shape an ideal source | run 28, sign-off |
 | power of the sustained workload | | 104.2 mW at tt_025C_1v80: SRAMs 66.4 mW, clock network 27.4 mW | run 28, sign-off |
 | result latency at 3840x2160 | 8,000 cycles | 7,034 cycles (7,030 before the chain was registered) | bench `test=uhd`, RTL 6b0a5f5 |
@@ -293,15 +300,22 @@ list.
   to 40); one round on run 59's unfinished third part (run 72) changed 787
   cells and left 2,092 violations and -8.255 ns, and the stage has not yet
   run on a converged route.
-- Antennas: 691 nets (894 gate pins) break the rule on run 73's wires
-  before the antenna round (run 75). The round puts diodes into free sites
-  beside the gates (`flow/antenna_diodes.tcl`): 658 placed, 294 pins short
-  of their diodes for want of a free site inside the net's guides within
-  reach, or needing more than 12 (the SRAMs' port-1 tie pins at up to 21.9
-  times the limit among them; trial t61a). What is left after the round
-  has not been checked. DRC (the kit's deck: nothing found) and LVS (the
+- Antennas are not closed. 691 nets (894 gate pins) break the rule on run
+  73's wires (run 75), most on met3 and met4 side area at a median of 1.45
+  times the limit. The router's `repair_antennas` legalised 3,240 diodes
+  among the routed cells and was stopped at 2,584 router violations after
+  its pass 4. The round that replaced it (`flow/antenna_diodes.tcl`)
+  placed 658 diodes in free sites beside the gates (294 pins short of
+  their diodes, the SRAMs' port-1 tie pins at up to 21.9 times the limit
+  among them), but the router joined the diodes to their nets through
+  upper layers, so the check after the round (run 76) gives the same 691
+  nets and ratios. A diode has to be joined to its gate below the
+  violating layer, or the long upper-layer wires broken near the gates;
+  neither is in the flow. The route after run 76's round ends at 4
+  violations beside B4's corner, and its extracted hold at ff is -0.043
+  ns on 38 endpoints. DRC (the kit's deck: nothing found) and LVS (the
   one short) were run on run 73's wires as they stand, not on a layout
-  with the diodes and the repair stage's changes.
+  with diodes or the repair stage's changes.
 - The west and east strips fill 0.692 and 0.675 of their area at run 53's
   global route against 0.65 (0.777 and 0.713 in run 39), while G1, the
   channel and G3 stay at 0.210, 0.368 and 0.501; at global placement they
