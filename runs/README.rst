@@ -154,6 +154,8 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       layout and deck checks
 76    t61p: antenna round on run 73's  4e6b94d  detail route  -0.972  -12.69  -0.043    -        4          -
       wires, diodes in free sites
+77    t61r2: one repair round on run   dd71119  repair        -0.916  -9.671  +0.032    -        2,294      -
+      73's wires, stopped
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
 Runs 52 to 55 are recorded in "Routing margin: guides off the SRAMs",
@@ -209,6 +211,10 @@ routing check's count, and its area the sign-off run's cell area. Run 76
 is the antenna round of the route stage on run 73's wires (section "The
 antenna round on run 73's wires"); its DRC column is the router's count at
 the round's end, and its slack is extracted after the round.
+Run 77 is one round of the repair stage on run 73's wires (section "One
+repair round on run 73's wires"); its slack is the round's table before
+repair, and its DRC column the router's count after row 4 of the reroute,
+the last to end before it was stopped with the working session.
 
 Runs 61 to 66 are recorded in "Routing margin: guides off the SRAMs",
 section "Run 59 routed on, and trials at the mouth and in G3", and so is

@@ -170,14 +170,15 @@ minutes, beside three routing runs), the commit that rebuilds the SRAM
 abstract, 00d0861 (17 minutes, beside a routing run), which makes the
 thinner strip mouth the default, 14f44c5 (28 minutes, beside four
 routing runs), which adds the hot-spot round and moves the global route's
-shares into a file of their own, and d6f7a97 (26 minutes, beside a
+shares into a file of their own, d6f7a97 (26 minutes, beside a
 routing run), which adds the escalation stage, the row-by-row reroute of
-the repair stage and the antenna round by diodes in free sites; later
-commits change documents and the pending list only.
-Runs 56 to 72 (flow of commits cee9b2c to 14f44c5 on run 51's synthesis;
+the repair stage and the antenna round by diodes in free sites, and
+1cbcd28 (22 minutes, beside a repair run), which adds the slack table's
+count of paths that end on no clock; later commits change documents only.
+Runs 56 to 77 (flow of commits cee9b2c to dd71119 on run 51's synthesis;
 runs 57 and 58 on the databases of runs 53 and 54 with the SRAMs' master
-swapped for the rebuilt abstract) give the routing figures of the open
-list.
+swapped for the rebuilt abstract; runs 73 to 77 on run 59's saved wires)
+give the routing figures of the open list.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -263,8 +264,12 @@ list.
   225 markers had been; rows 41 to 45 did not clear it either, and clearing
   its two nets with the clock nets raised the count to 162 before the rows
   (stopped). `route_rows` now routes the nets of a few markers that
-  outlast four rows again (commit 4e6b94d); that has not yet run to its
-  end. Run 66 (cells kept 30 um from the mouths' SRAM corners), through the
+  outlast four rows again (commit 4e6b94d); in the antenna round's
+  reroute (run 76) that brought the short back at the same place twice,
+  and the round ended at 4 violations there. Routed again, the two nets
+  keep their stored guides, which lead both through the gap between B4's
+  corner and the east strip, so a fix has to give one of them another
+  path (not tried; their guides were not read). Run 66 (cells kept 30 um from the mouths' SRAM corners), through the
   same rows, stood at 99 after row 33 and was stopped. The hot-spot round
   (`make route-hotspots`) set the route back on unfinished wires (runs 67,
   68, 70 and 71), because the incremental global route on routed wires
@@ -298,8 +303,12 @@ list.
   `flow/eco.tcl`: extraction in a run of its own, repair with every
   unchanged cell held, and the changed nets routed by the router's rows 3
   to 40); one round on run 59's unfinished third part (run 72) changed 787
-  cells and left 2,092 violations and -8.255 ns, and the stage has not yet
-  run on a converged route.
+  cells and left 2,092 violations and -8.255 ns. One round on run 73's
+  converged wires (run 77) changed 789 cells, nearly all for slew, and
+  cleared 2,303 nets; the router then stood at 22,159, 8,801 and 2,294
+  violations after its incremental pass and rows 3 and 4, and the run was
+  stopped unsaved with the working session. A smaller round (slew repaired
+  at global route with a wider margin, or sizing only) has not been tried.
 - Antennas are not closed. 691 nets (894 gate pins) break the rule on run
   73's wires (run 75), most on met3 and met4 side area at a median of 1.45
   times the limit. The router's `repair_antennas` legalised 3,240 diodes
