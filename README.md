@@ -131,10 +131,11 @@ bb25da2): on run 73's wires it placed 658 diodes and the router left 197
 violations after its incremental pass and 1, the old short, after row 4
 (trial t61a), where the router's own repair had put in 3,240 diodes by
 legalisation and left 25,086 after its next pass. But the diodes do not
-take effect: the router joins each to its net at whatever layer is
-nearest, often met4, so the check after the round (run 76) still finds
-691 nets and 893 pins over the rule with their ratios unchanged, and the
-route ends at 4 violations beside B4's corner
+take effect: the check after the round (run 76) still finds 691 nets and
+893 pins over the rule with their ratios unchanged, and on the one net
+read in full the router had joined the diode beside the gate to the net
+through met4, above the violating met3; the route ends at 4 violations
+beside B4's corner
 ([runs/routing_margin.rst](runs/routing_margin.rst), sections "The
 router's later rows on saved wires", "Sign-off's layout checks on run
 73's wires" and "The antenna round on run 73's wires").
