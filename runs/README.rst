@@ -154,7 +154,7 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       layout and deck checks
 76    t61p: antenna round on run 73's  4e6b94d  detail route  -0.972  -12.69  -0.043    -        4          -
       wires, diodes in free sites
-77    t61r2: one repair round on run   dd71119  repair        -0.916  -9.671  +0.032    -        2,294      -
+77    t61r2: one repair round on run   dd71119  repair        -0.916  -9.671  +0.032    -        1,308      -
       73's wires, stopped
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
@@ -213,7 +213,7 @@ antenna round on run 73's wires"); its DRC column is the router's count at
 the round's end, and its slack is extracted after the round.
 Run 77 is one round of the repair stage on run 73's wires (section "One
 repair round on run 73's wires"); its slack is the round's table before
-repair, and its DRC column the router's count after row 4 of the reroute,
+repair, and its DRC column the router's count after row 5 of the reroute,
 the last to end before it was stopped with the working session.
 
 Runs 61 to 66 are recorded in "Routing margin: guides off the SRAMs",

@@ -306,9 +306,9 @@ give the routing figures of the open list.
   to 40); one round on run 59's unfinished third part (run 72) changed 787
   cells and left 2,092 violations and -8.255 ns. One round on run 73's
   converged wires (run 77) changed 789 cells, nearly all for slew, and
-  cleared 2,303 nets; the router then stood at 22,159, 8,801 and 2,294
-  violations after its incremental pass and rows 3 and 4, and the run was
-  stopped unsaved with the working session. A smaller round (slew repaired
+  cleared 2,303 nets; the router then stood at 22,159, 8,801, 2,294 and
+  1,308 violations after its incremental pass and rows 3 to 5, and the run
+  was stopped unsaved with the working session. A smaller round (slew repaired
   at global route with a wider margin, or sizing only) has not been tried.
 - Antennas are not closed. 691 nets (894 gate pins) break the rule on run
   73's wires (run 75), most on met3 and met4 side area at a median of 1.45
