@@ -29,7 +29,7 @@ STA          := sta -no_init -exit
 .PHONY: all platform synth cells synth-timing floorplan pdn global-place place check-floorplan \
         check-floorplan-bad crossing-table crossing-table-bad ci-flow clean \
         sizing signoff-function signoff-early ci \
-        cts grt route route-part route-hotspots route-escalate eco final gds views signoff project-checks check-floorplan-final
+        cts grt route route-part route-hotspots route-escalate eco antennas final gds views signoff project-checks check-floorplan-final
 
 all: cells synth-timing
 
@@ -175,7 +175,7 @@ route: $(RESULTS_DIR)/5_route.odb
 # that the part saved, when they are newer than the global route.
 ROUTE_FROM_PART = $(shell [ $(RESULTS_DIR)/5_2_route.odb -nt $(RESULTS_DIR)/5_1_grt.odb ] 2>/dev/null && echo 1 || echo 0)
 
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/route.tcl flow/route_schedule.tcl flow/antenna_diodes.tcl $(STAGE_INPUTS)
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/route.tcl flow/route_schedule.tcl $(STAGE_INPUTS)
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	ROUTE_CONTINUE=$(ROUTE_FROM_PART) $(STAGE_ENV) $(OPENROAD) flow/route.tcl > $(LOG_DIR)/5_route.log 2>&1 \
 	    || (tail -20 $(LOG_DIR)/5_route.log; exit 1)
@@ -228,16 +228,24 @@ route-escalate: $(RESULTS_DIR)/5_1_grt.odb
 # Repair on extracted parasitics, with the changed nets routed again
 eco: $(RESULTS_DIR)/5_3_eco.odb
 
-$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_route.odb flow/eco.tcl flow/route_schedule.tcl flow/grt_adjustments.tcl flow/reports.tcl $(STAGE_INPUTS)
+$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_route.odb flow/eco.tcl flow/route_schedule.tcl flow/guide_edits.tcl flow/grt_adjustments.tcl flow/reports.tcl $(STAGE_INPUTS)
 	$(call stage,flow/eco.tcl,5_3_eco)
 	sed -n '/^After the last round/,$$p' $(REPORTS_DIR)/eco.rpt | head -12
 
+# The antenna round, after the repair stage, whose reroute can break the
+# rule anew (flow/antennas.tcl)
+antennas: $(RESULTS_DIR)/5_4_antennas.odb
+
+$(RESULTS_DIR)/5_4_antennas.odb: $(RESULTS_DIR)/5_3_eco.odb flow/antennas.tcl flow/antenna_diodes.tcl flow/guide_edits.tcl flow/route_schedule.tcl $(STAGE_INPUTS)
+	$(call stage,flow/antennas.tcl,5_4_antennas)
+	cat $(REPORTS_DIR)/antennas.rpt
+
 final: $(RESULTS_DIR)/6_final.odb
 
-# The final database is finished from the repair stage's
-$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_3_eco.odb flow/finish.tcl flow/reports.tcl $(STAGE_INPUTS)
+# The final database is finished from the antenna round's
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_4_antennas.odb flow/finish.tcl flow/reports.tcl $(STAGE_INPUTS)
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	$(STAGE_ENV) FINISH_INPUT=5_3_eco $(OPENROAD) flow/finish.tcl > $(LOG_DIR)/6_final.log 2>&1 \
+	$(STAGE_ENV) FINISH_INPUT=5_4_antennas $(OPENROAD) flow/finish.tcl > $(LOG_DIR)/6_final.log 2>&1 \
 	    || (tail -20 $(LOG_DIR)/6_final.log; exit 1)
 	head -12 $(REPORTS_DIR)/6_final.rpt
 

@@ -7,6 +7,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/route_schedule.tcl
+source $flow_dir/guide_edits.tcl
 
 read_db $results_dir/5_route.odb
 source $flow_dir/corners.tcl
@@ -129,6 +130,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts $report [format "%-28s %8d" "nets routed again" [dict size $nets]]
     puts $report ""
     flush $report
+
+    # Hand edits of a few nets' guides (guide_edits.tcl, ROUTE_GUIDE_EDITS)
+    # for a short that the router's rows leave, applied once, after the
+    # first repair, so that extraction and repair see the nets' wires
+    set guide_edits [setting_from_env ROUTE_GUIDE_EDITS {}]
+    if {$round == 1 && $guide_edits ne ""} {
+        puts $report [format "%-28s %8d" "nets with edited guides" [apply_guide_edits $guide_edits]]
+    }
 
     global_route -end_incremental -allow_congestion
     route_rows $route_options $eco_route_first $eco_route_last

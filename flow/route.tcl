@@ -1,17 +1,12 @@
 # ============================================================================
 # route.tcl
-# Detailed route and antenna check
+# Detailed route and antenna check (the antenna round follows the repair
+# stage: antennas.tcl)
 # ============================================================================
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/route_schedule.tcl
-source $flow_dir/antenna_diodes.tcl
-
-# A bounded trial may resume from the database saved after detailed routing
-# and leave the antenna round out, whose reroute costs as much again
-set route_resume        [setting_from_env ROUTE_RESUME 0]
-set route_antenna_round [setting_from_env ROUTE_ANTENNA_ROUND 1]
 
 # A route longer than a working session runs in parts: each part routes on
 # from the wires that the last one saved (ROUTE_CONTINUE), and a part may
@@ -21,7 +16,7 @@ set route_antenna_round [setting_from_env ROUTE_ANTENNA_ROUND 1]
 # 27 s for the first pass from the global route.
 set route_continue      [setting_from_env ROUTE_CONTINUE 0]
 set route_detailed_only [setting_from_env ROUTE_DETAILED_ONLY 0]
-read_db $results_dir/[expr {$route_resume || $route_continue ? "5_2_route" : "5_1_grt"}].odb
+read_db $results_dir/[expr {$route_continue ? "5_2_route" : "5_1_grt"}].odb
 
 # A part may lose the connection of a net whose saved wires it rips up:
 # run 53's third part stopped in its fourth pass with DRT-0206 (pin not
@@ -57,13 +52,11 @@ set route_options [list \
     -drc_report_iter_step 2 \
     -droute_end_iter $route_end_iteration \
     -verbose 1]
-if {!$route_resume} {
-    detailed_route {*}$route_options
-    # Written aside and renamed, so that a part stopped while writing
-    # leaves the last part's wires
-    write_db $results_dir/5_2_route.odb.part
-    file rename -force $results_dir/5_2_route.odb.part $results_dir/5_2_route.odb
-}
+detailed_route {*}$route_options
+# Written aside and renamed, so that a part stopped while writing leaves
+# the last part's wires
+write_db $results_dir/5_2_route.odb.part
+file rename -force $results_dir/5_2_route.odb.part $results_dir/5_2_route.odb
 if {$route_detailed_only} {
     exit
 }
@@ -72,27 +65,9 @@ if {$route_detailed_only} {
 # Antennas
 # ----------------------------------------------------------------------------
 
-# A violation left after routing gets one round of diodes and a reroute.
-# The diodes go only into free sites beside the gates, inside their nets'
-# guides, and move no cell (antenna_diodes.tcl); the router then connects
-# them on the saved wires by rows 3 to ROUTE_ANTENNA_LAST of its schedule
-# (route_schedule.tcl). The router's own repair (repair_antennas), which
-# legalises its diodes among the routed cells, put 3,240 diodes into run
-# 59's routed wires and left 25,086 router violations after its next pass.
-if {[check_antennas -report_file $reports_dir/route_antennas.rpt] > 0 && $route_antenna_round} {
-    set padded [concat [split [string trim [read [open $padding_cells]]] "\n"] $spacing_masters]
-    set counts [place_antenna_diodes $reports_dir/route_antennas.rpt $padded]
-    puts "antenna diodes: $counts"
-    set report [open $reports_dir/route_antenna_diodes.rpt w]
-    dict for {key value} $counts {
-        puts $report [format "%-28s %8d" $key $value]
-    }
-    close $report
-    file copy -force $reports_dir/route_antennas.rpt $reports_dir/route_antennas_before.rpt
-    global_connect
-    route_rows $route_options 3 [setting_from_env ROUTE_ANTENNA_LAST 40]
-    check_antennas -report_file $reports_dir/route_antennas.rpt
-}
+# Checked here for the record; the round of diodes follows the repair stage
+# (antennas.tcl)
+check_antennas -report_file $reports_dir/route_antennas.rpt
 global_connect
 
 write_db $results_dir/5_route.odb

@@ -156,6 +156,12 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       wires, diodes in free sites
 77    t61r2: one repair round on run   dd71119  repair        -0.916  -9.671  +0.032    -        1,308      -
       73's wires, stopped
+78    j3: diodes under the wires on    (work)   detail route  -       -       -         -        1          -
+      run 73's wires, guide edits
+79    k1: one repair round on run      (work)   repair        -5.596  -385.9  +0.078    -        111        -
+      73's wires, rows 3 to 20
+80    t61q: sign-off's timing checks   (work)   sign-off      -0.916  -9.727  +0.076    -        -          -
+      on run 75's layout
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
 Runs 52 to 55 are recorded in "Routing margin: guides off the SRAMs",
@@ -215,6 +221,21 @@ Run 77 is one round of the repair stage on run 73's wires (section "One
 repair round on run 73's wires"); its slack is the round's table before
 repair, and its DRC column the router's count after row 5 of the reroute,
 the last to end before it was stopped with the working session.
+
+Runs 78 and 79 are recorded in "Routing margin: guides off the SRAMs",
+sections "Diodes under the wires that break the rule", "Guide edits at
+B4's corner" and "The repair stage's reroute to the end". Both ran flow
+files of the working tree on commit b237b91 that the commit after it
+lands (the antenna round then in ``flow/route.tcl`` and now in
+``flow/antennas.tcl``, ``flow/guide_edits.tcl`` and the repair stage with
+the guide edits). Run 78's DRC column is the router's count after row 22,
+where the round stopped; sign-off's layout checks on its wires found 600
+nets open at unjoined diodes and 690 nets over the antenna rule. Run 79's
+DRC column is the router's count after row 20, where the stage ended and
+saved its wires, and its slack is extracted after the round. Run 80 ran
+sign-off's timing and electrical checks on run 75's layout (section
+"Sign-off's timing of run 73's wires"), the second time with the SRAM pins
+that the configuration now lists; its slack is sign-off's.
 
 Runs 61 to 66 are recorded in "Routing margin: guides off the SRAMs",
 section "Run 59 routed on, and trials at the mouth and in G3", and so is

@@ -48,6 +48,14 @@ sdc  = ["constraints/shift.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/platform/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# The kit's Liberty view of the SRAM limits addr0, wmask0 and addr1 to 0.04
+# ns of slew, which no driver meets at the slow corner; the flow's run-time
+# copy drops that limit (scripts/make_platform.tcl), and the pins are held
+# to the SDC's 1.0 ns
+[[timing.macro_pin]]
+name   = ["g_*_bank*/u_macro/addr0*", "g_*_bank*/u_macro/wmask0*", "g_*_bank*/u_macro/addr1*"]
+reason = "the SRAM's view limits addr0, wmask0 and addr1 to 0.04 ns of slew, which no driver meets at the slow corner; held to the SDC's 1.0 ns"
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------

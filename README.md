@@ -183,12 +183,12 @@ give the routing figures of the open list.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.916 ns on 43 endpoints (TNS -9.671 ns) extracted from run 73's route (one router violation, before the antenna round and the repair stage), -0.972 ns on 48 endpoints after run 76's antenna round; -0.575 ns on 53 endpoints (TNS -11.9 ns), extracted; -0.957 ns on 43 endpoints (TNS -9.653 ns) extracted from run 59's unfinished route after pass 13 of its second part, +0.009 ns at its global route; +0.363 ns extracted from run 53's unfinished route after pass 3 | run 73 (trial t61t), run 76; run 28, sign-off; runs 59 and 53 |
+| core clock, setup at ss_100C_1v60 | 12.12 ns | -0.916 ns on 43 of 35,586 endpoints (TNS -9.727 ns) by sign-off on run 75's layout (run 80); -5.596 ns on 164 endpoints after one repair round with its nets routed again (run 79); -0.916 ns on 43 endpoints (TNS -9.671 ns) extracted from run 73's route (one router violation, before the antenna round and the repair stage), -0.972 ns on 48 endpoints after run 76's antenna round; -0.575 ns on 53 endpoints (TNS -11.9 ns), extracted; -0.957 ns on 43 endpoints (TNS -9.653 ns) extracted from run 59's unfinished route after pass 13 of its second part, +0.009 ns at its global route; +0.363 ns extracted from run 53's unfinished route after pass 3 | run 80, sign-off `--only`; run 79; run 73 (trial t61t), run 76; run 28, sign-off; runs 59 and 53 |
 | pixel clock, setup at ss_100C_1v60 | 13.47 ns | +4.452 ns | run 28, sign-off |
-| hold, both modes, ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.032 ns (clk) and +0.123 ns (pix_clk), mode func, extracted from run 73's route, and -0.043 ns (clk) on 38 endpoints after run 76's antenna round; +0.038 ns (clk), +0.068 ns (pix_clk); +0.037 ns (clk) and +0.123 ns (pix_clk), mode func, extracted from run 59's route after pass 13 of its second part; +0.021 ns extracted from run 53's route after pass 3 | run 73 (trial t61t), run 76; run 28, sign-off; runs 59 and 53 |
-| core clock skew | 0.7 ns | 0.623 ns (ss), 0.212 ns (ff), routed, extracted (run 28); 0.595 ns (ss) and 0.224 ns (ff) extracted from run 59's route after pass 13 of its second part; 0.852 ns (ss) and 0.293 ns (ff) extracted from run 53's unfinished route after pass 3; 0.658 ns (ss) on placement estimates of run 53's global route, 0.524 ns in run 54 (ribs of 600 um) | runs 28, 59, 53 and 54, `make clock-report` |
-| core clock insertion delay | 3.5 ns | 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss (run 28); 2.535 to 3.130 ns (ss) and 0.929 to 1.153 ns (ff) extracted from run 59's route after pass 13 of its second part; 2.556 to 3.408 ns (ss) extracted from run 53's route after pass 3; 2.605 to 3.263 ns on its placement estimates | runs 28, 59 and 53, `make clock-report` |
-| clock slew at tt_025C_1v80 | 150 ps | 222 ps on 1,958 clock pins, routed (run 28); 142.0 ps (clk) and 130.0 ps (pix_clk) on placement estimates of run 53 | run 28, sign-off; run 53, `make clock-report` |
+| hold, both modes, ff_n40C_1v95 | 0 ns slack, 50 ps uncertainty | +0.076 ns by sign-off on run 75's layout, both modes (run 80); +0.032 ns (clk) and +0.123 ns (pix_clk), mode func, extracted from run 73's route, and -0.043 ns (clk) on 38 endpoints after run 76's antenna round; +0.038 ns (clk), +0.068 ns (pix_clk); +0.037 ns (clk) and +0.123 ns (pix_clk), mode func, extracted from run 59's route after pass 13 of its second part; +0.021 ns extracted from run 53's route after pass 3 | run 80; run 73 (trial t61t), run 76; run 28, sign-off; runs 59 and 53 |
+| core clock skew | 0.7 ns | 0.605 ns by sign-off on run 75's layout (run 80); 0.623 ns (ss), 0.212 ns (ff), routed, extracted (run 28); 0.595 ns (ss) and 0.224 ns (ff) extracted from run 59's route after pass 13 of its second part; 0.852 ns (ss) and 0.293 ns (ff) extracted from run 53's unfinished route after pass 3; 0.658 ns (ss) on placement estimates of run 53's global route, 0.524 ns in run 54 (ribs of 600 um) | run 80; runs 28, 59, 53 and 54, `make clock-report` |
+| core clock insertion delay | 3.5 ns | passed by sign-off on run 75's layout, latency 2.898 ns at ss (run 80); 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss (run 28); 2.535 to 3.130 ns (ss) and 0.929 to 1.153 ns (ff) extracted from run 59's route after pass 13 of its second part; 2.556 to 3.408 ns (ss) extracted from run 53's route after pass 3; 2.605 to 3.263 ns on its placement estimates | run 80; runs 28, 59 and 53, `make clock-report` |
+| clock slew at tt_025C_1v80 | 150 ps | 152.77 ps on 21 of 15,964 clock pins by sign-off on run 75's layout (run 80); 222 ps on 1,958 clock pins, routed (run 28); 142.0 ps (clk) and 130.0 ps (pix_clk) on placement estimates of run 53 | run 80; run 28, sign-off; run 53, `make clock-report` |
 | global-route overflow | 0 | 48 in the first route of run 53, 120 in run 54; 90 in run 51 and 186 in run 41, each with one to three met1 edges that a region adjustment had wrapped round (GRT-0113), none in runs 53 and 54 | runs 53, 54, 51 and 41 |
 | detailed-route violations | 0 | 1 after row 40 of the router's schedule on run 59's saved wires (run 73), a met1 short at B4's north-east corner; 225 after pass 7 of run 59's third part, saved, 105 of them at B4's north-east corner (as after pass 13 of the second part), and 225 through passes 3 to 5 of a fourth part; 220 after pass 15 of a second part that stopped unsaved; 1,299 after nine further passes of run 53's route under the rebuilt SRAM abstract (run 57); 2,511 after pass 15 of run 53 | run 73, `make route-escalate`; runs 59, 57 and 53 |
 | DRC | clean | nothing found by the kit's deck in run 75's GDS (run 73's wires as they stand; SRAMs are black boxes, density not checked); 15 rules, 15,333 markers in run 28 | run 75, sign-off `--only`; run 28, sign-off |
@@ -415,9 +415,10 @@ the placement's spectral ordering) come from Debian.
 | `make synth cells` | ORFS synthesis and the cell count per unit |
 | `make sizing` | synthesis at P = 3, 4 and 5 |
 | `make place` | floorplan, power grid, scan, placement |
-| `make cts grt route eco final gds views` | clock tree, global and detailed routing with the antenna round, repair on extracted parasitics, fill, GDS and hand-off views |
+| `make cts grt route eco antennas final gds views` | clock tree, global and detailed routing, repair on extracted parasitics with the changed nets routed again, the antenna round (diodes joined to the wires that break the rule, `flow/antennas.tcl`), fill, GDS and hand-off views |
 | `make route-part ROUTE_PART_END=16` | one part of a long detailed route, up to that pass, routing on from the last part's saved wires (`build/.../5_2_route.odb`); `make route` then goes on from them |
 | `make route-escalate` | the router's later schedule rows (`ROUTE_ESCALATE_FIRST` to `ROUTE_ESCALATE_LAST`, 18 to 40) as the next part, on the last part's saved wires; a part started again never reaches them on its own |
+| `ROUTE_GUIDE_EDITS=FILE make eco`, `ANTENNAS_GUIDE_EDITS=FILE make antennas` | hand edits of a few nets' guides on routed wires (`flow/guide_edits.tcl`; `flow/guide_edits_run73.txt` for run 73's last short), applied by the repair stage or the antenna round; the router's later rows do not keep to them (run 78) |
 | `make route-hotspots ROUTE_PART_END=7` | a hot-spot round as the next part: cells in clusters of the last part's markers move out, their nets are routed again (`HOTSPOT_MIN_MARKERS`, `HOTSPOT_MARGIN`, `HOTSPOT_MARKER_NETS`); a trial stage that has not helped so far (see the open list) |
 | `make signoff` | every stage, the full sign-off run and the project's own checks (`make project-checks`) |
 | `make signoff-unrouted` | the sign-off run on the clock-tree database without signal wires |
