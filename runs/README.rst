@@ -162,6 +162,8 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       73's wires, rows 3 to 20
 80    t61q: sign-off's timing checks   (work)   sign-off      -0.916  -9.727  +0.076    -        -          -
       on run 75's layout
+81    j4: diodes joined by via         f60c54a  detail route  -       -       -         -        3          -
+      stacks on run 73's wires
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
 Runs 52 to 55 are recorded in "Routing margin: guides off the SRAMs",
@@ -236,6 +238,10 @@ saved its wires, and its slack is extracted after the round. Run 80 ran
 sign-off's timing and electrical checks on run 75's layout (section
 "Sign-off's timing of run 73's wires"), the second time with the SRAM pins
 that the configuration now lists; its slack is sign-off's.
+Run 81 is the antenna round of commit f60c54a on run 73's wires (section
+"Diodes joined by via stacks"); its DRC column is the router's count after
+row 31, where the round stopped, and sign-off's layout checks on its
+finished database found 217 nets over the antenna rule and one net open.
 
 Runs 61 to 66 are recorded in "Routing margin: guides off the SRAMs",
 section "Run 59 routed on, and trials at the mouth and in G3", and so is

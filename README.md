@@ -9,11 +9,11 @@ monitoring processor on a 32-bit message link. It is one flat block in
 sky130hd with eight 512x32 SRAMs, a core clock of 82.5 MHz and a pixel clock
 of 74.25 MHz.
 
-![Routed layout of run 75](doc/images/layout.png)
+![Routed layout of run 81](doc/images/layout.png)
 
-Routed layout of run 75 (met1 to met4): run 59's wires after the router's
-later schedule rows (run 73, one router violation left), finished as they
-stand, before the antenna round and the repair stage. The eight SRAMs sit
+Routed layout of run 81 (met1 to met4): run 73's wires (run 59's route
+through the router's later schedule rows) after the antenna round with 910
+diodes joined by via stacks, before the repair stage. The eight SRAMs sit
 in two rows; the front ends fill the west strip, bank ports and lanes the
 data channels and the central channel, and the statistics, selector,
 aligner, message unit and sequencer the east strip. The floorplan coloured
@@ -23,11 +23,17 @@ route).
 
 ## Status
 
-The design is **not signed off**. The route has converged to one router
-violation, but antennas are not closed, setup and slew are not yet
-repaired after routing, and no full sign-off run has judged a final
-layout since run 28; every miss stands in `signoff/pending` with its
-figure.
+The design is **not signed off**. The best layout (run 81: run 73's
+converged route after the antenna round) has one net open and two met4
+shapes under the minimum area on `clk_input`, 217 nets over the antenna
+rule (691 before the round) and three router markers; sign-off's timing of
+run 73's wires (run 80) misses setup at ss by 0.916 ns on 43 endpoints,
+with 1,223 pins over the slew limit and the clock slew at tt 2.77 ps over
+on 21 pins, while hold, skew and insertion pass. The repair stage that
+would mend setup and slew routes its changed nets again on the routed
+block, and their global routes run round the macros (run 79). No full
+sign-off run has judged a final layout since run 28; every miss stands in
+`signoff/pending` with its figure.
 
 The RTL was frozen at commit 24ec9de, and the outline with it: test-ready
 synthesis (every flop as its scan twin) gave 733,977.7 um2 of standard
@@ -139,6 +145,22 @@ beside B4's corner
 ([runs/routing_margin.rst](runs/routing_margin.rst), sections "The
 router's later rows on saved wires", "Sign-off's layout checks on run
 73's wires" and "The antenna round on run 73's wires").
+The antenna round now follows the repair stage (`make antennas`,
+`flow/antennas.tcl`, commit f60c54a), since the repair stage's reroute can
+break the rule anew, and `make final` finishes its database. Each diode
+goes under a wire of the lowest layer on which its gate breaks the rule,
+among the wires that reach the gate through that layer, and is joined to
+that wire by a via stack: on run 73's wires 910 diodes took the count from
+691 nets to 217 (run 81), where diodes left to the router had left 690
+(run 78). Sign-off's timing of run 73's wires (run 80) agrees with the
+flow's extraction (setup -0.916 ns at ss, hold passing), passes skew and
+insertion, and puts the clock slew at tt 2.77 ps over its limit on 21
+pins. One repair round routed to row 20 (run 79) shows why post-route
+repair loses: the new nets' incremental global routes run round the
+macros, and setup fell to -5.596 ns
+([runs/routing_margin.rst](runs/routing_margin.rst), sections from
+"Jumpers after routing, and the diodes' connections" to "Sign-off's timing
+of run 73's wires").
 The SRAM has typical-only timing views and no power model beyond
 the specification's 6 mW, so timing through the SRAMs, power and IR drop
 are estimates.
@@ -159,7 +181,11 @@ default, routed with the route stage of commit 0e29351, which commit
 9e22c00 leaves unchanged), and runs 73 and 75 (run 59's saved wires
 through the router's later rows, by a copy of the escalation stage of
 commit 9909644 with the same rows, then finished as they stand by the flow
-of commit 8370630 and checked by sign-off's layout and deck checks)
+of commit 8370630 and checked by sign-off's layout and deck checks, and by
+its timing and electrical checks in run 80 with the configuration of
+commit f60c54a), runs 78 and 81 (the antenna round of commit f60c54a on
+run 73's wires, run 78 without its via stacks) and run 79 (the repair
+stage of commit f60c54a on run 73's wires, routed to row 20)
 ([runs/routing_margin.rst](runs/routing_margin.rst),
 [runs/clock_gating.rst](runs/clock_gating.rst),
 [runs/sram_ties.rst](runs/sram_ties.rst)). CI on a clean
@@ -175,7 +201,10 @@ shares into a file of their own, d6f7a97 (26 minutes, beside a
 routing run), which adds the escalation stage, the row-by-row reroute of
 the repair stage and the antenna round by diodes in free sites, and
 1cbcd28 (22 minutes, beside a repair run), which adds the slack table's
-count of paths that end on no clock; later commits change documents only.
+count of paths that end on no clock, and f60c54a (20 minutes, beside an
+antenna run), which moves the antenna round after the repair stage, joins
+its diodes by via stacks and lists the SRAM pins for sign-off's slew
+check; later commits change documents only.
 Runs 56 to 77 (flow of commits cee9b2c to dd71119 on run 51's synthesis;
 runs 57 and 58 on the databases of runs 53 and 54 with the SRAMs' master
 swapped for the rebuilt abstract; runs 73 to 77 on run 59's saved wires)
@@ -190,10 +219,10 @@ give the routing figures of the open list.
 | core clock insertion delay | 3.5 ns | passed by sign-off on run 75's layout, latency 2.898 ns at ss (run 80); 3.273 to 3.896 ns (ss), 1.156 to 1.368 ns (ff): missed at ss (run 28); 2.535 to 3.130 ns (ss) and 0.929 to 1.153 ns (ff) extracted from run 59's route after pass 13 of its second part; 2.556 to 3.408 ns (ss) extracted from run 53's route after pass 3; 2.605 to 3.263 ns on its placement estimates | run 80; runs 28, 59 and 53, `make clock-report` |
 | clock slew at tt_025C_1v80 | 150 ps | 152.77 ps on 21 of 15,964 clock pins by sign-off on run 75's layout (run 80); 222 ps on 1,958 clock pins, routed (run 28); 142.0 ps (clk) and 130.0 ps (pix_clk) on placement estimates of run 53 | run 80; run 28, sign-off; run 53, `make clock-report` |
 | global-route overflow | 0 | 48 in the first route of run 53, 120 in run 54; 90 in run 51 and 186 in run 41, each with one to three met1 edges that a region adjustment had wrapped round (GRT-0113), none in runs 53 and 54 | runs 53, 54, 51 and 41 |
-| detailed-route violations | 0 | 1 after row 40 of the router's schedule on run 59's saved wires (run 73), a met1 short at B4's north-east corner; 225 after pass 7 of run 59's third part, saved, 105 of them at B4's north-east corner (as after pass 13 of the second part), and 225 through passes 3 to 5 of a fourth part; 220 after pass 15 of a second part that stopped unsaved; 1,299 after nine further passes of run 53's route under the rebuilt SRAM abstract (run 57); 2,511 after pass 15 of run 53 | run 73, `make route-escalate`; runs 59, 57 and 53 |
-| DRC | clean | nothing found by the kit's deck in run 75's GDS (run 73's wires as they stand; SRAMs are black boxes, density not checked); 15 rules, 15,333 markers in run 28 | run 75, sign-off `--only`; run 28, sign-off |
-| LVS | clean | 1 short, the router's last (run 75); 1,693 shorts, 10,798 wires touching SRAM met1 in run 28 | run 75, sign-off `--only`; run 28, sign-off |
-| antenna | clean | 691 nets over their ratio on run 73's wires before the antenna round (run 75); the same 691 after the round with 658 diodes in free sites, which the router joined through upper layers (run 76); 833 nets over their ratio; the route stage's antenna round was left out. Port-1 tie nets at global route: 0 of 8 over (worst 1,962 against 2,774) | run 75, sign-off `--only`; run 76; run 28, sign-off; run 47, `scripts/check_sram_ties.tcl` |
+| detailed-route violations | 0 | 3 after the antenna round on run 73's wires (run 81), two markers of the `net1863` short and a met1 short with VDD; 111 after row 20 of one repair round's reroute (run 79); 1 after row 40 of the router's schedule on run 59's saved wires (run 73), a met1 short at B4's north-east corner; 225 after pass 7 of run 59's third part, saved, 105 of them at B4's north-east corner (as after pass 13 of the second part), and 225 through passes 3 to 5 of a fourth part; 220 after pass 15 of a second part that stopped unsaved; 1,299 after nine further passes of run 53's route under the rebuilt SRAM abstract (run 57); 2,511 after pass 15 of run 53 | runs 81 and 79; run 73, `make route-escalate`; runs 59, 57 and 53 |
+| DRC | clean | 2 of m4.4a (met4 minimum area) on `clk_input` after the antenna round, nothing else, the diodes' via stacks included (run 81; the same 2 after run 78's round); nothing found by the kit's deck in run 75's GDS (run 73's wires as they stand; SRAMs are black boxes, density not checked); 15 rules, 15,333 markers in run 28 | runs 81 and 78, sign-off `--only`; run 75; run 28, sign-off |
+| LVS | clean | 1 open (`clk_input`, at a diode) and no short after the antenna round (run 81); 1 short, the router's last (run 75); 1,693 shorts, 10,798 wires touching SRAM met1 in run 28 | run 81, sign-off `--only`; run 75; run 28, sign-off |
+| antenna | clean | 217 nets after the antenna round with 910 diodes joined by via stacks (run 81); 690 after diodes under the wires left to the router, which joined only some (run 78); 691 nets over their ratio on run 73's wires before the antenna round (run 75); the same 691 after the round with 658 diodes in free sites, which the router joined through upper layers (run 76); 833 nets over their ratio; the route stage's antenna round was left out. Port-1 tie nets at global route: 0 of 8 over (worst 1,962 against 2,774) | runs 81 and 78, sign-off `--only`; run 75; run 76; run 28, sign-off; run 47, `scripts/check_sram_ties.tcl` |
 | static IR drop per rail, SRAMs at 6 mW | 3% | 0.019% on VDD, 0.023% on VSS (0.41 mV), with every met5 pin shape an ideal source | run 28, sign-off |
 | power of the sustained workload | | 104.2 mW at tt_025C_1v80: SRAMs 66.4 mW, clock network 27.4 mW | run 28, sign-off |
 | result latency at 3840x2160 | 8,000 cycles | 7,034 cycles (7,030 before the chain was registered) | bench `test=uhd`, RTL 6b0a5f5 |
@@ -267,10 +296,14 @@ give the routing figures of the open list.
   (stopped). `route_rows` now routes the nets of a few markers that
   outlast four rows again (commit 4e6b94d); in the antenna round's
   reroute (run 76) that brought the short back at the same place twice,
-  and the round ended at 4 violations there. Routed again, the two nets
-  keep their stored guides, which lead both through the gap between B4's
-  corner and the east strip, so a fix has to give one of them another
-  path (not tried; their guides were not read). Run 66 (cells kept 30 um from the mouths' SRAM corners), through the
+  and the round ended at 4 violations there. The two nets wrap B4's
+  corner in opposite directions through a gap of 10 by 10 um that 60 nets
+  share, and swap their order on met1 inside it. Guides that move
+  `net1863`'s long met1 run to met3 (`flow/guide_edits_run73.txt`) held
+  only in the incremental pass: the router's later rows do not follow
+  guides, and the short came back at the same place (run 78). In the
+  repair stage's reroute (run 79) no marker names `net1863`, but 55 of its
+  111 lie round the same corner. Run 66 (cells kept 30 um from the mouths' SRAM corners), through the
   same rows, stood at 99 after row 33 and was stopped. The hot-spot round
   (`make route-hotspots`) set the route back on unfinished wires (runs 67,
   68, 70 and 71), because the incremental global route on routed wires
@@ -285,47 +318,47 @@ give the routing figures of the open list.
   with DRT-1231 (no access point) on `din0[6]` of B2 under the rebuilt
   abstract, and ran again with that net's wires cleared too; runs 57, 59
   and 60 have not met it.
-- The core clock's skew at ss_100C_1v60 is 0.595 ns, and its insertion
-  at most 3.130 ns, extracted from run 59's unfinished route after pass 13
-  of its second part (0.224 and 1.153 ns at ff), but no finished route
-  has been extracted, and the clock slew at tt_025C_1v80 was not measured
-  on it (267.6 ps at ss). On run 53's unfinished route the skew was 0.852
-  ns, where rib nets that the router sent round congestion
-  carry up to 0.58 pF; run 54's global-route parasitics give 0.968 ns on a
-  rib of four leaves at 0.52 pF in lane 3's area
+- The core clock's skew on run 75's layout is 0.605 ns at ss by sign-off
+  (run 80). On run 53's unfinished route it was 0.852 ns, where rib nets
+  that the router sent round congestion carry up to 0.58 pF
   ([runs/routing_margin.rst](runs/routing_margin.rst),
-  [runs/clock_gating.rst](runs/clock_gating.rst)).
-- Timing after routing is not yet repaired. Extracted, run 73's route
-  misses setup at ss by 0.916 ns on 43 endpoints (the statistics unit's
-  `stage2_y1`, the aligner's `issue_position` and enable gates from the
-  sequencer's `thumb_height`, the lanes' `difference` and `best_*`), with
-  1,223 pins over the 1.0 ns slew limit and 6 over their capacitance. `make
-  final` now finishes the repair stage's database (`make eco`,
-  `flow/eco.tcl`: extraction in a run of its own, repair with every
-  unchanged cell held, and the changed nets routed by the router's rows 3
-  to 40); one round on run 59's unfinished third part (run 72) changed 787
-  cells and left 2,092 violations and -8.255 ns. One round on run 73's
-  converged wires (run 77) changed 789 cells, nearly all for slew, and
-  cleared 2,303 nets; the router then stood at 22,159, 8,801, 2,294 and
-  1,308 violations after its incremental pass and rows 3 to 5, and the run
-  was stopped unsaved with the working session. A smaller round (slew repaired
-  at global route with a wider margin, or sizing only) has not been tried.
+  [runs/clock_gating.rst](runs/clock_gating.rst)); the ribs now span at
+  most 600 um.
+- Timing after routing is not repaired. Sign-off's timing of run 75's
+  layout (run 73's wires as they stand, run 80) misses setup at ss by
+  0.916 ns on 43 of 35,586 endpoints (the statistics unit's `stage2_y1`
+  from `read_hot` through 16 cells, the aligner's enable gates from the
+  sequencer's `thumb_height`, the lanes' `difference` and `best_*`), where
+  the global route had +0.009 ns; hold passes at every corner (+0.076 ns
+  at ff). A repair probe on the extracted wires without routing
+  (`repair_design`, 710 cells resized and 65 buffers, then `repair_timing`)
+  reaches +0.062 ns on the resizer's estimates. But the repair stage
+  (`make eco`) routes the changed nets again on the routed block, and
+  their incremental global routes run far round the macros: one round
+  (run 79, 789 cells, 2,303 nets) routed to 111 router violations after
+  row 20 and left -5.596 ns on 164 endpoints and 473 pins over the slew
+  limit, its worst net (`net3653`, from the repeater `wire3660` to loads
+  on both sides of B4) wired from y = 9.6 to 844 um. Repairing with margin
+  before detailed routing, or guides for the changed nets that keep to
+  their old routes, has not been tried.
 - Antennas are not closed. 691 nets (894 gate pins) break the rule on run
-  73's wires (run 75), most on met3 and met4 side area at a median of 1.45
-  times the limit. The router's `repair_antennas` legalised 3,240 diodes
-  among the routed cells and was stopped at 2,584 router violations after
-  its pass 4. The round that replaced it (`flow/antenna_diodes.tcl`)
-  placed 658 diodes in free sites beside the gates (294 pins short of
-  their diodes, the SRAMs' port-1 tie pins at up to 21.9 times the limit
-  among them), but the router joined the diodes to their nets through
-  upper layers, so the check after the round (run 76) gives the same 691
-  nets and ratios. A diode has to be joined to its gate below the
-  violating layer, or the long upper-layer wires broken near the gates;
-  neither is in the flow. The route after run 76's round ends at 4
-  violations beside B4's corner, and its extracted hold at ff is -0.043
-  ns on 38 endpoints. DRC (the kit's deck: nothing found) and LVS (the
-  one short) were run on run 73's wires as they stand, not on a layout
-  with diodes or the repair stage's changes.
+  73's wires (run 75), most on met3 and met4 side area. The router's
+  `repair_antennas` legalised 3,240 diodes among the routed cells and was
+  stopped at 2,584 router violations after its pass 4; its jumpers after
+  routing add nothing to the global route's. Diodes beside the gates were
+  joined by the router through upper layers and did not count (run 76,
+  691 nets after), and diodes under the violating wires left to the
+  router were joined only in part (run 78: 690 nets, 600 open at
+  diodes). The antenna round (`make antennas`, after the repair stage)
+  now joins each diode to the wire that breaks the rule by a via stack:
+  on run 73's wires (run 81) 910 diodes left 217 nets (249 pins), of
+  which 130 violations have no diode joined below their layer (140 pins
+  found no free site under their wires), 126 need more diffusion and 58
+  are SRAM pins (the port-1 tie pins at up to 21.9 times the limit). The
+  router then changed `clk_input` so that its driver no longer reaches
+  its diode (one open at sign-off) and left two met4 shapes of it under
+  the minimum area. A second round, wider reach for the pins short of
+  room, and the clock nets kept out of the round have not been tried.
 - The west and east strips fill 0.692 and 0.675 of their area at run 53's
   global route against 0.65 (0.777 and 0.713 in run 39), while G1, the
   channel and G3 stay at 0.210, 0.368 and 0.501; at global placement they
@@ -342,14 +375,6 @@ give the routing figures of the open list.
   overflow (run 31), and unturned macros stacked three high would put at
   least 14 data pins of every macro under the reserved met4 tracks, so
   neither was taken.
-- Setup at ss_100C_1v60 is missed by 0.957 ns on 43 endpoints (TNS
-  -9.653 ns) extracted from run 59's unfinished route after pass 13 of its
-  second part, where its global route had +0.009 ns: the aligner's
-  `issue_position` and enable-gate inputs, the lanes' `difference`,
-  `best_dx`, `best_dy` and `best_sad`, and the statistics unit's
-  `stage2_y1`, whose worst path runs through 16 cells in 12.18 ns. Hold is
-  met there (+0.037 ns at ff). Run 28's extracted figures are the last
-  sign-off ones.
 - The flow builds planned buffer trees for `scan_en`, `test_mode` and the
   resets, and clock trees balanced by topology without padding buffers,
   with their trunks under a double width and spacing rule on met3 and met4
@@ -360,14 +385,23 @@ give the routing figures of the open list.
   limits on placement estimates, but no routed and extracted figure exists
   yet, and the global router takes the trunk rule off the input net and
   the arms under congestion (GRT-0273).
-- Clock insertion at ss_100C_1v60 is 0.396 ns over 3.5 ns on run 28's
-  routed layout, the clock slew at tt_025C_1v80 is 222 ps against
-  sign-off's 150 ps, 3,447 trunk segments lie below met3, and the SRAM
-  clocks arrive up to 0.49 ns before their port registers.
+- The clock slew at tt_025C_1v80 is 152.77 ps against sign-off's 150 ps
+  on 21 of 15,964 clock pins of run 75's layout (run 80), where skew
+  (0.605 ns at ss) and insertion pass; run 28 had 222 ps on 1,958 pins and
+  insertion 0.396 ns over 3.5 ns. The rule check (trunk segments below
+  met3, reserved tracks) and the SRAM clock offsets have not been measured
+  on run 73's wires; run 28 had 3,447 trunk segments below met3 and SRAM
+  clocks up to 0.49 ns before their port registers.
 - 269 wire shapes lie on reserved met4 tracks, at the SRAM edges where the
   route is unfinished.
-- 5,045 pins exceed the slew limit and 56 their capacitance limit in run
-  28, mostly on test nets without a planned tree.
+- Sign-off's electrical check of run 75's layout (run 80) finds 1,223
+  pins over the 1.0 ns slew limit at ss (worst `wire1253/A`, 1.504 ns) and
+  2 at tt, 6 SRAM `dout0` pins over their 27.56 fF at ss, and 54 input
+  ports (`msg_in_data` and others) that meet logic with no buffer. The
+  SRAMs' `addr0`, `wmask0` and `addr1` are now held to the SDC's 1.0 ns
+  there, as the flow's view holds them (`[[timing.macro_pin]]`); against
+  the kit view's 0.04 ns they had given 1,333 pins at ss. Run 28 had 5,045
+  pins over the slew limit and 56 over their capacitance.
 - The timing models agree with the flat block within 2.2 ps at the SDC's
   boundary, but a top's own drivers on the long east-edge inputs see each
   input net lumped, which leaves up to 99.5 ps (ss) of hold unseen; the
@@ -381,7 +415,9 @@ give the routing figures of the open list.
   source, so it gives the block's own drop only; the chip's share of the
   3% is not agreed.
 - The SRAM port-1 tie nets pass the antenna rule at global route (run 47),
-  but no detailed route of them exists yet.
+  but not on the detailed route: their pins (`csb1` first) reach up to
+  21.9 times the limit on met3 on run 73's wires and after the antenna
+  round (run 81), which gives a pin at most 12 diodes.
 - Run 28's stage databases up to global route were overwritten on the
   build machine by a later make target; its routed database, GDS, views and
   reports are intact.
