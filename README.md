@@ -130,17 +130,18 @@ kit's DRC deck finds nothing in the GDS, LVS and the routing check find
 only that short, and 691 nets break an antenna rule before the antenna
 round. Extracted, the route misses setup at ss by 0.916 ns on 43
 endpoints, holds +0.032 ns at ff, and has 1,223 pins over the 1.0 ns slew
-limit, so the final stage now finishes the repair stage's database (commit
-8370630). The antenna round now puts its diodes only into free sites
-beside the gates and moves no cell (`flow/antenna_diodes.tcl`, commit
-bb25da2): on run 73's wires it placed 658 diodes and the router left 197
+limit, so the final stage was made to finish the repair stage's database
+(commit 8370630). The antenna round of commit bb25da2 put its diodes only
+into free sites beside the gates and moved no cell
+(`flow/antenna_diodes.tcl`): on run 73's wires it placed 658 diodes and the router left 197
 violations after its incremental pass and 1, the old short, after row 4
 (trial t61a), where the router's own repair had put in 3,240 diodes by
 legalisation and left 25,086 after its next pass. But the diodes do not
 take effect: the check after the round (run 76) still finds 691 nets and
 893 pins over the rule with their ratios unchanged, and on the one net
 read in full the router had joined the diode beside the gate to the net
-through met4, above the violating met3; the route ends at 4 violations
+through met4, above the violating met3 (the one read since,
+`_1920_/A1`, through met3 above a met2 violation); the route ends at 4 violations
 beside B4's corner
 ([runs/routing_margin.rst](runs/routing_margin.rst), sections "The
 router's later rows on saved wires", "Sign-off's layout checks on run
