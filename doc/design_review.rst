@@ -118,6 +118,23 @@ The following table keeps the cases of a second reading of the plan that held.
      - Each backup frame is tagged with the number of its co-timed program
        frame, and the age is the analysed frame's number minus the tag.
      - ``test=ring`` (backup one line ahead, program delayed by 0 to 4 frames)
+   * - S2
+     - ``pix_rst_n`` alone clears the core half of the reset bridge
+       asynchronously, at any moment of a ``clk`` cycle. The front ends'
+       ``frame_start``, ``frame_bad``, ``write_valid`` and ``frame_done``
+       fall with it, while their loads (frame number, bank ring, analysis
+       state, the configuration's gate) are reset by ``rst_n`` alone and
+       keep running, so a clear inside a setup and hold window can load
+       part of a register.
+     - high
+     - ``pix_rst_n`` reaches the bridge's core half through a two-stage
+       synchroniser on ``clk`` and asserts it at a ``clk`` edge, where the
+       path into the cleared registers is timed as recovery and removal.
+       ``rst_n`` still clears everything asynchronously.
+     - ``make reset-edges`` (a lone ``pix_rst_n`` at offsets across the
+       ``clk`` period in frame-event cycles, with ``bridge_core_rst_n``
+       allowed to change only at a ``clk`` edge) and ``make
+       reset-edges-bad``; the crossing list of sign-off
 
 Findings of the project's own work
 ==================================

@@ -115,6 +115,12 @@ the frame is complete. A bad frame is counted once, when it is found bad. Its
 bank is not made valid, and the ring does not advance. The frame is complete
 with the last beat of line ``H``, once its last band is written.
 
+Beats that follow the last beat of line ``H`` before the next ``sof`` (a
+further line, or further beats of line ``H``) make the complete frame bad
+once. It is counted, but its bank stays valid, because the frame was
+complete and its bank may already be in use. After a bad frame, a dropped
+one or a reset, beats are discarded without a count until the next ``sof``.
+
 Banks and the backup ring
 =========================
 
@@ -425,6 +431,12 @@ Everything else runs on ``clk``. The two clocks are asynchronous. Since the
 core clock is faster than the pixel clock and the core side reads one beat per
 cycle, the 8-entry FIFOs cannot fill.
 
+The core domain sees a frame's start, its bad-frame event and its completion
+in the order of the beats that cause them, however soon the next ``sof``
+follows a frame's last beat. In simulation at the rated clocks the sequencer
+acts on a ``sof`` 18.1 to 19.1 core cycles (219 to 232 ns) after the
+``pix_clk`` edge that samples it.
+
 Resets
 ------
 
@@ -432,7 +444,11 @@ Resets
 asserted asynchronously and released through a two-stage synchroniser of its
 own domain. A reset of either domain also holds the other domain's half of
 both FIFOs and the front ends' core sides, through a reset bridge, so the two
-pointers always restart together.
+pointers always restart together. ``pix_rst_n`` reaches the bridge's core
+half through a two-stage synchroniser on ``clk``, so a lone pixel reset
+asserts it at a ``clk`` edge, at most four edges after the pin falls, and the
+core registers that take the front ends' events and writes see a timed
+reset.
 
 The following table gives what each reset does.
 
@@ -477,6 +493,8 @@ FIFO words read under the             qualified by the synchronised
 synchronised write pointer            pointer
 ``rst_n``, ``pix_rst_n``              reset synchronisers
 reset bridges                         reset synchronisers
+``pix_rst_n`` to the bridge's core    two-stage synchroniser, then
+half                                  the bridge's synchroniser
 ====================================  ============================
 
 Test

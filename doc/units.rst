@@ -41,17 +41,22 @@ unit's prefix (``pyramid_``, ``message_``).
 Resets
 ======
 
-The top module builds three resets. Every one is asserted asynchronously and
-released by a ``reset_sync`` in the named domain. With ``test_mode`` high each
-follows its input directly.
+The top module builds three resets, each released by a ``reset_sync`` in the
+named domain. ``rst_n`` asserts all three asynchronously, and ``pix_rst_n``
+asserts ``bridge_pixel_rst_n`` asynchronously. ``pix_rst_n`` reaches
+``bridge_core_rst_n`` through a two-stage synchroniser on ``clk``, so a lone
+pixel reset asserts the core half at a ``clk`` edge, at most four edges after the
+pin falls, where the ``rst_n``-only registers that take the front ends'
+events and writes see it as a timed reset. With ``test_mode`` high each
+reset follows its pins directly.
 
-======================  =========  ======================================
+======================  =========  ==========================================
 Reset                   Domain     Asserted by
-======================  =========  ======================================
+======================  =========  ==========================================
 ``core_rst_n``          ``clk``    ``rst_n``
-``bridge_core_rst_n``   ``clk``    ``rst_n`` or ``pix_rst_n``
+``bridge_core_rst_n``   ``clk``    ``rst_n``, or ``pix_rst_n`` synchronised
 ``bridge_pixel_rst_n``  pixel      ``rst_n`` or ``pix_rst_n``
-======================  =========  ======================================
+======================  =========  ==========================================
 
 The front ends use ``bridge_pixel_rst_n`` on their pixel side and
 ``bridge_core_rst_n`` on their core side. Everything else in the core domain
@@ -62,7 +67,8 @@ Wrappers
 
 .. code-block:: systemverilog
 
-   reset_sync  (input clk, input arst_n, input test_mode, output rst_n)
+   reset_sync  (input clk, input arst_n, input request_n, input test_rst_n, input test_mode,
+                output rst_n)
    sync_2ff    #(WIDTH) (input clk, input rst_n, input [WIDTH-1:0] d, output [WIDTH-1:0] q)
    clock_gate  (input clk, input enable, input scan_en, output gclk)
    sram_bank   (input clk, input test_mode, input select, input write,
@@ -79,6 +85,11 @@ Front end to banks and sequencer
 
 Each ``stream_front_end`` drives a write bus, one thumbnail pixel per cycle at
 most, and three frame events, all in the core domain and registered.
+``frame_start`` and ``frame_bad`` pass a 14-stage delay line, as long as
+``frame_done`` takes from a frame's last beat, so the sequencer sees every
+event in the order of the beats that caused it. A ``sof`` read in the cycle
+after a frame's last beat gives ``frame_start`` one cycle after that frame's
+``frame_done``.
 
 ======================  =====  =======================================================
 Signal                  Width  Meaning
@@ -90,13 +101,15 @@ Signal                  Width  Meaning
 ``write_pixel``         8      the pixel
 ``frame_start``         1      a ``sof`` beat was read from the FIFO
 ``frame_done``          1      the frame was complete and its last pixel written
-``frame_bad``           1      the frame was found bad (counted once)
+``frame_bad``           1      the frame was found bad (once a frame), or a beat came
+                               after line ``H`` of a complete frame
 ======================  =====  =======================================================
 
 Pixels go out in raster order. The front end compares against the active
 raster (``config_line_pixels``, ``config_frame_lines``), which it reads
-without a latch. ``abort`` (a one-cycle pulse) drops the frame in progress
-without an event.
+without a latch. ``abort`` (a one-cycle pulse) drops the frame that the
+sequencer sees open, with its waiting ``frame_bad`` events and its last
+band. A later frame whose start still waits in the delay line runs on.
 
 A bank port keeps its own write address: ``write_frame_first`` clears it, and
 it advances after byte 3 and after ``write_row_last``. It writes one byte with

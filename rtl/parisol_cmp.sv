@@ -45,32 +45,52 @@ module parisol_cmp #(
 
     logic core_rst_n;
     logic bridge_rst_n;
+    logic pixel_reset_seen_n;
     logic bridge_core_rst_n;
     logic bridge_pixel_rst_n;
 
-    // Every pixel-domain register sits behind the bridge, so pix_rst_n needs
-    // no synchroniser of its own
     assign bridge_rst_n = rst_n & pix_rst_n;
 
     reset_sync u_core_reset (
-        .clk       (clk),
-        .arst_n    (rst_n),
-        .test_mode (test_mode),
-        .rst_n     (core_rst_n)
+        .clk        (clk),
+        .arst_n     (rst_n),
+        .request_n  (1'b1),
+        .test_rst_n (rst_n),
+        .test_mode  (test_mode),
+        .rst_n      (core_rst_n)
+    );
+
+    // A lone pix_rst_n reaches the core half of the bridge through a
+    // synchroniser on clk, so it asserts at a clk edge. The core registers
+    // that take frame events and writes from the front ends are reset by
+    // rst_n alone and keep running.
+    sync_2ff #(
+        .WIDTH (1)
+    ) u_pixel_reset_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (pix_rst_n),
+        .q     (pixel_reset_seen_n)
     );
 
     reset_sync u_bridge_core_reset (
-        .clk       (clk),
-        .arst_n    (bridge_rst_n),
-        .test_mode (test_mode),
-        .rst_n     (bridge_core_rst_n)
+        .clk        (clk),
+        .arst_n     (rst_n),
+        .request_n  (pixel_reset_seen_n),
+        .test_rst_n (bridge_rst_n),
+        .test_mode  (test_mode),
+        .rst_n      (bridge_core_rst_n)
     );
 
+    // Every pixel-domain register sits behind the bridge, so pix_rst_n needs
+    // no synchroniser of its own there
     reset_sync u_bridge_pixel_reset (
-        .clk       (pix_clk),
-        .arst_n    (bridge_rst_n),
-        .test_mode (test_mode),
-        .rst_n     (bridge_pixel_rst_n)
+        .clk        (pix_clk),
+        .arst_n     (bridge_rst_n),
+        .request_n  (1'b1),
+        .test_rst_n (bridge_rst_n),
+        .test_mode  (test_mode),
+        .rst_n      (bridge_pixel_rst_n)
     );
 
     // ========================================================================

@@ -6,6 +6,8 @@
 module reset_sync (
     input  logic clk,
     input  logic arst_n,
+    input  logic request_n,
+    input  logic test_rst_n,
     input  logic test_mode,
     output logic rst_n
 );
@@ -18,12 +20,12 @@ module reset_sync (
             stage1 <= 1'b0;
             stage2 <= 1'b0;
         end else begin
-            stage1 <= 1'b1;
-            stage2 <= stage1;
+            stage1 <= request_n;
+            stage2 <= stage1 & request_n;
         end
     end
 
-    // Test mode hands reset control to the pin, so scan capture sees a plain reset
-    assign rst_n = test_mode ? arst_n : stage2;
+    // Test mode hands reset control to the pins, so scan capture sees a plain reset
+    assign rst_n = test_mode ? test_rst_n : stage2;
 
 endmodule

@@ -102,6 +102,7 @@ module stream_front_end (
     // ------------------------------------------------------------------------
 
     logic        in_frame;
+    logic        complete;
     logic [11:0] line;
     logic [5:0]  segment;
     logic [2:0]  beat;
@@ -110,9 +111,12 @@ module stream_front_end (
     logic        last_band;
     logic        line_end;
     logic        frame_close;
+    logic        overrun;
     logic        bad;
     logic        accept;
     logic        accepted;
+    logic        start_pending;
+    logic        drop;
     logic [5:0]  next_segment;
     logic [5:0]  read_column;
     logic [11:0] frame_lines_minus_one;
@@ -121,24 +125,37 @@ module stream_front_end (
 
     // The position registers hold the last accepted beat, so a line has
     // ended when they point at its last beat. The frame closes as the last
-    // beat of its last line is accepted.
+    // beat of its last line is accepted. Any beat after that and before the
+    // next sof makes the complete frame bad once.
     assign line_end     = last_column & (beat == 3'd7);
-    assign bad          = beat_valid & in_frame & (beat_sof | (beat_sol ^ line_end));
+    assign overrun      = beat_valid & complete & ~beat_sof;
+    assign bad          = (beat_valid & in_frame & (beat_sof | (beat_sol ^ line_end))) | overrun;
     assign accept       = beat_valid & (beat_sof | (in_frame & ~(beat_sol ^ line_end)));
     assign frame_close  = accept & ~beat_sol & last_line & last_column & (beat == 3'd6);
     assign next_segment = last_column ? 6'd0 : segment + 6'd1;
 
+    // An abort drops the frame that the sequencer sees open. A frame whose
+    // start still waits in the event line is a later one and runs on.
+    assign drop = abort & ~start_pending;
+
     always_ff @(posedge clk or negedge bridge_core_rst_n) begin
         if (!bridge_core_rst_n) begin
             in_frame <= 1'b0;
+            complete <= 1'b0;
             line     <= '0;
             segment  <= '0;
             beat     <= '0;
         end else begin
             if (accept & beat_sof) begin
                 in_frame <= 1'b1;
-            end else if (abort | bad | frame_close) begin
+            end else if (drop | bad | frame_close) begin
                 in_frame <= 1'b0;
+            end
+
+            if (frame_close) begin
+                complete <= 1'b1;
+            end else if ((accept & beat_sof) | overrun | drop) begin
+                complete <= 1'b0;
             end
 
             if (accept) begin
@@ -165,7 +182,10 @@ module stream_front_end (
 
     // Decodes against the live raster, registered off the beat path. Each
     // is read at least seven beats after its inputs last changed, and so is
-    // the read column, which runs one segment ahead.
+    // the read column, which runs one segment ahead. A raster change reaches
+    // a frame up to EVENT_DELAY cycles after its sof, while its position is
+    // still in the first two segments of line 0, where no decode is true for
+    // any supported raster.
     always_ff @(posedge clk or negedge bridge_core_rst_n) begin
         if (!bridge_core_rst_n) begin
             last_column <= 1'b0;
@@ -184,17 +204,40 @@ module stream_front_end (
     // Frame events
     // ------------------------------------------------------------------------
 
+    // Starts and bad frames wait as long as frame_done takes from the last
+    // beat through the averager and the writer, so every event reaches the
+    // sequencer in the order of its beats. A sof read in the cycle after a
+    // last beat then follows that frame's frame_done by one cycle.
+    localparam int EVENT_DELAY = 14;
+
+    logic [EVENT_DELAY-1:0] start_line;
+    logic [EVENT_DELAY-1:0] bad_line;
+    logic [EVENT_DELAY-1:0] start_older;
+
+    assign start_pending = |start_line;
+
+    // An abort also drops the bad events of the aborted frame, which are the
+    // ones older than the first waiting start and the one beside it
+    assign start_older[EVENT_DELAY-1] = 1'b0;
+    for (genvar stage = 0; stage < EVENT_DELAY - 1; stage++) begin : g_start_older
+        assign start_older[stage] = start_older[stage + 1] | start_line[stage + 1];
+    end
+
     always_ff @(posedge clk or negedge bridge_core_rst_n) begin
         if (!bridge_core_rst_n) begin
-            accepted    <= 1'b0;
-            frame_start <= 1'b0;
-            frame_bad   <= 1'b0;
+            accepted   <= 1'b0;
+            start_line <= '0;
+            bad_line   <= '0;
         end else begin
-            accepted    <= accept;
-            frame_start <= beat_valid & beat_sof;
-            frame_bad   <= bad & ~abort;
+            accepted   <= accept;
+            start_line <= {start_line[EVENT_DELAY-2:0], beat_valid & beat_sof};
+            bad_line   <= {bad_line[EVENT_DELAY-2:0] & ~({EVENT_DELAY-1{abort}} & ~start_older[EVENT_DELAY-2:0]),
+                           bad & ~drop};
         end
     end
+
+    assign frame_start = start_line[EVENT_DELAY-1];
+    assign frame_bad   = bad_line[EVENT_DELAY-1];
 
     // ------------------------------------------------------------------------
     // Averager

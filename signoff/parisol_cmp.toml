@@ -87,5 +87,5 @@ reason = "a FIFO word is read only after the synchronised write pointer has pass
 scheme = "reset"
 from   = ["rst_n", "pix_rst_n"]
 modes  = ["func"]
-reason = "both resets are asserted asynchronously and released through two-stage synchronisers"
+reason = "rst_n asserts every reset asynchronously; pix_rst_n asserts the pixel half asynchronously and the core half of the bridge through a two-stage synchroniser on clk; each is released through a two-stage synchroniser"
 
