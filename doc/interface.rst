@@ -57,8 +57,10 @@ Message link
 ============
 
 Both directions use valid/ready. A word moves in a cycle where valid and ready
-are both high. A packet is a run of words ending with ``*_last``. The first
-word is a header.
+are both high. Once ``msg_out_valid`` is high, it stays high and
+``msg_out_data`` and ``msg_out_last`` stay unchanged until the word is taken,
+unless a core reset clears ``msg_out_valid`` first. A packet is a run of words
+ending with ``*_last``. The first word is a header.
 
 The following table gives the header, which is the same in both directions.
 

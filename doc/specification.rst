@@ -131,15 +131,17 @@ The program frame number ``n`` is a 16-bit count that advances at every program
 frame start (``sof`` as seen in the core domain). The first frame after a core
 reset is number 0.
 
-Each backup frame gets the number of the program frame whose start lies
-nearest its own start (its co-timed program frame) as its tag. Let ``n0`` be
-the program frame number at the backup frame's start, ``db`` the core cycles
-from that program frame's start to the backup start, and ``da`` the core cycles
-from the backup start to the next program frame start. The tag is ``n0 + 1``
-if a program frame starts before the backup frame is complete and ``da < db``,
-and ``n0`` otherwise. Before the first program frame start, ``db`` is taken as
-infinite. Both counts saturate at 2^22 - 1. When both streams start a frame in
-the same cycle, the program start counts first, so ``db = 0``.
+Each backup frame takes as its tag the number of its co-timed program frame,
+the one whose start lies nearest its own start among the program frame starts
+before the backup frame is complete. Let ``n0`` be the program frame number at
+the backup frame's start, ``db`` the core cycles from that program frame's
+start to the backup start, and ``da`` the core cycles from the backup start to
+the next program frame start. The tag is ``n0 + 1`` if a program frame starts
+before the backup frame is complete and ``da < db``, and ``n0`` otherwise.
+Before the first program frame start after a core reset, ``n0`` is 0xFFFF, one
+before frame 0, and ``db`` is taken as infinite. Both counts saturate at
+2^22 - 1. When both streams start a frame in the same cycle, the program start
+counts first, so ``db = 0``.
 
 Age and searchable banks
 ------------------------
@@ -188,6 +190,15 @@ Raster      B      A, P=5  D, P=5  A, P<5  D, P<5
 3840x2160   8000   3982    3618    6532    1068
 1920x1080   2133   1160    867     1840    187
 ==========  =====  ======  ======  ======  ======
+
+While the analysis is armed, the sequencer scans the five non-filling banks
+for tag ``n``, one bank a cycle from the newest. A bank made valid during a
+round of the scan is first examined at the start of the next round. A backup
+frame that carries tag ``n`` can therefore start the analysis from 4 to 8 core
+cycles after the cycle in which it is complete (``frame_done`` of the backup
+front end), depending on where the scan stands. A backup frame that completes
+fewer than 8 cycles before the deadline can give either outcome, a start on
+its tag or a late start.
 
 A program frame that is complete while an analysis is armed or running is
 not analysed, and is counted as skipped.
