@@ -499,7 +499,7 @@ signoff-early: $(RESULTS_DIR)/4_1_global_place.odb
 	    status=$$?; tail -40 $(SIGNOFF_LOGS)/early.log; exit $$status
 
 # The test command: every check that CI runs
-ci: signoff-function ci-flow signoff-early xsim xsim-bad
+ci: signoff-function ci-flow signoff-early xsim xsim-bad reset-edges reset-edges-bad
 
 # Every check on a build from the netlist to GDS and views, recorded in the
 # runs table, then the project's own checks on the same build. The
@@ -512,7 +512,7 @@ signoff: gds views
 
 # The project's own checks on the final build. Each runs even when an
 # earlier one fails, and the target fails when any did.
-PROJECT_CHECKS := sram-abstract sram-abstract-bad scan-sim scan-sim-bad xsim xsim-bad clock-report sram-paths sram-paths-bad check-rules check-rules-bad \
+PROJECT_CHECKS := sram-abstract sram-abstract-bad scan-sim scan-sim-bad xsim xsim-bad reset-edges reset-edges-bad clock-report sram-paths sram-paths-bad check-rules check-rules-bad \
                   check-floorplan-final check-abstract check-abstract-bad compare-timing compare-timing-bad
 
 project-checks:
@@ -530,7 +530,7 @@ signoff-unrouted: unrouted
 	    status=$$?; tail -60 $(SIGNOFF_LOGS)/unrouted.log; exit $$status
 
 # ============================================================================
-# Project checks: scan shift, four-state simulation, clock tree, layout rules
+# Project checks: scan shift, four-state simulation, reset edges, clock tree, layout rules
 # ============================================================================
 
 include flow/checks.mk

@@ -1,9 +1,9 @@
 # ============================================================================
 # checks.mk
-# Scan, four-state, clock-tree and layout-rule checks
+# Scan, four-state, reset, clock-tree and layout-rule checks
 # ============================================================================
 
-.PHONY: sram-abstract sram-abstract-bad scan-sim scan-sim-bad xsim xsim-bad clock-report sram-paths sram-paths-bad check-rules check-rules-bad \
+.PHONY: sram-abstract sram-abstract-bad scan-sim scan-sim-bad xsim xsim-bad reset-edges reset-edges-bad clock-report sram-paths sram-paths-bad check-rules check-rules-bad \
         check-test-nets check-test-nets-bad
 
 CHECKS_DIR   := $(RESULTS_DIR)/checks
@@ -47,7 +47,6 @@ SCAN_MODELS = $(CHECKS_DIR)/cells.v tb/clock_gate_cells.v $(CHECKS_DIR)/sram.v
 define scan_build
 	verilator --binary --timing -j 2 --build-jobs 2 --timescale 1ns/1ps \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	    --top-module parisol_cmp_scan_tb -Mdir $(1)/obj -o scan_sim \
 	    tb/parisol_cmp_scan_tb.sv $(1)/netlist.v $(SCAN_MODELS) \
 	    > $(LOG_DIR)/$(2).log 2>&1 || (tail -20 $(LOG_DIR)/$(2).log; exit 1)
@@ -103,6 +102,37 @@ xsim-bad: $(CHECKS_DIR)/xsim/xsim.vvp
 	    grep -E "cycles|^XSIM" $(LOG_DIR)/xsim_bad.log
 	@if ! grep -q "^XSIM FAIL" $(LOG_DIR)/xsim_bad.log; then \
 	    echo "xsim passed with rst_n undriven"; exit 1; fi
+
+# ============================================================================
+# Core-side reset bridge edges
+# ============================================================================
+
+# The RTL runs here with the kit's SRAM model, because the bench reads the
+# bridge and the front ends' events by hierarchical reference
+RESET_EDGES_DIR := $(CHECKS_DIR)/reset_edges
+
+$(RESET_EDGES_DIR)/obj/reset_sim: tb/parisol_cmp_reset_tb.sv $(RTL_FILES) tb/clock_gate_cells.v $(CHECKS_DIR)/sram.v
+	mkdir -p $(RESET_EDGES_DIR) $(LOG_DIR)
+	verilator --binary --timing -j 2 --build-jobs 2 --timescale 1ns/1ps \
+	    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	    --top-module parisol_cmp_reset_tb -Mdir $(RESET_EDGES_DIR)/obj -o reset_sim $^ \
+	    > $(LOG_DIR)/reset_edges_build.log 2>&1 || (tail -20 $(LOG_DIR)/reset_edges_build.log; exit 1)
+
+reset-edges: $(RESET_EDGES_DIR)/obj/reset_sim
+	$< > $(LOG_DIR)/reset_edges.log 2>&1; \
+	    grep "after the clk edge" $(LOG_DIR)/reset_edges.log | head -8; \
+	    grep -v "after the clk edge" $(LOG_DIR)/reset_edges.log | grep -E "^(trials|changes|RESET)"; \
+	    grep -q "^RESET PASS$$" $(LOG_DIR)/reset_edges.log
+
+# The bridge's own clear is forced low with the pixel reset, so the bench
+# must report edges between clk edges and still reach its verdict
+reset-edges-bad: $(RESET_EDGES_DIR)/obj/reset_sim
+	$< +force_bridge_clear > $(LOG_DIR)/reset_edges_bad.log 2>&1; \
+	    grep "^RESET FAIL bridge_core_rst_n" $(LOG_DIR)/reset_edges_bad.log | head -3; \
+	    grep -E "^(trials|changes)" $(LOG_DIR)/reset_edges_bad.log
+	@if grep -q "^RESET PASS" $(LOG_DIR)/reset_edges_bad.log || ! grep -q "^RESET FAIL$$" $(LOG_DIR)/reset_edges_bad.log \
+	        || ! grep -q "^RESET FAIL bridge_core_rst_n" $(LOG_DIR)/reset_edges_bad.log; then \
+	    echo "reset-edges passed with the bridge clear forced between clk edges"; exit 1; fi
 
 # ============================================================================
 # Clock tree figures
