@@ -204,7 +204,8 @@ frame that carries tag ``n`` can therefore start the analysis from 4 to 8 core
 cycles after the cycle in which it is complete (``frame_done`` of the backup
 front end), depending on where the scan stands. A backup frame that completes
 fewer than 8 cycles before the deadline can give either outcome, a start on
-its tag or a late start.
+its tag or a late start. The late start also waits for one full round of the
+scan, so it comes no earlier than 6 cycles after the analysis is armed.
 
 A program frame that is complete while an analysis is armed or running is
 not analysed, and is counted as skipped.
@@ -420,8 +421,8 @@ result latency scaled, 1920x1080        ``workload``  7,286   8,000
 
 The deadline ``D`` lies below the last row by the 5% margin, so the bound
 holds with any backup timing. For small rasters ``A`` exceeds ``B`` less the
-margin, ``D`` is 0 and the analysis starts without waiting for the backup
-(below about 1280x720 at ``P = 5`` and about 1600x900 at ``P < 5``). The
+margin, ``D`` is 0 and the analysis starts after one round of the tag
+scan, 6 cycles after it is armed, without waiting for the backup (below about 1280x720 at ``P = 5`` and about 1600x900 at ``P < 5``). The
 latency is then the analysis alone, far within 8,000 cycles, but it can exceed
 the scaled bound ``B``.
 
@@ -466,8 +467,8 @@ The following table gives what each reset does.
 ==================  =====================================================
 Reset               Effect
 ==================  =====================================================
-``rst_n`` alone     configuration to defaults, every bank invalid, frame
-                    number to 0, counters cleared, link idle, message
+``rst_n`` alone     configuration to defaults, every bank invalid, next
+                    frame numbered 0, counters cleared, link idle, message
                     buffer empty, both front ends restart at the next
                     ``sof``
 ``pix_rst_n``       frames in progress in both streams dropped without a

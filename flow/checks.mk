@@ -47,6 +47,7 @@ SCAN_MODELS = $(CHECKS_DIR)/cells.v tb/clock_gate_cells.v $(CHECKS_DIR)/sram.v
 define scan_build
 	verilator --binary --timing -j 2 --build-jobs 2 --timescale 1ns/1ps \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	    --top-module parisol_cmp_scan_tb -Mdir $(1)/obj -o scan_sim \
 	    tb/parisol_cmp_scan_tb.sv $(1)/netlist.v $(SCAN_MODELS) \
 	    > $(LOG_DIR)/$(2).log 2>&1 || (tail -20 $(LOG_DIR)/$(2).log; exit 1)
