@@ -77,7 +77,8 @@
       "+test=resets +seed=2",
       "+test=ring",
       "+test=stall",
-      "+test=config"
+      "+test=config",
+      "+test=frames"
     ]
   },
   "spec": "doc/specification.rst",

@@ -415,6 +415,7 @@ package parisol_model_pkg;
 
             stream = entry.stream;
             if (entry.sof) begin
+                close_before_start(stream, entry.cycle);
                 if (fe_state[stream] == ACTIVE && !fe_bad[stream]) begin
                     frame_bad(entry.cycle);
                 end
@@ -434,6 +435,11 @@ package parisol_model_pkg;
                 for (int x = 0; x < MAX_WIDTH; x++) begin
                     fe_sum[stream][x] = 0;
                 end
+            end else if (fe_state[stream] == COMPLETE && !fe_bad[stream]) begin
+                // Beats after line H count one bad frame. The bank was made
+                // valid at the last beat and stays so.
+                mark_bad(stream, entry.cycle);
+                return;
             end else if (fe_state[stream] != ACTIVE || fe_bad[stream]) begin
                 return;
             end else if (entry.sol) begin
@@ -486,6 +492,32 @@ package parisol_model_pkg;
                 done.last_beat_cycle = entry.cycle - FRONT_END_LATENCY;
                 dones.push_back(done);
                 fe_state[stream] = COMPLETE;
+            end
+        endfunction
+
+        // A close is estimated CLOSE_LATENCY after the last beat. One still
+        // queued when the next frame of its stream starts is taken at that
+        // start, with the closes queued before it, so the events of both
+        // frames keep the order of their beats.
+        function void close_before_start(int stream, longint cycle);
+            int        last;
+            done_event done;
+
+            last = -1;
+            foreach (dones[i]) begin
+                if (dones[i].stream == stream) begin
+                    last = i;
+                end
+            end
+            for (int i = 0; i <= last; i++) begin
+                done = dones.pop_front();
+                if (done.cycle > cycle) begin
+                    done.cycle = cycle;
+                end
+                frame_done(done);
+            end
+            if (armed && deadline_cycle <= cycle) begin
+                start_analysis(cycle, 1'b1);
             end
         endfunction
 

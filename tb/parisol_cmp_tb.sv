@@ -124,6 +124,7 @@ module parisol_cmp_tb;
     bit          previous_last;
 
     longint worst_latency;
+    longint worst_late_latency;
     longint worst_scaled_latency;
 
     typedef struct {
@@ -553,7 +554,10 @@ module parisol_cmp_tb;
                 error($sformatf("message %0d (frame %0d): latency %0d cycles over the bound of %0d",
                                 number, expected.frame, latency, expected.bound));
             end
-            if (latency > worst_latency) begin
+            if (expected.late && latency > worst_late_latency) begin
+                worst_late_latency = latency;
+            end
+            if (!expected.late && latency > worst_latency) begin
                 worst_latency = latency;
             end
             if (latency * 510 / expected.words > worst_scaled_latency) begin
@@ -792,9 +796,13 @@ module parisol_cmp_tb;
     // Test: 3840x2160 after reset
     // ========================================================================
 
-    // One frame on the defaults after reset. The backup trails by one line
-    // (538 cycles against a deadline of 1,068), so the analysis waits for it.
-    // The backup is degraded so that the map values spread well below 255.
+    // Two frames on the defaults after reset. The backup of frame 0 trails by
+    // one line (538 cycles against a deadline of 1,068), so the analysis waits
+    // for it. The backup is degraded so that the map values spread well below
+    // 255. Frame 1 repeats the picture, and its backup trails by three lines,
+    // so the analysis starts at the deadline and matches the bank of frame 0.
+    // That backup stops after a few lines, because its close would fall
+    // inside the analysis and only costs run time.
     task automatic test_uhd();
         localparam int LINE = 484;
         longint    period;
@@ -803,11 +811,12 @@ module parisol_cmp_tb;
         longint    span;
         frame_desc program_frame;
         frame_desc backup_frame;
+        frame_desc frame;
         geometry_t geo;
 
         geo    = geometry(default_config(), P);
         period = longint'(2160 + 4) * LINE;
-        arm_watchdog(2 * period * pix_period);
+        arm_watchdog(3 * period * pix_period);
         first = pix_edge + 100;
 
         program_frame = new_frame(first, 3840, 2160, LINE - 480, 0);
@@ -818,6 +827,14 @@ module parisol_cmp_tb;
         backup_frame.degrade = 64;
         backup_stream.push(backup_frame);
         intent[0] = match_intent(0, 0, 1, -2);
+
+        // Late backup
+        frame = new_frame(first + period, 3840, 2160, LINE - 480, 0);
+        program_stream.push(frame);
+        frame = new_frame(first + period + 3 * LINE, 3840, 2160, LINE - 480, 0);
+        frame.stop_line = 8;
+        backup_stream.push(frame);
+        intent[1] = match_intent(1, 0, 1, -2);
 
         // Statistics span from the backup close to the first word
         wait_edge(backup_frame.last_beat());
@@ -836,6 +853,7 @@ module parisol_cmp_tb;
 
         drain(20000);
         $display("FIGURE result_latency_2160p_cycles %0d", worst_latency);
+        $display("FIGURE result_latency_2160p_late_cycles %0d", worst_late_latency);
     endtask
 
     // ========================================================================
@@ -1067,6 +1085,154 @@ module parisol_cmp_tb;
     endtask
 
     // ========================================================================
+    // Test: frame events back to back and beats after the last line
+    // ========================================================================
+
+    // The interior of a 5x5 thumbnail is one pixel, so several offsets can
+    // tie on SAD and the winning offset is left to the model
+    function automatic intent_t on_time_intent();
+        intent_t value;
+        value       = open_intent();
+        value.found = 1;
+        value.late  = 0;
+        value.t     = 0;
+        return value;
+    endfunction
+
+    function automatic frame_desc queue_frame(video_stream stream, longint start, int hblank, int content);
+        frame_desc frame;
+        frame = new_frame(start, 320, 257, hblank, content);
+        if (stream == backup_stream) begin
+            frame.shift_y = random_range(-2, 2);
+            frame.shift_x = random_range(-2, 2);
+        end
+        stream.push(frame);
+        return frame;
+    endfunction
+
+    // Every frame is 320x257, whose deadline is 0, so an on-time backup
+    // leads its program frame. Frames 0 to 23 have no line blanking, so a
+    // frame that starts at the edge after the last beat of the one before
+    // follows it with no gap at all. The backup of frame 13 starts after
+    // the start of the bad frame 12 and nearer to frame 13, so it carries
+    // tag 13, and the same holds for frame 24 after the run of one-beat
+    // frames 14 to 23.
+    task automatic test_frames();
+        localparam longint FRAME   = 257 * 40;
+        localparam longint PERIOD  = FRAME + 400;
+        localparam longint BLANKED = 257 * 42 + 400;
+        localparam int     FRAMES  = 30;
+        longint    program_start [FRAMES];
+        frame_desc program_frames [FRAMES];
+        frame_desc backup_frames [FRAMES];
+        frame_desc frame;
+
+        send_raster(320, 257);
+        program_start[0] = pix_edge + 300;
+
+        // Backup frame 1 right after backup frame 0
+        program_start[1] = program_start[0] + PERIOD;
+        program_start[2] = program_start[1] + PERIOD;
+        backup_frames[0]  = queue_frame(backup_stream, program_start[0] + PERIOD / 4, 0, 600);
+        backup_frames[1]  = queue_frame(backup_stream, backup_frames[0].last_beat() + 1, 0, 601);
+        program_frames[0] = queue_frame(program_stream, program_start[0], 0, 600);
+        program_frames[1] = queue_frame(program_stream, program_start[1], 0, 600);
+        program_frames[2] = queue_frame(program_stream, program_start[2], 0, 601);
+        intent[0]       = open_intent();
+        intent[0].found = 0;
+        intent[1]       = on_time_intent();
+        intent[1].late  = 1;
+
+        // Program frame 5 right after frame 4, and frame 8 right after frame
+        // 7 with a new raster
+        program_start[3] = program_start[2] + PERIOD;
+        program_start[4] = program_start[3] + PERIOD;
+        program_start[5] = program_start[4] + FRAME;
+        program_start[6] = program_start[5] + PERIOD;
+        program_start[7] = program_start[6] + PERIOD;
+        program_start[8] = program_start[7] + FRAME;
+        for (int k = 3; k <= 7; k++) begin
+            backup_frames[k]  = queue_frame(backup_stream, program_start[k] - ((k <= 4) ? 3000 : 2500), 0, 600 + k);
+            program_frames[k] = queue_frame(program_stream, program_start[k], 0, 600 + k);
+        end
+        frame = new_frame(program_start[8], 1280, 520, 0, 608);
+        frame.stop_line = 2;
+        program_stream.push(frame);
+        intent[4] = on_time_intent();
+        intent[7] = on_time_intent();
+
+        // Frame 9 returns to 320x257 with every bank invalid, and counts
+        // frame 8 as bad
+        program_start[9]  = program_start[8] + 4000;
+        program_start[10] = program_start[9] + PERIOD;
+        program_frames[9] = queue_frame(program_stream, program_start[9], 0, 609);
+        intent[9]       = open_intent();
+        intent[9].found = 0;
+        intent[9].late  = 1;
+        intent[9].bad   = 1;
+
+        // Frame 12 right after frame 11, bad at its second beat
+        program_start[11] = program_start[10] + PERIOD;
+        program_start[12] = program_start[11] + FRAME;
+        program_start[13] = program_start[12] + 5600;
+        for (int k = 10; k <= 13; k++) begin
+            if (k != 12) begin
+                backup_frames[k] = queue_frame(backup_stream, program_start[k] - 2500, 0, 600 + k);
+                intent[k]        = on_time_intent();
+            end
+            program_frames[k] = queue_frame(program_stream, program_start[k], 0, 600 + k);
+        end
+        program_frames[12].short_line  = 0;
+        program_frames[12].short_beats = 39;
+        program_frames[12].stop_line   = 1;
+        program_frames[12].stop_beat   = 3;
+        intent[11].bad = 1;
+
+        // One-beat frames 14 to 23 right after frame 13
+        for (int k = 14; k <= 23; k++) begin
+            program_start[k] = program_start[13] + FRAME + (k - 14);
+            frame = new_frame(program_start[k], 8, 1, 0, 600 + k);
+            program_stream.push(frame);
+        end
+
+        // Frames 14 to 22 are found bad before the message of frame 13 is
+        // taken, and frame 23 at the start of frame 24
+        intent[13].bad = 9;
+
+        // Line blanking of two beats from frame 24. Frame 25 has a 258th
+        // line, frame 26 an extra beat after its last, frame 27 is followed
+        // by four lines without sof, and the backup of frame 28 has a 258th
+        // line. Each is complete at line 257, so it is analysed as well.
+        program_start[24] = program_start[23] + 5600;
+        for (int k = 25; k < FRAMES; k++) begin
+            program_start[k] = program_start[k - 1] + BLANKED;
+        end
+        for (int k = 24; k < FRAMES; k++) begin
+            backup_frames[k]  = queue_frame(backup_stream, program_start[k] - 2500, 2, 600 + k);
+            program_frames[k] = queue_frame(program_stream, program_start[k], 2, 600 + k);
+            intent[k]         = on_time_intent();
+            intent[k].bad     = (k == FRAMES - 1) ? 0 : 1;
+            if (k == 27) begin
+                frame = new_frame(program_frames[k].last_beat() + 7, 320, 4, 2, 627);
+                frame.omit_sof = 1'b1;
+                program_stream.push(frame);
+            end
+        end
+        program_frames[25].lines     = 258;
+        program_frames[26].long_line = 256;
+        backup_frames[28].lines      = 258;
+
+        arm_watchdog((program_start[FRAMES - 1] - pix_edge + 2 * PERIOD) * pix_period);
+
+        // Raster packets after the start of frame 7 and of frame 8
+        wait_edge(program_start[7] + 1000);
+        send_raster(1280, 520);
+        wait_edge(program_start[8] + 1000);
+        send_raster(320, 257);
+        drain(20000);
+    endtask
+
+    // ========================================================================
     // Test: configuration packets and frame checks
     // ========================================================================
 
@@ -1275,6 +1441,7 @@ module parisol_cmp_tb;
         previous_data        = '0;
         previous_last        = 1'b0;
         worst_latency        = 0;
+        worst_late_latency   = 0;
         worst_scaled_latency = 0;
         intent_checked       = 0;
 
@@ -1308,6 +1475,7 @@ module parisol_cmp_tb;
             "ring":     test_ring();
             "stall":    test_stall();
             "config":   test_config();
+            "frames":   test_frames();
             default:    error($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

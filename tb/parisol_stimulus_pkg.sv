@@ -56,26 +56,30 @@ package parisol_stimulus_pkg;
         int     degrade;
         int     noise;
         int     short_line;
+        int     short_beats;
         int     long_line;
         int     stop_line;
         int     stop_beat;
+        bit     omit_sof;
 
         function new(longint start_edge, int line_pixels, int frame_lines, int blank_beats,
                      int content_number, int content_style);
-            start      = start_edge;
-            lines      = frame_lines;
-            line_beats = line_pixels / 8;
-            hblank     = blank_beats;
-            content    = content_number;
-            style      = content_style;
-            shift_y    = 0;
-            shift_x    = 0;
-            degrade    = 0;
-            noise      = 6;
-            short_line = -1;
-            long_line  = -1;
-            stop_line  = -1;
-            stop_beat  = 0;
+            start       = start_edge;
+            lines       = frame_lines;
+            line_beats  = line_pixels / 8;
+            hblank      = blank_beats;
+            content     = content_number;
+            style       = content_style;
+            shift_y     = 0;
+            shift_x     = 0;
+            degrade     = 0;
+            noise       = 6;
+            short_line  = -1;
+            short_beats = 1;
+            long_line   = -1;
+            stop_line   = -1;
+            stop_beat   = 0;
+            omit_sof    = 1'b0;
         endfunction
 
         function longint period();
@@ -113,9 +117,11 @@ package parisol_stimulus_pkg;
         int shift_x;
         int degrade;
         int short_line;
+        int short_beats;
         int long_line;
         int stop_line;
         int stop_beat;
+        bit omit_sof;
         int noise_offset [256];
 
         // Position
@@ -157,18 +163,20 @@ package parisol_stimulus_pkg;
         endfunction
 
         function void begin_frame(frame_desc frame);
-            lines      = frame.lines;
-            line_beats = frame.line_beats;
-            hblank     = frame.hblank;
-            content    = frame.content;
-            style      = frame.style;
-            shift_y    = frame.shift_y;
-            shift_x    = frame.shift_x;
-            degrade    = frame.degrade;
-            short_line = frame.short_line;
-            long_line  = frame.long_line;
-            stop_line  = frame.stop_line;
-            stop_beat  = frame.stop_beat;
+            lines       = frame.lines;
+            line_beats  = frame.line_beats;
+            hblank      = frame.hblank;
+            content     = frame.content;
+            style       = frame.style;
+            shift_y     = frame.shift_y;
+            shift_x     = frame.shift_x;
+            degrade     = frame.degrade;
+            short_line  = frame.short_line;
+            short_beats = frame.short_beats;
+            long_line   = frame.long_line;
+            stop_line   = frame.stop_line;
+            stop_beat   = frame.stop_beat;
+            omit_sof    = frame.omit_sof;
             for (int i = 0; i < 256; i++) begin
                 noise_offset[i] = 1 + (i % (2 * frame.noise + 1)) - frame.noise;
             end
@@ -179,7 +187,7 @@ package parisol_stimulus_pkg;
         endfunction
 
         function void start_line();
-            line_length  = line_beats + ((line == long_line) ? 1 : 0) - ((line == short_line) ? 1 : 0);
+            line_length  = line_beats + ((line == long_line) ? 1 : 0) - ((line == short_line) ? short_beats : 0);
             block_column = -1;
         endfunction
 
@@ -206,7 +214,7 @@ package parisol_stimulus_pkg;
 
             if (position < line_length) begin
                 valid = 1'b1;
-                sof   = (line == 0) && (position == 0);
+                sof   = (line == 0) && (position == 0) && !omit_sof;
                 sol   = (position == 0);
                 if (block_column != position / 8) begin
                     block_column = position / 8;
