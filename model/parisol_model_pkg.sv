@@ -25,9 +25,11 @@ package parisol_model_pkg;
     // The ports do not show the internal pipelines, so the model places each
     // event at an estimated core cycle. Decisions that fall within the matching
     // tolerance of an estimate are reported as notes, because either outcome
-    // is then legal for the design.
-    localparam int FRONT_END_LATENCY  = 5;
-    localparam int CLOSE_LATENCY      = 40;
+    // is then legal for the design. A beat's start or bad-frame event reaches
+    // the sequencer 18 cycles after the pix_clk edge that samples it, and the
+    // close of a frame comes with the events of its last beat.
+    localparam int FRONT_END_LATENCY  = 18;
+    localparam int CLOSE_LATENCY      = 0;
     localparam int DRAIN_LATENCY      = 30;
     localparam int STREAM_TOLERANCE   = 3;
     localparam int DEADLINE_TOLERANCE = 8;
@@ -495,10 +497,10 @@ package parisol_model_pkg;
             end
         endfunction
 
-        // A close is estimated CLOSE_LATENCY after the last beat. One still
-        // queued when the next frame of its stream starts is taken at that
-        // start, with the closes queued before it, so the events of both
-        // frames keep the order of their beats.
+        // A close still queued when the next frame of its stream starts is
+        // taken at that start, with the closes queued before it, so the
+        // events of both frames keep the order of their beats whatever
+        // CLOSE_LATENCY is.
         function void close_before_start(int stream, longint cycle);
             int        last;
             done_event done;
