@@ -408,16 +408,18 @@ is full, the aligner drops the words in flight and reads them again. The
 pass is paced by the evaluator, so the restarts cost little, and the
 statistics row includes them.
 
-The following table gives the worst latencies that the testbench measures
-on the RTL of commit 6b0a5f5, with the scaled figure taken as the latency
-times ``510 / WORDS``.
+The following table gives the latencies that the testbench measures at
+``P = 3``, with the scaled figure taken as the latency times ``510 /
+WORDS``. The worst case at 3840x2160 is a backup past the deadline, where
+the analysis starts at ``D``.
 
-======================================  ============  ======  ===========
-Figure                                  Test          Cycles  Bound
-======================================  ============  ======  ===========
-result latency at 3840x2160             ``uhd``       7,034   8,000
-result latency scaled, 1920x1080        ``workload``  7,286   8,000
-======================================  ============  ======  ===========
+==========================================  ============  ======  ======
+Figure                                      Test          Cycles  Bound
+==========================================  ============  ======  ======
+3840x2160, backup past the deadline         ``uhd``       7,560   8,000
+3840x2160, backup one line behind           ``uhd``       7,034   8,000
+1920x1080, worst of the run, scaled         ``workload``  7,286   8,000
+==========================================  ============  ======  ======
 
 The deadline ``D`` lies below the last row by the 5% margin, so the bound
 holds with any backup timing. For small rasters ``A`` exceeds ``B`` less the

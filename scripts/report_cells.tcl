@@ -89,9 +89,12 @@ puts $report [format "%-32s %-24s %10s %12s" Instance Module "Logic" "Area (um2)
 # Units in order of area, each with its module name from the netlist
 set rows {}
 dict for {unit counts} $units {
+    # Cells of the top's own synchronisers keep their instance path in the
+    # flattened name, without a hierarchical instance of that name
     set module ""
-    if {$unit ne "(top level)"} {
-        set module [lindex [split [get_property [get_cells $unit] ref_name] \$] 0]
+    set instance [get_cells -quiet $unit]
+    if {$unit ne "(top level)" && $instance ne ""} {
+        set module [lindex [split [get_property $instance ref_name] \$] 0]
     }
     lappend rows [list $unit $module {*}$counts]
 }
