@@ -113,6 +113,7 @@ package parisol_model_pkg;
         longint backup_start_cycle;
         bit     backup_da_set;
         longint backup_da;
+        longint backup_event_cycle;
 
         // Front ends and their pipelines
         int        fe_state [2];
@@ -206,6 +207,7 @@ package parisol_model_pkg;
             program_started     = 1'b0;
             program_start_cycle = 0;
             backup_open         = 1'b0;
+            backup_event_cycle  = -NEVER;
 
             foreach (bank[b]) begin
                 bank[b]        = new();
@@ -535,6 +537,9 @@ package parisol_model_pkg;
 
         function void mark_bad(int stream, longint cycle);
             fe_bad[stream] = 1'b1;
+            if (stream == BACKUP) begin
+                backup_event_cycle = cycle;
+            end
             frame_bad(cycle);
         endfunction
 
@@ -554,6 +559,7 @@ package parisol_model_pkg;
             raster_changed = (pending.line_pixels != active.line_pixels) || (pending.frame_lines != active.frame_lines);
             active = pending;
             if (raster_changed) begin
+                raster_change_notes(cycle);
                 foreach (bank_valid[b]) begin
                     bank_valid[b] = 1'b0;
                 end
@@ -581,7 +587,50 @@ package parisol_model_pkg;
             end
         endfunction
 
+        // A raster change drops the backup frame in progress. Where that
+        // frame closes, is found bad or gives way to the next start within
+        // the stream tolerance of the change, either side is legal. The
+        // waiting beats are replayed to find the next such event, except a
+        // start in the same cycle, which counts after the program start.
+        function void raster_change_notes(longint cycle);
+            int position;
+            int line;
+
+            if (cycle - backup_event_cycle <= STREAM_TOLERANCE) begin
+                note($sformatf("raster change at %0d just after a backup event at %0d", cycle, backup_event_cycle));
+            end
+            if (fe_state[BACKUP] != ACTIVE || fe_bad[BACKUP]) begin
+                return;
+            end
+
+            position = fe_beat[BACKUP];
+            line     = fe_line[BACKUP];
+            foreach (beats[i]) begin
+                if (beats[i].cycle > cycle + STREAM_TOLERANCE) begin
+                    break;
+                end
+                if (beats[i].stream != BACKUP || (beats[i].sof && beats[i].cycle == cycle)) begin
+                    continue;
+                end
+                if (beats[i].sof || (beats[i].sol && position != fe_line_beats[BACKUP])) begin
+                    note($sformatf("raster change at %0d just before a backup start or bad line at %0d", cycle, beats[i].cycle));
+                    return;
+                end
+                if (beats[i].sol) begin
+                    line++;
+                    position = 0;
+                end
+                position++;
+                if (position > fe_line_beats[BACKUP]
+                    || (line == fe_cfg[BACKUP].frame_lines && position == fe_line_beats[BACKUP])) begin
+                    note($sformatf("raster change at %0d just before the backup frame closes at %0d", cycle, beats[i].cycle));
+                    return;
+                end
+            end
+        endfunction
+
         function void backup_start(longint cycle);
+            backup_event_cycle = cycle;
             backup_open        = 1'b1;
             backup_n0          = frame_number;
             backup_db          = program_started ? saturate(cycle - program_start_cycle) : SATURATION;
@@ -606,6 +655,7 @@ package parisol_model_pkg;
                 tag = (backup_n0 + 1) & 'hFFFF;
             end
             backup_open           = 1'b0;
+            backup_event_cycle    = done.cycle;
             bank[filling]         = done.thumb;
             bank_valid[filling]   = 1'b1;
             bank_tag[filling]     = tag;

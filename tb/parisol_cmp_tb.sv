@@ -1110,21 +1110,35 @@ module parisol_cmp_tb;
         return frame;
     endfunction
 
-    // Every frame is 320x257, whose deadline is 0, so an on-time backup
-    // leads its program frame. Frames 0 to 23 have no line blanking, so a
+    function automatic frame_desc raster_frame(video_stream stream, longint start, int frame_lines, int content);
+        frame_desc frame;
+        frame = new_frame(start, 320, frame_lines, (stream == program_stream) ? 2 : 0, content);
+        if (stream == backup_stream) begin
+            frame.shift_y = random_range(-2, 2);
+            frame.shift_x = random_range(-2, 2);
+        end
+        stream.push(frame);
+        return frame;
+    endfunction
+
+    // Frames 0 to 29 are 320x257 and frames 30 to 37 alternate with
+    // 320x258. The deadline is 0 at both, so an on-time backup closes before
+    // its program frame. Frames 0 to 23 have no line blanking, so a
     // frame that starts at the edge after the last beat of the one before
     // follows it with no gap at all. The backup of frame 13 starts after
     // the start of the bad frame 12 and nearer to frame 13, so it carries
     // tag 13, and the same holds for frame 24 after the run of one-beat
     // frames 14 to 23.
     task automatic test_frames();
-        localparam longint FRAME   = 257 * 40;
-        localparam longint PERIOD  = FRAME + 400;
-        localparam longint BLANKED = 257 * 42 + 400;
-        localparam int     FRAMES  = 30;
-        longint    program_start [FRAMES];
-        frame_desc program_frames [FRAMES];
-        frame_desc backup_frames [FRAMES];
+        localparam longint FRAME      = 257 * 40;
+        localparam longint PERIOD     = FRAME + 400;
+        localparam longint BLANKED    = 257 * 42 + 400;
+        localparam longint WIDE_BLANK = 20800;
+        localparam int     FRAMES     = 30;
+        localparam int     LAST       = 37;
+        longint    program_start [LAST + 1];
+        frame_desc program_frames [LAST + 1];
+        frame_desc backup_frames [LAST + 1];
         frame_desc frame;
 
         send_raster(320, 257);
@@ -1222,13 +1236,89 @@ module parisol_cmp_tb;
         program_frames[26].long_line = 256;
         backup_frames[28].lines      = 258;
 
-        arm_watchdog((program_start[FRAMES - 1] - pix_edge + 2 * PERIOD) * pix_period);
+        // Frames 30 to 37 alternate between 320x258 and 320x257, and each
+        // start applies the other raster while a backup frame of the old
+        // raster is open. The program frames have two beats of line blanking,
+        // so a backup frame that starts up to 500 edges after its program
+        // frame still closes first and is analysed on its tag. Offsets are in
+        // pix_clk edges from the program sof.
+        //
+        //   frame  open backup frame                  next backup sof
+        //   30     in line 62                         +40
+        //   31     last beat at +4                    none
+        //   32     last beat at +4                    +5, waits in the event line
+        //   33     last beat at -4, so it is kept     none
+        //   34     found bad at -6 and counted        +40
+        //   35     found bad at +6, not counted       +40
+        //   36     last beat at +8, cut by the sof    +5, waits in the event line
+        //   37     in line 62                         0, counts after the program
+        //
+        // Frames 31 and 33 have no valid bank at their analysis, so a bank
+        // that a dropped frame left valid would give a match.
+        program_start[30] = program_start[29] + BLANKED;
+        program_start[31] = program_start[30] + WIDE_BLANK;
+        program_start[32] = program_start[31] + BLANKED;
+        program_start[33] = program_start[32] + WIDE_BLANK;
+        program_start[34] = program_start[33] + BLANKED;
+        program_start[35] = program_start[34] + 11400;
+        program_start[36] = program_start[35] + WIDE_BLANK;
+        program_start[37] = program_start[36] + 12900;
+        for (int k = FRAMES; k <= LAST; k++) begin
+            int     lines;
+            int     old_lines;
+            longint start;
+            lines     = (k % 2 == 0) ? 258 : 257;
+            old_lines = 515 - lines;
+            start     = program_start[k];
+            program_frames[k] = raster_frame(program_stream, start, lines, 600 + k);
+
+            // Open backup frame of the old raster
+            case (k)
+                31, 32:  frame = raster_frame(backup_stream, start + 4 - (40 * old_lines - 1), old_lines, 700 + k);
+                33:      frame = raster_frame(backup_stream, start - 4 - (40 * old_lines - 1), old_lines, 700 + k);
+                35:      frame = raster_frame(backup_stream, start - 1000, old_lines, 700 + k);
+                36:      frame = raster_frame(backup_stream, start + 8 - (40 * old_lines - 1), old_lines, 700 + k);
+                default: frame = raster_frame(backup_stream, start - 2500, old_lines, 700 + k);
+            endcase
+            if (k == 34) begin
+                frame.short_line  = 62;
+                frame.short_beats = 26;
+            end
+            if (k == 35) begin
+                frame.short_line  = 25;
+                frame.short_beats = 34;
+            end
+
+            // Backup frame of the new raster
+            case (k)
+                31, 33:  backup_frames[k] = null;
+                32, 36:  backup_frames[k] = raster_frame(backup_stream, start + 5, lines, 600 + k);
+                37:      backup_frames[k] = raster_frame(backup_stream, start, lines, 600 + k);
+                default: backup_frames[k] = raster_frame(backup_stream, start + 40, lines, 600 + k);
+            endcase
+            if (backup_frames[k] == null) begin
+                intent[k]       = open_intent();
+                intent[k].found = 0;
+                intent[k].late  = 1;
+            end else begin
+                intent[k] = on_time_intent();
+            end
+            intent[k].bad = (k == 34) ? 1 : 0;
+        end
+
+        arm_watchdog((program_start[LAST] - pix_edge + 2 * PERIOD) * pix_period);
 
         // Raster packets after the start of frame 7 and of frame 8
         wait_edge(program_start[7] + 1000);
         send_raster(1280, 520);
         wait_edge(program_start[8] + 1000);
         send_raster(320, 257);
+
+        // From frame 30 every program start changes the raster
+        for (int k = FRAMES; k <= LAST; k++) begin
+            wait_edge(program_start[k - 1] + 1000);
+            send_raster(320, program_frames[k].lines);
+        end
         drain(20000);
     endtask
 
