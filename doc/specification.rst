@@ -361,8 +361,12 @@ Field               Bits    Default
 ==================  ======  =======================================
 
 A change of raster at activation invalidates every backup bank, and the
-backup frame in progress is dropped without being counted. The program frame
-that starts there is written under the new raster. An analysis that is armed or running keeps its own latched copy.
+backup frame in progress is dropped without being counted, with any event of
+it (a bad-frame event or its completion) that the core domain sees in the
+cycle of the program start or later. A backup frame that starts in that
+cycle counts after the program start and is kept. The program frame that
+starts there is written under the new raster. An analysis that is armed or
+running keeps its own latched copy.
 
 Result message
 ==============

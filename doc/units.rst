@@ -107,9 +107,12 @@ Signal                  Width  Meaning
 
 Pixels go out in raster order. The front end compares against the active
 raster (``config_line_pixels``, ``config_frame_lines``), which it reads
-without a latch. ``abort`` (a one-cycle pulse) drops the frame that the
-sequencer sees open, with its waiting ``frame_bad`` events and its last
-band. A later frame whose start still waits in the delay line runs on.
+without a latch. ``abort`` (a one-cycle pulse, a cycle after the program
+start of a raster change) drops the frame that the sequencer saw open at
+that start, with its waiting ``frame_bad`` events and its last band. A later
+frame whose start waits in the delay line, or left it in the start's
+cycle, runs on. The sequencer counts a backup bad frame a cycle late, so
+that the abort can cancel the count of one seen in the start's cycle.
 
 A bank port keeps its own write address: ``write_frame_first`` clears it, and
 it advances after byte 3 and after ``write_row_last``. It writes one byte with

@@ -322,25 +322,32 @@ module analysis_sequencer #(
 
     // The change is known a cycle after the program start that applies it.
     // Only a backup frame already open at that start is dropped, because a
-    // backup start in the same cycle counts after the program start.
+    // backup start in the same cycle counts after the program start. Its
+    // events from the start's cycle on are not counted, and a backup frame
+    // that started in that cycle or since stays open.
     logic backup_open;
     logic backup_open_at_apply;
+    logic backup_started_last;
+    logic backup_dropped_now;
 
-    assign backup_abort = config_raster_changed && backup_open_at_apply && !backup_frame_start;
+    assign backup_abort       = config_raster_changed && backup_open_at_apply;
+    assign backup_dropped_now = backup_abort && !backup_started_last;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             backup_open          <= 1'b0;
             backup_open_at_apply <= 1'b0;
+            backup_started_last  <= 1'b0;
         end else begin
             if (backup_frame_start) begin
                 backup_open <= 1'b1;
-            end else if (backup_frame_done || backup_frame_bad || backup_abort) begin
+            end else if (backup_frame_done || backup_frame_bad || backup_dropped_now) begin
                 backup_open <= 1'b0;
             end
             if (program_frame_start) begin
                 backup_open_at_apply <= backup_open;
             end
+            backup_started_last <= backup_frame_start;
         end
     end
 
@@ -409,8 +416,21 @@ module analysis_sequencer #(
         end
     end
 
+    // A backup bad frame is counted a cycle late, so that the abort of a
+    // raster change can still cancel one found in the cycle of the program
+    // start, which belongs to the dropped frame
+    logic backup_bad_pending;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            backup_bad_pending <= 1'b0;
+        end else begin
+            backup_bad_pending <= backup_bad_found && !backup_dropped_now;
+        end
+    end
+
     assign count_refused = program_band_refused || backup_band_refused || refused_pending;
-    assign count_bad     = 2'(program_bad_found) + 2'(backup_bad_found);
+    assign count_bad     = 2'(program_bad_found) + 2'(backup_bad_pending && !backup_abort);
 
     // ========================================================================
     // Backup ring

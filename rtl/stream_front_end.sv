@@ -116,6 +116,7 @@ module stream_front_end (
     logic        accept;
     logic        accepted;
     logic        start_pending;
+    logic        start_left;
     logic        drop;
     logic [5:0]  next_segment;
     logic [5:0]  read_column;
@@ -134,9 +135,10 @@ module stream_front_end (
     assign frame_close  = accept & ~beat_sol & last_line & last_column & (beat == 3'd6);
     assign next_segment = last_column ? 6'd0 : segment + 6'd1;
 
-    // An abort drops the frame that the sequencer sees open. A frame whose
-    // start still waits in the event line is a later one and runs on.
-    assign drop = abort & ~start_pending;
+    // An abort drops the frame that the sequencer saw open at the program
+    // start a cycle before. A frame whose start still waits in the event
+    // line, or left it in that cycle, is a later one and runs on.
+    assign drop = abort & ~start_pending & ~start_left;
 
     always_ff @(posedge clk or negedge bridge_core_rst_n) begin
         if (!bridge_core_rst_n) begin
@@ -217,7 +219,8 @@ module stream_front_end (
     assign start_pending = |start_line;
 
     // An abort also drops the bad events of the aborted frame, which are the
-    // ones older than the first waiting start and the one beside it
+    // ones older than the first start after the program start and the one
+    // beside it
     assign start_older[EVENT_DELAY-1] = 1'b0;
     for (genvar stage = 0; stage < EVENT_DELAY - 1; stage++) begin : g_start_older
         assign start_older[stage] = start_older[stage + 1] | start_line[stage + 1];
@@ -227,11 +230,14 @@ module stream_front_end (
         if (!bridge_core_rst_n) begin
             accepted   <= 1'b0;
             start_line <= '0;
+            start_left <= 1'b0;
             bad_line   <= '0;
         end else begin
             accepted   <= accept;
             start_line <= {start_line[EVENT_DELAY-2:0], beat_valid & beat_sof};
-            bad_line   <= {bad_line[EVENT_DELAY-2:0] & ~({EVENT_DELAY-1{abort}} & ~start_older[EVENT_DELAY-2:0]),
+            start_left <= start_line[EVENT_DELAY-1];
+            bad_line   <= {bad_line[EVENT_DELAY-2:0]
+                           & ~({EVENT_DELAY-1{abort & ~start_left}} & ~start_older[EVENT_DELAY-2:0]),
                            bad & ~drop};
         end
     end
