@@ -63,10 +63,14 @@ close $stream
 # with drivers sized for half their length (a nor2b_4 at 7.4 ns of slew on
 # 1 mm in run 34), and slew is repaired first. A second round follows the
 # reroute of the moved cells, which changed the routes of their nets.
+# Extraction after detailed routing read 0.925 ns less setup than this
+# stage and 1,223 pins over the slew limit (runs 73 and 80), and a repair
+# after routing sends its new nets round the macros (run 79), so setup and
+# slew are repaired here with margins.
 foreach round {1 2} {
     estimate_parasitics -global_routing
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin
+    repair_design -slew_margin $grt_electrical_margin -cap_margin $grt_electrical_margin
+    repair_timing -setup -setup_margin $grt_setup_margin
     repair_timing -hold -hold_margin $hold_margin
     global_route -start_incremental
     detailed_placement -max_displacement {600 600}

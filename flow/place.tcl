@@ -24,6 +24,10 @@ set_placement_padding -masters $spacing_masters -left 1 -right 1
 # Electrical repair
 # ----------------------------------------------------------------------------
 
+# Sign-off wants a buffer at every input that switches, and 54 inputs
+# (msg_in_data and others) met logic directly in run 80
+buffer_ports -inputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -305,6 +305,11 @@ set region_utilization_limit 0.65
 set hold_margin        0.05
 set setup_margin       0.0
 
+# Setup margin in ns and slew and capacitance margin in percent of the
+# repair on global-route parasitics
+set grt_setup_margin      0.8
+set grt_electrical_margin 20
+
 # Slew and capacitance margin of the last electrical repair, in percent
 set electrical_margin  10
 
