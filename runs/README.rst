@@ -164,6 +164,11 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       on run 75's layout
 81    j4: diodes joined by via         f60c54a  detail route  -       -       -         -        3          -
       stacks on run 73's wires
+82    RTL of commit 62a5648 from       62a5648  detail route  +0.009  0.000   +0.050    22       37,949     851,492
+      synthesis
+83    RTL of commit 4d7ff9a from       dbd5edd  detail route  +0.673  0.000   +0.094    18       2,270      856,366
+      synthesis, margins at global
+      route, input buffers
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
 Runs 52 to 55 are recorded in "Routing margin: guides off the SRAMs",
@@ -223,6 +228,14 @@ Run 77 is one round of the repair stage on run 73's wires (section "One
 repair round on run 73's wires"); its slack is the round's table before
 repair, and its DRC column the router's count after row 5 of the reroute,
 the last to end before it was stopped with the working session.
+
+Runs 82 and 83 are recorded in "Frame-event order, beats after line H,
+pixel reset", section "Layout runs 82 and 83", with the trials t82b and
+t82c on run 82's clock-tree database. Their slack and overflow are the
+global-route stage's, and their area that of the standard cells without
+taps at global route. Run 82 was stopped after the router's pass 1, whose
+count its DRC column gives; run 83's is the router's count after the last
+pass of its first part (pass 8, saved); its later rows stood at 157 after row 38 when this was written. Run 83 extracted after pass 8 gives -0.084 ns of setup on 3 endpoints and +0.061 ns of hold.
 
 Runs 78 and 79 are recorded in "Routing margin: guides off the SRAMs",
 sections "Diodes under the wires that break the rule", "Guide edits at

@@ -1,0 +1,194 @@
+====================================================
+Frame-event order, beats after line H, pixel reset
+====================================================
+
+.. sectnum::
+
+Cause
+=====
+
+Three faults of the RTL at commit 530999b broke the specification's rules
+on frame numbers, frame checks and resets.
+
+The core side of each front end registered a frame's ``frame_start`` and
+``frame_bad`` one cycle after it read the beat, while ``frame_done``
+followed the frame's last beat through the averager and the thumbnail
+writer, 13 cycles later. A ``sof`` in the ``pix_clk`` cycle after a
+frame's last beat therefore reached the sequencer 12 cycles before that
+frame's completion, and the completion took the next frame's number,
+configuration, raster, tag or spoiled flag. The sequencer keeps one copy of
+each stream's state, which is right only when the events come in order.
+
+Beats after the last beat of line ``H`` and before the next ``sof`` found
+``in_frame`` clear, so they were dropped without a check, and the frame
+checks' rule (a ``sol`` after ``H`` lines, a line ``H`` longer than
+``L / 8`` beats) was never applied to them.
+
+``pix_rst_n`` cleared the core half of the reset bridge asynchronously,
+so with ``pix_rst_n`` alone the clear of ``frame_start``, ``frame_bad``,
+``write_valid`` and ``frame_done`` could fall anywhere in a ``clk`` cycle,
+while their loads in the sequencer, the banks and the message unit, reset
+by ``rst_n`` alone, kept running.
+
+Fix
+===
+
+Commit 62a5648 changes the front end and the reset bridge.
+
+* ``frame_start`` and ``frame_bad`` pass a 14-stage delay line, as long as
+  ``frame_done`` takes from a last beat, so a ``sof`` read in the cycle
+  after a last beat reaches the sequencer one cycle after that frame's
+  ``frame_done``. The raster that the next start activates then reaches
+  the writer's last band and the decodes only after the completion.
+* An abort drops only the frame that the sequencer sees open, with its bad
+  events still in the line. A later frame whose start waits in the line
+  runs on.
+* A ``complete`` flag, set as the frame closes and cleared by the next
+  ``sof``, makes the first beat after line ``H`` a bad-frame event. It
+  reaches the sequencer after ``frame_done``, so the bank stays valid and
+  the frame is counted once.
+* ``pix_rst_n`` reaches the bridge's core half through ``sync_2ff`` on
+  ``clk`` and ``reset_sync``'s new synchronous request, so a lone pixel
+  reset asserts ``bridge_core_rst_n`` at a ``clk`` edge. ``rst_n`` still
+  clears it asynchronously.
+
+No bench run asserted the backup front end's ``abort`` at commit 62a5648.
+The cases added to ``test=frames`` for it (commit 8487b41, eight raster
+changes against an open backup frame) passed but one: with the backup
+``sof`` in the same ``pix_clk`` cycle as the program ``sof``, both starts
+reach the sequencer in one cycle, and the abort a cycle later found the new
+frame's start already out of the event line, dropped the new frame and let
+the old frame's bad event, which comes with the new start, be counted. The
+RTL before commit 62a5648 did the same, and a backup start a cycle after
+the program start suppressed its abort altogether. Commit 4d7ff9a repairs
+both.
+
+* The front end keeps a start that left the event line in the cycle before
+  the abort as the mark of a later frame, which runs on with its bad
+  events.
+* The sequencer counts a backup bad frame a cycle late, so that the abort
+  cancels one seen in the program start's cycle, and cancels one seen with
+  the abort unless a backup start came in the start's cycle. The abort no
+  longer waits for a cycle without a backup start.
+
+Tests and figures
+=================
+
+The bench's new run ``test=frames`` and the model's rules for beat order
+and beats after line ``H`` fail on commit 530999b in every case and pass on
+commit 62a5648 and later. Its raster-change cases fail on commit 62a5648
+in frame 37 (the same-cycle starts: found 0, late 1, bad count 1 where
+found 1, late 0, bad count 0 are due) and pass on commit 4d7ff9a. The following table gives the cases with what the bench
+reported on the RTL before the change.
+
+=============================================  ==========================================
+Case                                           Before the change
+=============================================  ==========================================
+backup ``sof`` right after the last beat       word 1 0x00050001, due 0x00070001 (late)
+program ``sof`` right after the last beat      two messages numbered 5, none numbered 4
+the same with a raster change at the start     9 words where 7 are due, wrong frame
+next frame bad at its second beat              no message for the complete frame
+ten one-beat frames after a complete frame     its message numbered 23, bad count 10
+a 258th program line                           bad count 0, due 1
+one beat after the last beat of line 257       bad count 0, due 1
+four lines with ``sol`` and no ``sof``         bad count 0, due 1
+a 258th backup line                            bad count 0, due 1
+=============================================  ==========================================
+
+``make reset-edges`` asserts ``pix_rst_n`` alone at 48 offsets across the
+``clk`` period, in cycles of the program front end's ``frame_start``,
+``write_valid`` and ``frame_done``, and fails when ``bridge_core_rst_n``
+or a front end's event changes between ``clk`` edges while ``rst_n`` is
+high. On commit 530999b all 48 trials failed (144 changes between edges).
+On commit 62a5648 it passes with 521 changes at ``clk`` edges and none
+between, and its bad twin, which forces the bridge's own clear low between
+edges, fails as it must.
+
+A probe simulation outside the repository measured the delay from the
+``pix_clk`` edge that samples a ``sof`` to the ``clk`` edge at which the
+sequencer takes the start, over frame starts at spread phases: 5.2 to 6.0
+core cycles before the change and 18.1 to 19.1 after it, the 13 stages
+added. The same probe's complete frames never closed, on either RTL, and
+were not followed up, so the completion delay comes from the structure
+(and from the bench's model, which places both at 18 cycles), not from a
+measurement of its own.
+
+Sign-off's function checks on commit 4d7ff9a (``--only
+lock,design,bench,coverage,mutants``):
+
+========  =================================================================
+Check     Result
+========  =================================================================
+bench     12 of 12 items (eight runs) passed, the runs 164 s in all
+coverage  100% of lines and branches
+mutants   29 of 30 caught (the survivor is review case W7), 20 of 20 in control
+========  =================================================================
+
+The result latencies are unchanged: 7,034 cycles at 3840x2160 with the
+backup one line behind and 7,286 scaled at 1920x1080. The ``uhd`` run now
+also has a backup past the deadline, where the analysis starts at ``D``,
+at 7,560 cycles, the worst case at 3840x2160.
+
+Layout runs 82 and 83
+=====================
+
+Run 82 took commit 62a5648 through the flow of the same commit from
+synthesis, with 8 threads up to global route and the router on 10. It was
+stopped after the router's pass 1, when the abort's fault was found. Two
+trials on its clock-tree database, run at the global-route stage on 4
+threads, tested margins in that stage's repair: the previous layout had
+lost 0.925 ns of setup from the global route's estimates to extraction
+after detailed routing, with 1,223 pins over the slew limit (runs 73 and
+80).
+
+==========  ==========================================  ========  ==========  ==========  ========
+Run         Change                                      Setup     Hold at ff  Area (um2)  Overflow
+==========  ==========================================  ========  ==========  ==========  ========
+82          as committed at 62a5648                     +0.009    +0.050      3,152,118   22
+t82b        setup margin 0.8 ns, slew and cap 20%       +0.761    +0.053      3,158,708   22
+t82c        t82b and ``buffer_ports -inputs``           +0.650    +0.067      3,159,350   12
+==========  ==========================================  ========  ==========  ==========  ========
+
+Setup is the global-route stage's worst at ss_100C_1v60 on its estimates,
+area the design area with the SRAMs, and overflow that of the stage's first
+global route. The margins cost 6,590 um2. ``buffer_ports`` put 209 input
+buffers (``clkdlybuf4s15_1``), one at each input but the clocks, because
+sign-off's electrical check of run 75's layout had found 54 inputs that
+meet logic with no buffer. Commit dbd5edd takes both into the flow.
+
+Run 83 takes commit 4d7ff9a through the flow of commit dbd5edd from
+synthesis, with the same thread counts.
+
+============================  ==========================================
+Stage                         Run 83
+============================  ==========================================
+synthesis                     49,024 logic cells, 697,677 um2
+placement                     setup +0.045 ns at ss, hold +0.137 ns at ff
+clock tree                    setup +0.032 ns, skew 0.525 ns at ss
+global route                  setup +0.673 ns, hold +0.094 ns, skew
+                              0.471 ns at ss, overflow 18 in the first
+                              route
+strips at global route        west 0.702, east 0.672 (limit 0.65)
+column 3 at global route      436 nets (limit 373)
+detailed route, part 1        2,270 router violations after pass 8
+                              (saved), 1,940 in G3's north box
+extracted after pass 8        setup -0.084 ns on 3 endpoints (TNS
+                              -0.127 ns) at ss, hold +0.061 ns at ff,
+                              180 pins over the slew limit
+later rows 18 to 38           157 router violations after row 38 (the
+                              stage had not ended when this was written)
+============================  ==========================================
+
+Not done
+========
+
+The repair stage, the antenna round, the final stage, the views and a full
+sign-off run have not run on run 83. Static timing of the new reset path
+(recovery and removal from the bridge's synchroniser into the core half's
+registers) is checked only once sign-off times a layout of this RTL.
+
+The model places a late start at the deadline without the round of the tag
+scan that the sequencer waits for. A probe case in which frame 7's
+analysis started late and the raster change of frame 8's start had just
+made every bank invalid gave no candidate in the RTL where the model
+expected one; the case is not in the bench.
