@@ -235,7 +235,7 @@ t82c on run 82's clock-tree database. Their slack and overflow are the
 global-route stage's, and their area that of the standard cells without
 taps at global route. Run 82 was stopped after the router's pass 1, whose
 count its DRC column gives; run 83's is the router's count after the last
-pass of its first part (pass 8, saved); its later rows stood at 157 after row 38 when this was written. Run 83 extracted after pass 8 gives -0.084 ns of setup on 3 endpoints and +0.061 ns of hold.
+pass of its first part (pass 8, saved); its later rows (``make route-escalate``) left 157 after row 38, where they stalled for four rows, and saved them. Run 83 extracted after pass 8 gives -0.084 ns of setup on 3 endpoints and +0.061 ns of hold.
 
 Runs 78 and 79 are recorded in "Routing margin: guides off the SRAMs",
 sections "Diodes under the wires that break the rule", "Guide edits at

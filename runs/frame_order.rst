@@ -175,8 +175,8 @@ detailed route, part 1        2,270 router violations after pass 8
 extracted after pass 8        setup -0.084 ns on 3 endpoints (TNS
                               -0.127 ns) at ss, hold +0.061 ns at ff,
                               180 pins over the slew limit
-later rows 18 to 38           157 router violations after row 38 (the
-                              stage had not ended when this was written)
+later rows 18 to 38           157 router violations after row 38, 155
+                              in G3, stalled for four rows (saved)
 ============================  ==========================================
 
 Not done

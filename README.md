@@ -44,8 +44,8 @@ first part (saved), 1,940 of them in G3's north box beside B2 and B3.
 Extracted on those unfinished wires, it misses setup at ss by only 0.084 ns
 on 3 endpoints (the previous layout: 0.916 ns on 43), holds +0.061 ns at ff
 and has 180 pins over the slew limit. The router's later rows (`make
-route-escalate`, rows 18 to 40) on those wires stood at 157 violations
-after row 38 when this was written, not yet saved. The repair stage, the antenna round, the final stage and a full
+route-escalate`) on those wires left 157 violations, 155 of them in G3, and
+stopped after row 38, stalled for four rows (saved). The repair stage, the antenna round, the final stage and a full
 sign-off run have not run on it, so every routed and sign-off target below
 that names no run 83 figure is open for the current RTL. The figures of the
 last finished layout, of the RTL before commit 62a5648 (run 51's synthesis,
@@ -87,7 +87,7 @@ later commits change documents only.
 | core clock insertion delay | 3.5 ns | 2.565 to 3.037 ns (ss), 1.004 to 1.195 ns (ff) at global route (run 83); previous layout: passed by sign-off, 2.898 ns at ss | run 83; run 80 |
 | clock slew at tt_025C_1v80 | 150 ps | not measured on run 83; previous layout: 152.77 ps on 21 of 15,964 clock pins by sign-off | run 80 |
 | global-route overflow | 0 | 18 in the first global route of run 83 | run 83 |
-| detailed-route violations | 0 | 2,270 after pass 8 of run 83's first part (saved), 157 after row 38 of its later rows (not yet saved when written); previous layout: 3 after the antenna round (run 81), 1 after row 40 of the router's schedule (run 73) | run 83; runs 81 and 73 |
+| detailed-route violations | 0 | 157 after row 38 of the router's later rows on run 83's wires, 155 of them in G3 (saved), 2,270 after pass 8 of its first part; previous layout: 3 after the antenna round (run 81), 1 after row 40 of the router's schedule (run 73) | run 83; runs 81 and 73 |
 | DRC | clean | not run on run 83; previous layout: 2 of m4.4a on `clk_input` after the antenna round | run 81 |
 | LVS | clean | not run on run 83; previous layout: 1 open (`clk_input`, at a diode), no short | run 81 |
 | antenna | clean | not run on run 83; previous layout: 217 nets after the antenna round, 691 before it | runs 81 and 75 |
@@ -150,9 +150,10 @@ later commits change documents only.
 ### Open
 
 - The layout of the current RTL. Run 83 (commit 4d7ff9a from synthesis)
-  routed to 2,270 violations after pass 8 (saved) and stood at 157 after
-  row 38 of the router's later rows (`make route-escalate`), not yet saved,
-  when this was written. It still needs the end of those rows, the repair stage, the antenna round, the final
+  routed to 2,270 violations after pass 8 and to 157 after row 38 of the
+  router's later rows (`make route-escalate`), 155 of them in G3's boxes,
+  where the rows stalled for four rows (saved). It still needs those
+  markers cleared, the repair stage, the antenna round, the final
   stage, the views and a full sign-off run, and every routed target of
   the table is open until then.
 - On the previous layout, the router left one met1 short at B4's
