@@ -61,6 +61,9 @@ if {$before > 0} {
 }
 if {$before > 0 || $edited > 0} {
     global_connect
+    # Nets named in ROUTE_CLEAR_NETS are routed again from their guides
+    # (route_schedule.tcl)
+    route_clear_nets antennas
     set markers [route_rows $route_options 3 [setting_from_env ANTENNA_ROUTE_LAST 40]]
 }
 set after [check_antennas -report_file $reports_dir/antennas_after.rpt]

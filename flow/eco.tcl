@@ -79,6 +79,108 @@ set route_options [list \
     -droute_end_iter $eco_route_last \
     -verbose 1]
 
+# A round that only resizes cells (ECO_SIZE_ONLY): no cell is added, so
+# no new net needs a new global route. A round of repair_design and
+# repair_timing on run 73's wires added 65 buffers and rerouted 2,303
+# nets, and the incremental global routes of the new repeaters' nets ran
+# round the macros: setup went from -0.9 to -5.6 ns (run 79,
+# runs/routing_margin.rst). Here each pin over its slew or capacitance
+# limit has its net's driver replaced by the next larger drive of the same
+# function (sky130hd names it by the suffix _N), up to ECO_SIZE_STEPS
+# times while it is still over, and repair_timing then only resizes. Hold
+# is left to the global route's margin, since a hold repair adds buffers.
+set eco_size_only  [setting_from_env ECO_SIZE_ONLY 0]
+set eco_size_steps [setting_from_env ECO_SIZE_STEPS 4]
+
+# The next larger drive strength of a master among the loaded libraries'
+# cells that are not barred, or "" if there is none
+proc next_drive {master_name} {
+    if {![regexp {^(.*)_([0-9]+)$} $master_name -> base size]} {
+        return ""
+    }
+    set best ""
+    set best_size 0
+    foreach cell [get_lib_cells -quiet */${base}_*] {
+        set name [get_property $cell name]
+        if {![regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> n]} {
+            continue
+        }
+        set barred 0
+        foreach pattern $::dont_use_cells {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {$n > $size && ($best eq "" || $n < $best_size) && !$barred} {
+            set best $name
+            set best_size $n
+        }
+    }
+    return $best
+}
+
+# Pins over their slew or capacitance limit at any corner, as the
+# timer reports them; a line of the report that names no pin stops the
+# stage
+proc electrical_violators {} {
+    set file [file join $::reports_dir eco_electrical.tmp]
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set pins [dict create]
+    set f [open $file]
+    while {[gets $f line] >= 0} {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            dict set pins $name 1
+        } elseif {[string match "*VIOLATED*" $line]} {
+            error "eco: unparsed line of the electrical report: $line"
+        }
+    }
+    close $f
+    file delete $file
+    return [dict keys $pins]
+}
+
+proc size_slew_drivers {report} {
+    set resized [dict create]
+    for {set step 1} {$step <= $::eco_size_steps} {incr step} {
+        set pins [electrical_violators]
+        set drivers [dict create]
+        foreach name $pins {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+        set count 0
+        foreach inst_name [dict keys $drivers] {
+            set inst [get_cells $inst_name]
+            set master [get_property $inst ref_name]
+            if {![string match "sky130_fd_sc_hd__*" $master]} {
+                continue
+            }
+            set bigger [next_drive $master]
+            if {$bigger eq ""} {
+                continue
+            }
+            replace_cell $inst $bigger
+            dict set resized $inst_name 1
+            incr count
+        }
+        puts $report [format "%-28s %8d %8d" "size step $step: pins, sized" [llength $pins] $count]
+        flush $report
+        if {$count == 0} {
+            break
+        }
+    }
+    return [dict size $resized]
+}
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     extract_corners
     puts $report "Round $round, extracted before repair"
@@ -91,9 +193,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
 
     global_route -start_incremental
-    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
-    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal
+    if {$eco_size_only} {
+        size_slew_drivers $report
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal \
+            -skip_buffering -skip_gate_cloning
+    } else {
+        repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
+        repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal
+    }
 
     set changed {}
     set held {}
@@ -140,6 +248,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
 
     global_route -end_incremental -allow_congestion
+    # Nets named in ROUTE_CLEAR_NETS are routed again from their guides
+    # (route_schedule.tcl)
+    route_clear_nets eco
     route_rows $route_options $eco_route_first $eco_route_last
 }
 global_connect

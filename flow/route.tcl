@@ -18,21 +18,9 @@ set route_continue      [setting_from_env ROUTE_CONTINUE 0]
 set route_detailed_only [setting_from_env ROUTE_DETAILED_ONLY 0]
 read_db $results_dir/[expr {$route_continue ? "5_2_route" : "5_1_grt"}].odb
 
-# A part may lose the connection of a net whose saved wires it rips up:
-# run 53's third part stopped in its fourth pass with DRT-0206 (pin not
-# visited) on the four trunk nets under the clock_trunk rule. Nets named in
-# ROUTE_CLEAR_NETS lose their wires before a part and are routed again from
-# their guides.
-foreach name [setting_from_env ROUTE_CLEAR_NETS {}] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-        error "ROUTE_CLEAR_NETS: no net $name"
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts "route: wires of $name cleared"
-}
+# Nets named in ROUTE_CLEAR_NETS lose their wires before a part and are
+# routed again from their guides (route_schedule.tcl)
+route_clear_nets route
 
 # Detailed routing depends on the thread count, so it is fixed here rather
 # than taken from the command line. A trial beside another run may set its

@@ -19,17 +19,8 @@ set last_row  [setting_from_env ROUTE_ESCALATE_LAST 40]
 read_db $results_dir/5_2_route.odb
 
 # Nets named in ROUTE_CLEAR_NETS lose their wires first and are routed
-# again from their guides, as in route.tcl
-foreach name [setting_from_env ROUTE_CLEAR_NETS {}] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-        error "ROUTE_CLEAR_NETS: no net $name"
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts "route_escalate: wires of $name cleared"
-}
+# again from their guides (route_schedule.tcl)
+route_clear_nets route_escalate
 
 set_thread_count [setting_from_env ROUTE_THREADS 8]
 set_routing_layers -signal met1-$max_routing_layer -clock [join $clock_trunk_layers -]

@@ -98,6 +98,25 @@ if {[llength $schedule] != 65} {
     error "route_schedule: the schedule has [llength $schedule] rows, not 65"
 }
 
+# Nets named in ROUTE_CLEAR_NETS lose their wires and are routed again from
+# their guides. A router set up again on saved wires may lose the
+# connection of a net whose wires it rips up: run 53's third part stopped
+# in its fourth pass with DRT-0206 (pin not visited) on the four trunk nets
+# under the clock_trunk rule, and so did both of run 84's first later-row
+# parts on run 83's wires, after their first row.
+proc route_clear_nets {tag} {
+    foreach name [setting_from_env ROUTE_CLEAR_NETS {}] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            error "ROUTE_CLEAR_NETS: no net $name"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "$tag: wires of $name cleared"
+    }
+}
+
 # Nets named by the markers of a router report, but for supply nets
 proc route_marker_nets {drc_report} {
     set block [ord::get_db_block]
