@@ -464,7 +464,7 @@ own domain. A reset of either domain also holds the other domain's half of
 both FIFOs and the front ends' core sides, through a reset bridge, so the two
 pointers always restart together. ``pix_rst_n`` reaches the bridge's core
 half through a two-stage synchroniser on ``clk``, so a lone pixel reset
-asserts it at a ``clk`` edge, at most four edges after the pin falls, and the
+asserts it at a ``clk`` edge, at most five edges after the pin falls, and the
 core registers that take the front ends' events and writes see a timed
 reset.
 

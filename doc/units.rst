@@ -45,7 +45,7 @@ The top module builds three resets, each released by a ``reset_sync`` in the
 named domain. ``rst_n`` asserts all three asynchronously, and ``pix_rst_n``
 asserts ``bridge_pixel_rst_n`` asynchronously. ``pix_rst_n`` reaches
 ``bridge_core_rst_n`` through a two-stage synchroniser on ``clk``, so a lone
-pixel reset asserts the core half at a ``clk`` edge, at most four edges after the
+pixel reset asserts the core half at a ``clk`` edge, at most five edges after the
 pin falls, where the ``rst_n``-only registers that take the front ends'
 events and writes see it as a timed reset. With ``test_mode`` high each
 reset follows its pins directly.

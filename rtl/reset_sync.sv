@@ -21,7 +21,7 @@ module reset_sync (
             stage2 <= 1'b0;
         end else begin
             stage1 <= request_n;
-            stage2 <= stage1 & request_n;
+            stage2 <= stage1;
         end
     end
 
