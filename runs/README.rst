@@ -169,6 +169,12 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
 83    RTL of commit 4d7ff9a from       dbd5edd  detail route  +0.673  0.000   +0.094    18       2,270      856,366
       synthesis, margins at global
       route, input buffers
+84    t84a, t84b: later rows on run    dbd5edd  detail route  -       -       -         -        160, 145   -
+      83's wires, trunk nets cleared
+85    run 83's wires finished as they  861d3be  sign-off      -0.084  -0.130  +0.067    -        159        856,366
+      stand, full sign-off run
+86    sizing-only repair round on run  861d3be  sign-off      +0.006  0.000   +0.067    -        166        -
+      85's route, timing checks
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
 Runs 52 to 55 are recorded in "Routing margin: guides off the SRAMs",
@@ -236,6 +242,12 @@ global-route stage's, and their area that of the standard cells without
 taps at global route. Run 82 was stopped after the router's pass 1, whose
 count its DRC column gives; run 83's is the router's count after the last
 pass of its first part (pass 8, saved); its later rows (``make route-escalate``) left 157 after row 38, where they stalled for four rows, and saved them. Run 83 extracted after pass 8 gives -0.084 ns of setup on 3 endpoints and +0.061 ns of hold.
+
+Runs 84 to 86 are in the same record's section "The router's later rows
+and a finish as it stands (runs 84 and 85)". Their DRC column is the
+router's count (run 84: trial t84a saved, t84b stopped by hand); run 85's
+slack is that of sign-off's full run on its layout and run 86's that of
+sign-off's timing checks alone, hold at ff_n40C_1v95.
 
 Runs 78 and 79 are recorded in "Routing margin: guides off the SRAMs",
 sections "Diodes under the wires that break the rule", "Guide edits at

@@ -179,13 +179,160 @@ later rows 18 to 38           157 router violations after row 38, 155
                               in G3, stalled for four rows (saved)
 ============================  ==========================================
 
+The router's later rows and a finish as it stands (runs 84 and 85)
+==================================================================
+
+Run 84 was two trials of the router's later rows (``make route-escalate``,
+7 threads each, side by side) on run 83's saved wires, with 157 violations,
+155 of them in G3 between B2 and B3. Both first stopped after their first
+row with DRT-0206 (pins of ``clk_input`` and ``clk_trunk_arm_1`` not
+visited), as run 53's third part did; started again with the four trunk
+nets cleared (``ROUTE_CLEAR_NETS``), they ran as follows.
+
+=====  ======================================  ===========  ================
+Trial  Start                                   Rows         Violations
+=====  ======================================  ===========  ================
+t84a   the 91 signal nets that the markers     18 to 40     2,461 after the
+       name and the trunk nets cleared                      incremental pass,
+                                                            1,163 after row
+                                                            18, 220 after
+                                                            row 29, 160
+                                                            after row 40,
+                                                            stalled (saved)
+t84b   the trunk nets cleared                  39 to 44     213 after the
+                                                            incremental pass,
+                                                            157 after row
+                                                            39, 145 after
+                                                            rows 43 and 44,
+                                                            stopped by hand
+                                                            in row 45
+                                                            (unsaved)
+=====  ======================================  ===========  ================
+
+Neither clears the markers: they stand where the cells between B2 and B3
+fill 0.51 to 0.94 of 20 by 50 um windows (run 83's global-route database) (0.524 for G3 as a whole at
+global route) beside the macros' pin rows. That is a placement fault, and
+routing passes do not mend it.
+
+Run 85 finishes run 83's wires as they stand. The route stage (``make
+route`` with ``ROUTE_END_ITERATION=1``, ``ROUTE_THREADS=7`` and the trunk
+nets cleared) routed the trunk nets again in one pass and left 159
+violations (119 shorts, 38 metal spacing, 2 cut spacing), 155 of them in
+G3 between B2 and B3 (x 1,546 to 1,709 um, y 900 to 1,600 um), and 625
+nets over the antenna rule. The final stage then ran on the route stage's
+database (``flow/finish.tcl`` with ``FINISH_INPUT=5_route``), without the
+repair stage or the antenna round, and the GDS followed. Sign-off's full
+run (``signoff run signoff/parisol_cmp.toml -D results=build/parisol_cmp
+-j 8 --record``, 05:37 to 06:52) gave:
+
+===========  ===============================================================
+Check        Run 85
+===========  ===============================================================
+passed       lock, design, size, structure, bench (12 of 12 items), equiv,
+             placement, grid, macros, parasitics, corners, coverage,
+             exceptions, constrained, sdc, rtl, gatesim (16 of 16 items, the
+             synthesized and the final netlist, 4,202 s), power, mutants, ir
+             and goals (21 checks)
+crossings    fails: ``rst_n`` to ``u_bridge_core_reset.stage2``, whose
+             first stage of two must feed one flip-flop and feeds 184
+routing      151 rule violations (84 met1 and 29 met2 shorts, 25 met1 and 11
+             met2 spacing, 2 mcon cut spacing) and 57 shorts between nets,
+             all in G3 between B2 and B3 but one short of ``clk_input``
+             with VSS at (1,547.67, 799.68) um
+lvs          32 shorts, the router's
+drc          30: 20 of m1.2, 7 of m2.2 and 3 of ct.2, all in G3 between B2
+             and B3
+antenna      625 nets over the rule (no antenna round)
+slack        setup at ss_100C_1v60 -0.084 ns on 3 of 35,702 endpoints
+             (0.130 ns in all), from ``g_backup_bank[1].u_bank/read_data[8]``
+             to ``g_lane[1].u_lane/difference[62]``; mode ``shift`` +7.044
+             ns; hold +0.067 ns at ff_n40C_1v95, the worst
+clocks       skew 0.579 ns and latency 2.855 ns at ss pass; clock slew at
+             tt_025C_1v80 156.86 ps on 5 of 16,024 pins against 150
+electrical   186 pins over the 1.0 ns slew limit at ss (worst 6.724 ns at
+             ``u_program_front_end/_4607_/B2``), 9 at tt and 9 at ff; 2 SRAM
+             ``dout0`` pins over 27.56 fF at ss (30.2 fF); 35 ports
+             (``msg_in_ready``, ``msg_out_data`` and others, all outputs)
+             that meet logic with no buffer
+power        98.80 mW at tt_025C_1v80 on the workload (SRAMs 66.37 mW,
+             clock network 23.57 mW)
+ir           0.801 mV (0.045%) of static drop, the worst rail
+===========  ===============================================================
+
+The project's checks on run 85's final database: the scan shift simulation
+passes all eight chains (2,073 to 2,074 flops in the core chains, 1,510 in
+the pixel chain) and its bad twin fails on chain 3; the floorplan check on
+the final database passes but its three listed items (the strips at 0.702
+and 0.672 and column 3's 436 nets, all from the global route); the rule
+check finds 35 routed shapes on reserved met4 tracks at the SRAM pin edges
+and 3,316 clock-trunk segments below met3 away from pins; the clock report
+on placement estimates gives 0.517 ns of skew and 2.521 to 3.038 ns of
+insertion at ss, and 159.8 ps of clock slew at tt against 150; the SRAM
+abstract check passes and its bad twin fails. The SRAM path report and the
+abstract and timing-model checks need the hand-off views, which were not
+written for run 85.
+
+The reset synchroniser's shape (commit 293c35e)
+-----------------------------------------------
+
+Sign-off's crossings check failed on run 85 with ``rst_n to
+u_bridge_core_reset.stage2: stage 1 of 2 must feed one flip-flop of its own
+clock and nothing else``. ``reset_sync`` took its second stage from
+``stage1 & request_n``, so that a request reached ``stage2`` a cycle
+sooner; the other two instances tie ``request_n`` high, synthesis removes
+the gate there, and their crossings pass. Commit 293c35e makes the
+second stage a plain copy of the first, so a lone pixel reset now asserts
+``bridge_core_rst_n`` at most five ``clk`` edges after the pin falls
+(the specification's 16-cycle minimum reset covers it). On that commit,
+sign-off's function checks (``--only design,bench,coverage,mutants``)
+gave bench 12 of 12 items, coverage 100% of 1,459 lines and 595
+branches, and mutants 29 of 30 (survivor W7) and 20 of 20 in control, and ``make reset-edges`` passes (521 changes at ``clk``
+edges, none between) while its bad twin fails (144 between). Run 85's layout
+is of the RTL before this change (commit 4d7ff9a), so its crossings
+failure stands until a layout of the new RTL is judged.
+
+The sizing-only repair round (run 86)
+-------------------------------------
+
+Run 86 is the repair stage on run 85's route-stage database with
+``ECO_SIZE_ONLY=1``, ``ECO_ROUNDS=1``, ``ECO_ROUTE_LAST=24`` and 7
+threads. Extracted before repair, setup at ss was -0.082 ns on 3 endpoints
+and hold +0.064 ns at ff. The driver sizing took the pins over their slew
+or capacitance limit from 188 to 60 in three steps (50 cells resized in
+all, with the two of ``repair_timing``), and 160 nets were routed again.
+The router left 3,342 violations after its incremental pass, 1,745 after
+row 3, 508 after row 10, 182 after row 21 and 172 after row 22.
+The route was not run on. The final stage
+(``FINISH_INPUT=5_3_eco``) and sign-off's timing checks (``--only
+slack,clocks,electrical,parasitics,corners``) followed:
+
+==========  ===============================================================
+Check       Run 86
+==========  ===============================================================
+slack       passes: setup +0.006 ns at ss_100C_1v60, hold +0.067 ns at
+            ff_n40C_1v95, both modes
+clocks      skew 0.629 ns and latency 2.871 ns at ss pass; clock slew at
+            tt_025C_1v80 156.86 ps on 5 of 16,024 pins
+electrical  83 pins over the slew limit at ss (worst 1.461 ns at
+            ``u_program_front_end/_4607_/B2``), none at tt and ff; 3 SRAM
+            ``dout0`` pins over 27.56 fF; the 35 output ports
+==========  ===============================================================
+
+The 83 pins left are long nets behind ``buf_16`` repeaters, which need a
+repeater of their own; among them ``net3446``, the select of the top
+level's program-word multiplexers (``_30_`` to ``_40_``).
+Run 86's routing, antenna, DRC and LVS checks were not run.
+
 Not done
 ========
 
-The repair stage, the antenna round, the final stage, the views and a full
-sign-off run have not run on run 83. Static timing of the new reset path
-(recovery and removal from the bridge's synchroniser into the core half's
-registers) is checked only once sign-off times a layout of this RTL.
+No layout of the RTL of commit 293c35e exists. Run 85 is of the RTL of
+commit 4d7ff9a and had neither the repair stage nor the antenna round; run
+86 had the repair stage but not the antenna round, and only sign-off's
+timing checks judged it. The hand-off views, the SRAM path report and the
+abstract and timing-model checks were not run on either. Sign-off's slack
+check, which times recovery and removal too, passed every item but setup
+on run 85, the new reset path included.
 
 The model places a late start at the deadline without the round of the tag
 scan that the sequencer waits for. A probe case in which frame 7's
