@@ -212,7 +212,14 @@ t84b   the trunk nets cleared                  39 to 44     213 after the
 Neither clears the markers: they stand where the cells between B2 and B3
 fill 0.51 to 0.94 of 20 by 50 um windows (run 83's global-route database) (0.524 for G3 as a whole at
 global route) beside the macros' pin rows. That is a placement fault, and
-routing passes do not mend it.
+routing passes do not mend it. In run 83's global-route database the cells
+between x = 1,556 and 1,700 um north of the central crossing cover 63,500
+um2 (lanes 2 and 3 about 25,300 each, B2's and B3's ports 7,100, others
+5,300) and those south of it 40,500 um2 (lane 4 25,600, B4's and B5's
+ports 7,200, others 6,700), and 131 of the 155 markers of run 85's route
+stage there name a net of lane 3, a bank word or the backup chain. Lane 3 sits whole in the north box
+because, split between the boxes, its own nets crossed the empty crossing
+(runs 41 and 49, ``region_second_box_units`` in ``flow/settings.tcl``).
 
 Run 85 finishes run 83's wires as they stand. The route stage (``make
 route`` with ``ROUTE_END_ITERATION=1``, ``ROUTE_THREADS=7`` and the trunk

@@ -82,7 +82,7 @@ is the RTL of commit 4d7ff9a, synthesized and placed in run 83 by the flow
 of commit dbd5edd, routed as in runs 83 and 84, finished by the flow of
 commit 861d3be and judged by sign-off's full run; run 86 is its sizing-only
 repair round. Figures of the RTL of commit 293c35e and later name that
-commit. The runs are listed in [runs/](runs/README.rst). CI on a clean clone with an empty HOME passed on commit dbd5edd; it has not yet run on the later commits.
+commit. The runs are listed in [runs/](runs/README.rst). CI on a clean clone with an empty HOME passed on commit 1859b9c (11 minutes); later commits change documents only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -103,7 +103,7 @@ commit. The runs are listed in [runs/](runs/README.rst). CI on a clean clone wit
 | power of the sustained workload | | 98.80 mW at tt_025C_1v80 (SRAMs 66.37 mW, clock network 23.57 mW) | run 85, sign-off |
 | result latency at 3840x2160 | 8,000 cycles | 7,560 cycles with the backup past the deadline, 7,034 with the backup one line behind | bench `test=uhd`, commits 4d7ff9a and 293c35e |
 | result latency scaled, 1920x1080 | 8,000 cycles | 7,286 cycles | bench `test=workload`, commits 4d7ff9a and 293c35e |
-| planned cells | 50,800, at most 1.5 times | 49,024 logic cells synthesized at P = 3 (sign-off's count, buffers and ties included: 51,724) | run 83, `make cells`; run 85, sign-off size |
+| planned cells | 50,800, at most 1.5 times | 49,024 logic cells synthesized at P = 3; sign-off's size check counts 51,724 cells in the synthesized netlist and passes | run 83, `make cells`; run 85, sign-off size |
 | die area | 4,032,800 to 4,036,900 um2 | 4,036,899 um2 (2,524.02 x 1,599.36 um) | run 85 |
 | die aspect ratio | 1.55 to 1.65 | 1.578 | run 85 |
 | utilization by region, no region above 0.65 | | global placement west 0.600, G1 0.141, channel 0.304, G3 0.437, east 0.586; global route west 0.702 and east 0.672 over 0.65, G1 0.231, channel 0.367, G3 0.524 (listed open) | run 83, floorplan check; the same on run 85's final database |
@@ -114,8 +114,8 @@ commit. The runs are listed in [runs/](runs/README.rst). CI on a clean clone wit
 | equivalence and netlist against the RTL | pass | pass | run 85, sign-off equiv and rtl |
 | gate-level simulation | pass | 16 of 16 items, the synthesized and the final netlist, 4,202 s at 8 cores | run 85, sign-off gatesim |
 | scan shift through every chain | pass | 8 of 8 chains on the final netlist; the bad twin fails on chain 3 | run 85, `make scan-sim` |
-| control outputs known after reset, four-state | pass | no X or Z in 400 cycles, test-ready synthesized netlist | `make xsim`, CI on commit dbd5edd |
-| lone pixel reset reaches the core only at a clk edge | pass | 48 trials, 521 changes at clk edges and none between; the bad twin fails | `make reset-edges`, commit 293c35e |
+| control outputs known after reset, four-state | pass | no X or Z in 400 cycles, test-ready synthesized netlist | `make xsim`, CI on commit 1859b9c |
+| lone pixel reset reaches the core only at a clk edge | pass | 48 trials, 521 changes at clk edges and none between; the bad twin fails | `make reset-edges`, commit 293c35e and CI on commit 1859b9c |
 | rule check: reserved met4, clock trunks, padding | 0, 0, all | 35 shapes, 3,316 segments, all 3,974 padded | run 85, `make check-rules` |
 | hand-off abstract | pins in order, reserved tracks open, nothing above met4 | not written for run 85; 14 items pass, 24 stretches of met4 in reserved corridors in run 28 | run 28, `make check-abstract` |
 | timing model against the flat block | 20 ps | not written for run 85; 2.2 ps (ss) worst in run 28 | run 28's views, `make compare-timing` ([runs/handoff_views.rst](runs/handoff_views.rst)) |
@@ -170,9 +170,12 @@ commit. The runs are listed in [runs/](runs/README.rst). CI on a clean clone wit
   of 20 by 50 um windows beside the SRAMs' pin rows; the router's later
   rows, clearing the marker nets (run 84) and hot-spot rounds (runs 67 to
   72) have not cleared such markers. They give sign-off's routing, LVS
-  (32 shorts) and DRC (30) failures. The next layout starts again from
-  placement with that space kept freer, for example by soft blockages
-  over the channel between the macros, and carries commit 293c35e.
+  (32 shorts) and DRC (30) failures. North of the central crossing the
+  cells there cover 63,500 um2 against 40,500 south of it, because lane 3
+  sits whole in the north box; 131 of the 155 markers name its nets, the
+  bank words or the backup chain. The next layout starts again from
+  placement with lane 3's cells or that box's density changed, and carries
+  commit 293c35e.
 - Antennas: run 85 has 625 nets over the rule and no antenna round. On the
   RTL before commit 62a5648 the round (`make antennas`) took 691 nets to
   217 (run 81), 58 of them SRAM port-1 tie pins at up to 21.9 times the
