@@ -24,9 +24,12 @@ set_placement_padding -masters $spacing_masters -left 1 -right 1
 # Electrical repair
 # ----------------------------------------------------------------------------
 
-# Sign-off wants a buffer at every input that switches, and 54 inputs
-# (msg_in_data and others) met logic directly in run 80
-buffer_ports -inputs
+# Sign-off wants a buffer or pad at every port: 54 inputs (msg_in_data and
+# others) met logic directly in run 80, and with the inputs buffered 35
+# outputs (msg_out_data, msg_out_valid, msg_out_last, msg_in_ready) did in
+# run 85. On run 83's global placement the output buffers (43, the scan
+# outputs too) left setup and hold at placement unchanged (trial t87p)
+buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design

@@ -330,6 +330,18 @@ repeater of their own; among them ``net3446``, the select of the top
 level's program-word multiplexers (``_30_`` to ``_40_``).
 Run 86's routing, antenna, DRC and LVS checks were not run.
 
+Output buffers (trial t87p)
+---------------------------
+
+Sign-off's electrical check of run 85 found 35 output ports that meet
+logic with no buffer, because the placement stage buffered inputs only.
+Trial t87p ran the placement stage (``flow/place.tcl``, 4 threads) on run
+83's global placement with ``buffer_ports -inputs -outputs``: it put 43
+output buffers (``clkdlybuf4s15_1``, the eight scan outputs too) beside
+the 209 input buffers, and setup (+0.045 ns at ss) and hold (+0.137 ns at
+ff) at placement came out as in run 83, for 492 um2 more design area.
+``flow/place.tcl`` now buffers both; no layout has it yet.
+
 Not done
 ========
 

@@ -187,7 +187,9 @@ commit. The runs are listed in [runs/](runs/README.rst). CI on a clean clone wit
   sizing-only round, on long nets behind `buf_16` repeaters (among them
   the select of the top level's program-word multiplexers) that need a
   repeater of their own; 2 to 3 SRAM `dout0` pins over their 27.56 fF;
-  and 35 output ports with no buffer, since the flow buffers inputs only.
+  and 35 output ports with no buffer, since the flow buffered inputs only;
+  it now buffers outputs too (trial t87p at placement), not yet in a
+  layout.
 - The clock slew at tt_025C_1v80 is 156.86 ps against 150 ps on 5 of
   16,024 clock pins (runs 85 and 86).
 - The crossings check fails on run 85's reset synchroniser; commit 293c35e
