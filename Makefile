@@ -240,12 +240,28 @@ $(RESULTS_DIR)/5_4_antennas.odb: $(RESULTS_DIR)/5_3_eco.odb flow/antennas.tcl fl
 	$(call stage,flow/antennas.tcl,5_4_antennas)
 	cat $(REPORTS_DIR)/antennas.rpt
 
+# A functional patch on the antenna round's database (ECO_PATCH, under
+# flow/patches), in a sizing-only repair round of flow/eco.tcl: it brings a
+# routed layout to RTL whose new synthesis differs from the layout's in a
+# few gates. The patched database is finished with FINISH_FROM=5_5_patch.
+ECO_PATCH ?= flow/patches/reset_sync_stage2.tcl
+
+eco-patch: $(RESULTS_DIR)/5_5_patch.odb
+
+$(RESULTS_DIR)/5_5_patch.odb: $(RESULTS_DIR)/5_4_antennas.odb $(ECO_PATCH) flow/eco.tcl flow/route_schedule.tcl flow/guide_edits.tcl flow/grt_adjustments.tcl flow/reports.tcl $(STAGE_INPUTS)
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(STAGE_ENV) ECO_INPUT=5_4_antennas ECO_OUTPUT=5_5_patch ECO_PATCH=$(ECO_PATCH) \
+	    $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/5_5_patch.log 2>&1 || (tail -20 $(LOG_DIR)/5_5_patch.log; exit 1)
+	sed -n '/^After the last round/,$$p' $(REPORTS_DIR)/5_5_patch.rpt | head -12
+
 final: $(RESULTS_DIR)/6_final.odb
 
-# The final database is finished from the antenna round's
-$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_4_antennas.odb flow/finish.tcl flow/reports.tcl $(STAGE_INPUTS)
+# The final database is finished from the antenna round's (FINISH_FROM)
+FINISH_FROM ?= 5_4_antennas
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/$(FINISH_FROM).odb flow/finish.tcl flow/reports.tcl $(STAGE_INPUTS)
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	$(STAGE_ENV) FINISH_INPUT=5_4_antennas $(OPENROAD) flow/finish.tcl > $(LOG_DIR)/6_final.log 2>&1 \
+	$(STAGE_ENV) FINISH_INPUT=$(FINISH_FROM) $(OPENROAD) flow/finish.tcl > $(LOG_DIR)/6_final.log 2>&1 \
 	    || (tail -20 $(LOG_DIR)/6_final.log; exit 1)
 	head -12 $(REPORTS_DIR)/6_final.rpt
 

@@ -9,7 +9,16 @@ source $flow_dir/reports.tcl
 source $flow_dir/route_schedule.tcl
 source $flow_dir/guide_edits.tcl
 
-read_db $results_dir/5_route.odb
+# The stage reads the route stage's database and writes 5_3_eco, unless
+# ECO_INPUT and ECO_OUTPUT name other stages (a functional patch on a
+# later database)
+set eco_input  [setting_from_env ECO_INPUT 5_route]
+set eco_output [setting_from_env ECO_OUTPUT 5_3_eco]
+# A functional patch (ECO_PATCH, a Tcl file under flow/patches that
+# defines eco_patch): applied in the first round ahead of the repair, with
+# the nets that it returns routed again
+set eco_patch [setting_from_env ECO_PATCH {}]
+read_db $results_dir/$eco_input.odb
 source $flow_dir/corners.tcl
 source $rc_file
 set ::clock_tree_built 1
@@ -38,7 +47,9 @@ foreach inst [$block getInsts] {
         $inst rename "[$inst getName]_cell"
     }
 }
-set report [open $reports_dir/eco.rpt w]
+# Reports take the output's name but for the repair stage's own
+set eco_name [expr {$eco_output eq "5_3_eco" ? "eco" : $eco_output}]
+set report [open $reports_dir/$eco_name.rpt w]
 
 # ----------------------------------------------------------------------------
 # Extraction
@@ -75,7 +86,7 @@ proc extract_corners {} {
 set eco_route_first [setting_from_env ECO_ROUTE_FIRST 3]
 set eco_route_last  [setting_from_env ECO_ROUTE_LAST 40]
 set route_options [list \
-    -output_drc $reports_dir/eco_drc.rpt \
+    -output_drc $reports_dir/${eco_name}_drc.rpt \
     -droute_end_iter $eco_route_last \
     -verbose 1]
 
@@ -193,6 +204,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
 
     global_route -start_incremental
+    set patched {}
+    if {$round == 1 && $eco_patch ne ""} {
+        source $eco_patch
+        set patched [eco_patch $block]
+        puts $report [format "%-28s %8d" "nets changed by the patch" [llength $patched]]
+    }
     if {$eco_size_only} {
         size_slew_drivers $report
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal \
@@ -220,6 +237,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
 
     set nets [dict create]
+    foreach net $patched {
+        dict set nets [$net getId] $net
+    }
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -254,7 +274,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     route_rows $route_options $eco_route_first $eco_route_last
 }
 global_connect
-write_db $results_dir/5_3_eco.odb
+write_db $results_dir/$eco_output.odb
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -264,12 +284,12 @@ extract_corners
 puts $report "After the last round, extracted"
 write_slack_table $report
 set markers "no report"
-if {[file exists $reports_dir/eco_drc.rpt]} {
-    set markers [regexp -all -line {^\s*violation type} [read [open $reports_dir/eco_drc.rpt]]]
+if {[file exists $reports_dir/${eco_name}_drc.rpt]} {
+    set markers [regexp -all -line {^\s*violation type} [read [open $reports_dir/${eco_name}_drc.rpt]]]
 }
 puts $report [format "%-28s %8s" "router violations" $markers]
 close $report
 
-utl::teeFileAppendBegin $reports_dir/eco.rpt
+utl::teeFileAppendBegin $reports_dir/$eco_name.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd
