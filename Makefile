@@ -254,6 +254,17 @@ $(RESULTS_DIR)/5_5_patch.odb: $(RESULTS_DIR)/5_4_antennas.odb $(ECO_PATCH) flow/
 	    $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/5_5_patch.log 2>&1 || (tail -20 $(LOG_DIR)/5_5_patch.log; exit 1)
 	sed -n '/^After the last round/,$$p' $(REPORTS_DIR)/5_5_patch.rpt | head -12
 
+# A further sizing-only round on the patched database, with the clock
+# leaf nets that the patch round's reroute lengthened cleared and routed
+# again (ROUTE_CLEAR_NETS); finished with FINISH_FROM=5_6_eco
+eco-after-patch: $(RESULTS_DIR)/5_6_eco.odb
+
+$(RESULTS_DIR)/5_6_eco.odb: $(RESULTS_DIR)/5_5_patch.odb flow/eco.tcl flow/route_schedule.tcl flow/guide_edits.tcl flow/grt_adjustments.tcl flow/reports.tcl $(STAGE_INPUTS)
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(STAGE_ENV) ECO_INPUT=5_5_patch ECO_OUTPUT=5_6_eco ECO_PATCH= \
+	    $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/5_6_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_6_eco.log; exit 1)
+	sed -n '/^After the last round/,$$p' $(REPORTS_DIR)/5_6_eco.rpt | head -12
+
 final: $(RESULTS_DIR)/6_final.odb
 
 # The final database is finished from the antenna round's (FINISH_FROM)

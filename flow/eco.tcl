@@ -212,11 +212,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     if {$eco_size_only} {
         size_slew_drivers $report
-        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal \
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal \
             -skip_buffering -skip_gate_cloning
     } else {
         repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
         repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal
     }
 

@@ -305,6 +305,11 @@ set region_utilization_limit 0.65
 set hold_margin        0.05
 set setup_margin       0.0
 
+# Setup margin in ns of the repair stage on the flow's own extraction. The
+# flow's extraction read +0.002 ns where sign-off read -0.00007 ns on one
+# endpoint (run 88), and +0.008 against +0.006 ns (run 86)
+set eco_setup_margin   [setting_from_env ECO_SETUP_MARGIN 0.02]
+
 # Setup margin in ns and slew and capacitance margin in percent of the
 # repair on global-route parasitics
 set grt_setup_margin      0.8
