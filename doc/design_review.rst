@@ -134,8 +134,8 @@ The following table keeps the cases of a second reading of the plan that held.
      - ``make reset-edges`` (a lone ``pix_rst_n`` at offsets across the
        ``clk`` period in frame-event cycles, with ``bridge_core_rst_n``
        allowed to change only at a ``clk`` edge) and ``make
-       reset-edges-bad``; sign-off's crossing check, which has not yet run
-       on a layout of this RTL
+       reset-edges-bad``; sign-off's crossing check, which passes on run
+       89's layout of this RTL
 
 Findings of the project's own work
 ==================================

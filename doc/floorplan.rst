@@ -54,7 +54,7 @@ SRAMs with keep-out rings       2,420,527 um2
 Starting utilization            0.480
 Core                            2,503.78 x 1,577.60 um
 Die                             2,524.02 x 1,599.36 um
-Die area                        4,036,899 um2
+Die area                        4,036,817 um2
 Aspect ratio                    1.587
 Central channel height          211.40 um
 ==============================  ====================

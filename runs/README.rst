@@ -175,6 +175,15 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       stand, full sign-off run
 86    sizing-only repair round on run  861d3be  sign-off      +0.006  0.000   +0.067    -        166        -
       85's route, timing checks
+87    antenna round on run 86, timing  861d3be  sign-off      -0.000  -0.000  +0.067    -        189        -
+      checks
+88    patch to the RTL of commit       657f222  sign-off      -0.000  -0.000  +0.067    -        216        -
+      293c35e on run 87, sign-off
+      stopped after 46 minutes
+89    second sizing round on run 88,   3210eab  sign-off      +0.170  0.000   +0.066    -        214        859,444
+      full sign-off run
+90    t88g: G3's boxes shared by area  4f337b1  global route  +0.739  0.000   +0.063    3,766    -          -
+      (scratch change, not taken)
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
 Runs 52 to 55 are recorded in "Routing margin: guides off the SRAMs",
@@ -248,6 +257,15 @@ and a finish as it stands (runs 84 and 85)". Their DRC column is the
 router's count (run 84: trial t84a saved, t84b stopped by hand); run 85's
 slack is that of sign-off's full run on its layout and run 86's that of
 sign-off's timing checks alone, hold at ff_n40C_1v95.
+
+Runs 87 to 90 are in the same record's sections "The antenna round on the
+repaired route (run 87)", "The patch to the RTL of commit 293c35e (run
+88)", "The second sizing round (run 89)" and "G3's boxes shared by area
+(trial t88g)". Their DRC column is the router's count after the stage's
+last row; slack is sign-off's (run 87: 1 endpoint at -0.000075 ns; run 88:
+1 at -0.00007 ns; run 90: the global-route stage's). Run 89's area is
+sign-off's cell area. Run 90 is a scratch change to ``region_place``
+that the tree does not hold, run on commit 4f337b1's flow.
 
 Runs 78 and 79 are recorded in "Routing margin: guides off the SRAMs",
 sections "Diodes under the wires that break the rule", "Guide edits at

@@ -330,6 +330,154 @@ repeater of their own; among them ``net3446``, the select of the top
 level's program-word multiplexers (``_30_`` to ``_40_``).
 Run 86's routing, antenna, DRC and LVS checks were not run.
 
+The antenna round on the repaired route (run 87)
+------------------------------------------------
+
+Run 87 is the antenna round (``make antennas``, ``ROUTE_THREADS=10``,
+the trunk nets cleared, ``ANTENNA_ROUTE_LAST=14``) on run 86's database,
+then the final stage and the GDS. The round found 624 nets over the rule
+and placed 1,121 diodes on 807 pins (134 pins had too little room for all
+the diodes that they needed, 39 needed more than the round's maximum and 5
+had no wire); the router left 2,425 violations after its incremental pass
+and 189 after row 14, 184 of them in G3's north box, and the flow's own
+check counts 204 nets still over the rule. Sign-off's checks ``--only
+antenna,slack,clocks,electrical,parasitics,corners`` on its GDS gave:
+
+==========  ===============================================================
+Check       Run 87
+==========  ===============================================================
+antenna     204 nets over the rule (``backup_bank_word[119]`` on met3 at
+            ``g_lane[2].u_lane/_2095_/A0``, ratio 742.03 against 400,
+            first)
+slack       setup at ss_100C_1v60 misses by 0.000075 ns on 1 of 35,704
+            endpoints (``g_backup_bank[1].u_bank/read_data[8]`` to
+            ``g_lane[1].u_lane/difference[62]``); hold passes
+clocks      clock slew at tt_025C_1v80 156.86 ps on 5 of 16,024 pins, as
+            in runs 85 and 86
+electrical  95 pins over the slew limit at ss (worst 1.461 ns), 3 SRAM
+            ``dout0`` pins over 27.56 fF, the 35 output ports
+==========  ===============================================================
+
+The five clock pins over 150 ps at tt are the registers of one gated
+column clock of the backup front end's averager
+(``g_column[18].column_clk_2``), driven by an ``sdlclkp_4`` copy, the
+largest of its kind, at (39.1, 677.3) um, with its registers within 45 um
+of it in run 87's DEF. Why its slew is that high was not analysed.
+
+The patch to the RTL of commit 293c35e (run 88)
+-----------------------------------------------
+
+A new synthesis of commit 4f337b1 (``make synth``, 4 threads, 3 minutes)
+differs from run 83's netlist only in the three ``reset_sync`` instances:
+each lost the ``and2`` ahead of ``stage2``, and two of them the tie cell
+that held its second input high. ``make eco-patch`` (commit 657f222)
+applies ``flow/patches/reset_sync_stage2.tcl`` to run 87's antenna
+database in a sizing-only repair round (``ECO_SIZE_ONLY=1``,
+``ECO_ROUNDS=1``, ``ECO_ROUTE_LAST=14``, 8 threads, the trunk nets
+cleared): it moved each ``stage2``'s D onto ``stage1``, removed the three
+gates and two tie cells, and changed 4 nets. The sizing took the pins over
+their limits from 98 to 64 lines of the timer's report (11 cells resized),
+42 nets were routed again, and the router stalled at 216 violations after
+row 12. The flow's extraction gave setup +0.002 ns at ss and hold +0.044
+ns at ff. The final stage (``FINISH_FROM=5_5_patch``) and the GDS
+followed, with the new synthesis as the synthesized netlist.
+
+Sign-off's full run on it (``-j 8 --record``, from 16:03) was stopped
+after 46 minutes, once run 89 had met timing, with these checks done:
+
+===========  ===============================================================
+Check        Run 88
+===========  ===============================================================
+passed       design, size, structure, placement, grid, equiv, bench (12 of
+             12), macros, parasitics, corners, exceptions, constrained,
+             sdc, coverage
+crossings    every item passes; the check failed only on its pending row,
+             which no longer had anything to cover
+slack        setup at ss -0.00007 ns on 1 of 35,704 endpoints (the same
+             path as in run 87); hold passes
+clocks       clock slew at tt 261.52 ps on 11 of 16,024 pins
+             (``g_backup_bank[3].u_bank/read_data[30]`` first)
+electrical   74 pins over the slew limit at ss (worst 1.5 ns), 3 SRAM
+             ``dout0`` pins over 27.56 fF, the 35 output ports
+antenna      208 nets
+drc          51: 14 of m1.2, 16 of m2.2, 14 of m3.2, 3 of m3.6, 2 of
+             via2.1a_b, 1 of m4.7 and 1 of ct.2, in G3's north box
+lvs          32 shorts
+===========  ===============================================================
+
+The router's rows had rerouted the gated clock leaf
+``g_backup_bank[3].u_bank/read_clk_4`` from 131 um (run 87's DEF) to 374
+um, which gave the 261.52 ps; the leaf of ``g_column[18].column_clk_2``
+measured 200 um in both runs.
+
+The second sizing round (run 89)
+--------------------------------
+
+Run 89 is ``make eco-after-patch`` (commit 3210eab) on run 88's patched
+database: a sizing-only round with the repair stage's setup margin of
+0.02 ns, ``ECO_ROUTE_LAST=4``, 6 threads, and ``ROUTE_CLEAR_NETS`` naming
+the four trunk nets and the two clock leaves above, so that the router
+routes them again from their guides. It resized 4 cells, routed 12 nets
+again, and left 214 router violations after row 4; the flow's extraction
+gave setup +0.172 ns at ss and hold +0.053 ns at ff. The two leaves came
+out at 228 and 166 um. Its final stage (``FINISH_FROM=5_6_eco``) and GDS
+make the layout of record.
+
+Sign-off's full run on its GDS (``signoff run signoff/parisol_cmp.toml -D
+results=build/parisol_cmp -j 8 --record``, from 16:50) gave:
+
+===========  ===============================================================
+Check        Run 89
+===========  ===============================================================
+passed       design, size, structure, bench (12 of 12 items, 169 s of
+             runs), equiv, placement, grid, crossings, macros, coverage
+             (100% of lines and branches), parasitics, corners, slack,
+             constrained, exceptions, sdc, power, rtl, ir, mutants (29 of
+             30, the survivor review case W7; 20 of 20 in control),
+             gatesim (16 of 16 items, 4,450 s) and goals (22 checks); lock
+             had nothing to compare in the scratch copy that the run used
+             and passes from the project's own tree
+slack        setup +0.170 ns at ss_100C_1v60, hold +0.066 ns at
+             ff_n40C_1v95, both modes; recovery and removal of the reset
+             paths pass with them
+clocks       skew 0.596 ns and latency 2.858 ns at ss pass; clock slew at
+             tt_025C_1v80 166.93 ps on 6 of 16,024 pins (the registers of
+             ``g_backup_bank[3].u_bank/read_clk_4``)
+routing      206 rule violations (81 met1, 66 met2 and 6 met3 shorts, 16
+             met1, 21 met2 and 11 met3 spacing, 3 met3 minimum area, 1
+             via2 cut short, 1 mcon cut spacing) and 73 shorts between
+             nets, in G3's north box (x 1,580 to 1,680 um, y 1,050 to
+             1,250 um)
+lvs          32 shorts, no open
+drc          51: 14 of m1.2, 16 of m2.2, 14 of m3.2, 3 of m3.6, 2 of
+             via2.1a_b, 1 of m4.7 and 1 of ct.2, at the same markers
+antenna      210 nets over the rule
+electrical   61 pins over the slew limit at ss (worst 1.5 ns at
+             ``u_program_front_end/_4607_/B2``), none at tt and ff; 4 SRAM
+             ``dout0`` pins over 27.56 fF (30.2 fF); the 35 output ports
+power        98.80 mW at tt_025C_1v80 on the workload (SRAMs 66.37 mW,
+             clock network 23.57 mW)
+ir           0.044% (0.789 mV) on VDD, 0.041% on VSS
+===========  ===============================================================
+
+The project's checks on run 89 (its hand-off views written one corner a
+session by ``make views``, 4 threads): the scan shift simulation passes
+all eight chains and its bad twin fails; ``make xsim`` and ``make
+reset-edges`` pass (521 changes at ``clk`` edges, none between) and their
+bad twins fail; the SRAM path report gives the worst write setup slack
+9.234 ns and read setup slack 2.840 ns at ss and write hold slack 0.206 ns
+at ff, and fails on its bad twin; the timing models agree with the flat
+block within 0.6 ps at ss, 2.8 ps at tt and 1.1 ps at ff over 1,021 arcs
+a corner, and the bad twin fails; the abstract check passes 14 items and
+fails on 36 obstructed stretches of the reserved met4 tracks, and each
+spoiled copy adds a failure; the rule check finds 38 shapes on reserved
+met4 tracks and 3,395 trunk segments below met3; the clock report on
+global-route estimates passes skew (0.517 ns) and insertion at ss and
+fails the clock slew at tt (227.4 ps); the floorplan check on the final
+database passes but for its three listed items (west 0.703, east 0.672,
+437 nets at column 3); the SRAM abstract check passes and its bad twin
+fails.
+
 Output buffers (trial t87p)
 ---------------------------
 
@@ -342,16 +490,50 @@ the 209 input buffers, and setup (+0.045 ns at ss) and hold (+0.137 ns at
 ff) at placement came out as in run 83, for 492 um2 more design area.
 ``flow/place.tcl`` now buffers both; no layout has it yet.
 
+G3's boxes shared by area (trial t88g)
+--------------------------------------
+
+``region_place`` (``flow/regions.tcl``) gives G3's north box lane 3 whole
+on top of its share of the other cells, so that box held 51,768 um2 of
+cells against 28,883 in the south box at run 83's global placement, each
+box with 99,183 um2 free. Trial t88g counted the whole units into the north
+box's share (a change to ``region_place`` in a scratch copy, not in the
+tree) and ran floorplan to global route (4 threads to placement, 7 from
+the tree on) on a new synthesis of commit 4f337b1. The boxes then held
+40,322 and 40,329 um2 at global placement (0.407 each). Cell area in 20 by
+50 um windows of G3 (``scripts/window_density.tcl``, x 1,556 to 1,700 um):
+
+=======================  ==============================  ==============================
+Database                 North box (y 900 to 1,600 um)   South box (y 10 to 710 um)
+=======================  ==============================  ==============================
+run 83, placement        mean 0.590, 9 windows at 0.7    mean 0.377, 2 windows at 0.7
+                         or more, highest 0.871          or more, highest 0.792
+run 83, global route     mean 0.637, 24 at 0.7 or more,  -
+                         highest 0.878
+t88g, placement          mean 0.483, 2, highest 0.731    mean 0.531, 8, highest 1.075
+t88g, global route       mean 0.520, 5, highest 0.782    mean 0.574, 15, highest 1.096
+=======================  ==============================  ==============================
+
+The split sends the cells nearest the south box there first, and those
+were the bank-port cells of B2 and B3 (north banks) and 5,195 um2 of lane
+2, which the placer then packed against B4's pin edge (x 1,676 to 1,696
+um, y 310 to 610 um). Setup at global route came out at +0.739 ns at ss
+and hold at +0.063 ns at ff, but the first global route overflowed by
+3,766 (18 in run 83). The change moves the crowding from one box
+to the other and was not taken into the flow. G3's three lanes and four
+bank ports need about 95,000 um2 in two boxes that face SRAM pin edges on
+both sides; in run 85 the south box (0.377 at placement) had none of the
+routing check's markers, and the north box (0.590) had all but one. No
+detailed route of t88g was run.
+
 Not done
 ========
 
-No layout of the RTL of commit 293c35e exists. Run 85 is of the RTL of
-commit 4d7ff9a and had neither the repair stage nor the antenna round; run
-86 had the repair stage but not the antenna round, and only sign-off's
-timing checks judged it. The hand-off views, the SRAM path report and the
-abstract and timing-model checks were not run on either. Sign-off's slack
-check, which times recovery and removal too, passed every item but setup
-on run 85, the new reset path included.
+Run 89's layout is run 83's placement and wires with a patch, not a new
+placement of the RTL: its G3 markers, LVS shorts, DRC errors and the
+antennas over the rule stand, and its output ports have no buffers. Run
+88's sign-off run was stopped before its routing, rtl, gatesim, mutants,
+power, ir and goals checks. Trial t88g was not routed.
 
 The model places a late start at the deadline without the round of the tag
 scan that the sequencer waits for. A probe case in which frame 7's
