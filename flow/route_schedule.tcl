@@ -98,23 +98,52 @@ if {[llength $schedule] != 65} {
     error "route_schedule: the schedule has [llength $schedule] rows, not 65"
 }
 
-# Nets named in ROUTE_CLEAR_NETS lose their wires and are routed again from
-# their guides. A router set up again on saved wires may lose the
-# connection of a net whose wires it rips up: run 53's third part stopped
-# in its fourth pass with DRT-0206 (pin not visited) on the four trunk nets
-# under the clock_trunk rule, and so did both of run 84's first later-row
-# parts on run 83's wires, after their first row.
+# The trunk nets that carry the clock_trunk rule (cts.tcl) and the nets
+# named in ROUTE_CLEAR_NETS lose their wires and are routed again from
+# their guides.
+# A router set up again on saved wires may lose the connection of a net
+# whose wires it rips up: run 53's third part stopped in its fourth pass
+# with DRT-0206 (pin not visited) on the four trunk nets under the
+# clock_trunk rule, and so did both of run 84's first later-row parts on
+# run 83's wires, after their first row. The trunk nets are therefore
+# cleared in every stage that routes on saved wires, whatever the
+# environment names.
 proc route_clear_nets {tag} {
+    set block [ord::get_db_block]
+    set nets {}
+    # The trunk nets are found by their drivers, as cts.tcl finds them,
+    # since global routing may take the rule off a net
+    foreach inst [$block getInsts] {
+        if {[regexp {^(pix_)?clk_(input|trunk_arm)} [$inst getName]]} {
+            set iterm [$inst findITerm X]
+            set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+            if {$net eq "NULL"} {
+                error "route_clear_nets: trunk cell [$inst getName] drives no net"
+            }
+            if {[lsearch -exact $nets $net] < 0} {
+                lappend nets $net
+            }
+        }
+    }
+    if {[llength $nets] == 0} {
+        error "route_clear_nets: no trunk net found"
+    }
     foreach name [setting_from_env ROUTE_CLEAR_NETS {}] {
-        set net [[ord::get_db_block] findNet $name]
+        set net [$block findNet $name]
         if {$net eq "NULL"} {
             error "ROUTE_CLEAR_NETS: no net $name"
         }
+        if {[lsearch -exact $nets $net] < 0} {
+            lappend nets $net
+        }
+    }
+    foreach net $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+            puts "$tag: wires of [$net getName] cleared"
         }
-        puts "$tag: wires of $name cleared"
     }
+    return [llength $nets]
 }
 
 # Nets named by the markers of a router report, but for supply nets
