@@ -526,7 +526,7 @@ signoff-early: $(RESULTS_DIR)/4_1_global_place.odb
 	    status=$$?; tail -40 $(SIGNOFF_LOGS)/early.log; exit $$status
 
 # The test command: every check that CI runs
-ci: signoff-function ci-flow signoff-early xsim xsim-bad reset-edges reset-edges-bad
+ci: signoff-function ci-flow signoff-early xsim xsim-bad reset-edges reset-edges-bad bench-mutant
 
 # Every check on a build from the netlist to GDS and views, recorded in the
 # runs table, then the project's own checks on the same build. The

@@ -77,6 +77,7 @@
       "+test=resets +seed=2",
       "+test=ring",
       "+test=stall",
+      "+test=midstall",
       "+test=config",
       "+test=frames"
     ]

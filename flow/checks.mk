@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: sram-abstract sram-abstract-bad scan-sim scan-sim-bad xsim xsim-bad reset-edges reset-edges-bad clock-report sram-paths sram-paths-bad check-rules check-rules-bad \
-        check-test-nets check-test-nets-bad
+        check-test-nets check-test-nets-bad bench-mutant
 
 CHECKS_DIR   := $(RESULTS_DIR)/checks
 CELL_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -134,6 +134,44 @@ reset-edges-bad: $(RESET_EDGES_DIR)/obj/reset_sim
 	@if grep -q "^RESET PASS" $(LOG_DIR)/reset_edges_bad.log || ! grep -q "^RESET FAIL$$" $(LOG_DIR)/reset_edges_bad.log \
 	        || ! grep -q "^RESET FAIL bridge_core_rst_n" $(LOG_DIR)/reset_edges_bad.log; then \
 	    echo "reset-edges passed with the bridge clear forced between clk edges"; exit 1; fi
+
+# ============================================================================
+# Bench on a one-line fault of the message buffer
+# ============================================================================
+
+# rtl/message_sender.sv frees the message buffer when the last word of a
+# message is accepted (send & msg_out_last). With '|' in place of '&' the
+# buffer is freed once the first word is accepted, and the outputs differ
+# only when a result is offered while a message is part-sent, which the
+# bench's test=midstall makes. Here the bench is built from the RTL with that
+# one line changed, and test=midstall must fail; sign-off's bench runs the
+# same test on the RTL as it stands.
+BENCH_MUTANT_DIR := $(CHECKS_DIR)/bench_mutant
+BENCH_FILES      := $(shell jq -r '.bench.files[]' design.json)
+
+$(BENCH_MUTANT_DIR)/message_sender.sv: rtl/message_sender.sv
+	mkdir -p $(BENCH_MUTANT_DIR)
+	sed 's/end else if (send & msg_out_last) begin/end else if (send | msg_out_last) begin/' $< > $@
+	@if [ "$$(diff $< $@ | grep -c '^>')" != 1 ]; then \
+	    echo "bench-mutant: the line to change was not found once in $<"; rm -f $@; exit 1; fi
+
+$(BENCH_MUTANT_DIR)/obj/bench_sim: $(BENCH_MUTANT_DIR)/message_sender.sv $(filter-out rtl/message_sender.sv,$(RTL_FILES)) \
+        $(BENCH_FILES) tb/clock_gate_cells.v $(CHECKS_DIR)/sram.v
+	mkdir -p $(BENCH_MUTANT_DIR) $(LOG_DIR)
+	verilator --binary --timing -j 2 --build-jobs 2 --timescale 1ns/1ps \
+	    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	    --top-module $(shell jq -r '.bench.top' design.json) -Mdir $(BENCH_MUTANT_DIR)/obj -o bench_sim \
+	    $(patsubst rtl/message_sender.sv,$(BENCH_MUTANT_DIR)/message_sender.sv,$(RTL_FILES)) \
+	    $(BENCH_FILES) tb/clock_gate_cells.v $(CHECKS_DIR)/sram.v \
+	    > $(LOG_DIR)/bench_mutant_build.log 2>&1 || (tail -20 $(LOG_DIR)/bench_mutant_build.log; exit 1)
+
+bench-mutant: $(BENCH_MUTANT_DIR)/obj/bench_sim
+	$< +test=midstall +period_ns=12.12 > $(LOG_DIR)/bench_mutant.log 2>&1; \
+	    grep -E "^(BENCH ERROR|SUMMARY|BENCH FAIL|BENCH PASS)" $(LOG_DIR)/bench_mutant.log | head -6
+	@if grep -q "^BENCH PASS" $(LOG_DIR)/bench_mutant.log || ! grep -q "^BENCH FAIL" $(LOG_DIR)/bench_mutant.log \
+	        || ! grep -q "^BENCH ERROR" $(LOG_DIR)/bench_mutant.log; then \
+	    echo "bench-mutant: test=midstall did not fail with the message buffer freed after the first word"; exit 1; fi
+	@echo "bench-mutant: test=midstall failed on the changed line, as it must"
 
 # ============================================================================
 # Clock tree figures

@@ -1085,6 +1085,63 @@ module parisol_cmp_tb;
     endtask
 
     // ========================================================================
+    // Test: message link stalled in the middle of a message
+    // ========================================================================
+
+    // The message buffer holds a message until its last word is accepted
+    // (specification, Result message). Message 1 stops after its first three
+    // words, with msg_out_ready low until half a frame after the end of
+    // frame 2, whose result is offered meanwhile: frame 2 is dropped, the
+    // rest of message 1 keeps frame 1's fields, and message 2, of frame 3,
+    // counts one dropped result. The raster packet drops the backup frame
+    // that is open at frame 0, so frame 0 has no candidate (as in test_ring).
+    task automatic test_midstall();
+        localparam int FRAMES = 4;
+        localparam int LINE   = 58;
+        int        shift_y [FRAMES] = '{0, 1, -2, 2};
+        int        shift_x [FRAMES] = '{0, -1, 2, 1};
+        longint    period;
+        longint    first;
+        frame_desc frame;
+        frame_desc program_frames [FRAMES];
+
+        period = longint'(448 + 8) * LINE;
+        arm_watchdog((FRAMES + 3) * period * pix_period);
+        send_raster(448, 448);
+        first = pix_edge + 300;
+        for (int k = 0; k < FRAMES; k++) begin
+            frame = new_frame(first + k * period, 448, 448, 2, 300 + k);
+            program_stream.push(frame);
+            program_frames[k] = frame;
+            frame = new_frame(first + k * period - LINE - 4, 448, 448, 2, 300 + k);
+            frame.shift_y = shift_y[k];
+            frame.shift_x = shift_x[k];
+            backup_stream.push(frame);
+        end
+        intent[0]         = open_intent();
+        intent[0].found   = 0;
+        intent[1]         = match_intent(0, 0, shift_y[1], shift_x[1]);
+        intent[1].dropped = 0;
+        intent[3]         = match_intent(0, 0, shift_y[3], shift_x[3]);
+        intent[3].dropped = 1;
+
+        // Message 0 goes out with msg_out_ready high; message 1 stops after
+        // its third word
+        while (messages_received < 1) begin
+            @(core_tick);
+        end
+        stall_after_words = 3;
+        wait_edge(program_frames[2].last_beat() + 1000 + period / 2);
+        if (messages_received != 1 || received.size() != 3 || ready_mode != READY_LOW) begin
+            error($sformatf("message 1 not stalled after its third word: %0d messages, %0d words of the next",
+                            messages_received, received.size()));
+        end
+        ready_mode    = READY_RANDOM;
+        ready_percent = 40;
+        drain(20000);
+    endtask
+
+    // ========================================================================
     // Test: frame events back to back and beats after the last line
     // ========================================================================
 
@@ -1564,6 +1621,7 @@ module parisol_cmp_tb;
             "resets":   test_resets();
             "ring":     test_ring();
             "stall":    test_stall();
+            "midstall": test_midstall();
             "config":   test_config();
             "frames":   test_frames();
             default:    error($sformatf("unknown test %s", test_name));
