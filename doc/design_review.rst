@@ -58,7 +58,7 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - medium
      - Banks are released at the end of the statistics pass; whether a result
        is taken is decided at its start; a frame with a refused write is bad.
-     - ``test=stall`` (``msg_out_ready`` low for 1.5 frames, drop count checked)
+     - ``test=stall`` (``msg_out_ready`` low for 1.5 frames, drop count checked), ``test=midstall`` (a message stopped after its third word while the next result is offered: the result is dropped and the waiting message keeps its fields; fails with the buffer freed after the first word, ``make bench-mutant``)
    * - R6
      - A stopped backup with a still program keeps matching at t = 0 for ever.
      - medium
