@@ -1,0 +1,168 @@
+=================================
+Build from a clean checkout
+=================================
+
+.. sectnum::
+
+This record covers ``make signoff`` on a clean clone of the repository
+(run 91), the flow change that it carries, the bench run added for the
+message buffer, and the function checks on that bench (run 92).
+
+The antenna round's stop on saved wires
+=======================================
+
+``make signoff`` on a clean checkout of commit e16aa2d stops in the antenna
+round (``build/parisol_cmp/5_4_antennas.odb``, ``flow/antennas.tcl``) with
+DRT-0206, the detailed router's ``checkConnectivity`` error, after the
+repair stage has left 361 router violations. The runs of record since run
+84 never met this error, because each of their router stages on saved
+wires was started with ``ROUTE_CLEAR_NETS`` naming the four clock-trunk
+nets by hand; the flow's default named none. A router set up again on
+saved wires may lose the connection of a trunk net whose wires it rips up:
+run 53's third route part stopped so in its fourth pass, on the four trunk
+nets, and both of run 84's first later-row parts after their first row, on
+``clk_input`` and ``clk_trunk_arm_1`` (section "The router's later rows
+and a finish as it stands (runs 84 and 85)" of "Frame-event order, beats
+after line H, pixel reset").
+
+Since commit dac5c07, ``route_clear_nets`` (``flow/route_schedule.tcl``)
+finds the trunk nets by their drivers, the cells whose names begin with
+``clk_input``, ``clk_trunk_arm``, ``pix_clk_input`` or ``pix_clk_trunk_arm``
+(as the clock stage finds them when it gives them the ``clock_trunk``
+rule), and clears their wires in every stage that routes on saved wires:
+the continued route, the repair stage, the antenna round and the later
+rows. ``ROUTE_CLEAR_NETS`` adds further nets. The procedure stops with an
+error if it finds no trunk net.
+
+That this removes the reported stop is inferred from runs 53 and 84, which
+met DRT-0206 on those nets on saved wires and went on once they were
+cleared. Run 91 below is the clean build that is to show it; see "Run 91"
+for how far it had come when this was written.
+
+Run 91: ``make signoff`` on a clean clone
+=========================================
+
+Run 91 is ``make signoff`` in a clean clone of commit dac5c07, with
+``build/`` a new, empty folder and the Makefile's default of 8 threads,
+started at 14:19. Before its sign-off step the clone took the bench of
+commit 4bb4f18 (``tb/parisol_cmp_tb.sv``, ``design.json``,
+``flow/checks.mk``, ``Makefile``), which changes no stage of the flow;
+those files were given an old date so that no stage is made again.
+
+Stages up to global route
+-------------------------
+
+Synthesis, floorplan, power grid, placement, clock tree and global route
+took 13 minutes (14:19 to 14:32).
+
+======================================  =================================
+Figure                                  Run 91
+======================================  =================================
+synthesized cell area                   697,657.9 um2
+starting utilization                    0.456
+region utilization at the floorplan     west 0.559, G1 0.098, G3 0.357,
+                                        east 0.549, channel 0.274
+placement, setup at ss (clk)            +0.125 ns
+placement, hold at ff (clk)             +0.163 ns
+clock stage after repair, setup at ss   +0.051 ns (clk), +5.04 ns
+                                        (pix_clk)
+clock stage after repair, hold at ff    +0.080 ns (clk), +0.081 ns
+                                        (pix_clk)
+clk skew, ss / ff (clock stage)         0.530 / 0.263 ns
+global route overflow                   28 (met2 1, met3 11, met4 16)
+global route stage, setup at ss (clk)   +0.763 ns
+global route stage, hold at ff (clk)    +0.064 ns
+======================================  =================================
+
+The clock stage's report lists 20 pins over the 1.0 ns slew limit after
+its repair, and the global-route stage's 17, the worst at
+``u_program_front_end/_3483_/A`` (9.00 ns at ss after the clock stage,
+11.44 ns at global route). They are pins of one cone in the program front
+end whose value is constant: the synthesized netlist keeps a
+``nor4b_1`` (``_3467_``) whose ``D_N`` input is tied low (``net65``, a
+``conb_1``), so its output and the gates behind it never change.
+OpenSTA traces no path through them (``report_checks -unconstrained``
+finds none) and ``repair_design`` leaves them, as a probe on run 91's
+clock-tree database showed: a ``repair_design`` there left all 20. The
+worst is the ``nor4_1`` ``_3476_`` at (457.7, 892.2) um driving 0.138 pF
+to ``_3483_`` at (162.4, 1,349.1) um. Sign-off's electrical check on a
+final layout judges them; no layout of this synthesis has reached it.
+
+Detailed route
+--------------
+
+The route stage (``flow/route.tcl``, 20 passes) started at 14:32. Its
+passes took 7 to 15 minutes each on 8 threads, the later ones with less
+than two threads busy, since the work left lies in one area. The counts
+after each pass were 68,038, 38,665, 36,660, 11,719, 6,661, 4,772, 4,153,
+3,871, 3,098, 2,556, 1,836 and 835 (passes 0 to 11). Of the 1,836 markers
+after pass 10, 1,487 lie between x = 1,500 and 1,700 um and y = 900 and
+1,300 um, in G3's north box between B2 and B3 and at B3's pin edge, as in
+runs 83 to 89.
+
+Function checks on the new bench (run 92)
+=========================================
+
+Run 92 is ``make signoff-function`` in a clean clone of commit 1fe87ec
+(sign-off's lock, design, bench, coverage and mutant checks): design,
+bench, coverage and mutants pass, and lock is N/A there, since the clone
+has no lock folder beside it.
+
+===========================  ============================================
+Check                        Run 92
+===========================  ============================================
+bench                        13 of 13 items, the nine runs in 174 s
+                             (against the advice of 40 s)
+coverage                     lines 1,459 of 1,459, branches 595 of 595
+mutants                      29 of 30 caught (the survivor is review case
+                             W7, ``rtl/pyramid_scan.sv`` line 73), 20 of
+                             20 in control logic
+latency figures              2160p 7,034 cycles (7,560 with the backup
+                             past the deadline), 1080p scaled 7,286
+===========================  ============================================
+
+The message buffer's release
+============================
+
+The message sender frees the message buffer when the last word of a
+message is accepted (``send & msg_out_last`` in ``rtl/message_sender.sv``).
+With ``send | msg_out_last`` in its place the buffer is freed as soon as
+the first word is accepted, or while the last word waits. Such a fault
+changes an output only when a result is offered while a message is
+part-sent: the result is then taken instead of dropped, its fields and map
+overwrite the waiting words, and its completion, which comes while
+``msg_out_valid`` is high, is lost. No bench run made that case: the
+``stall`` run holds ``msg_out_ready`` low from before its first message,
+so the buffer stays held under either expression, and the other runs send
+each message long before the next offer.
+
+The bench's ``midstall`` run (commit 4bb4f18) sends message 0 with
+``msg_out_ready`` high, stops message 1 after its third word, and keeps
+``msg_out_ready`` low until half a frame after frame 2 has ended, so that
+frame 2's result is offered while message 1 waits; the run then drains
+with ``msg_out_ready`` high 40% of the time. It checks that message 1 keeps
+frame 1's fields word for word, that frame 2 has no message, and that
+message 2 (frame 3) counts one dropped result, besides the bench's checks
+of every message against the reference model. On the RTL it passes (3
+messages, 3 case checks, 3.3 s). With the changed line it fails: map entry
+0 of message 1 reads 251 for 237, and message 2 counts no dropped result.
+
+``make bench-mutant`` builds the bench from the RTL with that one line
+changed and fails unless ``midstall`` fails; it is part of ``make ci``. It
+was seen to fail, as it must, with the unchanged file put in place of the
+changed one.
+
+Not done
+========
+
+- Run 91 had not reached the antenna round when this was written, so the
+  flow change is not yet shown on a clean build, and no sign-off run of a
+  layout that ``make signoff`` builds from the committed files exists.
+  ``runs/signoff.csv`` records run 89's sign-off, whose layout came from
+  run 83's wires (the RTL of commit 4d7ff9a and the flow of commit
+  dbd5edd) through runs 85 to 89 with settings given on the command line;
+  ``make signoff`` does not rebuild it.
+- The constant cone in the program front end keeps its slew misses
+  through every repair step (see "Stages up to global route").
+- The router's markers in G3's north box stand in run 91 as in runs 83 to
+  89.

@@ -20,18 +20,32 @@ the east strip. Its placement, coloured by unit, is in
 
 ## Status
 
-The design is **not signed off**. Commits 62a5648, 4d7ff9a and 293c35e
+The design is **not signed off**, and no sign-off run yet judges a layout
+that `make signoff` builds from the committed files. On a clean checkout
+of commit e16aa2d, `make signoff` stopped in the antenna round with
+DRT-0206 (the router's connectivity check on saved wires), because the
+flow cleared the clock-trunk nets' wires only when `ROUTE_CLEAR_NETS`
+named them; since commit dac5c07 every router stage on saved wires clears
+them. Run 91, `make signoff` on a clean clone of that commit, was in its
+detailed route (835 router violations after pass 11 of 20, most in G3's
+north box) when this was written, so the change is not yet shown on a
+clean build ([runs/clean_build.rst](runs/clean_build.rst)).
+
+Commits 62a5648, 4d7ff9a and 293c35e
 changed the RTL: the front ends deliver a frame's start, bad-frame and
 completion events in the order of their beats, beats after line `H` of a
 complete frame count one bad frame, a lone `pix_rst_n` reaches the core
 half of the reset bridge through a two-stage synchroniser on `clk` (review
 case S2), and the abort of a raster change drops only the backup frame
 open at the program start ([runs/frame_order.rst](runs/frame_order.rst)).
-The bench (eight runs, with `test=frames` for the frame events, the beats
-after line `H` and the abort), coverage and mutants pass on it, and `make
-reset-edges` checks the reset.
+The bench (nine runs, with `test=frames` for the frame events, the beats
+after line `H` and the abort, and `test=midstall` for a message stopped
+part-sent while the next result is offered), coverage and mutants pass on
+it (run 92), and `make reset-edges` checks the reset.
 
-The layout of record is run 89. Run 83 took the RTL of commit 4d7ff9a from
+The layout of record is run 89, whose sign-off `runs/signoff.csv`
+records; `make signoff` does not rebuild it, since it was made by the
+steps below with settings given on the command line. Run 83 took the RTL of commit 4d7ff9a from
 synthesis through the flow of commit dbd5edd and routed it to 157 router
 violations, all but two in G3 between B2 and B3; runs 85 to 87 finished
 those wires, resized drivers (`ECO_SIZE_ONLY=1`) and ran the antenna
@@ -106,9 +120,9 @@ runs are listed in [runs/](runs/README.rst). CI on a clean clone with an empty H
 | die aspect ratio | 1.55 to 1.65 | 1.578 | run 89 |
 | utilization by region, no region above 0.65 | | global placement west 0.600, G1 0.141, channel 0.304, G3 0.437, east 0.586 (run 83); final database west 0.703 and east 0.672 over 0.65, G1 0.232, channel 0.376, G3 0.527 (listed open) | run 83 and run 89, floorplan check |
 | nets across the central channel, 80% of the 466 it holds | 373 | 314, 340, 378 and 420 across columns 0 to 3 at global placement (run 83), 383, 369, 405 and 437 in the final database, listed open | runs 83 and 89, floorplan check |
-| line and branch coverage | 90% | 100% and 100% | run 89, sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 caught (the survivor is review case W7), 20 of 20 in control | run 89, sign-off mutants |
-| bench time | 40 s | 169 s for the eight runs on the RTL | run 89, sign-off bench |
+| line and branch coverage | 90% | 100% and 100% | run 92, sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 caught (the survivor is review case W7), 20 of 20 in control | run 92, sign-off mutants |
+| bench time | 40 s | 174 s for the nine runs on the RTL | run 92, sign-off bench |
 | equivalence and netlist against the RTL | pass | pass; the netlist against the RTL rests on 20,000 random cycles for 9 of 48,683 compare points | run 89, sign-off equiv and rtl |
 | gate-level simulation | pass | 16 of 16 items, the synthesized and the final netlist, 4,450 s at 8 cores | run 89, sign-off gatesim |
 | scan shift through every chain | pass | 8 of 8 chains on the final netlist; the bad twin fails | run 89, `make scan-sim` |
@@ -123,8 +137,13 @@ runs are listed in [runs/](runs/README.rst). CI on a clean clone with an empty H
 
 - Specification, interface, unit design, floorplan, integration notes and
   review documents.
-- Reference model and the self-checking testbench: eight runs, all
-  passing. Mutants pass; the one survivor is argued equivalent in the
+- Reference model and the self-checking testbench: nine runs, all
+  passing (run 92). The `midstall` run stops a message after its third
+  word while the next result is offered; it fails when the message buffer
+  is freed after the first accepted word (`send | msg_out_last` for
+  `send & msg_out_last` in `rtl/message_sender.sv`), which no earlier run
+  showed, and `make bench-mutant` checks that it does
+  ([runs/clean_build.rst](runs/clean_build.rst)). Mutants pass; the one survivor is argued equivalent in the
   review (W7).
 - Full RTL at P = 3; the backup word chain is registered in every lane, so
   no single-cycle path spans the lanes (review cases W12 and W13).
@@ -141,10 +160,12 @@ runs are listed in [runs/](runs/README.rst). CI on a clean clone with an empty H
 - Floorplan with the frozen outline, power grid, scan chains, placement with
   each unit held in its region by script, and the floorplan check.
 - Clock tree with a hand-built trunk for the core clock.
-- The flow from synthesis to GDS and hand-off views (early and late
-  Liberty models and SPEF per corner, SDC per mode, LEF abstract,
-  netlists), and the full sign-off run with the project's checks, all from
-  `make`.
+- The flow's stages from synthesis to GDS and hand-off views (early and
+  late Liberty models and SPEF per corner, SDC per mode, LEF abstract,
+  netlists), and the full sign-off run with the project's checks, as
+  `make` targets. Every router stage on saved wires clears the clock-trunk
+  nets' wires first (commit dac5c07); that a clean `make signoff` runs
+  through is not yet shown (see the open list).
 - The project's scan shift simulation, four-state simulation, reset-edge
   simulation, clock-tree report, routed-layout rule check, abstract check,
   floorplan check and timing-model comparison, each seen to fail on a
@@ -170,6 +191,20 @@ runs are listed in [runs/](runs/README.rst). CI on a clean clone with an empty H
 
 ### Open
 
+- `make signoff` from a clean checkout: commit e16aa2d's stopped in the
+  antenna round with DRT-0206; run 91 on commit dac5c07, which clears the
+  trunk nets in every router stage on saved wires, had not reached that
+  round when this was written (835 router violations after pass 11 of its
+  route). Its route passes took 7 to 15 minutes each on 8 threads, so the
+  whole target takes longer than one working session here. Until it
+  finishes, no sign-off figure comes from a layout that `make` rebuilds:
+  `runs/signoff.csv` and the targets table give run 89's
+  ([runs/clean_build.rst](runs/clean_build.rst)).
+- A constant cone in the program front end: synthesis keeps a `nor4b_1`
+  whose `D_N` input is tied low, and the gates behind it (20 pins in run
+  91's clock stage, up to 9.00 ns of slew at ss; 11.44 ns at global route)
+  carry no timing path, so `repair_design` leaves them. Sign-off's
+  electrical check has not yet judged a layout of this synthesis.
 - A layout that routes clean. The router's markers of runs 83 to 89 (145
   to 216) stand in G3's north box between B2 and B3, where lane 3, lane 2
   and the ports of B2 and B3 fill 0.52 of the box at global placement and
@@ -216,7 +251,7 @@ runs are listed in [runs/](runs/README.rst). CI on a clean clone with an empty H
   see each input net lumped, which leaves up to 99.5 ps (ss) of hold
   unseen; the integration notes ask for that margin. No model was written
   for mode `shift`.
-- The bench takes 169 s on the RTL against sign-off's advice of 40 s, and
+- The bench takes 174 s on the RTL (nine runs, run 92) against sign-off's advice of 40 s, and
   the gate-level runs of run 89's netlists took 74 minutes on 8 cores with
   sign-off's time-outs tripled (review case W5).
 - The IR drop check feeds each rail at every met5 pin shape as an ideal
@@ -258,7 +293,7 @@ the placement's spectral ordering) come from Debian.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, the floorplan check, the four-state simulation and the reset-edge simulation |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, the floorplan check, the four-state simulation, the reset-edge simulation and the bench on the message-buffer fault (`make bench-mutant`) |
 | `make synth cells` | ORFS synthesis and the cell count per unit |
 | `make sizing` | synthesis at P = 3, 4 and 5 |
 | `make place` | floorplan, power grid, scan, placement |
@@ -266,13 +301,14 @@ the placement's spectral ordering) come from Debian.
 | `make route-part ROUTE_PART_END=16` | one part of a long detailed route, up to that pass, routing on from the last part's saved wires (`build/.../5_2_route.odb`); `make route` then goes on from them |
 | `make route-escalate` | the router's later schedule rows (`ROUTE_ESCALATE_FIRST` to `ROUTE_ESCALATE_LAST`, 18 to 40) as the next part, on the last part's saved wires; a part started again never reaches them on its own |
 | `ROUTE_GUIDE_EDITS=FILE make eco`, `ANTENNAS_GUIDE_EDITS=FILE make antennas` | hand edits of a few nets' guides on routed wires (`flow/guide_edits.tcl`; `flow/guide_edits_run73.txt` for run 73's last short, which names nets of run 51's synthesis and runs at commit 530999b on run 73's wires, outside the build and CI), applied by the repair stage or the antenna round; the router's later rows do not keep to them (run 78) |
-| `ECO_SIZE_ONLY=1 make eco`, `ROUTE_CLEAR_NETS="NETS" make ...` | a repair round that only resizes drivers (over their slew or capacitance limit) and cells on setup paths, so that no new net needs a route (run 86); nets whose wires every router stage clears first and routes again from their guides (the four clock-trunk nets, after DRT-0206 on saved wires) |
+| `ECO_SIZE_ONLY=1 make eco`, `ROUTE_CLEAR_NETS="NETS" make ...` | a repair round that only resizes drivers (over their slew or capacitance limit) and cells on setup paths, so that no new net needs a route (run 86); further nets whose wires every router stage on saved wires clears first and routes again from their guides; the clock-trunk nets are always cleared (commit dac5c07), after DRT-0206 on saved wires |
 | `make eco-patch`, `make eco-after-patch`, `FINISH_FROM=5_6_eco make final gds` | a functional patch (`ECO_PATCH`, default `flow/patches/reset_sync_stage2.tcl`) in a sizing-only repair round on the antenna round's database, then a further sizing round on the patched one, and the final stage from either (runs 88 and 89). The reset-synchroniser patch names cells of run 83's synthesis (the RTL of commit 4d7ff9a) and runs from commit 657f222 on that layout's database; a layout synthesised from commit 293c35e or later needs no patch |
 | `make route-hotspots ROUTE_PART_END=7` | a hot-spot round as the next part: cells in clusters of the last part's markers move out, their nets are routed again (`HOTSPOT_MIN_MARKERS`, `HOTSPOT_MARGIN`, `HOTSPOT_MARKER_NETS`); a trial stage that has not helped so far (see the open list) |
 | `make signoff` | every stage, the full sign-off run and the project's own checks (`make project-checks`) |
 | `make signoff-unrouted` | the sign-off run on the clock-tree database without signal wires |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make scan-sim xsim reset-edges clock-report sram-paths check-rules` | the project's own checks, each with a `-bad` twin that must fail (`clock-report` excepted: it fails on its limits) |
+| `make bench-mutant` | the bench built from the RTL with the message buffer freed after the first accepted word; fails unless `test=midstall` fails |
 | `make check-abstract compare-timing` | the abstract's rules (with `check-abstract-bad`) and the timing model against the flat block |
 | `make crossing-table CHECK_DB=...` | nets across each column line by bundle |
 | `make layout-image` | the picture above, from the GDS |
