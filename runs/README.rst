@@ -184,7 +184,7 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       full sign-off run
 90    t88g: G3's boxes shared by area  4f337b1  global route  +0.739  0.000   +0.063    3,766    -          -
       (scratch change, not taken)
-91    ``make signoff`` on a clean      dac5c07  detail route  +0.763  0.000   +0.064    28       835        -
+91    ``make signoff`` on a clean      dac5c07  detail route  +0.763  0.000   +0.064    28       1,665      -
       clone, trunk nets cleared by
       the flow (still running)
 92    function checks on the bench     1fe87ec  sign-off      -       -       -         -        -          -
@@ -193,8 +193,8 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
 
 Runs 91 and 92 are recorded in "Build from a clean checkout". Run 91's
 slack and hold are those of its global-route stage's report, and its DRC
-column the router's count after pass 11 of its route stage, the last that
-had finished when this was written, with the route still running. Run 92
+column the router's count after pass 17 of its route stage (517 after
+pass 16), the last that had finished when this was written, with the route still running. Run 92
 is sign-off's lock, design, bench, coverage and mutant checks (``make
 signoff-function``): all but lock pass, with the nine bench runs in 174 s.
 

@@ -91,12 +91,15 @@ final layout judges them; no layout of this synthesis has reached it.
 Detailed route
 --------------
 
-The route stage (``flow/route.tcl``, 20 passes) started at 14:32. Its
-passes took 7 to 15 minutes each on 8 threads, the later ones with less
-than two threads busy, since the work left lies in one area. The counts
-after each pass were 68,038, 38,665, 36,660, 11,719, 6,661, 4,772, 4,153,
-3,871, 3,098, 2,556, 1,836 and 835 (passes 0 to 11). Of the 1,836 markers
-after pass 10, 1,487 lie between x = 1,500 and 1,700 um and y = 900 and
+The route stage (``flow/route.tcl``, 20 passes, 0 to 19) started at
+14:32. Its passes took 4 to 37 minutes each on 8 threads, passes 12 to 16
+the longest, with about two threads busy (pass 9: 24 minutes of CPU time
+in 12 of elapsed time), since the work left lies in one area. The counts after each pass were 68,038, 38,665, 36,660, 11,719,
+6,661, 4,772, 4,153, 3,871, 3,098, 2,556, 1,836, 835, 690, 648, 547, 534,
+517 and 1,665 (passes 0 to 17; pass 17 rips up all nets in its clips, as
+the router's schedule gives (its row 17 in ``flow/route_schedule.tcl``);
+passes 18 and 19 follow). Pass 18 was running at 18:45, when this was
+written. Of the 1,836 markers after pass 10, 1,487 lie between x = 1,500 and 1,700 um and y = 900 and
 1,300 um, in G3's north box between B2 and B3 and at B3's pin edge, as in
 runs 83 to 89.
 
@@ -155,7 +158,8 @@ changed one.
 Not done
 ========
 
-- Run 91 had not reached the antenna round when this was written, so the
+- Run 91 was in pass 18 of its route stage at 18:45, when this was
+  written, with the repair stage and the antenna round still to come, so the
   flow change is not yet shown on a clean build, and no sign-off run of a
   layout that ``make signoff`` builds from the committed files exists.
   ``runs/signoff.csv`` records run 89's sign-off, whose layout came from

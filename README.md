@@ -27,8 +27,9 @@ DRT-0206 (the router's connectivity check on saved wires), because the
 flow cleared the clock-trunk nets' wires only when `ROUTE_CLEAR_NETS`
 named them; since commit dac5c07 every router stage on saved wires clears
 them. Run 91, `make signoff` on a clean clone of that commit, was in its
-detailed route (835 router violations after pass 11 of 20, most in G3's
-north box) when this was written, so the change is not yet shown on a
+detailed route (517 router violations after pass 16 and 1,665 after pass
+17 of 20, which rips up every net in its clips; most in G3's north box) at
+18:45, when this was written, so the change is not yet shown on a
 clean build ([runs/clean_build.rst](runs/clean_build.rst)).
 
 Commits 62a5648, 4d7ff9a and 293c35e
@@ -194,8 +195,8 @@ runs are listed in [runs/](runs/README.rst). CI on a clean clone with an empty H
 - `make signoff` from a clean checkout: commit e16aa2d's stopped in the
   antenna round with DRT-0206; run 91 on commit dac5c07, which clears the
   trunk nets in every router stage on saved wires, had not reached that
-  round when this was written (835 router violations after pass 11 of its
-  route). Its route passes took 7 to 15 minutes each on 8 threads, so the
+  round at 18:45, when this was written (pass 18 of its route running).
+  Its route passes took 4 to 37 minutes each on 8 threads, so the
   whole target takes longer than one working session here. Until it
   finishes, no sign-off figure comes from a layout that `make` rebuilds:
   `runs/signoff.csv` and the targets table give run 89's
