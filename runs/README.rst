@@ -184,19 +184,29 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       full sign-off run
 90    t88g: G3's boxes shared by area  4f337b1  global route  +0.739  0.000   +0.063    3,766    -          -
       (scratch change, not taken)
-91    ``make signoff`` on a clean      dac5c07  detail route  +0.763  0.000   +0.064    28       1,665      -
+91    ``make signoff`` on a clean      dac5c07  detail route  +0.763  0.000   +0.064    28       805        -
       clone, trunk nets cleared by
-      the flow (still running)
+      the flow (stopped in pass 19)
 92    function checks on the bench     1fe87ec  sign-off      -       -       -         -        -          -
       with ``test=midstall``
+93    ``make signoff`` on run 91's     2b52e71  detail route  +0.763  0.000   +0.064    28       534        -
+      global route (still running)
+94    repair stage and antenna round   2b52e71  repair        -0.829  -1.624  +0.062    28       292        -
+      on run 91's global route,
+      7 route passes (trial)
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
-Runs 91 and 92 are recorded in "Build from a clean checkout". Run 91's
-slack and hold are those of its global-route stage's report, and its DRC
-column the router's count after pass 17 of its route stage (517 after
-pass 16), the last that had finished when this was written, with the route still running. Run 92
-is sign-off's lock, design, bench, coverage and mutant checks (``make
+Runs 91 to 94 are recorded in "Build from a clean checkout". The slack
+and hold of runs 91 and 93 are those of run 91's global-route stage, and
+their DRC column the router's count after the last pass that had
+finished: pass 18 in run 91 (the working session's end stopped it in pass
+19, before it wrote a database) and pass 15 in run 93, still running when
+this was written, whose counts equal run 91's pass for pass. Run 92 is
+sign-off's lock, design, bench, coverage and mutant checks (``make
 signoff-function``): all but lock pass, with the nine bench runs in 174 s.
+Run 94 is a trial: its slack and hold are its repair stage's second
+round, extracted before repair, and its DRC column the count after that
+round's rows.
 
 Runs 52 to 55 are recorded in "Routing margin: guides off the SRAMs",
 section "Fewer gate copies, routed in parts", and the clock-tree trials

@@ -5,8 +5,10 @@ Build from a clean checkout
 .. sectnum::
 
 This record covers ``make signoff`` on a clean clone of the repository
-(run 91), the flow change that it carries, the bench run added for the
-message buffer, and the function checks on that bench (run 92).
+(runs 91 and 93), the flow change that it carries, a trial of the repair
+stage and the antenna round on a short route (run 94), the bench run
+added for the message buffer, and the function checks on that bench (run
+92).
 
 The antenna round's stop on saved wires
 =======================================
@@ -36,8 +38,9 @@ error if it finds no trunk net.
 
 That this removes the reported stop is inferred from runs 53 and 84, which
 met DRT-0206 on those nets on saved wires and went on once they were
-cleared. Run 91 below is the clean build that is to show it; see "Run 91"
-for how far it had come when this was written.
+cleared. Runs 91 and 93 below are the clean builds that are to show it;
+neither had reached the antenna round when this was written. Run 94
+shows the repair stage and the antenna round on a short route.
 
 Run 91: ``make signoff`` on a clean clone
 =========================================
@@ -94,14 +97,65 @@ Detailed route
 The route stage (``flow/route.tcl``, 20 passes, 0 to 19) started at
 14:32. Its passes took 4 to 37 minutes each on 8 threads, passes 12 to 16
 the longest, with about two threads busy (pass 9: 24 minutes of CPU time
-in 12 of elapsed time), since the work left lies in one area. The counts after each pass were 68,038, 38,665, 36,660, 11,719,
-6,661, 4,772, 4,153, 3,871, 3,098, 2,556, 1,836, 835, 690, 648, 547, 534,
-517 and 1,665 (passes 0 to 17; pass 17 rips up all nets in its clips, as
-the router's schedule gives (its row 17 in ``flow/route_schedule.tcl``);
-passes 18 and 19 follow). Pass 18 was running at 18:45, when this was
-written. Of the 1,836 markers after pass 10, 1,487 lie between x = 1,500 and 1,700 um and y = 900 and
-1,300 um, in G3's north box between B2 and B3 and at B3's pin edge, as in
-runs 83 to 89.
+in 12 of elapsed time), since the work left lies in one area. The counts
+after each pass were 68,038, 38,665, 36,660, 11,719, 6,661, 4,772, 4,153,
+3,871, 3,098, 2,556, 1,836, 835, 690, 648, 547, 534, 517, 1,665 and 805
+(passes 0 to 18; pass 17 rips up all nets in its clips, as the router's
+schedule gives (its row 17 in ``flow/route_schedule.tcl``)). Pass 18 ended
+at 19:40, 5 hours 8 minutes after the stage began. The end of the working
+session stopped run 91 in pass 19, before the stage had written a
+database, so it left the stages up to global route and the router's
+reports. Of the 1,836 markers after pass 10, 1,487 lie between x = 1,500
+and 1,700 um and y = 900 and 1,300 um, in G3's north box between B2 and
+B3 and at B3's pin edge, as in runs 83 to 89.
+
+Run 93: the route stage again on run 91's global route
+======================================================
+
+Run 93 is ``make signoff`` in a clean clone of commit 2b52e71, whose
+``build/`` is run 91's folder with its stages up to global route. The
+commits between dac5c07 and 2b52e71 change the bench, ``design.json``'s
+bench arguments, ``flow/checks.mk``, one line of the Makefile (``ci``
+gains ``bench-mutant``) and documents, and no file that a stage reads
+besides ``design.json``, whose changed line (a bench argument) the
+synthesis does not read (it reads the file list); the
+clone's files were given an old date, so that make starts at the route
+stage. It started at 21:40 on 8 threads, beside run 94 on 6.
+
+Its router counts equal run 91's pass for pass: 68,038 after pass 0 to
+534 after pass 15, the last that had finished at 02:10, when this was
+written (3 hours 14 minutes to the end of pass 14, against 2 hours 49
+minutes in run 91, since run 94 shared the machine). At that pace the
+route stage ends about 6 hours 20 minutes after its start, and the repair
+stage, the antenna round, the final stage, the GDS, the views and the
+sign-off run follow; the whole target does not fit in one working
+session here.
+
+Run 94: repair stage and antenna round on a short route
+=======================================================
+
+Run 94 takes run 91's global route (a copy of its folder) through the
+route stage bounded to 7 passes (``ROUTE_END_ITERATION=6``, a trial
+setting) on 6 threads (``ROUTE_THREADS=6``), then the repair stage and
+the antenna round as ``make antennas`` runs them, in a clean clone of
+commit 2b52e71. It is a trial of the stages on saved wires, not a layout
+of record: with only 7 passes its wires are far from finished.
+
+- Route stage: 68,038, 38,665, 36,660, 11,719, 6,661, 4,772 and 4,153
+  violations after passes 0 to 6, the same counts as run 91's on 8
+  threads.
+- Repair stage, round 1: extracted before repair, setup +0.115 ns (clk)
+  and +4.923 ns (pix_clk) at ss, hold +0.038 ns (clk) and +0.083 ns
+  (pix_clk) at ff; 179 cells new or resized and 582 nets routed again.
+  The stage cleared the four trunk nets' wires (``clk_input``,
+  ``pix_clk_input``, ``clk_trunk_arm_0``, ``clk_trunk_arm_1``), and its
+  rows took the block from 11,084 violations after the incremental pass
+  to 202 after row 36, where four rows without a new best stopped them.
+- Repair stage, round 2: extracted before repair, setup -0.829 ns at ss
+  (11 clk endpoints, -1.624 ns in all), the detours of round 1's reroute
+  on unfinished wires; 64 cells new or resized and 186 nets routed again.
+  The stage cleared the trunk nets again, and its rows went from 5,750
+  violations after the incremental pass to 292 after row 36.
 
 Function checks on the new bench (run 92)
 =========================================
@@ -158,11 +212,16 @@ changed one.
 Not done
 ========
 
-- Run 91 was in pass 18 of its route stage at 18:45, when this was
-  written, with the repair stage and the antenna round still to come, so the
-  flow change is not yet shown on a clean build, and no sign-off run of a
-  layout that ``make signoff`` builds from the committed files exists.
-  ``runs/signoff.csv`` records run 89's sign-off, whose layout came from
+- No clean build has yet run ``make signoff`` to its end. Run 91 stopped
+  with the working session in its route stage, and run 93, which repeats
+  it, was in pass 16 of that stage when this was written; the repair
+  stage, the antenna round and the sign-off run of a layout that ``make
+  signoff`` builds from the committed files are still to come. That the
+  antenna round no longer stops with DRT-0206 rests on runs 53 and 84
+  (DRT-0206 on the trunk nets, gone once they were cleared) and on run
+  94's stages on a short route; the net that stopped commit e16aa2d's
+  antenna round is not known, since its log is not here.
+- ``runs/signoff.csv`` records run 89's sign-off, whose layout came from
   run 83's wires (the RTL of commit 4d7ff9a and the flow of commit
   dbd5edd) through runs 85 to 89 with settings given on the command line;
   ``make signoff`` does not rebuild it.

@@ -26,11 +26,14 @@ of commit e16aa2d, `make signoff` stopped in the antenna round with
 DRT-0206 (the router's connectivity check on saved wires), because the
 flow cleared the clock-trunk nets' wires only when `ROUTE_CLEAR_NETS`
 named them; since commit dac5c07 every router stage on saved wires clears
-them. Run 91, `make signoff` on a clean clone of that commit, was in its
-detailed route (517 router violations after pass 16 and 1,665 after pass
-17 of 20, which rips up every net in its clips; most in G3's north box) at
-18:45, when this was written, so the change is not yet shown on a
-clean build ([runs/clean_build.rst](runs/clean_build.rst)).
+them. Run 91, `make signoff` on a clean clone of that commit, reached 805
+router violations after pass 18 of its route stage's 20 and was stopped
+with the working session in pass 19; run 93 repeats it from run 91's
+global route with the same counts pass for pass, and was in pass 16 when
+this was written. Run 94, a trial on a 7-pass route, took the repair
+stage through its two rounds with the trunk nets cleared each time. The
+change is therefore not yet shown on a clean build to the end
+([runs/clean_build.rst](runs/clean_build.rst)).
 
 Commits 62a5648, 4d7ff9a and 293c35e
 changed the RTL: the front ends deliver a frame's start, bad-frame and
@@ -194,10 +197,13 @@ runs are listed in [runs/](runs/README.rst). CI on a clean clone with an empty H
 
 - `make signoff` from a clean checkout: commit e16aa2d's stopped in the
   antenna round with DRT-0206; run 91 on commit dac5c07, which clears the
-  trunk nets in every router stage on saved wires, had not reached that
-  round at 18:45, when this was written (pass 18 of its route running).
-  Its route passes took 4 to 37 minutes each on 8 threads, so the
-  whole target takes longer than one working session here. Until it
+  trunk nets in every router stage on saved wires, was stopped with the
+  working session in pass 19 of its route stage (805 violations after pass
+  18, 5 hours 8 minutes in), and run 93, which repeats it, had not reached
+  the antenna round when this was written. The route stage alone takes
+  over six hours on 8 threads, so the whole target takes longer than one
+  working session here. The net that stopped commit e16aa2d's antenna
+  round is not known (its log is not here). Until it
   finishes, no sign-off figure comes from a layout that `make` rebuilds:
   `runs/signoff.csv` and the targets table give run 89's
   ([runs/clean_build.rst](runs/clean_build.rst)).
