@@ -191,7 +191,7 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       with ``test=midstall``
 93    ``make signoff`` on run 91's     2b52e71  detail route  +0.763  0.000   +0.064    28       534        -
       global route (still running)
-94    repair stage and antenna round   2b52e71  repair        -0.829  -1.624  +0.062    28       292        -
+94    repair stage and antenna round   2b52e71  repair        -0.857  -0.905  +0.051    28       286        -
       on run 91's global route,
       7 route passes (trial)
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
@@ -204,9 +204,8 @@ finished: pass 18 in run 91 (the working session's end stopped it in pass
 this was written, whose counts equal run 91's pass for pass. Run 92 is
 sign-off's lock, design, bench, coverage and mutant checks (``make
 signoff-function``): all but lock pass, with the nine bench runs in 174 s.
-Run 94 is a trial: its slack and hold are its repair stage's second
-round, extracted before repair, and its DRC column the count after that
-round's rows.
+Run 94 is a trial: its slack and hold are its repair stage's, extracted
+after the last round, and its DRC column the count that the stage left.
 
 Runs 52 to 55 are recorded in "Routing margin: guides off the SRAMs",
 section "Fewer gate copies, routed in parts", and the clock-tree trials

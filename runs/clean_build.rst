@@ -155,7 +155,16 @@ of record: with only 7 passes its wires are far from finished.
   (11 clk endpoints, -1.624 ns in all), the detours of round 1's reroute
   on unfinished wires; 64 cells new or resized and 186 nets routed again.
   The stage cleared the trunk nets again, and its rows went from 5,750
-  violations after the incremental pass to 292 after row 36.
+  violations after the incremental pass to 286. Extracted after the last
+  round: setup -0.857 ns at ss (2 clk endpoints, -0.905 ns in all), hold
+  +0.051 ns (clk) and +0.083 ns (pix_clk) at ff. The stage's slew report
+  lists the constant cone's pins (``u_program_front_end/_3483_/A``,
+  14.25 ns) and long lane nets that the unfinished wires lengthened
+  (``g_lane[4].u_lane/_1872_/B``, 11.14 ns) among its misses.
+- Antenna round: 663 nets (840 pins) over the rule took 1,064 diodes; 132 pins had
+  too little room for all they needed and 38 needed more than the round's
+  maximum. The round cleared the trunk nets' wires and its incremental
+  pass left 2,364 violations; its rows were running when this was written.
 
 Function checks on the new bench (run 92)
 =========================================

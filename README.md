@@ -31,7 +31,8 @@ router violations after pass 18 of its route stage's 20 and was stopped
 with the working session in pass 19; run 93 repeats it from run 91's
 global route with the same counts pass for pass, and was in pass 16 when
 this was written. Run 94, a trial on a 7-pass route, took the repair
-stage through its two rounds with the trunk nets cleared each time. The
+stage through its two rounds and into the antenna round's rows, with the
+trunk nets cleared in each. The
 change is therefore not yet shown on a clean build to the end
 ([runs/clean_build.rst](runs/clean_build.rst)).
 
@@ -98,7 +99,7 @@ wires (the RTL of commit 4d7ff9a, the flow of commit dbd5edd), finished,
 repaired and given an antenna round in runs 85 to 87, patched to the new
 RTL in run 88 and repaired once more in run 89 by the flow of commit
 3210eab, then judged by sign-off's full run and the project's checks. The
-runs are listed in [runs/](runs/README.rst). CI on a clean clone with an empty HOME passed on commit 61406ca (13 minutes, with `make bench-mutant`); later commits change documents only.
+runs are listed in [runs/](runs/README.rst). CI on a clean clone with an empty HOME passed on commit e1599e1 (14 minutes, with `make bench-mutant`); later commits change documents only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
