@@ -189,9 +189,9 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       the flow (stopped in pass 19)
 92    function checks on the bench     1fe87ec  sign-off      -       -       -         -        -          -
       with ``test=midstall``
-93    ``make signoff`` on run 91's     2b52e71  detail route  +0.763  0.000   +0.064    28       534        -
+93    ``make signoff`` on run 91's     2b52e71  detail route  +0.763  0.000   +0.064    28       1,665      -
       global route (still running)
-94    repair stage and antenna round   2b52e71  repair        -0.857  -0.905  +0.051    28       286        -
+94    repair stage and antenna round   2b52e71  antennas      -0.857  -0.905  +0.051    28       101        -
       on run 91's global route,
       7 route passes (trial)
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
@@ -200,12 +200,13 @@ Runs 91 to 94 are recorded in "Build from a clean checkout". The slack
 and hold of runs 91 and 93 are those of run 91's global-route stage, and
 their DRC column the router's count after the last pass that had
 finished: pass 18 in run 91 (the working session's end stopped it in pass
-19, before it wrote a database) and pass 15 in run 93, still running when
+19, before it wrote a database) and pass 17 in run 93, still running when
 this was written, whose counts equal run 91's pass for pass. Run 92 is
 sign-off's lock, design, bench, coverage and mutant checks (``make
 signoff-function``): all but lock pass, with the nine bench runs in 174 s.
 Run 94 is a trial: its slack and hold are its repair stage's, extracted
-after the last round, and its DRC column the count that the stage left.
+after the last round, and its DRC column the count that the antenna round
+left (286 after the repair stage).
 
 Runs 52 to 55 are recorded in "Routing margin: guides off the SRAMs",
 section "Fewer gate copies, routed in parts", and the clock-tree trials

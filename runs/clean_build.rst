@@ -123,7 +123,7 @@ clone's files were given an old date, so that make starts at the route
 stage. It started at 21:40 on 8 threads, beside run 94 on 6.
 
 Its router counts equal run 91's pass for pass: 68,038 after pass 0 to
-534 after pass 15, the last that had finished at 02:10, when this was
+1,665 after pass 17, the last that had finished at 02:55, when this was
 written (3 hours 14 minutes to the end of pass 14, against 2 hours 49
 minutes in run 91, since run 94 shared the machine). At that pace the
 route stage ends about 6 hours 20 minutes after its start, and the repair
@@ -161,10 +161,19 @@ of record: with only 7 passes its wires are far from finished.
   lists the constant cone's pins (``u_program_front_end/_3483_/A``,
   14.25 ns) and long lane nets that the unfinished wires lengthened
   (``g_lane[4].u_lane/_1872_/B``, 11.14 ns) among its misses.
-- Antenna round: 663 nets (840 pins) over the rule took 1,064 diodes; 132 pins had
-  too little room for all they needed and 38 needed more than the round's
-  maximum. The round cleared the trunk nets' wires and its incremental
-  pass left 2,364 violations; its rows were running when this was written.
+- Antenna round: 663 nets (840 pins) were over the rule before it and
+  took 1,064 diodes; 132 pins had too little room for all they needed and
+  38 needed more than the round's maximum. The round cleared the trunk
+  nets' wires, its incremental pass left 2,364 violations, and rows 3 to
+  13 took them to 101, where four rows without a new best stopped them
+  (more than 20 markers, so no marker nets were cleared). It left 204
+  nets over the rule, wrote ``5_4_antennas.odb`` and ``make antennas``
+  ended with status 0 at 02:51, 33 minutes after the round began.
+
+Every router stage on saved wires in run 94 (the repair stage's two
+reroutes and the antenna round) cleared the four trunk nets and ended
+without DRT-0206. Run 94's wires are not those of a full route stage, and
+its figures are not a layout's; the flow was not taken further on them.
 
 Function checks on the new bench (run 92)
 =========================================
@@ -223,12 +232,13 @@ Not done
 
 - No clean build has yet run ``make signoff`` to its end. Run 91 stopped
   with the working session in its route stage, and run 93, which repeats
-  it, was in pass 16 of that stage when this was written; the repair
+  it, was in pass 18 of that stage when this was written; the repair
   stage, the antenna round and the sign-off run of a layout that ``make
   signoff`` builds from the committed files are still to come. That the
   antenna round no longer stops with DRT-0206 rests on runs 53 and 84
   (DRT-0206 on the trunk nets, gone once they were cleared) and on run
-  94's stages on a short route; the net that stopped commit e16aa2d's
+  94, whose repair stage and antenna round ran through on a short route;
+  the net that stopped commit e16aa2d's
   antenna round is not known, since its log is not here.
 - ``runs/signoff.csv`` records run 89's sign-off, whose layout came from
   run 83's wires (the RTL of commit 4d7ff9a and the flow of commit

@@ -29,10 +29,11 @@ named them; since commit dac5c07 every router stage on saved wires clears
 them. Run 91, `make signoff` on a clean clone of that commit, reached 805
 router violations after pass 18 of its route stage's 20 and was stopped
 with the working session in pass 19; run 93 repeats it from run 91's
-global route with the same counts pass for pass, and was in pass 16 when
+global route with the same counts pass for pass, and was in pass 18 when
 this was written. Run 94, a trial on a 7-pass route, took the repair
-stage through its two rounds and into the antenna round's rows, with the
-trunk nets cleared in each. The
+stage's two rounds and the antenna round through without DRT-0206, with
+the trunk nets cleared in each (101 router violations and 204 nets over
+the antenna rule left on its unfinished wires). The
 change is therefore not yet shown on a clean build to the end
 ([runs/clean_build.rst](runs/clean_build.rst)).
 
