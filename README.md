@@ -100,7 +100,7 @@ wires (the RTL of commit 4d7ff9a, the flow of commit dbd5edd), finished,
 repaired and given an antenna round in runs 85 to 87, patched to the new
 RTL in run 88 and repaired once more in run 89 by the flow of commit
 3210eab, then judged by sign-off's full run and the project's checks. The
-runs are listed in [runs/](runs/README.rst). CI on a clean clone with an empty HOME passed on commit e1599e1 (14 minutes, with `make bench-mutant`); later commits change documents only.
+runs are listed in [runs/](runs/README.rst). CI on a clean clone with an empty HOME passed on commit 32e6290 (15 minutes, with `make bench-mutant`); later commits change documents only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
