@@ -27,7 +27,7 @@ OPENROAD     := openroad -no_init -no_splash -exit -threads $(THREADS)
 STA          := sta -no_init -exit
 
 .PHONY: all platform synth cells synth-timing floorplan pdn global-place place check-floorplan \
-        check-floorplan-bad crossing-table crossing-table-bad ci-flow clean \
+        check-floorplan-bad check-tie-cones check-tie-cones-bad crossing-table crossing-table-bad ci-flow clean \
         sizing signoff-function signoff-early ci \
         cts grt route route-part route-hotspots route-escalate eco antennas final gds views signoff project-checks check-floorplan-final
 
@@ -52,7 +52,8 @@ synth: $(RESULTS_DIR)/1_synth.v
 # ORFS keeps its own work files under orfs/ and writes the netlist, database
 # and SDC beside the later stages
 $(RESULTS_DIR)/1_synth.v: $(PLATFORM_DIR)/config.mk $(RTL_FILES) design.json flow/config.mk \
-        flow/scan_flops.v flow/scan_flops.tcl flow/enable_flops.v flow/fold_gate_enables.py flow/settings.tcl \
+        flow/scan_flops.v flow/scan_flops.tcl flow/enable_flops.v flow/fold_gate_enables.py flow/tie_buffers.py \
+        scripts/check_tie_cones.py flow/settings.tcl \
         constraints/func.sdc
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	rm -f $(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.sdc
@@ -69,9 +70,36 @@ $(RESULTS_DIR)/1_synth.v: $(PLATFORM_DIR)/config.mk $(RTL_FILES) design.json flo
 	LIBERTY_FILES="$(PLATFORM_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(wildcard $(PLATFORM_DIR)/sram/*.lib)" \
 	    NETLIST_IN=$(RESULTS_DIR)/1_2_yosys.v NETLIST_OUT=$@.tmp DESIGN=$(DESIGN) \
 	    ENABLE_MAP=flow/enable_flops.v FOLD_SCRIPT=flow/fold_gate_enables.py FLOP_MAP=flow/scan_flops.v \
+	    TIE_BUFFERS_SCRIPT=flow/tie_buffers.py \
 	    yosys -q -l $(LOG_DIR)/scan_flops.log -c flow/scan_flops.tcl > /dev/null \
 	    || (tail -20 $(LOG_DIR)/scan_flops.log; exit 1)
 	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Tied cones: no combinational cell of the netlist may have an output that a
+# tie holds constant. The floorplan stage waits for this check.
+# ----------------------------------------------------------------------------
+
+TIE_LIBS = $(PLATFORM_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(PLATFORM_DIR)/sram/$(SRAM)_TT_1p8V_25C.lib
+
+check-tie-cones: $(REPORTS_DIR)/tie_cones.txt
+
+$(REPORTS_DIR)/tie_cones.txt: $(RESULTS_DIR)/1_synth.v scripts/check_tie_cones.py
+	mkdir -p $(REPORTS_DIR)
+	python3 scripts/check_tie_cones.py --top $(DESIGN) --netlist $< --report $@.tmp $(TIE_LIBS)
+	mv $@.tmp $@
+
+# The check fails on a copy of the netlist in which a tie holds one gate
+# constant
+check-tie-cones-bad: $(RESULTS_DIR)/1_synth.v scripts/check_tie_cones.py scripts/spoil_tie_cones.py
+	mkdir -p $(RESULTS_DIR)/spoiled
+	python3 scripts/spoil_tie_cones.py $< $(RESULTS_DIR)/spoiled/tie_cones.v
+	if python3 scripts/check_tie_cones.py --top $(DESIGN) --netlist $(RESULTS_DIR)/spoiled/tie_cones.v \
+	        --report $(RESULTS_DIR)/spoiled/tie_cones.txt $(TIE_LIBS) > /dev/null; then \
+	    echo "check-tie-cones passed the spoiled netlist"; exit 1; \
+	fi
+	grep -q "^HELD .*spoil_tie" $(RESULTS_DIR)/spoiled/tie_cones.txt
+	grep "^HELD\|^FAIL" $(RESULTS_DIR)/spoiled/tie_cones.txt
 
 # ----------------------------------------------------------------------------
 # Sizing: synthesis at each horizontal search width of the allowed range
@@ -133,7 +161,7 @@ STAGE_INPUTS = $(PLATFORM_DIR)/config.mk flow/settings.tcl flow/corners.tcl cons
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
-$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/1_synth.v flow/floorplan.tcl $(STAGE_INPUTS)
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/1_synth.v $(REPORTS_DIR)/tie_cones.txt flow/floorplan.tcl $(STAGE_INPUTS)
 	$(call stage,flow/floorplan.tcl,2_floorplan)
 	cat $(REPORTS_DIR)/floorplan.rpt
 
@@ -503,7 +531,7 @@ crossing-table-bad:
 	echo "crossing-table failed on a missing database, as it must"
 
 # CI: the flow through global placement, its checks and the floorplan check
-ci-flow: global-place check-floorplan check-floorplan-bad
+ci-flow: global-place check-floorplan check-floorplan-bad check-tie-cones-bad
 
 # ============================================================================
 # Sign-off runs

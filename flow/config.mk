@@ -36,10 +36,17 @@ export SYNTH_HDL_FRONTEND      = slang
 # Only the units keep their own level, so that the floorplan can find them
 # by name. Everything inside a unit is flattened into it, because constants
 # that a parent ties onto a kept child's inputs are not propagated into the
-# child: with every module kept, about 1,900 inputs of the statistics unit's
-# trees stayed tied, and their dead gates were placed as if they were logic.
+# child by the plain synthesis: with every module kept, about 1,900 inputs
+# of the statistics unit's trees stayed tied, and their dead gates were
+# placed as if they were logic. The units themselves get constants too (the
+# program front end's abort input is tied low), so synthesis also runs
+# Yosys's hierarchical optimization (opt_hier), which moves a constant that
+# a parent ties onto a unit's input into the unit, where it is propagated.
+# scripts/check_tie_cones.py fails on a netlist where a tie still holds a
+# gate's output constant.
 # The "/" separator keeps the flattened names equal to the hierarchical ones.
 export SYNTH_HIERARCHICAL      = 1
+export SYNTH_OPT_HIER          = 1
 # Slang names each module after its instance. Make needs $$ for $.
 export SYNTH_KEEP_MODULES      = \
     reset_sync$$parisol_cmp.u_core_reset \

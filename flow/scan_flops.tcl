@@ -60,6 +60,27 @@ yosys rename -enumerate -pattern enable_gate_% t:sky130_fd_sc_hd__sdlclkp_*
 techmap -map $::env(FLOP_MAP)
 hilomap -singleton -locell sky130_fd_sc_hd__conb_1 LO -hicell sky130_fd_sc_hd__conb_1 HI
 
+# ----------------------------------------------------------------------------
+# Buffers of constants
+# ----------------------------------------------------------------------------
+
+# Each bit of scan_out, which the RTL ties low until the scan stage
+# (flow/scan.tcl) connects it to its chain's last Q and frees its tie cell,
+# and each unit's output that a tie drives, come out of synthesis behind a
+# buffer of the tie, which no later stage frees. flow/tie_buffers.py makes
+# each such buffer a tie cell.
+set pruned_in  $::env(NETLIST_OUT).unpruned.json
+set pruned_out $::env(NETLIST_OUT).pruned.json
+write_json $pruned_in
+yosys log [exec python3 $::env(TIE_BUFFERS_SCRIPT) $::env(DESIGN) $pruned_in $pruned_out {*}$::env(LIBERTY_FILES)]
+design -reset
+foreach lib $::env(LIBERTY_FILES) {
+    read_liberty -lib $lib
+}
+read_json $pruned_out
+hierarchy -check -top $::env(DESIGN)
+file delete $pruned_in $pruned_out
+
 # A flop without a scan twin stops the build here
 select -assert-none t:sky130_fd_sc_hd__dfxtp_* t:sky130_fd_sc_hd__edfxtp_* \
     t:sky130_fd_sc_hd__dfrtp_* t:sky130_fd_sc_hd__dfstp_* t:sky130_fd_sc_hd__dfbbp_* t:\$_*
