@@ -16,9 +16,10 @@
 # the top, a buffer whose input a tie cell drives (across a unit's boundary
 # too) becomes a tie cell of its own on the buffer's output, named after the
 # buffer with "_tie" added. A tie whose output nothing reads in the flat
-# layout, as on a unit's unread output, is removed by global placement's tie
-# repair (repair_tie_fanout). A gate other than a buffer that a tie holds
-# constant is left in place, for scripts/check_tie_cones.py to report.
+# layout, as on a unit's unread output, is removed by the scan stage of
+# global placement (flow/scan.tcl), which removes every tie cell that
+# drives nothing. A gate other than a buffer that a tie holds constant is
+# left in place, for scripts/check_tie_cones.py to report.
 #
 # Usage: tie_buffers.py TOP IN.json OUT.json LIB...
 

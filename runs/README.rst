@@ -190,23 +190,36 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
 92    function checks on the bench     1fe87ec  sign-off      -       -       -         -        -          -
       with ``test=midstall``
 93    ``make signoff`` on run 91's     2b52e71  detail route  +0.763  0.000   +0.064    28       1,665      -
-      global route (still running)
+      global route (last record
+      pass 17, folder not kept)
 94    repair stage and antenna round   2b52e71  antennas      -0.857  -0.905  +0.051    28       101        -
       on run 91's global route,
       7 route passes (trial)
+95    ``make signoff`` on a clean      da1e25a  global route  +0.745  0.000   +0.086    129      -          698,246
+      clone, constants moved into
+      the units (route stage
+      under way)
+96    sign-off's logic checks on run   da1e25a  sign-off      -       -       -         -        -          -
+      95's clock tree without
+      signal wires
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
-Runs 91 to 94 are recorded in "Build from a clean checkout". The slack
+Runs 91 to 96 are recorded in "Build from a clean checkout". The slack
 and hold of runs 91 and 93 are those of run 91's global-route stage, and
 their DRC column the router's count after the last pass that had
 finished: pass 18 in run 91 (the working session's end stopped it in pass
-19, before it wrote a database) and pass 17 in run 93, still running when
-this was written, whose counts equal run 91's pass for pass. Run 92 is
+19, before it wrote a database) and pass 17 in run 93, whose counts equal
+run 91's pass for pass and of which nothing later is known (the working
+session ended with it in its route stage, and its folder was not kept on
+the next session's machine). Run 92 is
 sign-off's lock, design, bench, coverage and mutant checks (``make
 signoff-function``): all but lock pass, with the nine bench runs in 174 s.
 Run 94 is a trial: its slack and hold are its repair stage's, extracted
 after the last round, and its DRC column the count that the antenna round
-left (286 after the repair stage).
+left (286 after the repair stage). Run 95's slack and hold are those of
+its global-route stage, and its area the synthesized cell area. Run 96 is
+sign-off's size, equivalence, RTL, structure and crossings checks, all
+passing.
 
 Runs 52 to 55 are recorded in "Routing margin: guides off the SRAMs",
 section "Fewer gate copies, routed in parts", and the clock-tree trials

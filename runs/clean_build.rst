@@ -5,10 +5,12 @@ Build from a clean checkout
 .. sectnum::
 
 This record covers ``make signoff`` on a clean clone of the repository
-(runs 91 and 93), the flow change that it carries, a trial of the repair
-stage and the antenna round on a short route (run 94), the bench run
-added for the message buffer, and the function checks on that bench (run
-92).
+(runs 91, 93 and 95), the two flow changes that they carry (the trunk
+nets cleared on saved wires, and the constants at the units' boundaries
+with the netlist check that fails on a gate held by a tie), a trial of the
+repair stage and the antenna round on a short route (run 94), the bench
+run added for the message buffer, and the function checks on that bench
+(run 92).
 
 The antenna round's stop on saved wires
 =======================================
@@ -38,9 +40,78 @@ error if it finds no trunk net.
 
 That this removes the reported stop is inferred from runs 53 and 84, which
 met DRT-0206 on those nets on saved wires and went on once they were
-cleared. Runs 91 and 93 below are the clean builds that are to show it;
-neither had reached the antenna round when this was written. Run 94
-shows the repair stage and the antenna round on a short route.
+cleared, and from run 94, whose repair stage and antenna round ran through
+on a short route. Runs 91 and 93 below did not reach the antenna round;
+run 95 is the clean build of the commit that carries both changes of this
+record. The net that stopped commit e16aa2d's antenna round is not known,
+since its log is not here.
+
+Constants at the units' boundaries
+==================================
+
+Synthesis keeps each unit as a module of its own (``SYNTH_KEEP_MODULES``
+in ``flow/config.mk``), so that the floorplan finds its cells by name, and
+a constant that a parent ties onto a kept unit's input was not propagated
+into the unit. The top ties the program front end's ``abort`` input low
+and lane 0's chain inputs (``selection_chain[0]``, ``backup_chain[0]``) to
+zero, and the eight ``scan_out`` bits low until the scan stage connects
+them. In the synthesized netlist these became logic held constant from
+outside: the program front end's abort cone (the ``nor4b_1`` ``_3467_``
+with its ``D_N`` input on a tie and the gates behind it, whose pins the
+clock stage's slew report lists, 9.00 ns at ``_3483_/A``), two ``nand2``
+gates of lane 0, and buffers of one tie cell on the ``scan_out`` bits and
+on the sequencer's ``result_offset[3]``. The scan stage connects each
+``scan_out`` bit to its chain's last Q but leaves the bit's buffer, which
+then drives nothing.
+
+Commit da1e25a makes three changes:
+
+- ``SYNTH_OPT_HIER = 1`` (``flow/config.mk``): ORFS runs Yosys's
+  hierarchical optimization (``synth -hieropt``, the ``opt_hier`` pass),
+  which moves the constants and unread signals across the units'
+  boundaries, where they are propagated.
+- ``flow/tie_buffers.py``, run by ``flow/scan_flops.tcl``: synthesis drives
+  each output port that a tie drives through a buffer of its own (one net
+  may not drive several ports); such a buffer becomes a tie cell of its own
+  (161 in the new netlist). Where nothing reads the port, as on the units'
+  outputs that their parent leaves unread, the tie drives nothing in the
+  flat layout, and the scan stage of global placement (``flow/scan.tcl``)
+  removes every tie cell that drives nothing.
+- ``scripts/check_tie_cones.py`` (``make check-tie-cones``, a prerequisite
+  of the floorplan stage): the netlist is flattened by Yosys, the function
+  of each output pin is read from the Liberty files, and the constants of
+  the tie cells are propagated through every combinational cell, with the
+  cell's other inputs enumerated, so that a cell is a miss only if its
+  output is constant for every value of its free inputs. Registers,
+  clock gates and macros stop the propagation: the reset synchronisers'
+  first stages, which sample ``request_n`` tied high, are not misses. Tie
+  outputs that nothing reads are listed as notes. ``make
+  check-tie-cones-bad`` (in ``make ci``) writes a copy of the netlist with
+  the first ``nand2``'s ``A`` input on a new tie and fails unless the
+  check fails on that gate.
+
+==================================  ==================  ==================
+Figure                              7ea3e2c             da1e25a
+==================================  ==================  ==================
+``make check-tie-cones``            fails               passes
+cells held constant by a tie        20                  0
+cells of the flat netlist           51,729              51,838
+tie outputs read by nothing         0                   161 (notes)
+==================================  ==================  ==================
+
+The 20 cells of commit 7ea3e2c's netlist (``make synth`` in the working
+tree at that commit, on this machine) are the eight ``scan_out``
+buffers ``_45_`` to ``_52_``, nine gates of the program front end
+(``_3467_``, ``_3471_``, ``_3473_``, ``_3476_``, ``_3479_``, ``_3483_``,
+``_3487_``, ``_4606_``, ``_4823_``), lane 0's ``_2052_`` and ``_3336_``,
+and the sequencer's ``_3629_`` (``result_offset[3]``); all but the last are
+held by the top's tie ``_44_``. On the spoiled copy of the new netlist
+the check fails on the sequencer's ``nand2`` ``_1793_`` and the ``nor3``
+``_1797_`` behind it. Of the new netlist's 51,838 cells, the 161 ties that
+drive nothing go in the scan stage, which reports 185 tie cells removed
+in run 95; on run 95's global placement no cell has an output that drives
+nothing (an OpenROAD query over every core instance's output pins, not a
+committed check). The reset synchronisers keep both registers each.
 
 Run 91: ``make signoff`` on a clean clone
 =========================================
@@ -123,13 +194,14 @@ clone's files were given an old date, so that make starts at the route
 stage. It started at 21:40 on 8 threads, beside run 94 on 6.
 
 Its router counts equal run 91's pass for pass: 68,038 after pass 0 to
-1,665 after pass 17, the last that had finished at 02:55, when this was
-written (3 hours 14 minutes to the end of pass 14, against 2 hours 49
-minutes in run 91, since run 94 shared the machine). At that pace the
-route stage ends about 6 hours 20 minutes after its start, and the repair
-stage, the antenna round, the final stage, the GDS, the views and the
-sign-off run follow; the whole target does not fit in one working
-session here.
+1,665 after pass 17, which had finished at 02:55 (3 hours 14 minutes to
+the end of pass 14, against 2 hours 49 minutes in run 91, since run 94
+shared the machine). That is its last record: the working session ended
+with run 93 in its route stage, and its folder was not kept on the
+machine of the next one, so no later figure of it exists. At its pace the
+route stage alone takes about 6 hours 20 minutes, and the repair stage,
+the antenna round, the final stage, the GDS, the views and the sign-off
+run follow; the whole target does not fit in one working session here.
 
 Run 94: repair stage and antenna round on a short route
 =======================================================
@@ -174,6 +246,82 @@ Every router stage on saved wires in run 94 (the repair stage's two
 reroutes and the antenna round) cleared the four trunk nets and ended
 without DRT-0206. Run 94's wires are not those of a full route stage, and
 its figures are not a layout's; the flow was not taken further on them.
+
+Run 95: ``make signoff`` on a clean clone of da1e25a
+====================================================
+
+Run 95 is ``make signoff`` in a clean clone of commit da1e25a, which
+carries both changes of this record, with ``build/`` a new, empty folder
+and nothing on the command line (the Makefile's default of 8 threads). It
+started at 07:05; synthesis, floorplan, power grid, placement, clock tree
+and global route took 24 minutes, beside run 96 and CI on other cores,
+and the route stage began at 07:29.
+
+======================================  =================================
+Figure                                  Run 95
+======================================  =================================
+synthesized cell area                   698,245.9 um2 (with the 161 ties
+                                        that the scan stage removes)
+``make check-tie-cones``                passes; 161 tie outputs read by
+                                        nothing
+starting utilization                    0.457
+region utilization at the floorplan     west 0.559, G1 0.098, G3 0.360,
+                                        east 0.550, channel 0.272
+placement, setup at ss (clk)            +0.178 ns
+placement, hold at ff (clk)             +0.139 ns
+clock stage after repair, setup at ss   +0.021 ns (clk), +4.689 ns
+                                        (pix_clk)
+clock stage after repair, hold at ff    +0.076 ns (clk), +0.095 ns
+                                        (pix_clk)
+clk skew, ss / ff (clock stage)         0.523 / 0.217 ns
+pins over a slew, capacitance or        none
+fanout limit (clock stage)
+global route overflow                   129 (met1 19, met2 40, met3 38,
+                                        met4 32)
+global route stage, setup at ss (clk)   +0.745 ns
+global route stage, hold at ff (clk)    +0.086 ns
+pins over the slew limit (global        5, at 1.05 ns, in the backup front
+route stage)                            end (``_4624_/Y`` and its loads)
+======================================  =================================
+
+The clock stage's report (``report_check_types -max_slew -max_capacitance
+-max_fanout -violators``) lists no pin, where run 91's listed 20, all of
+them the program front end's abort cone; at global route five pins of the
+backup front end's net ``_4624_`` are 0.05 ns over the limit, where run
+91 had 17 of that cone, up to 11.44 ns. The global route's overflow is 129
+against run 91's 28. Of the 90 overflowed edges that the congestion
+report lists (in 63 gcells), 62 lie in the west strip beside the front
+ends and P0 and P1 (x below 400 um), 27 in the north half between x = 400
+and 1,000 um, and 1 in G3: the front ends' cells moved with the synthesis
+change. The flow goes on past overflow, as its global-route stage says.
+
+Sign-off's logic checks on run 95's clock tree (run 96)
+=======================================================
+
+Run 96 takes run 95's synthesized netlist and clock-tree database (a copy
+of its folder) in a clean clone of commit da1e25a, makes the final stage
+from the clock-tree database without signal wires (``make unrouted``, 4
+threads) and runs sign-off's logic checks on it: ``signoff run
+signoff/parisol_cmp.toml -D final=6_unrouted --only
+size,equiv,rtl,structure,crossings``. All five pass, so the netlist of the
+new synthesis equals the RTL and the final netlist equals it (with
+``scan_en`` and ``test_mode`` at 0, and the ``scan_out`` bits, which the
+scan stage rewires, not compared), and it has no constant output, unread
+input or badly driven net.
+
+===========  ========================================================
+Check        Run 96
+===========  ========================================================
+size         2 of 2 items; ``synth_cells`` 51,830
+structure    6 of 6 items
+equiv        6 of 6 items
+crossings    5 of 5 items
+rtl          7 of 7 items; 8 of 49,064 compare points rest on 20,000
+             random cycles (``u_statistics.stage2_sum_c[3]`` first)
+===========  ========================================================
+
+The gate-level simulation, timing, layout and deck checks need the routed
+layout and were not part of run 96.
 
 Function checks on the new bench (run 92)
 =========================================
@@ -230,21 +378,24 @@ changed one.
 Not done
 ========
 
-- No clean build has yet run ``make signoff`` to its end. Run 91 stopped
-  with the working session in its route stage, and run 93, which repeats
-  it, was in pass 18 of that stage when this was written; the repair
-  stage, the antenna round and the sign-off run of a layout that ``make
-  signoff`` builds from the committed files are still to come. That the
-  antenna round no longer stops with DRT-0206 rests on runs 53 and 84
-  (DRT-0206 on the trunk nets, gone once they were cleared) and on run
-  94, whose repair stage and antenna round ran through on a short route;
-  the net that stopped commit e16aa2d's
+- No clean build has yet run ``make signoff`` to its end. Runs 91 and 93
+  stopped with their working sessions in the route stage; run 95, on the
+  commit that carries both changes of this record, is the build that is
+  to show it, and its route stage alone takes over six hours on 8
+  threads. That the antenna round no longer stops with DRT-0206 rests on
+  runs 53 and 84 (DRT-0206 on the trunk nets, gone once they were
+  cleared) and on run 94, whose repair stage and antenna round ran
+  through on a short route; the net that stopped commit e16aa2d's
   antenna round is not known, since its log is not here.
+- Sign-off's electrical check has not judged a layout of the new
+  synthesis. Run 95's stage reports no longer list the program front
+  end's abort cone; its global route leaves five pins 0.05 ns over the
+  slew limit in the backup front end.
 - ``runs/signoff.csv`` records run 89's sign-off, whose layout came from
   run 83's wires (the RTL of commit 4d7ff9a and the flow of commit
   dbd5edd) through runs 85 to 89 with settings given on the command line;
   ``make signoff`` does not rebuild it.
-- The constant cone in the program front end keeps its slew misses
-  through every repair step (see "Stages up to global route").
+- Run 95's global route overflows by 129 (28 in run 91), most of it in the
+  west strip beside the front ends.
 - The router's markers in G3's north box stand in run 91 as in runs 83 to
   89.

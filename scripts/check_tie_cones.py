@@ -15,8 +15,8 @@
 # or an output without a function) stop the propagation, so a register that
 # samples a tied input, as a reset synchroniser does, is not a miss.
 # A tie output that nothing reads in the flat netlist (a unit's output that
-# its parent leaves unread) is listed as a note: global placement's tie
-# repair (repair_tie_fanout in flow/global_place.tcl) removes such a tie.
+# its parent leaves unread) is listed as a note: the scan stage of global
+# placement (flow/scan.tcl) removes every tie cell that drives nothing.
 #
 # Usage: check_tie_cones.py --top NAME --netlist FILE --report FILE LIB...
 # Exit status 0 when no cell is held constant, 1 when one is, 2 when the
@@ -342,7 +342,7 @@ def main():
             lines.append(f"note: {name} ({kind}) {pin} drives no cell input and no output port")
         if unused:
             lines.append(f"note: {len(unused)} tie outputs drive nothing in the flat netlist; "
-                         "global placement's tie repair removes such ties")
+                         "the scan stage of global placement removes such tie cells")
         for name in sorted(held):
             kind, pin, out, sources = held[name]
             lines.append(f"HELD {name} ({kind}) {pin} = {out}, from {', '.join(sources)}")

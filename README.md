@@ -20,48 +20,19 @@ the east strip. Its placement, coloured by unit, is in
 
 ## Status
 
-The design is **not signed off**, and no sign-off run yet judges a layout
-that `make signoff` builds from the committed files. On a clean checkout
-of commit e16aa2d, `make signoff` stopped in the antenna round with
-DRT-0206 (the router's connectivity check on saved wires), because the
-flow cleared the clock-trunk nets' wires only when `ROUTE_CLEAR_NETS`
-named them; since commit dac5c07 every router stage on saved wires clears
-them. Run 91, `make signoff` on a clean clone of that commit, reached 805
-router violations after pass 18 of its route stage's 20 and was stopped
-with the working session in pass 19; run 93 repeats it from run 91's
-global route with the same counts pass for pass, and was in pass 18 when
-this was written. Run 94, a trial on a 7-pass route, took the repair
-stage's two rounds and the antenna round through without DRT-0206, with
-the trunk nets cleared in each (101 router violations and 204 nets over
-the antenna rule left on its unfinished wires). The
-change is therefore not yet shown on a clean build to the end
-([runs/clean_build.rst](runs/clean_build.rst)).
-
-Commits 62a5648, 4d7ff9a and 293c35e
-changed the RTL: the front ends deliver a frame's start, bad-frame and
-completion events in the order of their beats, beats after line `H` of a
-complete frame count one bad frame, a lone `pix_rst_n` reaches the core
-half of the reset bridge through a two-stage synchroniser on `clk` (review
-case S2), and the abort of a raster change drops only the backup frame
-open at the program start ([runs/frame_order.rst](runs/frame_order.rst)).
-The bench (nine runs, with `test=frames` for the frame events, the beats
-after line `H` and the abort, and `test=midstall` for a message stopped
-part-sent while the next result is offered), coverage and mutants pass on
-it (run 92), and `make reset-edges` checks the reset.
-
-The layout of record is run 89, whose sign-off `runs/signoff.csv`
-records; `make signoff` does not rebuild it, since it was made by the
-steps below with settings given on the command line. Run 83 took the RTL of commit 4d7ff9a from
-synthesis through the flow of commit dbd5edd and routed it to 157 router
-violations, all but two in G3 between B2 and B3; runs 85 to 87 finished
-those wires, resized drivers (`ECO_SIZE_ONLY=1`) and ran the antenna
-round. Run 88 patched that routed database to the RTL of commit 293c35e
-(`make eco-patch`, `flow/patches/reset_sync_stage2.tcl`: a new synthesis
-differs only in the three reset synchronisers' second stages), and run 89
-(`make eco-after-patch`) resized a few more cells with a setup margin of
-0.02 ns and routed again two clock leaves that run 88's reroute had
-lengthened. Sign-off's full run on run 89's GDS gives:
-22 checks pass, among them the
+The design is **not signed off**. The layout of record is run 89: the RTL
+of commit 293c35e on run 83's wires. Run 83 took the RTL of commit 4d7ff9a
+from synthesis through the flow of commit dbd5edd and routed it to 157
+router violations, all but two in G3 between B2 and B3; runs 85 to 87
+finished those wires, resized drivers (`ECO_SIZE_ONLY=1`) and ran the
+antenna round; run 88 patched that routed database to the RTL of commit
+293c35e (`make eco-patch`, `flow/patches/reset_sync_stage2.tcl`: a new
+synthesis differs only in the three reset synchronisers' second stages);
+and run 89 (`make eco-after-patch`, the flow of commit 3210eab) resized a
+few more cells with a setup margin of 0.02 ns and routed again two clock
+leaves that run 88's reroute had lengthened. These steps took settings on
+the command line, and `make signoff` does not rebuild that layout.
+Sign-off's full run on run 89's GDS gives: 22 checks pass, among them the
 bench, the gate-level simulation of both netlists (16 of 16 items),
 equivalence, the netlist against the RTL, structure, crossings, slack
 (setup +0.170 ns at ss, hold +0.066 ns at ff), power (98.80 mW) and IR
@@ -70,7 +41,33 @@ in G3's north box (206 rule violations and 73 shorts, 32 LVS shorts, 51
 DRC violations); 210 nets break an antenna rule; the clock slew at tt is
 166.93 ps on 6 pins against 150; and 61 pins miss the slew limit at ss, 4
 SRAM outputs their capacitance, and 35 output ports have no buffer
-([runs/frame_order.rst](runs/frame_order.rst)).
+([runs/frame_order.rst](runs/frame_order.rst)). `runs/signoff.csv` and
+`signoff/pending` give these figures.
+
+No clean checkout has yet run `make signoff` to its end, so no sign-off
+figure comes from a layout that `make` builds from the committed files.
+The flow as committed carries two changes that such a build needs: every
+router stage on saved wires clears the clock-trunk nets' wires first
+(commit dac5c07), after commit e16aa2d's antenna round stopped with
+DRT-0206; and synthesis moves the constants that a parent ties onto a
+unit's inputs into the unit, with a netlist check before the floorplan
+that fails on any gate that a tie holds constant (commit da1e25a). Run
+95 is `make signoff` on a clean clone of commit da1e25a; its route stage
+alone takes over six hours on the default 8 threads, so the whole target
+takes longer than one working session here. Its figures, and those of the
+earlier clean builds (runs 91 and 93) and of the trial that took the
+repair stage and the antenna round through on a short route (run 94), are
+in [runs/clean_build.rst](runs/clean_build.rst).
+
+The RTL of commits 62a5648, 4d7ff9a and 293c35e delivers a front end's
+start, bad-frame and completion events in the order of their beats,
+counts beats after line `H` of a complete frame as one bad frame, brings a
+lone `pix_rst_n` to the core half of the reset bridge through a two-stage
+synchroniser on `clk` (review case S2), and limits the abort of a raster
+change to the backup frame open at the program start
+([runs/frame_order.rst](runs/frame_order.rst)). The bench (nine runs),
+coverage and mutants pass on it (run 92), and `make reset-edges` checks
+the reset.
 
 The router's markers, and the LVS shorts and DRC errors they make, stand
 in G3's north box between B2 and B3, where lane 3, lane 2 and both banks'
@@ -87,20 +84,19 @@ The outline was frozen with the RTL at commit 24ec9de: test-ready synthesis
 (every flop as its scan twin) gave 733,977.7 um2 of standard cells, and the
 starting-utilization rule a die of 2,524.02 x 1,599.36 um (4,036,817 um2)
 around a core of 2,503.78 x 1,577.60 um, which the flow's settings now
-hold. The RTL changes since then keep the synthesized area at 697,677 um2
-(run 83), within that outline.
+hold. The RTL and synthesis changes since then keep the synthesized area
+within that outline: 697,677 um2 in run 83 and 698,246 um2 in run 95
+(commit da1e25a, with 161 tie cells that drive nothing and that the scan
+stage removes).
 
 The SRAM has typical-only timing views and no power model beyond the
 specification's 6 mW, so timing through the SRAMs, power and IR drop are
 estimates.
 
-The following table gives the targets against the measured figures. Run 89
-is the RTL of commit 293c35e: run 83's synthesis, placement, tree and
-wires (the RTL of commit 4d7ff9a, the flow of commit dbd5edd), finished,
-repaired and given an antenna round in runs 85 to 87, patched to the new
-RTL in run 88 and repaired once more in run 89 by the flow of commit
-3210eab, then judged by sign-off's full run and the project's checks. The
-runs are listed in [runs/](runs/README.rst). CI on a clean clone with an empty HOME passed on commit 32e6290 (15 minutes, with `make bench-mutant`); later commits change documents only.
+The following table gives the targets against the measured figures, most
+of them run 89's (the layout of record, see Status), judged by sign-off's
+full run and the project's checks. The runs are listed in
+[runs/](runs/README.rst). CI on a clean clone with an empty HOME passed on commit 32e6290 (15 minutes, with `make bench-mutant`); commit da1e25a changes the synthesis and adds the tie check to the flow and to CI.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -121,6 +117,7 @@ runs are listed in [runs/](runs/README.rst). CI on a clean clone with an empty H
 | power of the sustained workload | | 98.80 mW at tt_025C_1v80 (SRAMs 66.37 mW, clock network 23.57 mW) | run 89, sign-off |
 | result latency at 3840x2160 | 8,000 cycles | 7,560 cycles with the backup past the deadline, 7,034 with the backup one line behind | bench `test=uhd`, run 89's sign-off |
 | result latency scaled, 1920x1080 | 8,000 cycles | 7,286 cycles | bench `test=workload`, run 89's sign-off |
+| cells whose output a tie holds constant | none | 0 in run 95's synthesized netlist (20 in commit 7ea3e2c's, the program front end's abort cone among them) | run 95, `make check-tie-cones` |
 | planned cells | 50,800, at most 1.5 times | 49,024 logic cells synthesized at P = 3 (run 83); sign-off's size check on the new synthesis passes | run 83, `make cells`; run 89, sign-off size |
 | die area | 4,032,800 to 4,036,900 um2 | 4,036,817 um2 (2,524.02 x 1,599.36 um; sign-off's die area) | run 89, sign-off |
 | die aspect ratio | 1.55 to 1.65 | 1.578 | run 89 |
@@ -172,6 +169,17 @@ runs are listed in [runs/](runs/README.rst). CI on a clean clone with an empty H
   `make` targets. Every router stage on saved wires clears the clock-trunk
   nets' wires first (commit dac5c07); that a clean `make signoff` runs
   through is not yet shown (see the open list).
+- Constants at the units' boundaries (commit da1e25a): synthesis runs
+  Yosys's hierarchical optimization (`SYNTH_OPT_HIER`), so that a constant
+  that the top ties onto a unit's input (the program front end's `abort`,
+  lane 0's chain inputs) is propagated inside the unit, and a buffer of a
+  tie becomes a tie cell of its own (`flow/tie_buffers.py`). `make
+  check-tie-cones`, which the floorplan stage waits for, fails on any
+  combinational cell whose output a tie holds constant: it fails on
+  commit 7ea3e2c's netlist (20 cells, the program front end's abort cone
+  among them) and passes on run 95's, and `make check-tie-cones-bad`
+  shows it failing on a copy with one gate tied
+  ([runs/clean_build.rst](runs/clean_build.rst)).
 - The project's scan shift simulation, four-state simulation, reset-edge
   simulation, clock-tree report, routed-layout rule check, abstract check,
   floorplan check and timing-model comparison, each seen to fail on a
@@ -197,23 +205,22 @@ runs are listed in [runs/](runs/README.rst). CI on a clean clone with an empty H
 
 ### Open
 
-- `make signoff` from a clean checkout: commit e16aa2d's stopped in the
-  antenna round with DRT-0206; run 91 on commit dac5c07, which clears the
-  trunk nets in every router stage on saved wires, was stopped with the
-  working session in pass 19 of its route stage (805 violations after pass
-  18, 5 hours 8 minutes in), and run 93, which repeats it, had not reached
-  the antenna round when this was written. The route stage alone takes
-  over six hours on 8 threads, so the whole target takes longer than one
-  working session here. The net that stopped commit e16aa2d's antenna
-  round is not known (its log is not here). Until it
-  finishes, no sign-off figure comes from a layout that `make` rebuilds:
-  `runs/signoff.csv` and the targets table give run 89's
+- `make signoff` from a clean checkout to its end. Run 95 (commit
+  da1e25a) is the build of record for it; no clean build has yet reached
+  the repair stage, the antenna round or the sign-off run, so that a router
+  stage on saved wires no longer stops with DRT-0206 rests on runs 53, 84
+  and 94, and the net that stopped commit e16aa2d's antenna round is not
+  known (its log is not here). Until such a build finishes, the layout of
+  record is run 89 and its figures stand
   ([runs/clean_build.rst](runs/clean_build.rst)).
-- A constant cone in the program front end: synthesis keeps a `nor4b_1`
-  whose `D_N` input is tied low, and the gates behind it (20 pins in run
-  91's clock stage, up to 9.00 ns of slew at ss; 11.44 ns at global route)
-  carry no timing path, so `repair_design` leaves them. Sign-off's
-  electrical check has not yet judged a layout of this synthesis.
+- Sign-off's electrical check has not judged a layout of the new
+  synthesis. Run 95's clock stage lists no pin over a slew, capacitance or
+  fanout limit (run 91's listed 20 of the program front end's abort cone,
+  up to 9.00 ns), and its global route five pins of the backup front end
+  at 1.05 ns; its global route overflows by 129 (28 in run 91), most of it
+  in the west strip beside the front ends. Sign-off's logic checks on its
+  clock-tree database without signal wires (run 96: size, equivalence,
+  the netlist against the RTL, structure and crossings) pass.
 - A layout that routes clean. The router's markers of runs 83 to 89 (145
   to 216) stand in G3's north box between B2 and B3, where lane 3, lane 2
   and the ports of B2 and B3 fill 0.52 of the box at global placement and
@@ -304,6 +311,7 @@ the placement's spectral ordering) come from Debian.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, the floorplan check, the four-state simulation, the reset-edge simulation and the bench on the message-buffer fault (`make bench-mutant`) |
 | `make synth cells` | ORFS synthesis and the cell count per unit |
+| `make check-tie-cones` | the netlist check that the floorplan stage waits for: no combinational cell's output held constant by a tie (`check-tie-cones-bad` shows it failing on a copy with one gate tied) |
 | `make sizing` | synthesis at P = 3, 4 and 5 |
 | `make place` | floorplan, power grid, scan, placement |
 | `make cts grt route eco antennas final gds views` | clock tree, global and detailed routing, repair on extracted parasitics with the changed nets routed again, the antenna round (diodes joined to the wires that break the rule, `flow/antennas.tcl`), fill, GDS and hand-off views |
