@@ -69,16 +69,15 @@ change to the backup frame open at the program start
 coverage and mutants pass on it (run 92), and `make reset-edges` checks
 the reset.
 
-The router's markers, and the LVS shorts and DRC errors they make, stand
-in G3's north box between B2 and B3, where lane 3, lane 2 and both banks'
-ports fill 0.52 of the box at global placement and up to 0.87 of a 20 by
-50 um window at placement, beside the SRAMs' pin rows; no router stage has cleared them. A
-placement trial that shares G3's cells between its two boxes by area
-(t88g) moved the crowding to the south box beside B4
-([runs/frame_order.rst](runs/frame_order.rst)). The next layout has to
-start again from placement with G3's cells fewer or spread away from the
-pin rows; it will also carry the output-port buffers that the placement
-stage now inserts (commit 4f337b1).
+In run 89 the router's markers, and the LVS shorts and DRC errors they
+make, stand in G3's north box between B2 and B3, where lane 3, lane 2 and
+both banks' ports fill 0.52 of the box at global placement and up to 0.87
+of a 20 by 50 um window at placement, beside the SRAMs' pin rows; no
+router stage has cleared them. A placement trial that shares G3's cells
+between its two boxes by area (t88g) moved the crowding to the south box
+beside B4 ([runs/frame_order.rst](runs/frame_order.rst)). The committed
+flow places G3 as run 83 did; it buffers the output ports at placement
+(commit 4f337b1), as in runs 91 and 95, neither of which has reached sign-off.
 
 The outline was frozen with the RTL at commit 24ec9de: test-ready synthesis
 (every flop as its scan twin) gave 733,977.7 um2 of standard cells, and the
@@ -96,7 +95,7 @@ estimates.
 The following table gives the targets against the measured figures, most
 of them run 89's (the layout of record, see Status), judged by sign-off's
 full run and the project's checks. The runs are listed in
-[runs/](runs/README.rst). CI on a clean clone with an empty HOME passed on commit 32e6290 (15 minutes, with `make bench-mutant`); commit da1e25a changes the synthesis and adds the tie check to the flow and to CI.
+[runs/](runs/README.rst). CI on a clean clone with an empty HOME passed on commit da1e25a (17 minutes, with the tie check and its spoiled copy, and `make bench-mutant`); later commits change documents and comments only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -243,7 +242,7 @@ full run and the project's checks. The runs are listed in
   program-word multiplexers) that need a repeater of their own; 4 SRAM
   `dout0` pins over their 27.56 fF; and 35 output ports with no buffer,
   since run 83's placement buffered inputs only. The placement stage now
-  buffers outputs too (trial t87p), not yet in a layout.
+  buffers outputs too (trial t87p), not yet in a finished layout.
 - The clock slew at tt_025C_1v80 is 166.93 ps against 150 ps on 6 of
   16,024 clock pins in run 89, the registers of one gated clock leaf in
   G3's north box that the router's rows lengthened (131 um in run 87, 374
