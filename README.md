@@ -95,7 +95,7 @@ estimates.
 The following table gives the targets against the measured figures, most
 of them run 89's (the layout of record, see Status), judged by sign-off's
 full run and the project's checks. The runs are listed in
-[runs/](runs/README.rst). CI on a clean clone with an empty HOME passed on commit da1e25a (17 minutes, with the tie check and its spoiled copy, and `make bench-mutant`); later commits change documents and comments only.
+[runs/](runs/README.rst). CI on a clean clone with an empty HOME passed on commit da1e25a (17 minutes, with the tie check and its spoiled copy, and `make bench-mutant`); later commits change documents, comments and the wording of the tie check's note on unread ties only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
