@@ -24,14 +24,17 @@ The design is **not signed off**. The layout of record is run 89: the RTL
 of commit 293c35e on run 83's wires. Run 83 took the RTL of commit 4d7ff9a
 from synthesis through the flow of commit dbd5edd and routed it to 157
 router violations, all but two in G3 between B2 and B3; runs 85 to 87
-finished those wires, resized drivers (`ECO_SIZE_ONLY=1`) and ran the
-antenna round; run 88 patched that routed database to the RTL of commit
-293c35e (`make eco-patch`, `flow/patches/reset_sync_stage2.tcl`: a new
+(the flow of commit 861d3be) finished those wires, resized drivers
+(`ECO_SIZE_ONLY=1`) and ran the antenna round; run 88 (commit 657f222)
+patched that routed database to the RTL of commit 293c35e (`make
+eco-patch`, `flow/patches/reset_sync_stage2.tcl`: a new
 synthesis differs only in the three reset synchronisers' second stages);
 and run 89 (`make eco-after-patch`, the flow of commit 3210eab) resized a
 few more cells with a setup margin of 0.02 ns and routed again two clock
 leaves that run 88's reroute had lengthened. These steps took settings on
-the command line, and `make signoff` does not rebuild that layout.
+the command line, and `make signoff` does not rebuild that layout; the
+patch stage and its patch stay in the tree, outside the default build
+and CI, and run at the commits named here on that layout's databases.
 Sign-off's full run on run 89's GDS gives: 22 checks pass, among them the
 bench, the gate-level simulation of both netlists (16 of 16 items),
 equivalence, the netlist against the RTL, structure, crossings, slack
