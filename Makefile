@@ -209,19 +209,18 @@ $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/route.tcl flow/route
 	    || (tail -20 $(LOG_DIR)/5_route.log; exit 1)
 	head -1 $(REPORTS_DIR)/route.rpt
 
-# One part of a long detailed route, up to pass ROUTE_PART_END: it routes
-# on from the last part's wires and saves them in 5_2_route.odb, so that a
-# route longer than a working session keeps its state. Each part repeats
-# the router's first three passes on the saved wires (a few minutes), and
-# a part's passes after that follow the router's schedule from pass 3.
+# One part of a long detailed route, up to row ROUTE_PART_END of the
+# router's schedule: the first part starts from the global route, a later
+# one routes on from the last part's wires (from row 3, after an
+# incremental pass), and each saves them in 5_2_route.odb.
 ROUTE_PART_END ?= 16
 route-part: $(RESULTS_DIR)/5_1_grt.odb
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	part=$$(ls $(LOG_DIR)/5_route_part*.log 2>/dev/null | wc -l); part=$$((part + 1)); \
-	ROUTE_CONTINUE=$(ROUTE_FROM_PART) ROUTE_DETAILED_ONLY=1 ROUTE_END_ITERATION=$(ROUTE_PART_END) \
+	ROUTE_CONTINUE=$(ROUTE_FROM_PART) ROUTE_DETAILED_ONLY=1 ROUTE_LAST_ROW=$(ROUTE_PART_END) \
 	    ROUTE_DRC_REPORT=route_drc_part$$part.rpt $(STAGE_ENV) $(OPENROAD) flow/route.tcl \
 	    > $(LOG_DIR)/5_route_part$$part.log 2>&1 || (tail -20 $(LOG_DIR)/5_route_part$$part.log; exit 1); \
-	grep "Number of violations" $(LOG_DIR)/5_route_part$$part.log | tail -1
+	grep "^route_rows: .* violations after the last row" $(LOG_DIR)/5_route_part$$part.log
 
 # A hot-spot round as the next part (flow/route_hotspots.tcl): the cells in
 # and beside each cluster of the last part's markers move out, their nets

@@ -171,8 +171,11 @@ proc route_marker_nets {drc_report} {
 
 proc route_rows {route_options first last} {
     global schedule
-    if {$first < 3 || $last > 64 || $first > $last} {
-        error "route_rows: rows $first to $last are outside 3 to 64"
+    # From the global route (first 0) the rows start at the router's own
+    # first row, with no wires saved; on saved wires they start at row 3
+    # or later, after an incremental pass
+    if {!($first == 0 || $first >= 3) || $last < 3 || $last > 64 || $first > $last} {
+        error "route_rows: rows $first to $last are not 0 or 3 and on, to at most 64"
     }
     # A row that leaves no fewer violations than the best so far counts as
     # stalled. After ROUTE_STALL_ROWS such rows in a run, markers that are
@@ -189,14 +192,26 @@ proc route_rows {route_options first last} {
     while {1} {
         # Pin access and the router's set-up, without its own passes
         detailed_route -single_step_dr {*}$route_options
-        # The router knows no markers of saved wires until a pass has
-        # checked them: the first row made incremental (rip-up mode 3), as
-        # the router makes it on saved wires, routes nets without wires and
-        # checks the whole block. Without it a row that works on markers
-        # finds none and does nothing.
-        drt::step_dr {*}[lreplace [lindex $schedule 0] 7 7 3]
-        set count [detailed_route_num_drvs]
-        puts "route_rows: incremental pass left $count violations"
+        if {$row == 0} {
+            # From the global route: rows 0 to 2 route every net and then
+            # rip up and route again all nets of each clip, as the router's
+            # own first passes do; the stall count starts after them
+            for {} {$row < 3} {incr row} {
+                puts "route_rows: row $row: [lindex $schedule $row]"
+                drt::step_dr {*}[lindex $schedule $row]
+                set count [detailed_route_num_drvs]
+                puts "route_rows: row $row left $count violations"
+            }
+        } else {
+            # The router knows no markers of saved wires until a pass has
+            # checked them: the first row made incremental (rip-up mode 3),
+            # as the router makes it on saved wires, routes nets without
+            # wires and checks the whole block. Without it a row that works
+            # on markers finds none and does nothing.
+            drt::step_dr {*}[lreplace [lindex $schedule 0] 7 7 3]
+            set count [detailed_route_num_drvs]
+            puts "route_rows: incremental pass left $count violations"
+        }
         set best $count
         set stalled 0
         while {$row <= $last && $count > 0 && $stalled < $stall_limit} {
