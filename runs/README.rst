@@ -197,14 +197,21 @@ No.   Run                              Commit   Stage         WNS     TNS     Ho
       7 route passes (trial)
 95    ``make signoff`` on a clean      da1e25a  global route  +0.745  0.000   +0.086    129      -          698,246
       clone, constants moved into
-      the units (route stage
-      under way)
+      the units (folder not kept)
 96    sign-off's logic checks on run   da1e25a  sign-off      -       -       -         -        -          -
       95's clock tree without
       signal wires
+97    ``make signoff`` on a clean      16fcbf9  clock tree    -       -       -         -        -          698,246
+      clone (stopped by hand)
+98    ``make signoff`` on a clean      6ff4ec6  repair        +0.369  0.000   +0.047    123      539        698,246
+      clone, route stage as rows
+      (repair stage under way)
+99    sign-off's logic checks on run   6ff4ec6  sign-off      -       -       -         -        -          -
+      98's clock tree without
+      signal wires
 ====  ===============================  =======  ============  ======  ======  ========  =======  =========  ===========================
 
-Runs 91 to 96 are recorded in "Build from a clean checkout". The slack
+Runs 91 to 99 are recorded in "Build from a clean checkout". The slack
 and hold of runs 91 and 93 are those of run 91's global-route stage, and
 their DRC column the router's count after the last pass that had
 finished: pass 18 in run 91 (the working session's end stopped it in pass
@@ -217,9 +224,16 @@ signoff-function``): all but lock pass, with the nine bench runs in 174 s.
 Run 94 is a trial: its slack and hold are its repair stage's, extracted
 after the last round, and its DRC column the count that the antenna round
 left (286 after the repair stage). Run 95's slack and hold are those of
-its global-route stage, and its area the synthesized cell area. Run 96 is
-sign-off's size, equivalence, RTL, structure and crossings checks, all
-passing.
+its global-route stage, and its area the synthesized cell area; its
+folder was not kept on the next session's machine, so nothing after its
+global route is known. Run 96 is sign-off's size, equivalence, RTL,
+structure and crossings checks, all passing. Run 97 was stopped by hand
+in its clock stage once commit 6ff4ec6 had changed the route stage. Run
+98's slack and hold are its repair stage's first round, extracted before
+repair, its DRC column the router's count after its route stage, and its
+area the synthesized cell area. Run 99 is sign-off's size, equivalence,
+RTL, structure and crossings checks, all passing, and its electrical
+check, which could not run without routed nets.
 
 Runs 52 to 55 are recorded in "Routing margin: guides off the SRAMs",
 section "Fewer gate copies, routed in parts", and the clock-tree trials

@@ -5,10 +5,12 @@ Build from a clean checkout
 .. sectnum::
 
 This record covers ``make signoff`` on a clean clone of the repository
-(runs 91, 93 and 95), the two flow changes that they carry (the trunk
-nets cleared on saved wires, and the constants at the units' boundaries
-with the netlist check that fails on a gate held by a tie), a trial of the
-repair stage and the antenna round on a short route (run 94), the bench
+(runs 91, 93, 95, 97 and 98), the three flow changes that they carry (the
+trunk nets cleared on saved wires, the constants at the units' boundaries
+with the netlist check that fails on a gate held by a tie, and the route
+stage run as rows of the router's schedule), a trial of the repair stage
+and the antenna round on a short route (run 94), sign-off's logic checks
+on the clock-tree databases of runs 95 and 98 (runs 96 and 99), the bench
 run added for the message buffer, and the function checks on that bench
 (run 92).
 
@@ -323,6 +325,160 @@ rtl          7 of 7 items; 8 of 49,064 compare points rest on 20,000
 The gate-level simulation, timing, layout and deck checks need the routed
 layout and were not part of run 96.
 
+Run 95's end
+============
+
+Run 95's folder was not kept on the machine of the next working session,
+so nothing of it after its global route is known: no count of its route
+stage's passes, and no result of the gate-level simulation that was
+started on run 96's database.
+
+The route stage by rows
+=======================
+
+In run 91 the route stage's passes 12 to 16 took up to 37 minutes each on
+8 threads with about two threads busy, and passes 0 to 18 took 5 hours 8
+minutes, for 517 violations after pass 16 and 805 after pass 18. In a
+public copy of the router's source (its main loop, as read), each pass
+after one whose count fell little gets a clip two gcells wider, up to 18
+gcells more, and the passes run on to the last whatever the count does;
+so where the markers stand in one congested area, each later pass works
+on ever larger clips there. Rows run one at a time by ``drt::step_dr``
+keep their table's clip size.
+
+Since commit 6ff4ec6 the route stage (``flow/route.tcl``) runs the
+router's schedule as rows in one router session from the global route:
+``route_rows`` (``flow/route_schedule.tcl``) takes row 0 as its first row,
+runs rows 0 to 2 (every net routed, then all nets of each clip ripped up
+and routed again) and then rows 3 to 19 (``ROUTE_LAST_ROW``) on the
+markers, and stops once 4 rows (``ROUTE_STALL_ROWS``) have left no fewer
+violations than the best. A route in parts (``make route-part``) goes on
+from the saved wires after an incremental pass, as before.
+
+On sky130hd's gcd (the flow's own example design, taken through its
+global route by the flow's Makefile, 4 threads), the rows run so from the
+global route gave the router's own counts pass for pass: 154, 112, 116,
+20 and 0 after rows 0 to 4, as ``detailed_route`` gave after passes 0 to
+4. The same probe found a weakness of the rows on saved wires: with the
+wires of rows 0 to 2 saved and the router set up again on them, the
+incremental pass left 232 violations, rows 3 and 4 took them to 136 and
+116, and rows 5 to 8 changed nothing and took no measurable time, so
+that the rows stopped at 116 where the router's own passes from the
+global route reached 0. On the same saved wires (rows 0 to 2 by
+``detailed_route -droute_end_iter 2``, written and read again), the
+router's own ``detailed_route`` left 123, 123, 123, 2 and 0 violations
+after its iterations 0 to 4, of which the last was a "guides tiles"
+iteration, a kind of pass that the rows do not run; in the rows' session
+the router numbered the rows after the incremental pass as its
+iterations 1 on. The repair stage and the antenna round route on saved
+wires by rows; that weakness is listed under "Not done".
+
+Run 98: ``make signoff`` on a clean clone of 6ff4ec6
+====================================================
+
+Run 98 is ``make signoff`` in a clean clone of commit 6ff4ec6, with
+``build/`` a new, empty folder and nothing on the command line (the
+Makefile's default of 8 threads). It started at 06:47. Run 97, the same
+target on a clean clone of commit 16fcbf9 started at 06:36, was stopped
+by hand in its clock stage once the route stage had changed; its
+floorplan and placement reports equal run 98's.
+
+Synthesis, floorplan, power grid, placement and clock tree give run 95's
+figures (section "Run 95"): synthesized cell area 698,245.9 um2,
+``make check-tie-cones`` passing with 161 tie outputs read by nothing,
+starting utilization 0.457, placement setup +0.178 ns and hold +0.139 ns,
+the clock stage after repair at +0.021 ns (clk) and +4.689 ns (pix_clk)
+setup at ss and +0.076 ns and +0.095 ns hold at ff, clk skew 0.523 ns at
+ss and 0.217 ns at ff. The global route differs a little from run 95's:
+
+======================================  =================================
+Figure                                  Run 98
+======================================  =================================
+global route overflow                   123 (met1 9, met2 52, met3 41,
+                                        met4 21)
+global route stage, setup at ss         +0.726 ns (clk), +4.631 ns
+                                        (pix_clk)
+global route stage, hold at ff          +0.078 ns (clk), +0.101 ns
+                                        (pix_clk)
+clk skew, ss / ff (global route stage)  0.554 / 0.226 ns
+pins over the slew limit (global        5, at 1.39 ns: ``_4705_/Y`` in the
+route stage)                            program front end and the four
+                                        clock-gate cells of its averager's
+                                        column 35 that it drives
+======================================  =================================
+
+Those five pins are a live net (the check of tied cones passes), not the
+abort cone of run 91; no pin of that cone appears in any stage report of
+run 98.
+
+The route stage began at 07:26. Its rows left these counts (the time is
+when the row ended):
+
+=====  ==========  =====  ===========================================
+Row    Violations  Ended  Run 91's pass of the same number
+=====  ==========  =====  ===========================================
+0      70,056      07:46  68,038
+1      38,588      08:02  38,665
+2      35,679      08:15  36,660
+3      10,367      08:32  11,719
+4      4,923       08:42  6,661
+5      3,691       08:51  4,772
+6      3,367       09:02  4,153
+7      3,035       09:11  3,871
+8      2,897       09:20  3,098
+9      2,455       09:32  2,556
+10     2,023       09:42  1,836
+11     1,814       09:52  835
+12     1,562       10:02  690
+13     1,423       10:11  648
+14     1,205       10:18  547
+15     1,068       10:23  534
+16     1,031       10:29  517
+17     1,154       10:40  1,665
+18     634         10:45  805
+19     539         10:49  (not reached)
+=====  ==========  =====  ===========================================
+
+Row 8 took 9 minutes 14 seconds with 29 minutes 15 seconds of CPU time,
+in four steps of about two minutes each, one for each batch of the
+router's clips: the clips of one area hold each batch up.
+
+The route stage ended at 10:49, 3 hours 23 minutes after it began on 8
+threads, with 539 violations after row 19 (run 91 had 805 after pass 18,
+5 hours 8 minutes into its stage, and had not finished pass 19 when its
+working session ended). No row stalled, so the rows ran to row 19. Of the
+539 markers, 475 lie in G3 (``scripts/markers_by_area.py``), 23 and 18
+at the mouths of the west and east data channels, 13 at the central
+channel's ends, 6 in the west strip and 4 over SRAMs; 233 are shorts on
+met1 and 150 on met2. The stage's antenna check finds 625 nets (794
+pins) over the rule, which the antenna round after the repair stage
+takes on.
+
+The repair stage began at 10:49. Its first round, extracted before
+repair, has setup +0.369 ns (clk) and +4.644 ns (pix_clk) at ss and hold
++0.047 ns (clk) and +0.086 ns (pix_clk) at ff; it made 208 cells new or
+resized and routed 679 nets again. It cleared the four trunk nets' wires
+(``clk_input``, ``pix_clk_input``, ``clk_trunk_arm_0``,
+``clk_trunk_arm_1``), and its incremental pass left 9,517 violations at
+11:07. Its rows then left 4,069, 1,805, 1,282, 1,038, 774, 722 and 644
+violations after rows 3 to 9, the last at 11:59; it was in row 10 of
+its first round when this record was written (12:02), with no DRT-0206
+in its log.
+
+Sign-off's logic checks on run 98's clock tree (run 99)
+=======================================================
+
+Run 99 takes run 98's stages up to the clock tree (a copy of its folder)
+in a clean clone of commit 6ff4ec6, makes the final stage from the
+clock-tree database without signal wires (``make unrouted``, 4 threads)
+and runs ``signoff run signoff/parisol_cmp.toml -D final=6_unrouted
+--only electrical,size,equiv,rtl,structure,crossings``. Size (2 of 2,
+``synth_cells`` 51,830), structure (6 of 6), equivalence (6 of 6),
+crossings (5 of 5) and the netlist against the RTL (7 of 7; 8 of 49,064
+compare points on 20,000 random cycles) pass, as in run 96. The
+electrical check could not run there: its extraction found no routed net.
+It needs the routed layout.
+
 Function checks on the new bench (run 92)
 =========================================
 
@@ -378,24 +534,32 @@ changed one.
 Not done
 ========
 
-- No clean build has yet run ``make signoff`` to its end. Runs 91 and 93
-  stopped with their working sessions in the route stage; run 95, on the
-  commit that carries both changes of this record, is the build that is
-  to show it, and its route stage alone takes over six hours on 8
-  threads. That the antenna round no longer stops with DRT-0206 rests on
-  runs 53 and 84 (DRT-0206 on the trunk nets, gone once they were
-  cleared) and on run 94, whose repair stage and antenna round ran
-  through on a short route; the net that stopped commit e16aa2d's
-  antenna round is not known, since its log is not here.
+- No clean build has yet run ``make signoff`` to its end. Run 98, on
+  commit 6ff4ec6, which carries the three changes of this record, took
+  39 minutes from synthesis to global route and 3 hours 23 minutes for
+  its route stage on 8 threads, and was in its repair stage when this
+  record was written; the working session ends before its sign-off run.
+  Make goes on from its last finished stage in the same folder.
+- That a router stage on saved wires no longer stops with DRT-0206 rests
+  on runs 53 and 84 (DRT-0206 on the trunk nets, gone once they were
+  cleared), on run 94, whose repair stage and antenna round ran through
+  on a short route, and on run 98's repair stage, which cleared the trunk
+  nets and went past its incremental pass. The net that stopped commit
+  e16aa2d's antenna round is not known, since its log is not here.
 - Sign-off's electrical check has not judged a layout of the new
-  synthesis. Run 95's stage reports no longer list the program front
-  end's abort cone; its global route leaves five pins 0.05 ns over the
-  slew limit in the backup front end.
+  synthesis: it needs routed nets (run 99). No stage report of run 98 up
+  to its route lists a pin of the program front end's abort cone; its
+  global route leaves five pins of one live net at 1.39 ns.
+- The rows on saved wires, which the repair stage and the antenna round
+  use, stopped on gcd at 116 violations, where the router's own
+  ``detailed_route`` on the same wires reached 0 (section "The route
+  stage by rows"). The cause was not looked into further.
 - ``runs/signoff.csv`` records run 89's sign-off, whose layout came from
   run 83's wires (the RTL of commit 4d7ff9a and the flow of commit
   dbd5edd) through runs 85 to 89 with settings given on the command line;
   ``make signoff`` does not rebuild it.
-- Run 95's global route overflows by 129 (28 in run 91), most of it in the
-  west strip beside the front ends.
-- The router's markers in G3's north box stand in run 91 as in runs 83 to
-  89.
+- Run 98's global route overflows by 123 (run 95: 129, run 91: 28); 67
+  of the 85 overflow units that its congestion report lists lie west of
+  x = 400 um, beside the front ends and P0 and P1.
+- The router's markers in G3's north box stand in runs 91 and 98 as in
+  runs 83 to 89: 475 of the 539 that run 98's route stage left lie in G3.

@@ -49,18 +49,23 @@ SRAM outputs their capacitance, and 35 output ports have no buffer
 
 No clean checkout has yet run `make signoff` to its end, so no sign-off
 figure comes from a layout that `make` builds from the committed files.
-The flow as committed carries two changes that such a build needs: every
-router stage on saved wires clears the clock-trunk nets' wires first
-(commit dac5c07), after commit e16aa2d's antenna round stopped with
-DRT-0206; and synthesis moves the constants that a parent ties onto a
-unit's inputs into the unit, with a netlist check before the floorplan
-that fails on any gate that a tie holds constant (commit da1e25a). Run
-95 is `make signoff` on a clean clone of commit da1e25a; its route stage
-alone takes over six hours on the default 8 threads, so the whole target
-takes longer than one working session here. Its figures, and those of the
-earlier clean builds (runs 91 and 93) and of the trial that took the
-repair stage and the antenna round through on a short route (run 94), are
-in [runs/clean_build.rst](runs/clean_build.rst).
+The flow as committed clears the clock-trunk nets' wires in every router
+stage on saved wires (commit dac5c07); moves the constants that the top
+ties onto a unit's inputs into the unit, with a netlist check before the
+floorplan that fails on any gate that a tie holds constant (commit
+da1e25a); and runs the detailed router's schedule as rows at their
+table's clip size, which stop once they stall, in place of the router's
+own passes, whose clips grow where the markers stand (commit 6ff4ec6).
+Run 98 is `make signoff` on a clean clone of commit 6ff4ec6 with an
+empty `build/`: synthesis to global route took 39 minutes and the route
+stage 3 hours 23 minutes on 8 threads (539 router violations, 475 of
+them in G3). It was in its repair stage when these figures were taken;
+that stage had cleared the trunk nets, passed its incremental pass
+and taken its first round's reroute from 9,517 violations to 644 by row
+9, without DRT-0206. Sign-off's electrical check has not judged a layout of the new synthesis; no stage
+report of run 98 lists a pin of the abort cone that commit da1e25a
+removed. The figures of runs 91 to 99 are in
+[runs/clean_build.rst](runs/clean_build.rst).
 
 The RTL of commits 62a5648, 4d7ff9a and 293c35e delivers a front end's
 start, bad-frame and completion events in the order of their beats,
@@ -80,7 +85,7 @@ router stage has cleared them. A placement trial that shares G3's cells
 between its two boxes by area (t88g) moved the crowding to the south box
 beside B4 ([runs/frame_order.rst](runs/frame_order.rst)). The committed
 flow places G3 as run 83 did; it buffers the output ports at placement
-(commit 4f337b1), as in runs 91 and 95, neither of which has reached sign-off.
+(commit 4f337b1), as in runs 91, 95 and 98, none of which has reached sign-off.
 
 The outline was frozen with the RTL at commit 24ec9de: test-ready synthesis
 (every flop as its scan twin) gave 733,977.7 um2 of standard cells, and the
@@ -98,7 +103,7 @@ estimates.
 The following table gives the targets against the measured figures, most
 of them run 89's (the layout of record, see Status), judged by sign-off's
 full run and the project's checks. The runs are listed in
-[runs/](runs/README.rst). CI on a clean clone with an empty HOME passed on commit da1e25a (17 minutes, with the tie check and its spoiled copy, and `make bench-mutant`); later commits change documents, comments and the wording of the tie check's note on unread ties only.
+[runs/](runs/README.rst). CI on a clean clone with an empty HOME passed on commit 6ff4ec6 (22 minutes beside run 98, with the tie check and its spoiled copy, and `make bench-mutant`); later commits change documents only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -119,7 +124,7 @@ full run and the project's checks. The runs are listed in
 | power of the sustained workload | | 98.80 mW at tt_025C_1v80 (SRAMs 66.37 mW, clock network 23.57 mW) | run 89, sign-off |
 | result latency at 3840x2160 | 8,000 cycles | 7,560 cycles with the backup past the deadline, 7,034 with the backup one line behind | bench `test=uhd`, run 89's sign-off |
 | result latency scaled, 1920x1080 | 8,000 cycles | 7,286 cycles | bench `test=workload`, run 89's sign-off |
-| cells whose output a tie holds constant | none | 0 in run 95's synthesized netlist (20 in commit 7ea3e2c's, the program front end's abort cone among them) | run 95, `make check-tie-cones` |
+| cells whose output a tie holds constant | none | 0 in run 98's synthesized netlist (20 in commit 7ea3e2c's, the program front end's abort cone among them) | run 98, `make check-tie-cones` |
 | planned cells | 50,800, at most 1.5 times | 49,024 logic cells synthesized at P = 3 (run 83); sign-off's size check on the new synthesis passes | run 83, `make cells`; run 89, sign-off size |
 | die area | 4,032,800 to 4,036,900 um2 | 4,036,817 um2 (2,524.02 x 1,599.36 um; sign-off's die area) | run 89, sign-off |
 | die aspect ratio | 1.55 to 1.65 | 1.578 | run 89 |
@@ -171,6 +176,13 @@ full run and the project's checks. The runs are listed in
   `make` targets. Every router stage on saved wires clears the clock-trunk
   nets' wires first (commit dac5c07); that a clean `make signoff` runs
   through is not yet shown (see the open list).
+- The route stage as rows of the router's schedule (commit 6ff4ec6): rows
+  0 to 19 in one router session from the global route, each at its
+  table's clip size, stopping once 4 rows leave no new best. On the flow's
+  gcd example they give the router's own counts pass for pass; run 98's
+  route stage took 3 hours 23 minutes on 8 threads and left 539
+  violations, where run 91's own passes 0 to 18 took 5 hours 8 minutes
+  and left 805.
 - Constants at the units' boundaries (commit da1e25a): synthesis runs
   Yosys's hierarchical optimization (`SYNTH_OPT_HIER`), so that a constant
   that the top ties onto a unit's input (the program front end's `abort`,
@@ -179,7 +191,7 @@ full run and the project's checks. The runs are listed in
   check-tie-cones`, which the floorplan stage waits for, fails on any
   combinational cell whose output a tie holds constant: it fails on
   commit 7ea3e2c's netlist (20 cells, the program front end's abort cone
-  among them) and passes on run 95's, and `make check-tie-cones-bad`
+  among them) and passes on those of runs 95 and 98, and `make check-tie-cones-bad`
   shows it failing on a copy with one gate tied
   ([runs/clean_build.rst](runs/clean_build.rst)).
 - The project's scan shift simulation, four-state simulation, reset-edge
@@ -207,22 +219,28 @@ full run and the project's checks. The runs are listed in
 
 ### Open
 
-- `make signoff` from a clean checkout to its end. Run 95 (commit
-  da1e25a) is the build of record for it; no clean build has yet reached
-  the repair stage, the antenna round or the sign-off run, so that a router
-  stage on saved wires no longer stops with DRT-0206 rests on runs 53, 84
-  and 94, and the net that stopped commit e16aa2d's antenna round is not
-  known (its log is not here). Until such a build finishes, the layout of
-  record is run 89 and its figures stand
-  ([runs/clean_build.rst](runs/clean_build.rst)).
+- `make signoff` from a clean checkout to its end. Run 98 (commit
+  6ff4ec6) is the build of record for it and was in its repair stage when
+  these figures were taken; make goes on from its last finished stage in the same
+  folder. Until such a build finishes, the layout of record is run 89 and
+  its figures stand. That a router stage on saved wires no longer stops
+  with DRT-0206 rests on runs 53, 84 and 94 and on run 98's repair stage
+  so far ([runs/clean_build.rst](runs/clean_build.rst)).
 - Sign-off's electrical check has not judged a layout of the new
-  synthesis. Run 95's clock stage lists no pin over a slew, capacitance or
-  fanout limit (run 91's listed 20 of the program front end's abort cone,
-  up to 9.00 ns), and its global route five pins of the backup front end
-  at 1.05 ns; its global route overflows by 129 (28 in run 91), most of it
-  in the west strip beside the front ends. Sign-off's logic checks on its
-  clock-tree database without signal wires (run 96: size, equivalence,
-  the netlist against the RTL, structure and crossings) pass.
+  synthesis: it needs routed nets (run 99). Run 98's global route lists
+  five pins of one live net in the program front end at 1.39 ns and none
+  of the abort cone; it overflows by 123 (28 in run 91): 67 of the 85
+  overflow units that its congestion report lists lie west of x = 400 um,
+  beside the front ends and P0 and P1. Sign-off's logic checks on the
+  clock-tree databases of runs 95 and 98 without signal wires (runs 96
+  and 99: size, equivalence, the netlist against the RTL, structure and
+  crossings) pass.
+- The rows of the router's schedule on saved wires, which the repair
+  stage and the antenna round use, stopped on the flow's gcd example at
+  116 violations, where the router's own `detailed_route` on the same
+  wires reached 0 in five iterations, the last of a kind ("guides
+  tiles") that the rows do not run; the cause was not looked into
+  further.
 - A layout that routes clean. The router's markers of runs 83 to 89 (145
   to 216) stand in G3's north box between B2 and B3, where lane 3, lane 2
   and the ports of B2 and B3 fill 0.52 of the box at global placement and
@@ -317,7 +335,7 @@ the placement's spectral ordering) come from Debian.
 | `make sizing` | synthesis at P = 3, 4 and 5 |
 | `make place` | floorplan, power grid, scan, placement |
 | `make cts grt route eco antennas final gds views` | clock tree, global and detailed routing, repair on extracted parasitics with the changed nets routed again, the antenna round (diodes joined to the wires that break the rule, `flow/antennas.tcl`), fill, GDS and hand-off views |
-| `make route-part ROUTE_PART_END=16` | one part of a long detailed route, up to that pass, routing on from the last part's saved wires (`build/.../5_2_route.odb`); `make route` then goes on from them |
+| `make route-part ROUTE_PART_END=16` | one part of a long detailed route, up to that row of the router's schedule, from the global route or on from the last part's saved wires (`build/.../5_2_route.odb`); `make route` then goes on from them |
 | `make route-escalate` | the router's later schedule rows (`ROUTE_ESCALATE_FIRST` to `ROUTE_ESCALATE_LAST`, 18 to 40) as the next part, on the last part's saved wires; a part started again never reaches them on its own |
 | `ROUTE_GUIDE_EDITS=FILE make eco`, `ANTENNAS_GUIDE_EDITS=FILE make antennas` | hand edits of a few nets' guides on routed wires (`flow/guide_edits.tcl`; `flow/guide_edits_run73.txt` for run 73's last short, which names nets of run 51's synthesis and runs at commit 530999b on run 73's wires, outside the build and CI), applied by the repair stage or the antenna round; the router's later rows do not keep to them (run 78) |
 | `ECO_SIZE_ONLY=1 make eco`, `ROUTE_CLEAR_NETS="NETS" make ...` | a repair round that only resizes drivers (over their slew or capacitance limit) and cells on setup paths, so that no new net needs a route (run 86); further nets whose wires every router stage on saved wires clears first and routes again from their guides; the clock-trunk nets are always cleared (commit dac5c07), after DRT-0206 on saved wires |
